@@ -1,0 +1,54 @@
+#!/bin/bash
+# Checks for every landing: function, flow to global placement, early sign-off, floorplan
+set -u
+cd "$(dirname "$0")/.."
+threads="${THREADS:-8}"
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Record one check's result
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1 (exit $2, log $3)"
+    tail -n 40 "$3"
+  fi
+}
+
+# Start bench and mutants beside the flow
+echo "== function checks (lock, design, bench, mutants) in the background"
+signoff run signoff/sbuf.toml --only lock,design,bench,mutants --out "$out/function" > "$out/function.log" 2>&1 &
+function_pid=$!
+
+# Run the flow through global placement
+echo "== flow through placement, $threads threads"
+make flow-to-place THREADS="$threads" > "$out/flow.log" 2>&1
+flow_status=$?
+record "flow to placement" $flow_status "$out/flow.log"
+
+# Hold the placed design to its constraints and taps
+if [ $flow_status -eq 0 ]; then
+  echo "== early sign-off on the placed database"
+  signoff run signoff/sbuf.toml --early build/sbuf/4_place.odb --out "$out/early" > "$out/early.log" 2>&1
+  record "early sign-off" $? "$out/early.log"
+  echo "== floorplan and scan targets"
+  make check-floorplan > "$out/floorplan.log" 2>&1
+  record "floorplan check" $? "$out/floorplan.log"
+else
+  record "early sign-off (no placed database)" 1 "$out/flow.log"
+  record "floorplan check (no placed database)" 1 "$out/flow.log"
+fi
+
+# Collect the function checks
+wait $function_pid
+record "function checks" $? "$out/function.log"
+grep -E "^(SIGNOFF|  (lock|design|bench|mutants))" "$out/function.log" || true
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
