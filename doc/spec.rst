@@ -1,0 +1,889 @@
+==================
+sbuf specification
+==================
+
+The syntax buffer ``sbuf`` is the decode-ahead store of one decoding pipe of
+the 8K video decoder. The entropy cluster runs up to three frames ahead of
+reconstruction, and this block holds its output until the wavefront
+reconstruction engines ask for it. Four ingress lanes bring syntax elements in
+clk_ed. A packer per lane turns each block into a bit-packed record and
+appends it to its row's chain of 2-kbit segments in eight SRAM banks. Every
+complete segment is also written to a ring in DRAM through an AXI4 master, so
+the banks only need to hold what is being written or will soon be read. Four
+refill ports in clk_rec ask for rows by number, and a pool of unpack engines
+decodes the records back into elements at one element per clk_sb cycle each.
+The block is one flat layout in ASAP7 with about 50,000 standard cells and 11
+SRAM macros.
+
+What is visible at the ports and registers is given in *Ports and
+registers*, and how the block is connected in the chip in *Integration
+notes*. This document gives the structure behind them, and derives its sizes
+and margins. Findings of the *Design review* are cited by their numbers (R1
+to R19 and S1 to S4).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 40 12
+
+   * - unit
+     - module
+     - clock
+     - function
+     - estimate (cells)
+   * - ingress FIFO (4)
+     - sbuf_ingress_fifo
+     - clk_ed, clk_sb
+     - asynchronous FIFO of 16 x 40 bits, Gray pointers, edge registers
+     - 4,000
+   * - packer (4)
+     - sbuf_packer
+     - clk_sb
+     - order check, mode record, Exp-Golomb encode, 256-bit accumulator
+     - 14,000
+   * - segment allocator
+     - sbuf_segment_alloc
+     - clk_sb
+     - free list of 128 segments, link table, quota and reserve
+     - 3,000
+   * - bank array
+     - sbuf_bank_array
+     - clk_sb
+     - 8 banks, per-bank arbiter, write and read crossbars
+     - 7,000
+   * - row index
+     - sbuf_row_index
+     - clk_sb
+     - 256 x 64 entry SRAM, state flip-flops, read-modify-write pipeline
+     - 1,500
+   * - spill and fill engine
+     - sbuf_spill_fill
+     - clk_sb
+     - AXI4 master, lane regions, reclaim, eviction, two fill buffers
+     - 7,000
+   * - unpack engine (4)
+     - sbuf_unpack_engine
+     - clk_sb
+     - word prefetch, align-then-extract decode
+     - 12,000
+   * - refill dispatch
+     - sbuf_refill_dispatch
+     - clk_sb
+     - request queues, engine assignment, output routing
+     - 1,000
+   * - refill port (4)
+     - sbuf_refill_port
+     - clk_rec, clk_sb
+     - request capture, 8-entry output buffer
+     - 2,800
+   * - ring node and registers
+     - sbuf_ring_node, sbuf_regs
+     - clk_ring, clk_sb
+     - frame parse and forward, four-phase crossing, registers
+     - 1,500
+   * - wrappers
+     - sbuf_sram_256x128, sbuf_sram_256x64, sbuf_clock_gate, sbuf_sync, sbuf_reset_sync
+     - any
+     - one macro, clock gate or synchronizer each
+     -
+
+The estimates add up to about 54,000 cells. The parameter ``NUM_ENGINES``
+sets the number of unpack engines, and is the only parameter of the top. The
+requirements accept 3 to 6, and 3 is excluded because four ports under
+wavefront dependencies deadlock with three engines (R9). The value is set, within 4 to 6, to the one whose synthesized cell count
+comes nearest 50,000. The first synthesis and the value chosen are recorded in
+``runs/``.
+
+Clocks and modes
+================
+
+=========  =========  ==============================================  =================  ========================
+clock      period     source                                          drives             setup uncertainty
+=========  =========  ==============================================  =================  ========================
+clk_sb     0.9375 ns  chip PLL, one eighth of the LPDDR5X-8533 rate   core, SRAMs, AXI   30 ps
+clk_rec    1.875 ns   clk_sb divided by 2 at the chip top             refill ports       50 ps
+clk_ed     1.25 ns    entropy cluster PLL, asynchronous               ingress            35 ps
+clk_ring   10 ns      always-on reference, asynchronous               ring node          300 ps
+=========  =========  ==============================================  =================  ========================
+
+clk_sb and clk_rec are defined on their own pins with rising edges at time
+zero, so every path between them is timed as a synchronous path. clk_ed and
+clk_ring cross only through synchronizers, with a bounded delay on each
+crossing. Hold uncertainty is 8 ps on every clock in both modes.
+
+In the functional mode ``func``, scan_en and test_mode are 0. In the scan
+shift mode ``shift``, all four clock pins run at 10 ns from one tester
+source and are timed as one synchronous family, scan_en and test_mode are 1,
+and the resets are held inactive. Setup is judged at SS (0.63 V, 100 C), and
+hold at SS, TT and FF in both modes.
+
+The phase of clk_rec is known in clk_sb from a register that toggles on
+every clk_rec edge and is sampled in clk_sb. The clock itself is never used
+as data.
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and released through an
+``sbuf_reset_sync`` in its own domain, two flip-flops with an asynchronous
+clear. Its output is an active-high synchronous reset for every flip-flop of
+the domain, because ASAP7 scan flip-flops have no asynchronous reset. In
+test_mode the synchronizer is bypassed and the pin drives the reset directly,
+so the tester controls it. Datapath registers and SRAM contents are not
+reset.
+
+Four reset nets join two domains.
+
+==============  =========  ====================================================================
+net             clock      made from
+==============  =========  ====================================================================
+rst_fifo_ed     clk_ed     rst_ed_n AND rst_sb_n, through a reset synchronizer in clk_ed
+rst_fifo_sb     clk_sb     rst_ed_n AND rst_sb_n, through a reset synchronizer in clk_sb
+rst_port_sb     clk_sb     rst_sb OR the clk_sb-synchronized rst_rec_n, one flip-flop
+rst_port_rec    clk_rec    rst_port_sb sampled by one clk_rec flip-flop (timed path)
+==============  =========  ====================================================================
+
+Both sides of each ingress FIFO are reset together by rst_fifo_ed and
+rst_fifo_sb, so a reset of either domain empties it and no pointer is left
+stale. Both sides of every refill port and its request capture are reset by
+rst_port_sb and rst_port_rec for the same reason (R8).
+
+The level ``core_ready`` is 1 when rst_sb is inactive, the row-index sweep
+has finished and CTRL.ENABLE is 1. It is synchronized into clk_ed in each
+ingress FIFO, and ingress ready is low until it is seen there (R14). The
+refill ports take it over the timed clk_sb to clk_rec path and keep req_ready
+low without it.
+
+A reset of one domain alone has the following effect inside. The effect at
+the ports is given in *Ports and registers*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset alone
+     - effect
+   * - rst_ed_n
+     - Both sides of the four ingress FIFOs are reset. On the clk_sb side,
+       each lane's ``lane_flush`` is high while rst_fifo_sb is active and
+       rst_sb is not. A packer with an open row then finishes it: it encodes
+       the levels it has already taken, appends the EOB code if the block has
+       its mode record (a block with only MODE_LO is dropped), flushes its
+       accumulator, pads the segment and closes the row with the truncated
+       flag (S4). A record already partly committed to a bank,
+       and possibly read, is never taken back. A ROW_START that waits for its
+       number stays queued, so that row opens when the number is FREE and is
+       closed at once, with no blocks and the truncated flag.
+   * - rst_sb_n
+     - The packers, allocator, bank array, row index, spill and fill engine,
+       engines, dispatch and registers return to idle and to their reset
+       values. The ingress FIFOs and refill ports are reset through the
+       joined nets above. The row index clears its state flip-flops with a sweep
+       of 256 clk_sb cycles, and core_ready stays low until it ends. The
+       ring write counters restart at slot 0. The AXI port of the fabric must
+       be reset with rst_sb_n, because bursts in flight are forgotten.
+   * - rst_rec_n
+     - The refill ports are reset through rst_port_sb and rst_port_rec. The
+       dispatch drops requests that no engine has taken, and raises
+       ``eng_abandon`` to every engine serving a port. An abandoning engine
+       keeps reading its row without output to the row's end, waiting while
+       the row is OPEN, frees segments as usual and then marks the row
+       CONSUMED (S3). Abandoning, rather than marking the row
+       CONSUMED at once, keeps the lane's reclaim order and the segments'
+       owners correct while the packer is still writing the row.
+   * - rst_ring_n
+     - The ring node resets and a frame in flight is lost. Configuration lives
+       in clk_sb and is kept. A four-phase handshake in progress completes on
+       the clk_sb side, and the node waits for the acknowledge to fall before
+       it starts another.
+
+Data formats
+============
+
+Elements, tags and the row grammar are given in *Ports and registers*,
+section Elements. Inside the block a row is a bit stream.
+
+Bit stream
+----------
+
+A row's stream is the concatenation of its block records, most significant
+bit first. Stream bit 0 is bit 127 of the row's word 0. ROW_START and ROW_END
+are not stored. The row's frame, flags and length are kept in its row-index
+entry instead.
+
+A block record is the 64-bit mode record {MODE_HI, MODE_LO} (MODE_HI bit 31
+first), then one order-0 Exp-Golomb code for each level, then the code for
+end of block. A level v is mapped to the code number k = 2v - 1 for v > 0 and
+k = -2v otherwise, which gives 0 to 65536 for the 16-bit range. The count of
+levels is not known when the mode record is written, so end of block is the
+reserved code number 65537 (R5). The code for k, with
+m = k + 1 and n = floor(log2 m), is n zeros followed by the n + 1 bits of m.
+Its length is 2n + 1.
+
+====================  ===============  ===========
+code number k         leading zeros    length
+====================  ===============  ===========
+0                     0                1
+1 to 2                1                3
+3 to 6                2                5
+2^n - 1 to 2^(n+1)-2  n                2n + 1
+32767 to 65534        15               31
+65535 to 65537        16               33
+====================  ===============  ===========
+
+Because every code has at most 16 leading zeros, the decoder needs only the
+17 bits at the current position to find a code's length. A count above 16
+can only come from a lost segment of a bad row. The decoder reads a new mode
+record after each EOB, unless the position has reached the row's length, and
+the row then ends.
+
+Words and segments
+------------------
+
+A word is 128 bits and a segment is 16 words (2048 bits) in one bank. The
+last segment of a closed row is padded with zeros after its length.
+A segment id seg[6:0] gives the bank seg[2:0] and the segment slot seg[6:3]
+within the bank, and word w of the segment is at bank address
+{seg[6:3], w[3:0]}. The allocator hands out segments round robin over the
+banks, so a row's consecutive segments sit in different banks and an engine's
+next word rarely waits behind its own bank.
+
+Ring slots
+----------
+
+A ring slot is 256 bytes and holds one segment. Beat b of its burst carries
+word 2b in bits [127:0] and word 2b + 1 in bits [255:128]. The slot's address
+is given in *Ports and registers*, section Ring addressing.
+
+Row-index entry
+---------------
+
+Each of the 256 row numbers has one 64-bit entry in the 256 x 64 SRAM. Two
+state bits, a held bit and an on-chip bit for each row sit in flip-flops
+beside it, so that the state can be checked in one cycle and cleared by the
+sweep.
+
+=======  ==========  ==========================================================
+bits     field       meaning
+=======  ==========  ==========================================================
+63:56    frame       frame number from ROW_START
+55:54    lane        lane that writes the row
+53:51    flags       protocol (53), bad (52), truncated (51)
+50:44    head_seg    first segment of the row still on chip
+43:36    head_seq    sequence number of head_seg in the row
+35:28    nseg        segments in the row so far
+27:12    first_slot  ring slot of segment 0 in the lane region
+11:0     last        bits used in the last segment, 1 to 2048, written at close
+=======  ==========  ==========================================================
+
+The head is valid while head_seq differs from nseg, so no bit is spent on
+it. The length of a closed row is (nseg - 1) x 2048 + last bits, or 0 for a
+row without blocks, which keeps the entry within 64 bits. A row can have at
+most 255 segments (about 510 kbit).
+
+Row life cycle
+==============
+
+Row states
+----------
+
+A row number moves through four states.
+
+==========  ==================================  ====================================================
+from        to                                  when
+==========  ==================================  ====================================================
+FREE        OPEN                                the lane's packer takes the ROW_START
+OPEN        CLOSED                              the packer's close update (length, flags) is written
+CLOSED      CONSUMED                            an engine has read the row to its end, or abandoned it
+CONSUMED    FREE                                the oldest-row pointer has passed the row
+==========  ==================================  ====================================================
+
+An OPEN row can be taken by an engine too. The held bit is set when an engine
+takes the row and cleared when it marks the row CONSUMED. A take is refused,
+and the engine answers ROW_ABSENT, when the row is FREE or CONSUMED or
+already held, so the first request to take a row gets it (*Ports and
+registers*, section Where requests meet).
+
+The row number is a running number modulo 256 across frames at ingress and at
+refill, not a position within a frame. A ROW_START for a number stalls in its
+packer until the number is FREE. Without this rule a row of a later frame
+could overwrite a live row of the same number (S2). Three
+frames of 64-pixel rows of an 8K picture are 3 x 68 = 204 rows, so 256
+numbers leave 52 for the rows that are consumed but not yet reclaimed.
+
+The row index keeps an oldest-row pointer and a count of live rows. The
+pointer is 0 after rst_sb_n, and row numbers restart at 0 then. Whenever the
+row at the pointer is CONSUMED, the pointer steps to the next number, the row
+becomes FREE, and its lane's ring region is released up to the first slot of
+the lane's next row. Rows are therefore freed in row-number order, and each
+lane region in production order (R7). The pointer never jumps to the number
+of a new row, because the four lanes start their rows in any order and a row
+with a lower number may start after a higher one. A FREE row at the pointer
+is one that has not started yet, and the live count tells an empty index
+from one in which every number is in use. The message model gives the
+passed rows a state of their own (RETIRED) until their lane's reclaim has
+run. In the RTL both steps happen in the same cycle, so RETIRED does not
+appear there.
+
+Segments and slots
+------------------
+
+A segment is free, then allocated to a lane and filled by its packer, then
+complete (its 16th word written, or its row closed and the padding written).
+A packer asks for a new segment only when it has a word to write into it, so
+a row never ends with an empty segment that no reader would pass and free.
+A complete segment is pushed to its lane's write queue, which assigns it the
+lane's next ring slot from a write counter. It counts as written only after
+an OKAY response (R15). A written segment is freed when its reader has passed
+it or when eviction removes it, and never before both the reader and the ring
+write are done with it.
+
+A packer takes the next ROW_START only after the last segment of its previous
+row, padding included, has been pushed. The new row's first_slot is the
+lane's write counter at its start, so a padded segment pushed later would
+take a slot that the new row counts as its own (C2 in the model findings
+below).
+
+A write is issued when its slot is less than one region ahead of the lane's
+reclaim point, compared at the full counter width. A write whose row has
+already been consumed and reclaimed is still issued, in order, because every
+segment needs its write response before it can be freed. In-order writes
+per lane mean that a late write never overwrites a newer slot. A write error
+marks row r bad only if r is OPEN or CLOSED and the slot lies within r's
+slots (first_slot to first_slot + nseg - 1), because the number may already
+belong to a later row. A late error for a consumed row only sets
+STATUS.AXI_WRITE_ERROR.
+
+Each lane writes its region in production order, and each region is
+reclaimed in order, only up to the first slot of its oldest row that is not
+yet CONSUMED (R7). A row is therefore one run of consecutive slots from its
+first_slot. The reclaim queue holds (row, first_slot) pairs in the order the
+rows started, pops its head once that row is CONSUMED, and sets the row FREE.
+Writes stall when a region is full.
+
+Eviction
+--------
+
+When the free count falls below the low watermark (WATERMARK[7:0], 16 by
+default), the spill and fill engine looks for a victim. It scans row numbers
+backwards from the row started last, so rows of the frame furthest ahead go
+first. It skips rows that are held, FREE or CONSUMED, or have nothing on
+chip. For a candidate it makes one read-modify-write of the entry: if the
+head segment has been written, the head moves to the next segment in the
+chain (the head becomes invalid when none is left) and the segment is freed.
+The segments of a row on chip are therefore always the suffix
+[head_seq, nseg) of its chain. A held row is never touched, so a reader can
+never follow a link into a segment that has been freed and reused (R1).
+Eviction checks the held bit again in its modify stage and leaves the entry
+unchanged if a take has set it since the eviction was granted (P1). It never
+takes the last segment of an OPEN row, because the packer still writes that
+segment's link to the next one (C1).
+
+An engine reads segment s of its row from the ring through its fill region
+when s < head_seq, and from the banks by following the link table otherwise.
+When the row is OPEN and its head was not valid at the take, the engine waits
+until the lane's committed word count passes 16s, then refreshes the entry to
+learn the new head. An engine frees an on-chip segment only when it steps to
+the segment's successor, which it learns from the link table, or at the end
+of a CLOSED row, so the tail of an open row stays allocated. It never writes
+the head of a row it holds. That head goes stale as the engine frees
+segments, but nothing reads it while the row is held, and the entry is
+retired when the engine is done.
+
+Row-index pipeline
+------------------
+
+Every client reaches the entry through one read-modify-write pipeline. A
+request granted in cycle t is read by the SRAM at the end of t + 1 and
+modified in t + 2, and its write is issued in t + 2 and performed at the end
+of t + 3. No request is granted in a cycle in which a write is issued. Take,
+refresh, done and reclaim issue no SRAM write. With these rules a bypass of
+one entry, the previous cycle's modify result compared by row number, gives
+every operation the latest entry. The state and held flip-flops change when
+a request is granted, and the on-chip bit in the modify stage. A take samples
+the state when it is granted and returns the entry fields from its modify
+stage, so a close granted in between is seen by the engine through
+``lane_open``, and a take that reports CLOSED always carries the final
+length.
+
+Allocation, quota and reserve
+-----------------------------
+
+The allocator grants at most one segment per cycle, round robin over the
+lanes. A lane with as many unwritten segments as its quota (WATERMARK[15:8],
+32 by default) is refused, unless it writes the oldest unconsumed row and
+reserve remains. Four segments are kept for that lane, so the oldest row
+always progresses and its reader frees what it has passed. Without quota and
+reserve, rows larger than their share of the store deadlock (R6).
+
+Write front
+-----------
+
+A packer keeps its open row's tail segment and bit count in registers, and
+writes the row index only at row start, at each new segment and at row end.
+It publishes a committed word count for its row, which advances only when a
+word's bank write has been performed. A reader of an open row never passes
+that count, and the bits still in the accumulator become readable only after
+the row closes (R2). The packer clears ``lane_open`` only after its close
+update has been accepted by the row index, so a reader that sees the lane
+closed and refreshes the entry always finds the final length.
+
+Refill
+======
+
+Dispatch
+--------
+
+Each port holds up to two requests, the current row and the next. The
+dispatcher assigns requests to idle engines oldest first, with port order
+breaking ties. At most ``NUM_ENGINES - 4`` engines may hold next-row
+requests, so every port can always get an engine for its current row.
+Without this rule the next-row requests could take every engine: with 4
+engines, port 0 late with row 4 while ports 1 and 2 hold rows 5, 9, 6 and 10
+leaves row 4 with no engine, and the wavefront consumers of rows 5 and 6 wait
+on row 4 forever (S1). With 4 engines no next row starts
+early. The dispatcher routes each engine's output to its port in request
+order.
+
+Unpack engine
+-------------
+
+The engine follows the align-then-extract scheme of *A Low Cost Instruction
+Set for Bit Stream Process*, sections II.1 and II.2. A bit position register
+selects the current position in a window of words, the window is aligned so
+that the position is the most significant bit, and the aligned bits feed
+both a leading-zero count and an extraction of the value towards the least
+significant bit. The paper keeps the position within 16 bits of a two-word
+buffer and loads the next word when the position crosses into the second.
+The engine does the same with three words, so that a 64-bit mode record
+starting anywhere in a word still fits.
+
+The bit-position loop sets the element rate and must close in one clk_sb
+cycle. Only the 17 bits that the leading-zero count needs are aligned inside
+the loop. The count z gives the code length 2z + 1, or 64 for a mode record,
+and the length is added to the position. The full 64-bit alignment and the
+value extraction run beside the loop from the same position register, and
+are registered for the output. The window holds three 128-bit words, so the
+word advance uses the carry registered a cycle earlier and stays out of the
+loop (R10). A four-word prefetch FIFO in front of the window hides bank
+conflicts. A mode record leaves the engine as two elements, MODE_LO and
+MODE_HI, in two cycles.
+
+Refill port
+-----------
+
+The engine writes one element per clk_sb cycle into the port's 8-entry
+buffer, and the clk_rec side drains two per clk_rec cycle into the registered
+response outputs. Both pointers are plain binary, because the two clocks are
+synchronous and every path between them is timed.
+
+Register map
+============
+
+The registers and their fields are given in *Ports and registers*, section
+Registers. They live in ``sbuf_regs`` on clk_sb. The ring node passes each
+access into clk_sb with a four-phase request and acknowledge, both through
+``sbuf_sync``, and holds address, data and direction stable while the
+request is high. Configuration registers are written only while CTRL.ENABLE
+is 0, so they are stable while the units use them.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized from its area at 54% utilization and an aspect ratio of
+1.4:1.
+
+===================================================  ==============
+item                                                 area (um2)
+===================================================  ==============
+standard cells after scan, clock tree and repair     9,000
+ten fakeram_256x128, 16.72 x 84 um each              14,045
+one fakeram_256x64, 16.72 x 42 um                    702
+total                                                23,747
+core at 54% utilization                              43,976
+===================================================  ==============
+
+A core of 43,976 um2 at 1.4:1 is 248.1 um wide and 177.2 um high. The
+standard-cell area is an estimate from about 50,000 cells at 0.18 um2 each,
+and is replaced by the figure of the first placement in ``runs/``. The
+standard cells then fill 31% of the area left beside the macros, which leaves
+room for the 256-bit buses and the hold buffers.
+
+Macro row
+---------
+
+The ten tall macros stand in one row along the south edge, five on each side
+of a 10 um gap at the centre. Every macro has its pins on M4 along its west
+edge, so it is placed upright (R0 or MY) and never rotated, and every pin
+edge faces a 10 um channel that holds the input registers, the hold buffers
+and the first read-mux stage.
+
+=========================  ========  ===========  ===========
+from the west edge         width     x (um)       orientation
+=========================  ========  ===========  ===========
+end channel                15.47     0.00
+B0                         16.72     15.47        R0
+B1                         16.72     32.19        MY
+channel                    10.00     48.91
+B2                         16.72     58.91        R0
+B3                         16.72     75.63        MY
+channel                    10.00     92.35
+B4                         16.72     102.35       R0
+gap                        10.00     119.07
+B5                         16.72     129.07       MY
+channel                    10.00     145.79
+B6                         16.72     155.79       R0
+B7                         16.72     172.51       MY
+channel                    10.00     189.23
+F0                         16.72     199.23       R0
+F1                         16.72     215.95       MY
+end channel                15.46     232.67
+=========================  ========  ===========  ===========
+
+The row needs 10 x 16.72 + 6 x 10 + 10 = 237.2 um, and the remaining 10.9 um
+of the 248.1 um width widens the two end channels. The fill buffers sit at
+the east end, nearest the engines. The row index stands in the logic region
+north of the B3 and B4 channel, its pins facing west, and stays clear of the
+gap's mouth where the clock roots are (R18). The flow finds every macro by
+its master and instance name and derives these positions from the die.
+
+Above the row, the ingress FIFOs and packers take the west third, the
+allocator, bank arbiters, row-index control and spill and fill engine the
+middle third under the AXI pins, and the engines, dispatch and refill ports
+the east third. Soft placement blockages cover the channel mouths, and
+macros have halos so that the rows beside them keep their tap cells.
+
+Pins
+----
+
+========================  =====  ====  =======================================
+interface                 edge   pins  spacing
+========================  =====  ====  =======================================
+AXI4 master               north  624   0.40 um along 248 um
+ingress lanes             west   168   1.05 um along 177 um
+refill ports              east   376   0.47 um along 177 um
+clocks, resets, ring,     south  58    2.8 um at the 48 nm M5 pitch, in the
+test                                   10 um gap
+========================  =====  ====  =======================================
+
+Signals use M1 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 straps across the cells and across the
+macros' M4 supply pins, and an M8 and M9 mesh. Static IR drop is judged with
+feed points at an assumed flip-chip bump array of one VDD and one VSS bump
+every 50 um, staggered, each on the M9 straps under a 16 um pad, which gives
+about 18 bumps of each supply over the core. The macros draw 4 mW each
+(256 x 128) and 2 mW (256 x 64) at full load, 42 mW in all, as estimates.
+The budget is 2.5% per rail at TT against the 3% limit. The standard-cell
+power comes from the activity of the workload run.
+
+Clock tree
+----------
+
+Each clock has its root buffer at the mouth of the gap. The SRAM clock pins
+are leaves of the clk_sb register tree, not a separate tree, and are built to
+arrive about 15 ps before their input registers at FF (about 25 ps at SS),
+which eases the 50 ps hold requirement of the SRAM inputs. The clk_rec tree is
+delay-matched to clk_sb at its root, to within 20 ps at SS. Every register
+group of 16 bits or more with a common enable is gated by an ICG cell in
+``sbuf_clock_gate``, with its test enable on scan_en.
+
+Sizes and margins
+=================
+
+Every figure in this section is a plan. Figures that rest on the SRAM
+macros are estimates, because the macros have only a typical view, and
+sign-off derates them by 10%. Measured figures are in ``runs/``.
+
+Rates
+-----
+
+Ingress brings 4 elements per clk_ed cycle, 3.2 G elements/s or 3.0 per
+clk_sb cycle, and each packer takes up to one element per clk_sb cycle
+against the 0.75 that its lane brings. With the workload of *Ports and
+registers*, section Workload, a level code is 6.5 bits on average, and a
+block of 7.4 levels on average is 145 bits in 10.4 elements, or 13.9 bits per
+element. The worst case is 33 bits per element.
+
+Bank bandwidth
+--------------
+
+The eight single-port banks give 8 accesses per clk_sb cycle. Per bit per
+element, the packers write 3.0/128 words per cycle, the DRAM writer reads the
+same again, and NUM_ENGINES engines read 1/128 each.
+
+=============================  ===================  ==================
+case                           accesses per cycle   share of 8
+=============================  ===================  ==================
+workload, 4 engines            1.09                 14%
+33-bit codes, 4 engines        2.58                 32%
+33-bit codes, 6 engines        3.09                 39%
+=============================  ===================  ==================
+
+The arbiter serves engines first, then packers, then the DRAM writer, round
+robin within each class, with a starvation limit of 8 cycles. A four-word
+prefetch FIFO per engine covers the wait behind a conflict.
+
+Fill-buffer bandwidth
+---------------------
+
+The two fill buffers are single-port and interleaved by word, so one 256-bit
+R beat writes one word to each in the same cycle. With E engines all reading
+filled data at b bits per element, reads need E b / 128 accesses per cycle and
+the fill writes as many again, against the buffers' 2. The buffers therefore
+keep the full rate while E b is at most 128, that is b at most 32 bits for 4
+engines and 21 bits for 6. The workload needs 0.87 accesses per cycle with 4
+engines. With every engine reading filled 33-bit codes the need is 2.06, and
+that corner case runs about 3% below one element per cycle (R19).
+
+Each engine owns a fill region of 4 segments. At 33 bits per element an
+engine consumes a segment in 62 cycles, so three segments in flight cover an
+AXI read latency of about 186 clk_sb cycles (174 ns), and at 13.9 bits about
+440 cycles.
+
+DRAM ring bandwidth
+-------------------
+
+The AXI port moves 256 bits per clk_sb cycle in each direction, 34.1 GB/s,
+which equals the peak of one x32 LPDDR5X-8533 channel. Every complete segment
+is written once, and a row's last segment is padded.
+
+=============================================  =============  ==============
+traffic                                        workload       33-bit codes
+=============================================  =============  ==============
+writes, at the ingress rate, with padding      5.7 GB/s       13.2 GB/s
+reads, when every engine reads from the ring   7.4 GB/s       17.6 GB/s
+=============================================  =============  ==============
+
+The workload reads its rows on chip, so it uses only the write figure, 17%
+of the port. The worst case together, 30.8 GB/s, is 90% of the channel's
+peak, and the channel is shared with the rest of the decoder.
+
+The default RING_SIZE of 10 gives each lane 1,024 slots (256 KiB) and the
+ring 1 MiB. A workload row of 256 blocks fills 19 slots, and three frames of
+it are 51 rows per lane or 969 slots, which fit. A stream with larger rows
+needs a larger RING_SIZE, up to 16 (64 MiB).
+
+Ingress FIFO and refill buffer
+------------------------------
+
+An ingress FIFO of 16 entries covers the round trip of the Gray pointers
+through two-stage synchronizers (about 6 clk_ed cycles) at one element per
+clk_ed cycle. The refill port's 8 entries cover the pointer and ready paths
+between the engine and the clk_rec output register, so a port streams without
+gaps while rsp_ready stays at 1.
+
+Refill latency
+--------------
+
+The latency is counted in clk_sb cycles from the clk_rec edge that accepts a
+request to the clk_rec edge that presents the first element of the row's
+first block record, for a resident row without contention (R4). The limit is
+12 and the plan is 8.
+
+=====  ==================================================
+cycle  stage
+=====  ==================================================
+1      request seen by the dispatcher
+2      row-index read registered in its wrapper
+3      row-index data out and bank request registered
+4      bank read
+5      reader register loaded as the window
+6      first element registered
+7      port buffer written
+8      clk_rec output register
+=====  ==================================================
+
+Unpack loop
+-----------
+
+The bit-position loop is timed from the SS Liberty with SLVT cells on the
+loop.
+
+===================================  =========
+step                                 delay
+===================================  =========
+clock to output                      60 ps
+select buffering                     25 ps
+shifter, 7 levels of 35 ps           245 ps
+leading-zero count                   130 ps
+length select                        30 ps
+position add                         120 ps
+setup                                25 ps
+uncertainty                          30 ps
+total                                665 ps
+with 5% derate                       about 700 ps
+===================================  =========
+
+This leaves about 240 ps of the 937.5 ps period for wire and placement. If the
+first synthesis shows the loop above 850 ps, the loop is restructured in the
+RTL before any other work.
+
+Bank read path
+--------------
+
+A bank read leaves the macro 218 ps after its clock (240 ps with the 10%
+derate, an estimate). With 30 ps of uncertainty and 25 ps of setup, about
+640 ps remain for the read crossbar and the wire to the reader's register.
+
+Insertion delay and skew
+------------------------
+
+==================================  ==================  ==================
+item                                budget              limit
+==================================  ==================  ==================
+clk_sb insertion at SS              320 ps              350 ps
+clk_rec insertion at SS             within 20 ps of     within 40 ps of
+                                    clk_sb              clk_sb
+clk_ed insertion at SS              300 ps              350 ps
+skew within each domain             60 ps               80 ps
+==================================  ==================  ==================
+
+The farthest clk_sb sink is about 320 um of route from the gap's mouth, which
+sets its budget (R18).
+
+Hold cells
+----------
+
+Hold buffers and delay cells may take at most 10% of the standard-cell area,
+and the plan uses 8%, about 720 um2 of the 9,000 um2 estimate.
+
+============================  ==========  =========  ===================================================
+path group                    share       um2        basis
+============================  ==========  =========  ===================================================
+SRAM inputs                   3.5%        315        1,454 input pins, about 3.7 HB1xp67 cells each
+scan chains                   2.5%        225        about 14,000 flip-flops in 16 chains
+clk_sb to clk_rec             1%          90         about 400 refill port endpoints
+other paths                   1%          90
+total                         8%          720
+============================  ==========  =========  ===================================================
+
+The SRAM inputs take the largest share because the macro asks for 50 ps of
+hold at its pins and the fast corner's clock-to-output of the wrapper's
+input registers is small. The 15 ps early SRAM clock at FF reduces it, while
+a constant offset cannot hold at every corner (R17).
+
+Other budgets
+-------------
+
+=======================================  =================  ============
+item                                     budget             limit
+=======================================  =================  ============
+SLVT cells                               25% of cells       32%
+static IR drop at TT                     2.5% per rail      3%
+synthesized cells                        nearest 50,000     100,000
+=======================================  =================  ============
+
+Test
+====
+
+The design has full scan with 16 chains, balanced to within one flip-flop.
+Scan is inserted after placement by the project's own script, by location,
+because the flow's scan replacement fails on ASAP7. A chain crosses clock
+domains only through a lockup latch (DLLx1) and never ends on the first stage
+of a synchronizer. OpenSTA passes no clock edge through an ICG whose test
+enable is held at 1, so the flow's constraints leave scan_en and test_mode
+free and only the sign-off modes set them by case analysis (R16).
+
+Verification
+============
+
+Testbench
+---------
+
+The testbench is written from this specification and *Ports and registers*
+by an engineer other than the RTL's authors. It checks every refill output
+against a transaction-level reference model, checks every handshake, and
+ends with BENCH PASS. Its runs are listed below.
+
+==============  ======================================================================
+run             traffic
+==============  ======================================================================
+workload        sustained traffic of section Workload on every lane and port
+latency         single requests for resident rows
+spill           a small ring, 320 rows so that row numbers wrap, more live rows
+                than on-chip segments, reads out of order under eviction
+large_row       one row larger than the on-chip store, read from the ring and then
+                at its write front
+reset_ed        rst_ed_n alone in mid-traffic, then a transfer in the first cycle
+reset_sb        rst_sb_n alone in mid-traffic, then a transfer in the first cycle
+reset_rec       rst_rec_n alone in mid-traffic, then a request in the first cycle
+reset_ring      rst_ring_n alone in mid-traffic, then a frame in the first cycle
+collide         two ports on one row, a read at the write front, absent rows
+axi_error       write and read error responses
+ring_regs       every register through the ring, writes ignored while enabled
+wavefront       wavefront-dependent consumers on all four ports
+==============  ======================================================================
+
+Blocks with 0, 1 and 1024 levels, and levels of 32767 and -32768, appear in
+these runs.
+
+Model checking
+--------------
+
+The segment and row life cycle is model-checked in Murphi, and ``make
+model`` runs the two models outside CI. ``model/msg.m`` models the messages
+between the packers, allocator, row index, spill and fill engine, DRAM ring
+and engines, and checks ownership, data, order and deadlock. An unexpected
+message in any state is an error. ``model/index_pipe.m`` models the row-index
+pipeline cycle by cycle with its SRAM wrapper, state flip-flops and bypass,
+and checks that every operation sees the latest entry and that eviction never
+changes a held row. Each must finish within five minutes on 4 threads.
+
+================================  ================  ===================
+item                              message model     pipeline model
+================================  ================  ===================
+lanes                             2                 1
+row numbers                       4                 2
+segments                          3                 3
+words per segment                 2                 not modelled
+segments per row                  at most 2         at most 2
+ring slots per lane region        2                 not modelled
+engines, one per port             2                 2
+outstanding AXI writes            2, in order       not modelled
+quota, reserve, low watermark     1, 1 and 2        not modelled
+================================  ================  ===================
+
+The models found three faults, each now fixed in the rules above and each a
+case for the testbench.
+
+===  ===============  ===================================================================================
+id   model            case
+===  ===============  ===================================================================================
+C1   message model    An open row's only complete segment has been written, and eviction runs before
+                      the packer allocates the next segment. The tail was evicted and freed, and the
+                      packer then wrote the link of a segment that another row owned.
+C2   message model    A row ends with a partial segment and the next ROW_START follows at once in the
+                      same lane. The padded segment was pushed after the new row had taken its
+                      first_slot, so a reader of the new row from the ring got the old row's segment.
+P1   pipeline model   An eviction of row r is granted, and a take of r is granted in the next cycle.
+                      The eviction moved the head of a row that was already held.
+===  ===============  ===================================================================================
+
+The message model makes every row-index operation atomic, since the
+pipeline model covers their timing, and folds a bank write and its committed
+word count into one step. It has one fill region of one segment per engine.
+It leaves out AXI read errors, register access, resets, the ingress FIFOs,
+the bank arbiter and the refill output path, where ports always drain. An
+engine abandoned by a port reset reads to the end of its row like any other,
+so abandoning is covered as a normal read. Its wavefront consumer has one
+port per lane, and the eviction scan may pick any candidate. Dispatch with
+two requests per port and more engines than ports does not fit at this size
+and is left to the wavefront run. The pipeline model has one packer, two row
+numbers and no word counts, segments without contents, a ring write that
+completes at any time, and reader frees folded into reclaim. Any pending
+request may be granted in any legal cycle, which covers every fixed priority.
+
+The pipeline model ran to completion with no error (25,813,064 states in
+166 s). The message model at the size above did not finish within the
+five-minute limit. It was stopped at 300 s with 28.6 million states explored
+and states still queued, so it has not yet given a complete result and has
+to be cut down. Measured figures of the design are recorded in ``runs/``.
