@@ -1,0 +1,669 @@
+// Row index
+
+module sbuf_row_index #(
+  parameter NUM_ENGINES = 4
+) (
+  input  wire                     clk,
+  input  wire                     rst,
+  output wire                     index_ready,
+
+  // packer updates
+  input  wire [3:0]               pk_req,
+  output wire [3:0]               pk_gnt,
+  input  wire [7:0]               pk_op,
+  input  wire [31:0]              pk_row,
+  input  wire [31:0]              pk_frame,
+  input  wire [27:0]              pk_seg,
+  input  wire [63:0]              pk_slot,
+  input  wire [75:0]              pk_length,
+  input  wire [11:0]              pk_flags,
+
+  // engine take and refresh
+  input  wire [NUM_ENGINES-1:0]   ri_take_req,
+  input  wire [NUM_ENGINES-1:0]   ri_refresh_req,
+  input  wire [NUM_ENGINES*8-1:0] ri_take_row,
+  output wire [NUM_ENGINES-1:0]   ri_take_ack,
+  output wire [NUM_ENGINES-1:0]   ri_take_ok,
+  output wire [NUM_ENGINES-1:0]   ri_refresh_ack,
+  output wire [7:0]               ri_frame,
+  output wire [1:0]               ri_lane,
+  output wire [2:0]               ri_flags,
+  output wire [6:0]               ri_head_seg,
+  output wire                     ri_head_valid,
+  output wire [7:0]               ri_head_seq,
+  output wire [7:0]               ri_nseg,
+  output wire [15:0]              ri_first_slot,
+  output wire [18:0]              ri_length_bits,
+  output wire                     ri_open,
+
+  // engine done
+  input  wire [NUM_ENGINES-1:0]   ri_done_req,
+  input  wire [NUM_ENGINES*8-1:0] ri_done_row,
+  output wire [NUM_ENGINES-1:0]   ri_done_ack,
+
+  // eviction
+  input  wire [7:0]               free_count,
+  input  wire [7:0]               cfg_low_watermark,
+  input  wire [127:0]             seg_written,
+  output wire [6:0]               evict_link_seg,
+  input  wire [6:0]               evict_link_next,
+  output wire                     evict_free_valid,
+  output wire [6:0]               evict_free_seg,
+
+  // ring write errors
+  input  wire                     wr_err_req,
+  input  wire [7:0]               wr_err_row,
+  input  wire [15:0]              wr_err_slot,
+  output wire                     wr_err_gnt,
+
+  // ring reclaim
+  output wire                     reclaim_valid,
+  output wire [1:0]               reclaim_lane,
+  output wire [15:0]              reclaim_slot,
+  output wire [7:0]               oldest_row
+);
+
+  // Row states
+  localparam [1:0] ROW_FREE     = 2'd0;
+  localparam [1:0] ROW_OPEN     = 2'd1;
+  localparam [1:0] ROW_CLOSED   = 2'd2;
+  localparam [1:0] ROW_CONSUMED = 2'd3;
+
+  // Pipeline operations, of which packers send the first three
+  localparam [3:0] OP_START   = 4'd0;
+  localparam [3:0] OP_SEGMENT = 4'd1;
+  localparam [3:0] OP_CLOSE   = 4'd2;
+  localparam [3:0] OP_TAKE    = 4'd3;
+  localparam [3:0] OP_REFRESH = 4'd4;
+  localparam [3:0] OP_DONE    = 4'd5;
+  localparam [3:0] OP_EVICT   = 4'd6;
+  localparam [3:0] OP_BAD     = 4'd7;
+  localparam [3:0] OP_RECLAIM = 4'd8;
+
+  // Entry fields
+  localparam FRAME_LSB = 56;
+  localparam LANE_LSB  = 54;
+  localparam FLAGS_LSB = 51;
+  localparam HEAD_LSB  = 44;
+  localparam SEQ_LSB   = 36;
+  localparam NSEG_LSB  = 28;
+  localparam SLOT_LSB  = 12;
+
+  // Row flop arrays
+  reg [1:0] row_state [0:255];
+  reg       row_held   [0:255];
+  reg       row_onchip [0:255];
+
+  // Row flop update, applied a cycle after issue
+  reg        update_state_we;
+  reg        update_held_we;
+  reg [1:0]  update_state;
+  reg        update_held;
+  reg [7:0]  update_row;
+
+  // Clearing sweep after reset
+  reg       sweeping;
+  reg [7:0] sweep_row;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sweeping <= 1'b1;
+      sweep_row <= 8'd0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 8'd1;
+      if (sweep_row == 8'd255) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  assign index_ready = !sweeping;
+
+  // Pipeline registers
+  reg        p1_valid;
+  reg [3:0]  p1_op;
+  reg [2:0]  p1_client;
+  reg [7:0]  p1_row;
+  reg        p1_ok;
+  reg [1:0]  p1_state;
+  reg [52:0] p1_payload;
+  reg        p2_valid;
+  reg [3:0]  p2_op;
+  reg [2:0]  p2_client;
+  reg [7:0]  p2_row;
+  reg        p2_ok;
+  reg [1:0]  p2_state;
+  reg [52:0] p2_payload;
+  reg        p2_write;
+
+  // The write of the op in the modify stage takes the port, so nothing issues beside it
+  wire p2_may_write = p2_valid && p2_op != OP_TAKE && p2_op != OP_REFRESH && p2_op != OP_DONE && p2_op != OP_RECLAIM;
+  wire issue_open = !sweeping && !p2_may_write;
+
+  // Ring reclaim walks rows in order
+  reg  [7:0] oldest_q;
+  reg  [7:0] newest_q;
+  reg  [8:0] live_rows;
+  reg        reclaim_req;
+
+  // Eviction scan, newest row first
+  reg        scan_wait;
+  reg        scan_probed;
+  reg        scan_candidate;
+  reg  [7:0] scan_row;
+  wire       evict_active = free_count < cfg_low_watermark && live_rows != 9'd0;
+  wire [1:0] scan_state = row_state[scan_row];
+  wire       scan_eligible = (scan_state == ROW_OPEN || scan_state == ROW_CLOSED) && !row_held[scan_row] && row_onchip[scan_row];
+  wire       evict_req = evict_active && scan_probed && !scan_wait && scan_candidate;
+
+  // Engine requests, round robin. An engine holds its request until the response, so it is skipped while in flight.
+  reg  [NUM_ENGINES-1:0] engine_in_flight;
+
+  always @* begin : find_in_flight
+    integer engine;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      engine_in_flight[engine] = (p1_valid && (p1_op == OP_TAKE || p1_op == OP_REFRESH) && p1_client == engine[2:0])
+                                 || (p2_valid && (p2_op == OP_TAKE || p2_op == OP_REFRESH) && p2_client == engine[2:0]);
+    end
+  end
+
+  reg  [2:0]  engine_pointer;
+  reg         engine_found;
+  reg  [2:0]  engine_pick;
+  reg  [2:0]  engine_next;
+  reg         engine_done;
+  reg         engine_take;
+  reg  [7:0]  engine_take_row;
+  reg  [7:0]  engine_done_row;
+
+  // One-hot first request at or after the pointer, wrapping round
+  function [15:0] first_from;
+    input [15:0] request;
+    input [3:0]  pointer;
+    reg   [15:0] upper;
+    reg   [15:0] upper_seen;
+    reg   [15:0] all_seen;
+    begin
+      upper = request & ~((16'd1 << pointer) - 16'd1);
+      upper_seen = upper | (upper << 1);
+      upper_seen = upper_seen | (upper_seen << 2);
+      upper_seen = upper_seen | (upper_seen << 4);
+      upper_seen = upper_seen | (upper_seen << 8);
+      all_seen = request | (request << 1);
+      all_seen = all_seen | (all_seen << 2);
+      all_seen = all_seen | (all_seen << 4);
+      all_seen = all_seen | (all_seen << 8);
+      if (upper != 16'd0) begin
+        first_from = upper & ~(upper_seen << 1);
+      end else begin
+        first_from = request & ~(all_seen << 1);
+      end
+    end
+  endfunction
+
+  always @* begin : pick_engine
+    integer engine;
+    reg [15:0] request;
+    reg [15:0] pick;
+    request = 16'd0;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      request[engine] = !engine_in_flight[engine] && (ri_take_req[engine] || ri_refresh_req[engine] || ri_done_req[engine]);
+    end
+    pick = first_from(request, {1'b0, engine_pointer});
+    engine_found = request != 16'd0;
+    engine_pick = 3'd0;
+    engine_next = 3'd0;
+    engine_done = 1'b0;
+    engine_take = 1'b0;
+    engine_take_row = 8'd0;
+    engine_done_row = 8'd0;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      if (pick[engine]) begin
+        engine_pick = engine[2:0];
+        engine_next = (engine == NUM_ENGINES - 1) ? 3'd0 : engine[2:0] + 3'd1;
+      end
+      engine_done = engine_done | (pick[engine] && ri_done_req[engine]);
+      engine_take = engine_take | (pick[engine] && ri_take_req[engine]);
+      engine_take_row = engine_take_row | ({8{pick[engine]}} & ri_take_row[engine*8 +: 8]);
+      engine_done_row = engine_done_row | ({8{pick[engine]}} & ri_done_row[engine*8 +: 8]);
+    end
+  end
+
+  // Packer requests, round robin, with a start waiting for its row to be free
+  reg  [1:0] packer_pointer;
+  reg  [3:0] packer_ready;
+  reg        packer_found;
+  reg  [1:0] packer_pick;
+  reg  [1:0] packer_try;
+  reg  [3:0] start_free;
+
+  always @* begin : pick_packer
+    integer lane;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      packer_ready[lane] = pk_req[lane] && (pk_op[lane*2 +: 2] != OP_START[1:0] || start_free[lane]);
+    end
+    packer_found = 1'b0;
+    packer_pick = 2'd0;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      packer_try = packer_pointer + lane[1:0];
+      if (!packer_found && packer_ready[packer_try]) begin
+        packer_found = 1'b1;
+        packer_pick = packer_try;
+      end
+    end
+  end
+
+  // Client arbiter, in the order engines, packers, write errors, reclaim, eviction
+  reg        issue;
+  reg [3:0]  issue_op;
+  reg [2:0]  issue_client;
+  reg [7:0]  issue_row;
+  reg [52:0] issue_payload;
+  reg        grant_engine;
+  reg        grant_packer;
+  reg        grant_bad;
+  reg        grant_reclaim;
+  reg        grant_evict;
+
+  always @* begin
+    grant_engine = 1'b0;
+    grant_packer = 1'b0;
+    grant_bad = 1'b0;
+    grant_reclaim = 1'b0;
+    grant_evict = 1'b0;
+    issue_op = OP_TAKE;
+    issue_client = 3'd0;
+    issue_row = 8'd0;
+    issue_payload = 53'd0;
+    if (issue_open) begin
+      if (engine_found) begin
+        grant_engine = 1'b1;
+        issue_client = engine_pick;
+        if (engine_done) begin
+          issue_op = OP_DONE;
+          issue_row = engine_done_row;
+        end else begin
+          issue_op = engine_take ? OP_TAKE : OP_REFRESH;
+          issue_row = engine_take_row;
+        end
+      end else if (packer_found) begin
+        grant_packer = 1'b1;
+        issue_client = {1'b0, packer_pick};
+        issue_op = {2'b00, pk_op[packer_pick*2 +: 2]};
+        issue_row = pk_row[packer_pick*8 +: 8];
+        issue_payload = {pk_frame[packer_pick*8 +: 8], pk_slot[packer_pick*16 +: 16], pk_seg[packer_pick*7 +: 7],
+                         pk_length[packer_pick*19 +: 19], pk_flags[packer_pick*3 +: 3]};
+      end else if (wr_err_req) begin
+        grant_bad = 1'b1;
+        issue_op = OP_BAD;
+        issue_row = wr_err_row;
+        issue_payload = {8'd0, wr_err_slot, 29'd0};
+      end else if (reclaim_req) begin
+        grant_reclaim = 1'b1;
+        issue_op = OP_RECLAIM;
+        issue_row = oldest_q;
+      end else if (evict_req) begin
+        grant_evict = 1'b1;
+        issue_op = OP_EVICT;
+        issue_row = scan_row;
+      end
+    end
+    issue = grant_engine || grant_packer || grant_bad || grant_reclaim || grant_evict;
+  end
+
+  // Check a cycle ahead that each start finds its row free, counting the update in flight and a start issued now
+  always @(posedge clk) begin : check_starts
+    integer lane;
+    reg [7:0] row;
+    reg       free_now;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      row = pk_row[lane*8 +: 8];
+      free_now = (update_state_we && update_row == row) ? update_state == ROW_FREE : row_state[row] == ROW_FREE;
+      start_free[lane] <= !rst && pk_req[lane] && free_now && !(issue && issue_row == row) && !pk_gnt[lane];
+    end
+  end
+
+  genvar client;
+  generate
+    for (client = 0; client < NUM_ENGINES; client = client + 1) begin : g_engine_ack
+      assign ri_done_ack[client] = grant_engine && engine_pick == client && issue_op == OP_DONE;
+      assign ri_take_ack[client] = p2_valid && p2_op == OP_TAKE && p2_client == client;
+      assign ri_refresh_ack[client] = p2_valid && p2_op == OP_REFRESH && p2_client == client;
+      assign ri_take_ok[client] = p2_ok;
+    end
+    for (client = 0; client < 4; client = client + 1) begin : g_packer_gnt
+      assign pk_gnt[client] = grant_packer && packer_pick == client;
+    end
+  endgenerate
+
+  assign wr_err_gnt = grant_bad;
+
+  // Issue-time view of the row flops, including the update registered in the previous cycle
+  wire       update_hit = update_row == issue_row;
+  wire [1:0] issue_state = (update_state_we && update_hit) ? update_state : row_state[issue_row];
+  wire       issue_held = (update_held_we && update_hit) ? update_held : row_held[issue_row];
+  wire       take_ok = (issue_state == ROW_OPEN || issue_state == ROW_CLOSED) && !issue_held;
+
+  // Decide the state change at issue
+  reg        next_state_we;
+  reg        next_held_we;
+  reg [1:0]  next_state;
+  reg        next_held;
+
+  always @* begin
+    next_state_we = 1'b0;
+    next_held_we = 1'b0;
+    next_state = ROW_FREE;
+    next_held = 1'b0;
+    if (issue) begin
+      case (issue_op)
+        OP_START: begin
+          next_state_we = 1'b1;
+          next_state = ROW_OPEN;
+          next_held_we = 1'b1;
+        end
+        OP_CLOSE: begin
+          next_state_we = 1'b1;
+          next_state = ROW_CLOSED;
+        end
+        OP_TAKE: begin
+          next_held_we = take_ok;
+          next_held = 1'b1;
+        end
+        OP_DONE: begin
+          next_state_we = 1'b1;
+          next_state = ROW_CONSUMED;
+          next_held_we = 1'b1;
+        end
+        OP_RECLAIM: begin
+          next_state_we = 1'b1;
+          next_state = ROW_FREE;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Apply it a cycle later, so the arbiter does not drive the write decode of the arrays
+  always @(posedge clk) begin
+    if (rst) begin
+      update_state_we <= 1'b0;
+      update_held_we <= 1'b0;
+    end else begin
+      update_state_we <= next_state_we;
+      update_held_we <= next_held_we;
+    end
+    update_state <= next_state;
+    update_held <= next_held;
+    update_row <= issue_row;
+  end
+
+  always @(posedge clk) begin : update_arrays
+    integer row;
+    if (rst) begin
+      for (row = 0; row < 256; row = row + 1) begin
+        row_state[row] <= ROW_FREE;
+        row_held[row] <= 1'b0;
+      end
+    end else begin
+      if (update_state_we) begin
+        row_state[update_row] <= update_state;
+      end
+      if (update_held_we) begin
+        row_held[update_row] <= update_held;
+      end
+    end
+  end
+
+  // Oldest and newest rows
+  always @(posedge clk) begin
+    if (rst) begin
+      oldest_q <= 8'd0;
+      newest_q <= 8'd0;
+      live_rows <= 9'd0;
+      engine_pointer <= 3'd0;
+      packer_pointer <= 2'd0;
+    end else begin
+      if (grant_engine) begin
+        engine_pointer <= engine_next;
+      end
+      if (grant_packer) begin
+        packer_pointer <= packer_pick + 2'd1;
+      end
+      if (issue && issue_op == OP_START) begin
+        newest_q <= issue_row;
+        if (live_rows == 9'd0) begin
+          oldest_q <= issue_row;
+        end
+      end
+      if (grant_reclaim) begin
+        oldest_q <= oldest_q + 8'd1;
+      end
+      live_rows <= live_rows + {8'd0, issue && issue_op == OP_START} - {8'd0, grant_reclaim};
+    end
+  end
+
+  assign oldest_row = oldest_q;
+
+  // Pipeline advance
+  always @(posedge clk) begin
+    if (rst) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+    end else begin
+      p1_valid <= issue && issue_op != OP_DONE;
+      p2_valid <= p1_valid;
+    end
+    p1_op <= issue_op;
+    p1_client <= issue_client;
+    p1_row <= issue_row;
+    p1_ok <= issue_op != OP_TAKE || take_ok;
+    p1_state <= issue_state;
+    p1_payload <= issue_payload;
+    p2_op <= p1_op;
+    p2_client <= p1_client;
+    p2_row <= p1_row;
+    p2_ok <= p1_ok;
+    p2_state <= p1_state;
+    p2_payload <= p1_payload;
+  end
+
+  // Bypass of the write that reaches the macro after this read
+  reg        bypass_valid;
+  reg [7:0]  bypass_row;
+  reg [63:0] bypass_entry;
+  wire [63:0] sram_rdata;
+  wire [63:0] entry = (bypass_valid && bypass_row == p2_row) ? bypass_entry : sram_rdata;
+
+  // Current fields
+  wire [7:0]  entry_nseg = entry[NSEG_LSB +: 8];
+  wire [7:0]  entry_seq = entry[SEQ_LSB +: 8];
+  wire [6:0]  entry_head = entry[HEAD_LSB +: 7];
+  wire [11:0] entry_last = entry[11:0];
+  wire        entry_head_valid = entry_seq != entry_nseg;
+
+  // Payload fields
+  wire [7:0]  payload_frame = p2_payload[52:45];
+  wire [15:0] payload_slot = p2_payload[44:29];
+  wire [6:0]  payload_seg = p2_payload[28:22];
+  wire [18:0] payload_length = p2_payload[21:3];
+  wire [2:0]  payload_flags = p2_payload[2:0];
+
+  // The length is kept as the bits used in the last segment
+  wire [11:0] close_last = (payload_length == 19'd0) ? 12'd0 : ((payload_length[10:0] == 11'd0) ? 12'd2048 : {1'b0, payload_length[10:0]});
+
+  wire        p2_held = (update_held_we && update_row == p2_row) ? update_held : row_held[p2_row];
+
+  // An open row keeps its last segment, whose link the packer still writes. A take granted behind the eviction wins.
+  wire [7:0]  seq_next = entry_seq + 8'd1;
+  wire        evict_ok = entry_head_valid && seg_written[entry_head] && (p2_state == ROW_CLOSED || seq_next != entry_nseg)
+                         && !p2_held;
+
+  // A late write error may name a row number that now belongs to a later row, so check the slot range
+  wire [15:0] bad_offset = payload_slot - entry[SLOT_LSB +: 16];
+  wire        bad_ok = (p2_state == ROW_OPEN || p2_state == ROW_CLOSED) && bad_offset < {8'd0, entry_nseg};
+
+  // Modify. Eviction and error marking write the entry back even when unchanged, which keeps the port decision short.
+  reg  [63:0] entry_new;
+
+  always @* begin
+    entry_new = entry;
+    p2_write = 1'b0;
+    if (p2_valid) begin
+      case (p2_op)
+        OP_START: begin
+          entry_new = {payload_frame, p2_client[1:0], 3'd0, 7'd0, 8'd0, 8'd0, payload_slot, 12'd0};
+          p2_write = 1'b1;
+        end
+        OP_SEGMENT: begin
+          entry_new[NSEG_LSB +: 8] = entry_nseg + 8'd1;
+          if (!entry_head_valid) begin
+            entry_new[HEAD_LSB +: 7] = payload_seg;
+          end
+          p2_write = 1'b1;
+        end
+        OP_CLOSE: begin
+          entry_new[FLAGS_LSB +: 3] = entry[FLAGS_LSB +: 3] | payload_flags;
+          entry_new[11:0] = close_last;
+          p2_write = 1'b1;
+        end
+        OP_EVICT: begin
+          if (evict_ok) begin
+            entry_new[HEAD_LSB +: 7] = evict_link_next;
+            entry_new[SEQ_LSB +: 8] = seq_next;
+          end
+          p2_write = 1'b1;
+        end
+        OP_BAD: begin
+          entry_new[FLAGS_LSB + 1] = entry[FLAGS_LSB + 1] || bad_ok;
+          p2_write = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Free the evicted segment a cycle later
+  reg       evict_free_q;
+  reg [6:0] evict_seg_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      evict_free_q <= 1'b0;
+    end else begin
+      evict_free_q <= p2_valid && p2_op == OP_EVICT && evict_ok;
+    end
+    evict_seg_q <= entry_head;
+  end
+
+  assign evict_link_seg = entry_head;
+  assign evict_free_valid = evict_free_q;
+  assign evict_free_seg = evict_seg_q;
+
+  // Mirror the head in the on-chip flag a cycle late, because the modify stage checks the head itself
+  reg       onchip_we;
+  reg       onchip_value;
+  reg [7:0] onchip_row;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      onchip_we <= 1'b0;
+    end else begin
+      onchip_we <= p2_write;
+    end
+    onchip_value <= entry_new[SEQ_LSB +: 8] != entry_new[NSEG_LSB +: 8];
+    onchip_row <= p2_row;
+  end
+
+  always @(posedge clk) begin : update_onchip
+    integer row;
+    if (rst) begin
+      for (row = 0; row < 256; row = row + 1) begin
+        row_onchip[row] <= 1'b0;
+      end
+    end else if (onchip_we) begin
+      row_onchip[onchip_row] <= onchip_value;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bypass_valid <= 1'b0;
+    end else begin
+      bypass_valid <= p2_write;
+    end
+    bypass_row <= p2_row;
+    bypass_entry <= entry_new;
+  end
+
+  // Eviction scan probes a row, then evicts from it or steps to the next. The modify stage checks held again.
+  wire scan_result = p2_valid && p2_op == OP_EVICT;
+  wire [7:0] scan_offset = scan_row - oldest_q;
+  wire [7:0] window_size = newest_q - oldest_q;
+  wire       scan_in_window = scan_offset <= window_size;
+  wire       scan_step = (scan_result && !evict_ok) || (evict_active && scan_probed && !scan_wait && !scan_candidate);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      scan_wait <= 1'b0;
+      scan_probed <= 1'b0;
+      scan_row <= 8'd0;
+    end else begin
+      if (grant_evict) begin
+        scan_wait <= 1'b1;
+      end else if (scan_result) begin
+        scan_wait <= 1'b0;
+      end
+      scan_probed <= evict_active && !scan_step && !grant_evict && !scan_result;
+      if (!evict_active && !scan_wait) begin
+        scan_row <= newest_q;
+      end else if (scan_step) begin
+        scan_row <= (scan_row == oldest_q || !scan_in_window) ? newest_q : scan_row - 8'd1;
+      end
+    end
+    scan_candidate <= scan_eligible;
+  end
+
+  // Reclaim the oldest row once consumed, checked a cycle ahead
+  always @(posedge clk) begin
+    if (rst) begin
+      reclaim_req <= 1'b0;
+    end else begin
+      reclaim_req <= !grant_reclaim && live_rows != 9'd0 && row_state[oldest_q] == ROW_CONSUMED;
+    end
+  end
+
+  // Index SRAM
+  wire       sram_read = issue && issue_op != OP_DONE;
+  wire [7:0] sram_addr = sweeping ? sweep_row : (p2_write ? p2_row : issue_row);
+
+  sbuf_sram_256x64 u_index (
+    .clk(clk),
+    .rst(rst),
+    .ce(sweeping || p2_write || sram_read),
+    .we(sweeping || p2_write),
+    .addr(sram_addr),
+    .wdata(sweeping ? 64'd0 : entry_new),
+    .rdata(sram_rdata)
+  );
+
+  // Engine response fields
+  assign ri_frame = entry[FRAME_LSB +: 8];
+  assign ri_lane = entry[LANE_LSB +: 2];
+  assign ri_flags = entry[FLAGS_LSB +: 3];
+  assign ri_head_seg = entry_head;
+  assign ri_head_valid = entry_head_valid;
+  assign ri_head_seq = entry_seq;
+  assign ri_nseg = entry_nseg;
+  assign ri_first_slot = entry[SLOT_LSB +: 16];
+  assign ri_length_bits = (entry_nseg == 8'd0) ? 19'd0 : {entry_nseg - 8'd1 + {7'd0, entry_last[11]}, entry_last[10:0]};
+  assign ri_open = p2_state == ROW_OPEN;
+
+  // Ring reclaim result
+  assign reclaim_valid = p2_valid && p2_op == OP_RECLAIM;
+  assign reclaim_lane = entry[LANE_LSB +: 2];
+  assign reclaim_slot = entry[SLOT_LSB +: 16] + {8'd0, entry_nseg};
+
+endmodule

@@ -1,0 +1,306 @@
+// Segment allocator
+
+module sbuf_segment_alloc #(
+  parameter NUM_ENGINES = 4
+) (
+  input  wire                     clk,
+  input  wire                     rst,
+
+  // packer requests
+  input  wire [3:0]               alloc_req,
+  output wire [3:0]               alloc_gnt,
+  output wire [6:0]               alloc_seg,
+  input  wire [3:0]               alloc_prev_valid,
+  input  wire [27:0]              alloc_prev_seg,
+
+  // segments passed by engines
+  input  wire [NUM_ENGINES-1:0]   eng_free_req,
+  output wire [NUM_ENGINES-1:0]   eng_free_gnt,
+  input  wire [NUM_ENGINES*7-1:0] eng_free_seg,
+
+  // segments evicted by the row index
+  input  wire                     evict_free_valid,
+  input  wire [6:0]               evict_free_seg,
+
+  // ring write responses
+  input  wire                     wr_done_valid,
+  input  wire [6:0]               wr_done_seg,
+  input  wire [1:0]               wr_done_lane,
+  input  wire                     wr_done_ok,
+  output wire [127:0]             seg_written,
+
+  // link table reads
+  input  wire [NUM_ENGINES*7-1:0] link_rd_seg,
+  output wire [NUM_ENGINES*7-1:0] link_rd_next,
+  input  wire [6:0]               evict_link_seg,
+  output wire [6:0]               evict_link_next,
+
+  // quota and reserve
+  input  wire [7:0]               cfg_lane_quota,
+  input  wire [31:0]              lane_row,
+  input  wire [3:0]               lane_open,
+  input  wire [7:0]               oldest_row,
+
+  output wire [7:0]               free_count
+);
+
+  // Four segments stay free for the lane writing the oldest unconsumed row
+  localparam [7:0] RESERVE = 8'd4;
+
+  // Segment state
+  reg [127:0] free_map;
+  reg [127:0] passed;
+  reg [127:0] released;
+  reg [127:0] written;
+  reg [6:0]   link [0:127];
+  reg [7:0]   free_count_q;
+  reg [7:0]   unwritten [0:3];
+
+  // Candidate for the next grant, one per bank in turn
+  reg  [2:0] bank_pointer;
+  reg        candidate_valid;
+  reg  [6:0] candidate_seg;
+  reg  [7:0]  bank_free;
+  reg  [15:0] bank_hot;
+  reg  [15:0] slot_free;
+  reg  [15:0] slot_hot;
+  reg  [2:0]  pick_bank;
+  reg  [3:0]  pick_slot;
+  reg         pick_found;
+
+  // One-hot first request at or after the pointer, wrapping round
+  function [15:0] first_from;
+    input [15:0] request;
+    input [3:0]  pointer;
+    reg   [15:0] upper;
+    reg   [15:0] upper_seen;
+    reg   [15:0] all_seen;
+    begin
+      upper = request & ~((16'd1 << pointer) - 16'd1);
+      upper_seen = upper | (upper << 1);
+      upper_seen = upper_seen | (upper_seen << 2);
+      upper_seen = upper_seen | (upper_seen << 4);
+      upper_seen = upper_seen | (upper_seen << 8);
+      all_seen = request | (request << 1);
+      all_seen = all_seen | (all_seen << 2);
+      all_seen = all_seen | (all_seen << 4);
+      all_seen = all_seen | (all_seen << 8);
+      if (upper != 16'd0) begin
+        first_from = upper & ~(upper_seen << 1);
+      end else begin
+        first_from = request & ~(all_seen << 1);
+      end
+    end
+  endfunction
+
+  // Pick the next bank with a free segment, then its lowest free slot
+  always @* begin : pick_candidate
+    integer bank;
+    integer slot;
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      bank_free[bank] = 1'b0;
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        bank_free[bank] = bank_free[bank] | free_map[slot*8 + bank];
+      end
+    end
+    bank_hot = first_from({8'd0, bank_free}, {1'b0, bank_pointer});
+    pick_found = bank_free != 8'd0;
+    pick_bank = 3'd0;
+    slot_free = 16'd0;
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      if (bank_hot[bank]) begin
+        pick_bank = bank[2:0];
+      end
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        slot_free[slot] = slot_free[slot] | (bank_hot[bank] && free_map[slot*8 + bank]);
+      end
+    end
+    slot_hot = first_from(slot_free, 4'd0);
+    pick_slot = 4'd0;
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      if (slot_hot[slot]) begin
+        pick_slot = slot[3:0];
+      end
+    end
+  end
+
+  // Lane eligibility
+  reg  [3:0] lane_oldest;
+  reg  [3:0] lane_eligible;
+
+  always @* begin : check_lanes
+    integer lane;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      lane_oldest[lane] = lane_open[lane] && lane_row[lane*8 +: 8] == oldest_row;
+      if (lane_oldest[lane]) begin
+        lane_eligible[lane] = free_count_q != 8'd0;
+      end else begin
+        lane_eligible[lane] = unwritten[lane] < cfg_lane_quota && free_count_q > RESERVE;
+      end
+    end
+  end
+
+  // Grant one lane, round robin
+  reg  [1:0] lane_pointer;
+  reg  [3:0] grant;
+  reg  [1:0] grant_lane;
+  reg        grant_found;
+  reg  [1:0] lane_try;
+  wire       can_grant = candidate_valid;
+
+  always @* begin : pick_lane
+    integer step;
+    grant = 4'd0;
+    grant_lane = 2'd0;
+    grant_found = 1'b0;
+    for (step = 0; step < 4; step = step + 1) begin
+      lane_try = lane_pointer + step[1:0];
+      if (can_grant && !grant_found && alloc_req[lane_try] && lane_eligible[lane_try]) begin
+        grant[lane_try] = 1'b1;
+        grant_lane = lane_try;
+        grant_found = 1'b1;
+      end
+    end
+  end
+
+  assign alloc_gnt = grant;
+  assign alloc_seg = candidate_seg;
+
+  // Engine frees, one per cycle, round robin
+  reg  [2:0]             engine_pointer;
+  reg  [NUM_ENGINES-1:0] engine_grant;
+  reg  [6:0]             engine_seg;
+  reg  [2:0]             engine_next;
+  reg                    engine_found;
+
+  always @* begin : pick_engine
+    integer engine;
+    reg [15:0] request;
+    reg [15:0] pick;
+    request = 16'd0;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      request[engine] = eng_free_req[engine];
+    end
+    pick = first_from(request, {1'b0, engine_pointer});
+    engine_found = request != 16'd0;
+    engine_grant = {NUM_ENGINES{1'b0}};
+    engine_seg = 7'd0;
+    engine_next = 3'd0;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      engine_grant[engine] = pick[engine];
+      engine_seg = engine_seg | ({7{pick[engine]}} & eng_free_seg[engine*7 +: 7]);
+      if (pick[engine]) begin
+        engine_next = (engine == NUM_ENGINES - 1) ? 3'd0 : engine[2:0] + 3'd1;
+      end
+    end
+  end
+
+  assign eng_free_gnt = engine_grant;
+
+  // A segment is freed once it is both passed and released
+  // Take the granted engine free into a register and apply it a cycle later
+  reg         engine_free;
+  reg  [6:0]  freed_seg;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      engine_free <= 1'b0;
+    end else begin
+      engine_free <= engine_found;
+    end
+    freed_seg <= engine_seg;
+  end
+
+  wire        engine_free_now = engine_free && (released[freed_seg] || (wr_done_valid && wr_done_seg == freed_seg));
+  wire        done_free_now = wr_done_valid && (passed[wr_done_seg] || (engine_free && freed_seg == wr_done_seg))
+                              && !(engine_free_now && freed_seg == wr_done_seg);
+  wire [1:0]  frees = {1'b0, engine_free_now} + {1'b0, done_free_now} + {1'b0, evict_free_valid};
+  wire        granting = grant_found;
+  wire [6:0]  grant_prev = alloc_prev_seg[grant_lane*7 +: 7];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_map <= {128{1'b1}};
+      passed <= 128'd0;
+      released <= 128'd0;
+      written <= 128'd0;
+      free_count_q <= 8'd128;
+      bank_pointer <= 3'd0;
+      lane_pointer <= 2'd0;
+      engine_pointer <= 3'd0;
+      candidate_valid <= 1'b0;
+    end else begin
+      // The map lags a grant by one cycle, so no grant follows a grant
+      candidate_valid <= pick_found && !granting;
+      free_count_q <= free_count_q + {6'd0, frees} - {7'd0, granting};
+      if (granting) begin
+        free_map[candidate_seg] <= 1'b0;
+        passed[candidate_seg] <= 1'b0;
+        released[candidate_seg] <= 1'b0;
+        written[candidate_seg] <= 1'b0;
+        bank_pointer <= candidate_seg[2:0] + 3'd1;
+        lane_pointer <= grant_lane + 2'd1;
+      end
+      if (engine_found) begin
+        engine_pointer <= engine_next;
+      end
+      if (engine_free) begin
+        passed[freed_seg] <= !engine_free_now;
+        if (engine_free_now) begin
+          free_map[freed_seg] <= 1'b1;
+        end
+      end
+      if (wr_done_valid) begin
+        released[wr_done_seg] <= 1'b1;
+        written[wr_done_seg] <= wr_done_ok;
+        if (done_free_now) begin
+          free_map[wr_done_seg] <= 1'b1;
+          passed[wr_done_seg] <= 1'b0;
+        end
+      end
+      if (evict_free_valid) begin
+        free_map[evict_free_seg] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    candidate_seg <= {pick_slot, pick_bank};
+  end
+
+  // Unwritten segments per lane
+  genvar lane_index;
+  generate
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : g_unwritten
+      wire add = granting && grant_lane == lane_index;
+      wire remove = wr_done_valid && wr_done_lane == lane_index;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          unwritten[lane_index] <= 8'd0;
+        end else begin
+          unwritten[lane_index] <= unwritten[lane_index] + {7'd0, add} - {7'd0, remove};
+        end
+      end
+    end
+  endgenerate
+
+  // Link table
+  always @(posedge clk) begin
+    if (granting && alloc_prev_valid[grant_lane]) begin
+      link[grant_prev] <= candidate_seg;
+    end
+  end
+
+  genvar port;
+  generate
+    for (port = 0; port < NUM_ENGINES; port = port + 1) begin : g_link_read
+      assign link_rd_next[port*7 +: 7] = link[link_rd_seg[port*7 +: 7]];
+    end
+  endgenerate
+
+  assign evict_link_next = link[evict_link_seg];
+  assign seg_written = written;
+  assign free_count = free_count_q;
+
+endmodule
