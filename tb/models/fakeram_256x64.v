@@ -1,0 +1,27 @@
+// fakeram_256x64 bench model
+
+module fakeram_256x64 (
+    output reg [63:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [63:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [63:0] mem [0:255];
+
+    // Drive noise on rd_out after any cycle that is not a read, so a design
+    // that samples it at the wrong time sees wrong data instead of a stale word.
+    always @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {$urandom, $urandom};
+        end
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
