@@ -23,7 +23,7 @@ record() {
 
 # Start bench and mutants beside the flow
 echo "== function checks (lock, design, bench, mutants) in the background"
-signoff run signoff/sbuf.toml --only lock,design,bench,mutants --out "$out/function" > "$out/function.log" 2>&1 &
+signoff run signoff/sbuf.toml -j 6 --only lock,design,bench,mutants --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
 
 # Run the flow through global placement
