@@ -1,0 +1,74 @@
+# sbuf implementation flow
+
+export BUILD_DIR ?= build/sbuf
+export RTL_LIST ?= rtl/files.f
+export FLOW_SDC ?= constraints/sbuf_flow.sdc
+export NUM_ENGINES
+export THREADS
+export TMPDIR ?= /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+STAGE := flow/stage.sh
+COMMON := flow/config.tcl flow/kit.tcl
+TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
+RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
+
+.PHONY: synth floorplan pdn place scan cts route eco finish flow-to-place picture check-floorplan check-floorplan-bad
+
+# Stages, each rerun only when its inputs' content changes
+synth:
+	@$(STAGE) synth $(BUILD_DIR)/1_synth.v -- yosys -c flow/synth.tcl -- \
+	  flow/synth.tcl flow/unit_cells.py $(COMMON) $(RTL_LIST) $(RTL_FILES)
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl -- \
+	  flow/floorplan.tcl $(COMMON) $(BUILD_DIR)/1_synth.v
+
+pdn: floorplan
+	@$(STAGE) pdn $(BUILD_DIR)/3_pdn.odb -- $(OPENROAD) flow/pdn.tcl -- \
+	  flow/pdn.tcl $(COMMON) $(BUILD_DIR)/2_floorplan.odb
+
+place: pdn
+	@$(STAGE) place $(BUILD_DIR)/4_place.odb -- $(OPENROAD) flow/place.tcl -- \
+	  flow/place.tcl $(TIMED) $(BUILD_DIR)/3_pdn.odb
+
+scan: place
+	@$(STAGE) scan $(BUILD_DIR)/5_scan.odb -- $(OPENROAD) flow/scan.tcl -- \
+	  flow/scan.tcl $(TIMED) $(BUILD_DIR)/4_place.odb
+
+cts: scan
+	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb -- $(OPENROAD) flow/cts.tcl -- \
+	  flow/cts.tcl $(TIMED) $(BUILD_DIR)/5_scan.odb
+
+route: cts
+	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
+	  flow/route.tcl $(TIMED) $(BUILD_DIR)/6_cts.odb
+
+eco: route
+	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \
+	  flow/eco.tcl $(TIMED) $(BUILD_DIR)/7_route.odb
+
+finish: eco
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(TIMED) $(BUILD_DIR)/8_eco.odb
+
+# Placement with scan chains stitched, as CI runs it
+flow-to-place: scan
+
+# Draw the placed design
+picture: scan
+	$(OPENROAD) flow/picture.tcl
+	klayout -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd out=$(BUILD_DIR)/sbuf_placed.png -r flow/picture.py
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the check fails on a floorplan that breaks the targets
+check-floorplan-bad:
+	@if CHECK_LAYOUT=tests/cases/floorplan_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"; \
+	fi

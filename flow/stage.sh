@@ -1,0 +1,43 @@
+#!/bin/bash
+# Content-hashed flow stage
+set -euo pipefail
+
+# Split the arguments: name, output, then the command and the inputs, each after --
+name=$1
+output=$2
+shift 3
+command=()
+while [ "$1" != "--" ]; do
+  command+=("$1")
+  shift
+done
+shift
+build=${BUILD_DIR:-build/sbuf}
+mkdir -p "$build/logs"
+
+# Hash every input file and the settings that reach the tools
+hash=$( { sha256sum "$@"; echo "NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_SDC:-}"; } | sha256sum | cut -d' ' -f1)
+stamp=$build/$name.sha
+if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+  echo "== $name: inputs unchanged, $output kept"
+  exit 0
+fi
+
+# Run the stage, keeping its log
+rm -f "$stamp"
+log=$build/logs/$name.log
+echo "== $name: running, log in $log"
+start=$(date +%s)
+if ! "${command[@]}" > "$log" 2>&1; then
+  echo "== $name: FAILED after $(( $(date +%s) - start )) s"
+  grep -E "^(\[ERROR|Error|ERROR)" "$log" | head -20 || true
+  tail -n 20 "$log"
+  exit 1
+fi
+if [ ! -f "$output" ]; then
+  echo "== $name: FAILED, no $output"
+  exit 1
+fi
+echo "$hash" > "$stamp"
+echo "== $name: done in $(( $(date +%s) - start )) s"
+grep -E "^(synth|floorplan|scan|place|pdn|cts|route|eco|finish):" "$log" || true
