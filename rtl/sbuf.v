@@ -781,7 +781,6 @@ module sbuf #(
     .clk(clk_sb),
     .rst(rst_sb),
     .rst_port(rst_port_sb),
-    .core_ready(core_ready),
     .port_req_valid(port_req_valid),
     .port_req_row(port_req_row),
     .port_req_ready(port_req_ready),
@@ -800,8 +799,7 @@ module sbuf #(
     .port_data_ready(port_data_ready),
     .port_data(port_data),
     .port_tag(port_tag),
-    .port_last(port_last),
-    .row_delivered(row_delivered)
+    .port_last(port_last)
   );
 
   sbuf_refill_port u_port0 (
@@ -827,7 +825,8 @@ module sbuf #(
     .port_data_ready(port_data_ready[0]),
     .port_data(port_data[31:0]),
     .port_tag(port_tag[7:0]),
-    .port_last(port_last[0])
+    .port_last(port_last[0]),
+    .row_served(row_delivered[0])
   );
 
   sbuf_refill_port u_port1 (
@@ -853,7 +852,8 @@ module sbuf #(
     .port_data_ready(port_data_ready[1]),
     .port_data(port_data[63:32]),
     .port_tag(port_tag[15:8]),
-    .port_last(port_last[1])
+    .port_last(port_last[1]),
+    .row_served(row_delivered[1])
   );
 
   sbuf_refill_port u_port2 (
@@ -879,7 +879,8 @@ module sbuf #(
     .port_data_ready(port_data_ready[2]),
     .port_data(port_data[95:64]),
     .port_tag(port_tag[23:16]),
-    .port_last(port_last[2])
+    .port_last(port_last[2]),
+    .row_served(row_delivered[2])
   );
 
   sbuf_refill_port u_port3 (
@@ -905,7 +906,8 @@ module sbuf #(
     .port_data_ready(port_data_ready[3]),
     .port_data(port_data[127:96]),
     .port_tag(port_tag[31:24]),
-    .port_last(port_last[3])
+    .port_last(port_last[3]),
+    .row_served(row_delivered[3])
   );
 
   // Register ring

@@ -482,8 +482,11 @@ module sbuf_packer (
         tail_valid <= 1'b0;
         word_index <= 4'd0;
       end
-      if (write_done) begin
+      // Count only whole words of the open row; the closing words become readable through the row length
+      if (write_done && head_kind != Q_END) begin
         commit_q <= commit_q + 12'd1;
+      end
+      if (write_done) begin
         word_index <= word_index + 4'd1;
         seg_fresh <= 1'b0;
         if (head_kind == Q_END) begin

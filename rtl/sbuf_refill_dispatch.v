@@ -6,7 +6,6 @@ module sbuf_refill_dispatch #(
   input  wire                      clk,
   input  wire                      rst,
   input  wire                      rst_port,
-  input  wire                      core_ready,
 
   // Requests from the ports
   input  wire [3:0]                port_req_valid,
@@ -33,14 +32,10 @@ module sbuf_refill_dispatch #(
   input  wire [3:0]                port_data_ready,
   output wire [127:0]              port_data,
   output wire [31:0]               port_tag,
-  output wire [3:0]                port_last,
-
-  // Rows delivered, one pulse per port
-  output wire [3:0]                row_delivered
+  output wire [3:0]                port_last
 );
 
   localparam NEXT_LIMIT = NUM_ENGINES - 4;
-  localparam [7:0] TAG_ROW_END = 8'h06;
 
   // Request slots, two per port (slot 2p+s)
   reg [7:0] slot_valid;
@@ -110,9 +105,9 @@ module sbuf_refill_dispatch #(
   end
 
   // Eligible requests, held ones and new ones
-  wire       dispatch_on = core_ready & ~rst_port;
-  wire [7:0] held_eligible = slot_valid & ~slot_sent & ~row_busy & (is_head | {8{next_allowed}}) & {8{dispatch_on}};
-  wire [7:0] new_eligible = insert & ~new_row_busy & (is_head | {8{next_allowed}}) & {8{dispatch_on}};
+  // Only the ports look at CTRL.ENABLE. A request they have accepted is dispatched whatever it is now.
+  wire [7:0] held_eligible = slot_valid & ~slot_sent & ~row_busy & (is_head | {8{next_allowed}}) & {8{~rst_port}};
+  wire [7:0] new_eligible = insert & ~new_row_busy & (is_head | {8{next_allowed}}) & {8{~rst_port}};
 
   // Pick the oldest eligible request
   reg [7:0] held_pick;
@@ -214,15 +209,6 @@ module sbuf_refill_dispatch #(
 
   // Retire the current slot when its last element leaves
   wire [3:0] retire = out_valid & port_data_ready & out_last;
-
-  reg [3:0] delivered;
-  always @(*) begin : deliveries
-    integer p;
-    for (p = 0; p < 4; p = p + 1) begin
-      delivered[p] = retire[p] & (out_tag[p*8 +: 8] == TAG_ROW_END);
-    end
-  end
-  assign row_delivered = delivered;
 
   // Slot state
   always @(posedge clk) begin : slots

@@ -29,9 +29,13 @@ module sbuf_refill_port (
   output wire         port_data_ready,
   input  wire [31:0]  port_data,
   input  wire [7:0]   port_tag,
-  input  wire         port_last
+  input  wire         port_last,
+
+  // Row delivered, one clk_sb pulse
+  output wire         row_served
 );
 
+  localparam [7:0] TAG_ROW_END = 8'h06;
 
   // Reset of the clk_rec side
   // The clk_sb reset is seen directly as well, so the clk_rec side never runs against a write
@@ -55,11 +59,20 @@ module sbuf_refill_port (
       req_valid_q <= 1'b0;
       ready_q <= 1'b0;
       ready_seen <= 1'b0;
-      rec_toggle <= 1'b0;
     end else begin
       req_valid_q <= refill_req_valid;
       ready_q <= core_ready & (ready_q ? port_req_idle : port_req_ready);
       ready_seen <= ready_q;
+    end
+  end
+
+  // Mark the clk_rec phase
+  // The toggle is reset by the clk_rec copy of the port reset alone, so it still runs on the first edge of a
+  // reset, where a beat presented before it can transfer.
+  always @(posedge clk_rec) begin
+    if (rst_port_rec) begin
+      rec_toggle <= 1'b0;
+    end else begin
       rec_toggle <= ~rec_toggle;
     end
   end
@@ -71,11 +84,7 @@ module sbuf_refill_port (
   // so a captured request is passed exactly once.
   reg toggle_sb;
   always @(posedge clk_sb) begin
-    if (rst_port_sb) begin
-      toggle_sb <= 1'b0;
-    end else begin
-      toggle_sb <= rec_toggle;
-    end
+    toggle_sb <= rec_toggle;
   end
 
   wire first_half = rec_toggle ^ toggle_sb;
@@ -159,6 +168,21 @@ module sbuf_refill_port (
     rsp_data <= {entry1[31:0], entry0[31:0]};
     rsp_tag <= {entry1[39:32], entry0[39:32]};
   end
+
+  // Count a row when its ROW_END beat transfers
+  wire [7:0] last_tag = rsp_valid[1] ? rsp_tag[15:8] : rsp_tag[7:0];
+  wire       end_transfer = (rsp_valid != 2'b00) & refill_rsp_ready & rsp_last & (last_tag == TAG_ROW_END);
+  reg        served_rec;
+
+  always @(posedge clk_rec) begin
+    if (rst_port_rec) begin
+      served_rec <= 1'b0;
+    end else begin
+      served_rec <= end_transfer;
+    end
+  end
+
+  assign row_served = served_rec & first_half;
 
   assign refill_rsp_data = rsp_data;
   assign refill_rsp_tag = rsp_tag;

@@ -32,10 +32,19 @@ module sbuf_ring_node #(
   reg  [7:0]  out_q;
   wire        ack_ring;
 
+  // Register the ring input at the edge
+  // The input register has no reset, so a header that arrives while the node's reset synchronizer is still releasing
+  // is held and seen in the first cycle out of reset.
+  reg  [7:0]  in_q;
+
+  always @(posedge clk_ring) begin
+    in_q <= ring_in;
+  end
+
   // Track byte positions of passing frames
-  wire header = position == 3'd0 && ring_in[7];
-  wire gap = position == 3'd0 && !ring_in[7];
-  wire take = header && !ring_in[6] && ring_in[4:0] == NODE_ID && !busy && !ack_ring;
+  wire header = position == 3'd0 && in_q[7];
+  wire gap = position == 3'd0 && !in_q[7];
+  wire take = header && !in_q[6] && in_q[4:0] == NODE_ID && !busy && !ack_ring;
   wire frame_end = own && position == 3'd5;
 
   always @(posedge clk_ring) begin
@@ -61,7 +70,7 @@ module sbuf_ring_node #(
 
   always @(posedge clk_ring) begin
     if (take) begin
-      write_q <= ring_in[5];
+      write_q <= in_q[5];
     end
   end
 
@@ -76,7 +85,7 @@ module sbuf_ring_node #(
   );
 
   always @(posedge frame_clk) begin
-    frame_q <= {frame_q[31:0], ring_in};
+    frame_q <= {frame_q[31:0], in_q};
   end
 
   // Run the four-phase handshake into clk_sb
@@ -172,7 +181,7 @@ module sbuf_ring_node #(
     end else if (take || own) begin
       out_q <= IDLE;
     end else begin
-      out_q <= ring_in;
+      out_q <= in_q;
     end
   end
 

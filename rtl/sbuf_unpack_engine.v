@@ -99,6 +99,7 @@ module sbuf_unpack_engine (
   localparam [1:0] KIND_EOB   = 2'd2;
 
   localparam OUT_DEPTH = 4;
+  localparam WINDOW_WORDS = 3;
 
   reg [2:0]   state;
   reg [7:0]   row;
@@ -132,24 +133,15 @@ module sbuf_unpack_engine (
   reg [3:0]   fill_busy;
   reg [1:0]   inflight;
 
-  // Prefetch queue and window
-  reg [127:0] prefetch0;
-  reg [127:0] prefetch1;
-  reg [127:0] prefetch2;
-  reg [127:0] prefetch3;
-  reg [1:0]   prefetch_rd;
-  reg [1:0]   prefetch_wr;
-  reg [2:0]   prefetch_count;
-  reg [127:0] win0;
-  reg [127:0] win1;
-  reg [127:0] win2;
-  reg [1:0]   win_count;
+  // Window
+  wire [WINDOW_WORDS*128-1:0] window;
+  reg [2:0]   win_count;
   reg [12:0]  word_base;
 
   // Decode loop
   reg [7:0]   pos;
+  reg [7:0]   pos_n;
   reg         expect_mode;
-  reg [18:0]  block_end;
 
   // Extract stage
   reg [1:0]   s1_count;
@@ -178,18 +170,21 @@ module sbuf_unpack_engine (
   assign ri_done_row = row;
 
   // Select the lane of the row
-  wire [1:0]  lane_select = take_load ? ri_lane : lane;
-  wire [7:0]  lane_row_now = lane_row[lane_select*8 +: 8];
-  wire        lane_match = lane_open[lane_select] & (lane_row_now == row);
-  wire [11:0] lane_commit_now = lane_commit_words[lane_select*12 +: 12];
+  wire [7:0]  lane_row_now = lane_row[lane*8 +: 8];
+  wire        lane_match = lane_open[lane] & (lane_row_now == row);
+  wire [11:0] lane_commit_now = lane_commit_words[lane*12 +: 12];
 
-  // Hold the last count seen while the row was open, because the lane counts for its next row after closing
+  // Hold the last count seen while the row was open, because the lane counts for its next row after closing.
+  // The take itself only starts the count at zero, which keeps the late row-index fields off the lane compare.
   always @(posedge clk) begin
-    lane_open_q <= lane_match;
-    if (lane_match) begin
-      commit_q <= lane_commit_now;
-    end else if (take_load) begin
+    if (take_load) begin
+      lane_open_q <= ri_open;
       commit_q <= 12'd0;
+    end else begin
+      lane_open_q <= lane_match;
+      if (lane_match) begin
+        commit_q <= lane_commit_now;
+      end
     end
   end
 
@@ -255,19 +250,16 @@ module sbuf_unpack_engine (
   assign link_rd_seg = cur_seg;
 
   // Issue word reads
-  wire [3:0] reserved = {2'd0, win_count} + {1'b0, prefetch_count} + {2'd0, inflight};
+  wire [3:0] reserved = {1'b0, win_count} + {2'd0, inflight};
   wire       ring_word_ready = fill_busy[seg_index[1:0]] & fl_done[seg_index[1:0]] & (fill_next > seg_index);
-  wire       fetch_want = (state == RUN) & seg_ready & word_available & (reserved < 4'd7);
+  wire       fetch_want = (state == RUN) & seg_ready & word_available & (reserved < WINDOW_WORDS);
   assign fb_req = fetch_want & seg_ring & ring_word_ready;
   assign fb_addr = {seg_index[1:0], fetch_word[3:0]};
   wire       seg_last_word = (fetch_word[3:0] == 4'hf);
   wire       ring_pass = fb_req & fb_gnt & seg_last_word;
 
-  // Ask for word 0 of a resident closed row in the cycle that answers the take.
-  // The same address is asked for from the registered entry afterwards, so the request holds until granted.
-  wire first_word_early = take_load & ri_head_valid & (ri_head_seq == 8'd0) & ~ri_open & (ri_length_bits != 19'd0);
-  assign br_req = (fetch_want & ~seg_ring) | first_word_early;
-  assign br_addr = first_word_early ? {ri_head_seg, 4'd0} : {cur_seg, fetch_word[3:0]};
+  assign br_req = fetch_want & ~seg_ring;
+  assign br_addr = {cur_seg, fetch_word[3:0]};
   wire       fetch_gnt = (br_req & br_gnt) | (fb_req & fb_gnt);
 
   // Request fills ahead of the walk
@@ -310,7 +302,7 @@ module sbuf_unpack_engine (
       inflight <= 2'd0;
     end else begin
       if (take_load) begin
-        fetch_word <= {12'd0, fetch_gnt};
+        fetch_word <= 13'd0;
         fill_next <= 9'd0;
         seg_ready <= ri_head_valid & (ri_head_seq == 8'd0);
         seg_ring <= 1'b0;
@@ -368,101 +360,50 @@ module sbuf_unpack_engine (
   // Returned words
   wire         word_valid = br_rvalid | fb_rvalid;
   wire [127:0] word_data = br_rvalid ? br_rdata : fb_rdata;
-  wire         fetch_complete = closed & (fetch_word >= nwords) & (inflight == 2'd0) & (prefetch_count == 3'd0) & ~word_valid;
+  wire         fetch_complete = closed & (fetch_word >= nwords) & (inflight == 2'd0) & ~word_valid;
 
   // Window shift and fill
-  wire         win_shift = pos[7];
-  wire [1:0]   win_kept = win_count - {1'b0, win_shift};
-  wire         win_room = (win_kept != 2'd3);
-  wire         from_prefetch = win_room & (prefetch_count != 3'd0);
-  wire         from_read = win_room & (prefetch_count == 3'd0) & word_valid;
-  wire         from_zero = win_room & fetch_complete & (state == RUN);
-  wire         win_push = from_prefetch | from_read | from_zero;
-  reg  [127:0] prefetch_head;
-  always @(*) begin
-    case (prefetch_rd)
-      2'd0: prefetch_head = prefetch0;
-      2'd1: prefetch_head = prefetch1;
-      2'd2: prefetch_head = prefetch2;
-      default: prefetch_head = prefetch3;
-    endcase
-  end
-  wire [127:0] win_new = from_prefetch ? prefetch_head : (from_read ? word_data : 128'd0);
-  wire         prefetch_push = word_valid & ~from_read;
-  wire         prefetch_pop = from_prefetch;
+  // Reads are asked for only while the window has room for them, so a returned word always finds a slot.
+  // Zero words follow the last word of a closed row, so the last records can be aligned.
+  wire [7:0]   pos_aux = ~pos_n;
+  wire         win_shift = pos_aux[7];
+  wire [2:0]   win_kept = win_count - {2'd0, win_shift};
+  wire         from_zero = (win_kept != WINDOW_WORDS) & fetch_complete & (state == RUN);
+  wire         win_push = word_valid | from_zero;
+  wire [127:0] win_new = word_valid ? word_data : 128'd0;
 
-  // Gate the window and the prefetch queue
-  wire win0_load = win_shift | (win_push & (win_kept == 2'd0));
-  wire win1_load = win_shift | (win_push & (win_kept == 2'd1));
-  wire win2_load = win_push & (win_kept == 2'd2);
-  wire win0_clk;
-  wire win1_clk;
-  wire win2_clk;
-  sbuf_clock_gate u_gate_win0 (.clk(clk), .enable(win0_load), .scan_en(scan_en), .gclk(win0_clk));
-  sbuf_clock_gate u_gate_win1 (.clk(clk), .enable(win1_load), .scan_en(scan_en), .gclk(win1_clk));
-  sbuf_clock_gate u_gate_win2 (.clk(clk), .enable(win2_load), .scan_en(scan_en), .gclk(win2_clk));
+  // Hold the window words, shifted down as the position passes a word
+  genvar slot;
+  generate
+    for (slot = 0; slot < WINDOW_WORDS; slot = slot + 1) begin : g_window
+      wire        push_here = win_push & (win_kept == slot);
+      wire        word_clk;
+      reg [127:0] word;
 
-  always @(posedge win0_clk) begin
-    if (win_push & (win_kept == 2'd0)) begin
-      win0 <= win_new;
-    end else begin
-      win0 <= win1;
+      if (slot == WINDOW_WORDS - 1) begin : g_last
+        sbuf_clock_gate u_gate (.clk(clk), .enable(push_here), .scan_en(scan_en), .gclk(word_clk));
+
+        always @(posedge word_clk) begin
+          word <= win_new;
+        end
+      end else begin : g_inner
+        sbuf_clock_gate u_gate (.clk(clk), .enable(win_shift | push_here), .scan_en(scan_en), .gclk(word_clk));
+
+        always @(posedge word_clk) begin
+          word <= push_here ? win_new : window[128*(slot+1) +: 128];
+        end
+      end
+
+      assign window[128*slot +: 128] = word;
     end
-  end
-
-  always @(posedge win1_clk) begin
-    if (win_push & (win_kept == 2'd1)) begin
-      win1 <= win_new;
-    end else begin
-      win1 <= win2;
-    end
-  end
-
-  always @(posedge win2_clk) begin
-    win2 <= win_new;
-  end
-
-  wire prefetch0_clk;
-  wire prefetch1_clk;
-  wire prefetch2_clk;
-  wire prefetch3_clk;
-  sbuf_clock_gate u_gate_prefetch0 (.clk(clk), .enable(prefetch_push & (prefetch_wr == 2'd0)), .scan_en(scan_en), .gclk(prefetch0_clk));
-  sbuf_clock_gate u_gate_prefetch1 (.clk(clk), .enable(prefetch_push & (prefetch_wr == 2'd1)), .scan_en(scan_en), .gclk(prefetch1_clk));
-  sbuf_clock_gate u_gate_prefetch2 (.clk(clk), .enable(prefetch_push & (prefetch_wr == 2'd2)), .scan_en(scan_en), .gclk(prefetch2_clk));
-  sbuf_clock_gate u_gate_prefetch3 (.clk(clk), .enable(prefetch_push & (prefetch_wr == 2'd3)), .scan_en(scan_en), .gclk(prefetch3_clk));
-
-  always @(posedge prefetch0_clk) begin
-    prefetch0 <= word_data;
-  end
-
-  always @(posedge prefetch1_clk) begin
-    prefetch1 <= word_data;
-  end
-
-  always @(posedge prefetch2_clk) begin
-    prefetch2 <= word_data;
-  end
-
-  always @(posedge prefetch3_clk) begin
-    prefetch3 <= word_data;
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst | take_load) begin
-      prefetch_rd <= 2'd0;
-      prefetch_wr <= 2'd0;
-      prefetch_count <= 3'd0;
-      win_count <= 2'd0;
+      win_count <= 3'd0;
       word_base <= 13'd0;
     end else begin
-      if (prefetch_push) begin
-        prefetch_wr <= prefetch_wr + 2'd1;
-      end
-      if (prefetch_pop) begin
-        prefetch_rd <= prefetch_rd + 2'd1;
-      end
-      prefetch_count <= prefetch_count + {2'd0, prefetch_push} - {2'd0, prefetch_pop};
-      win_count <= win_kept + {1'b0, win_push};
+      win_count <= win_kept + {2'd0, win_push};
       if (win_shift) begin
         word_base <= word_base + 13'd1;
       end
@@ -472,7 +413,10 @@ module sbuf_unpack_engine (
   // Decode loop
   // Only the 17 bits that the count needs are aligned here, coarse shifts first. The position never
   // exceeds 191, so bits 7 and 6 form one three-way select.
-  wire [255:0] window_pair = {win0, win1};
+  // Bit 0 of the pair is never reached, because a field starting at 191 ends at bit 254
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [255:0] window_pair = {window[127:0], window[255:128]};
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [79:0]  loop_s6 = pos[7] ? window_pair[127:48] : (pos[6] ? window_pair[191:112] : window_pair[255:176]);
   wire [47:0]  loop_s5 = pos[5] ? loop_s6[47:0] : loop_s6[79:32];
   wire [31:0]  loop_s4 = pos[4] ? loop_s5[31:0] : loop_s5[47:16];
@@ -482,25 +426,42 @@ module sbuf_unpack_engine (
   wire [16:0]  lead = pos[0] ? loop_s1[16:0] : loop_s1[17:1];
 
   // Align the 64-bit field beside the loop
-  wire [126:0] field_s6 = pos[7] ? window_pair[127:1] : (pos[6] ? window_pair[191:65] : window_pair[255:129]);
-  wire [94:0]  field_s5 = pos[5] ? field_s6[94:0] : field_s6[126:32];
-  wire [78:0]  field_s4 = pos[4] ? field_s5[78:0] : field_s5[94:16];
-  wire [70:0]  field_s3 = pos[3] ? field_s4[70:0] : field_s4[78:8];
-  wire [66:0]  field_s2 = pos[2] ? field_s3[66:0] : field_s3[70:4];
-  wire [64:0]  field_s1 = pos[1] ? field_s2[64:0] : field_s2[66:2];
-  wire [63:0]  field = pos[0] ? field_s1[63:0] : field_s1[64:1];
+  wire [126:0] field_s6 = pos_aux[7] ? window_pair[127:1] : (pos_aux[6] ? window_pair[191:65] : window_pair[255:129]);
+  wire [94:0]  field_s5 = pos_aux[5] ? field_s6[94:0] : field_s6[126:32];
+  wire [78:0]  field_s4 = pos_aux[4] ? field_s5[78:0] : field_s5[94:16];
+  wire [70:0]  field_s3 = pos_aux[3] ? field_s4[70:0] : field_s4[78:8];
+  wire [66:0]  field_s2 = pos_aux[2] ? field_s3[66:0] : field_s3[70:4];
+  wire [64:0]  field_s1 = pos_aux[1] ? field_s2[64:0] : field_s2[66:2];
+  wire [63:0]  field = pos_aux[0] ? field_s1[63:0] : field_s1[64:1];
   wire         eob_bit = field[32];
 
+  // Find the first one in each nibble of the first 16 bits
+  // The count is split by nibble, so no path runs through a 16-bit priority chain.
+  reg [15:0] first_in_nibble;
+  reg [3:0]  nibble_any;
+  always @(*) begin : nibbles
+    integer k;
+    for (k = 0; k < 4; k = k + 1) begin
+      nibble_any[k] = |lead[16-4*k -: 4];
+      first_in_nibble[4*k] = lead[16-4*k];
+      first_in_nibble[4*k+1] = ~lead[16-4*k] & lead[15-4*k];
+      first_in_nibble[4*k+2] = ~lead[16-4*k] & ~lead[15-4*k] & lead[14-4*k];
+      first_in_nibble[4*k+3] = ~lead[16-4*k] & ~lead[15-4*k] & ~lead[14-4*k] & lead[13-4*k];
+    end
+  end
+
   // Count leading zeros as a one-hot code
-  reg  [16:0]  zeros_onehot;
-  reg  [4:0]   zeros;
+  wire        lead_zero = ~|nibble_any;
+  wire [16:0] zeros_onehot;
+  assign zeros_onehot[3:0] = first_in_nibble[3:0];
+  assign zeros_onehot[7:4] = {4{~nibble_any[0]}} & first_in_nibble[7:4];
+  assign zeros_onehot[11:8] = {4{~|nibble_any[1:0]}} & first_in_nibble[11:8];
+  assign zeros_onehot[15:12] = {4{~|nibble_any[2:0]}} & first_in_nibble[15:12];
+  assign zeros_onehot[16] = lead_zero;
+
+  reg [4:0] zeros;
   always @(*) begin : zero_count
     integer j;
-    zeros_onehot[0] = lead[16];
-    for (j = 1; j < 16; j = j + 1) begin
-      zeros_onehot[j] = lead[16-j] & ~|(lead >> (17 - j));
-    end
-    zeros_onehot[16] = ~|lead[16:1];
     zeros = 5'd0;
     for (j = 0; j < 17; j = j + 1) begin
       zeros = zeros | ({5{zeros_onehot[j]}} & j[4:0]);
@@ -509,45 +470,57 @@ module sbuf_unpack_engine (
 
   // Select the next position
   // Every code length 2z+1 is odd, so bit 0 of the next position is the inverse of bit 0 now, and
-  // each candidate pos + 2z + 1 is formed from the position alone. The count then selects a finished sum.
-  reg [6:0] code_pos_upper;
-  reg [6:0] candidate;
-  always @(*) begin : next_position
+  // each candidate pos + 2z + 1 is formed from the position alone. Each nibble selects among its own
+  // four finished sums, and a two-level tree on the nibbles that hold a one picks the result.
+  reg [118:0] candidate;
+  reg [27:0]  nibble_pos;
+  always @(*) begin : candidates
     integer j;
-    code_pos_upper = 7'd0;
+    integer k;
     for (j = 0; j < 17; j = j + 1) begin
-      candidate = {1'b0, pos[6:1]} + {6'd0, pos[0]} + j[6:0];
-      code_pos_upper = code_pos_upper | ({7{zeros_onehot[j]}} & candidate);
+      candidate[7*j +: 7] = {1'b0, pos_aux[6:1]} + {6'd0, pos_aux[0]} + j[6:0];
+    end
+    for (k = 0; k < 4; k = k + 1) begin
+      nibble_pos[7*k +: 7] = ({7{first_in_nibble[4*k]}} & candidate[28*k +: 7])
+                           | ({7{first_in_nibble[4*k+1]}} & candidate[28*k+7 +: 7])
+                           | ({7{first_in_nibble[4*k+2]}} & candidate[28*k+14 +: 7])
+                           | ({7{first_in_nibble[4*k+3]}} & candidate[28*k+21 +: 7]);
     end
   end
-  wire [7:0] code_pos = {code_pos_upper, ~pos[0]};
+  wire [6:0] first_half_pos = nibble_any[0] ? nibble_pos[6:0] : nibble_pos[13:7];
+  wire [6:0] second_half_pos = nibble_any[2] ? nibble_pos[20:14] : (nibble_any[3] ? nibble_pos[27:21] : candidate[118:112]);
+  wire [6:0] code_pos_upper = (nibble_any[0] | nibble_any[1]) ? first_half_pos : second_half_pos;
+  wire [7:0] code_pos = {code_pos_upper, ~pos_aux[0]};
 
-  wire [7:0] mode_pos = {1'b0, pos[6:0]} + 8'd64;
-  wire       is_eob = ~expect_mode & zeros_onehot[16] & eob_bit;
+  wire [7:0] mode_pos = {1'b0, pos_aux[6:0]} + 8'd64;
+  wire       is_eob = ~expect_mode & lead_zero & eob_bit;
 
   // Decide whether the loop may take a step
-  wire [18:0] length_done = {word_base[11:0], 7'd0} + {11'd0, pos};
-  wire        at_end = expect_mode & closed & (block_end == length_bits);
+  // A row ends where a mode record would start at its length.
+  wire [18:0] length_done = {word_base[11:0], 7'd0} + {11'd0, pos_aux};
+  wire        at_end = expect_mode & closed & (length_done == length_bits);
   wire        overrun = closed & (word_base >= nwords);
   wire        row_end = at_end | overrun;
-  wire        bits_ready = (win_count != 2'd0) & ((win_count[1]) | (pos[7:6] == 2'b00));
+  wire        bits_ready = (win_count >= 3'd2) | ((win_count == 3'd1) & (pos_aux[7:6] == 2'b00));
   wire [3:0]  out_need = {1'b0, out_count} + {2'd0, s1_count} + (expect_mode ? 4'd2 : 4'd1);
   wire        step = (state == RUN) & ~row_end & bits_ready & (s1_count[1] == 1'b0) & (out_need <= OUT_DEPTH);
 
+  wire       take_code = step & ~expect_mode;
+  wire       take_mode = step & expect_mode;
+  wire [7:0] pos_next = ({8{take_code}} & code_pos) | ({8{take_mode}} & mode_pos) | ({8{~step}} & {1'b0, pos_aux[6:0]});
+
+  // Keep an inverted copy of the position for the field shifter and the window. Its fanout stays off the
+  // loop, and being inverted it is not merged with the loop register in synthesis.
   always @(posedge clk) begin
     if (rst | take_load) begin
       pos <= 8'd0;
+      pos_n <= 8'hff;
       expect_mode <= 1'b1;
-      block_end <= 19'd0;
     end else begin
+      pos <= pos_next;
+      pos_n <= ~pos_next;
       if (step) begin
-        pos <= expect_mode ? mode_pos : code_pos;
         expect_mode <= is_eob;
-      end else begin
-        pos <= {1'b0, pos[6:0]};
-      end
-      if (step & is_eob) begin
-        block_end <= length_done + 19'd33;
       end
     end
   end
@@ -580,7 +553,9 @@ module sbuf_unpack_engine (
 
   // Map the code number back to a level
   wire [5:0]  code_shift = 6'd32 - {s1_zeros, 1'b0};
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [32:0] code_number = s1_bits[63:31] >> code_shift;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [15:0] magnitude = code_number[16:1];
   wire [31:0] level = code_number[0] ? (32'd0 - {16'd0, magnitude}) : {16'd0, magnitude};
 

@@ -310,6 +310,24 @@ module tb_engine;
       errors = errors + 1;
     end
 
+    // Sustained rate on the longest codes
+    $display("tb_engine: element rate on long codes");
+    store.begin_row(11, 3, 1);
+    for (n = 0; n < 20; n = n + 1) begin
+      add_block(60, 32768);
+    end
+    store.place_row(0, 3'b000, 2);
+    start_row(11);
+    wait_idle(20000);
+    check_row_complete(11, 1);
+    check_segments_freed(11);
+    total_elements = store.expect_count[11];
+    $display("tb_engine: %0d elements in %0d cycles from the first MODE_LO", total_elements - 1, cycle - first_mode_cycle);
+    if ((cycle - first_mode_cycle) > total_elements + 40) begin
+      $display("FAIL: element rate below one per cycle on long codes (%0d elements, %0d cycles)", total_elements - 1, cycle - first_mode_cycle);
+      errors = errors + 1;
+    end
+
     // Row never written
     $display("tb_engine: absent row");
     store.expect_absent(3, 3);
@@ -363,7 +381,8 @@ module tb_engine;
       add_block(40, 1000);
     end
     store.place_row(0, 3'b000, 1);
-    words = (store.row_length[7] + 127) / 128;
+    // Only whole words are committed while the row is open. The last partial word waits for the close.
+    words = store.row_length[7] / 128;
     store.lane_row[2 * 8 +: 8] = 8'd7;
     store.lane_open[2] = 1'b1;
     store.lane_commit_words[2 * 12 +: 12] = 12'd1;

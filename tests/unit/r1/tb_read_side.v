@@ -62,7 +62,7 @@ module tb_read_side;
   wire [127:0] port_data;
   wire [31:0]  port_tag;
   wire [3:0]   port_last;
-  wire [3:0]   row_delivered;
+  wire [3:0]   row_served;
 
   // Dispatch to engines
   wire [NE-1:0]    eng_start;
@@ -135,7 +135,8 @@ module tb_read_side;
         .port_req_valid(port_req_valid[g]), .port_req_row(port_req_row[g*8 +: 8]),
         .port_req_ready(port_req_ready[g]), .port_req_idle(port_req_idle[g]),
         .port_data_valid(port_data_valid[g]), .port_data_ready(port_data_ready[g]),
-        .port_data(port_data[g*32 +: 32]), .port_tag(port_tag[g*8 +: 8]), .port_last(port_last[g])
+        .port_data(port_data[g*32 +: 32]), .port_tag(port_tag[g*8 +: 8]), .port_last(port_last[g]),
+        .row_served(row_served[g])
       );
     end
     for (g = 0; g < NE; g = g + 1) begin : g_engine
@@ -167,15 +168,14 @@ module tb_read_side;
   endgenerate
 
   sbuf_refill_dispatch #(.NUM_ENGINES(NE)) u_dispatch (
-    .clk(clk_sb), .rst(rst_sb), .rst_port(rst_port_sb), .core_ready(core_ready),
+    .clk(clk_sb), .rst(rst_sb), .rst_port(rst_port_sb),
     .port_req_valid(port_req_valid), .port_req_row(port_req_row),
     .port_req_ready(port_req_ready), .port_req_idle(port_req_idle),
     .eng_start(eng_start), .eng_start_row(eng_start_row), .eng_abandon(eng_abandon),
     .eng_idle(eng_idle), .eng_taking(eng_taking),
     .eo_valid(eo_valid), .eo_ready(eo_ready), .eo_data(eo_data), .eo_tag(eo_tag), .eo_last(eo_last),
     .port_data_valid(port_data_valid), .port_data_ready(port_data_ready),
-    .port_data(port_data), .port_tag(port_tag), .port_last(port_last),
-    .row_delivered(row_delivered)
+    .port_data(port_data), .port_tag(port_tag), .port_last(port_last)
   );
 
   r1_store_model #(.NE(NE)) store (
@@ -229,9 +229,10 @@ module tb_read_side;
     rsp_ready = 4'hf;
   end
 
+  reg [3:0] rsp_ready_hold = 4'd0;
   always @(negedge clk_rec) begin
     for (p = 0; p < 4; p = p + 1) begin
-      rsp_ready[p] <= ($unsigned($random(seed)) % 100) < ready_percent;
+      rsp_ready[p] <= !rsp_ready_hold[p] && ($unsigned($random(seed)) % 100) < ready_percent;
     end
   end
 
@@ -336,6 +337,57 @@ module tb_read_side;
     end
   end
 
+  // Count ROW_END beats that transfer at the pins, and the served pulses in clk_sb
+  integer row_end_beats [0:3];
+  integer served_pulses [0:3];
+  initial begin
+    for (p = 0; p < 4; p = p + 1) begin
+      row_end_beats[p] = 0;
+      served_pulses[p] = 0;
+    end
+  end
+
+  always @(posedge clk_rec) begin : row_end_count
+    integer q;
+    for (q = 0; q < 4; q = q + 1) begin
+      if (rsp_valid[q] != 2'b00 && rsp_ready[q] && rsp_last[q]
+          && (rsp_valid[q][1] ? rsp_tag[q][15:8] : rsp_tag[q][7:0]) == 8'h06) begin
+        row_end_beats[q] = row_end_beats[q] + 1;
+      end
+    end
+  end
+
+  always @(posedge clk_sb) begin : served_count
+    integer q;
+    for (q = 0; q < 4; q = q + 1) begin
+      if (row_served[q] === 1'b1) begin
+        served_pulses[q] = served_pulses[q] + 1;
+      end
+    end
+  end
+
+  // Note a ROW_END written into the buffer of port 0
+  integer row_end_written = 0;
+  always @(posedge clk_sb) begin
+    if (port_data_valid[0] && port_data_ready[0] && port_last[0] && port_tag[7:0] == 8'h06) begin
+      row_end_written = row_end_written + 1;
+    end
+  end
+
+  task check_served(input [511:0] phase);
+    integer q;
+    begin
+      repeat (4) @(negedge clk_sb);
+      for (q = 0; q < 4; q = q + 1) begin
+        if (served_pulses[q] != row_end_beats[q]) begin
+          $display("FAIL: %0s: port %0d counted %0d rows served for %0d ROW_END beats", phase, q, served_pulses[q], row_end_beats[q]);
+          errors = errors + 1;
+        end
+      end
+      $display("tb_read_side: %0s: rows served %0d %0d %0d %0d", phase, served_pulses[0], served_pulses[1], served_pulses[2], served_pulses[3]);
+    end
+  endtask
+
   // Issue one request on a port and wait until it is accepted
   task automatic request(input integer port, input integer request_row, input integer outcome_row);
     begin
@@ -435,7 +487,7 @@ module tb_read_side;
 
     // Control outputs must be known after reset
     if (^{req_ready, rsp_valid[0], rsp_valid[1], rsp_valid[2], rsp_valid[3], rsp_last, eng_start, eng_abandon,
-          port_req_valid, port_data_valid, port_data_ready, eo_ready, row_delivered} === 1'bx) begin
+          port_req_valid, port_data_valid, port_data_ready, eo_ready, row_served} === 1'bx) begin
       $display("FAIL: unknown control output after reset");
       errors = errors + 1;
     end
@@ -525,6 +577,63 @@ module tb_read_side;
     wait_drained(4000);
     check_consumed(51);
 
+    check_served("before the resets");
+
+    // Requests accepted before the enable falls are still served
+    $display("tb_read_side: enable falls after requests are accepted");
+    make_row(57, 3, 0);
+    make_row(58, 2, 1);
+    fork
+      request(0, 57, 57);
+      request(1, 58, 58);
+    join
+    core_ready = 1'b0;
+    repeat (4) @(negedge clk_rec);
+    if (req_ready != 4'd0) begin
+      $display("FAIL: req_ready %b while the block is disabled", req_ready);
+      errors = errors + 1;
+    end
+    wait_drained(4000);
+    check_consumed(57);
+    check_consumed(58);
+    core_ready = 1'b1;
+    check_served("after the enable fell");
+
+    // A row whose ROW_END waits in the port buffer when the port resets is not counted
+    $display("tb_read_side: refill reset with a whole row in the port buffer");
+    store.begin_row(59, 2, 3);
+    add_block(2, 8);
+    store.place_row(0, 3'b000, 2);
+    rsp_ready_hold = 4'b0001;
+    row_end_written = 0;
+    request(0, 59, 59);
+    n = 0;
+    while (row_end_written == 0 && n < 400) begin
+      @(negedge clk_sb);
+      n = n + 1;
+    end
+    if (row_end_written == 0) begin
+      $display("FAIL: the ROW_END of row 59 never reached the port buffer");
+      errors = errors + 1;
+    end
+    repeat (4) @(negedge clk_sb);
+    checking_on = 0;
+    rst_rec_pin = 1'b1;
+    repeat (6) @(negedge clk_rec);
+    rsp_ready_hold = 4'b0000;
+    for (p = 0; p < 4; p = p + 1) begin
+      expect_head[p] = expect_tail[p];
+      expect_index[p] = 0;
+    end
+    @(negedge clk_rec);
+    rst_rec_pin = 1'b0;
+    while (rst_port_rec) begin
+      @(negedge clk_rec);
+    end
+    checking_on = 1;
+    check_consumed(59);
+    check_served("after a row was dropped in the port buffer");
+
     // Port reset in mid-traffic: abandoned rows drain and are consumed
     $display("tb_read_side: refill reset alone in mid-traffic");
     ready_percent = 50;
@@ -580,6 +689,7 @@ module tb_read_side;
     wait_drained(4000);
     check_consumed(56);
 
+    check_served("at the end");
     $display("tb_read_side: at most %0d engines held next rows", next_max);
     if (NE > 4 && next_max == 0) begin
       $display("FAIL: no next row started early with %0d engines", NE);
