@@ -274,6 +274,8 @@ begin
   result.value := n;
 end;
 
+-- one clock cycle
+
 procedure clock(c: client_t; granting: boolean);
 var next_wrapper: access_t;
 var next_bypass: access_t;

@@ -9,8 +9,8 @@ const
   WORDS: 2;
   MAXSEG: 2;
   QUOTA: 1;
-  RESERVE: 1;
-  LOW_MARK: 2;
+  RESERVE: 2;
+  LOW_MARK: 3;
   QUEUE: 3;
   AXI_DEPTH: 2;
   REACH: ROWS/LANES*MAXSEG;
@@ -22,7 +22,7 @@ type
   seg_t: scalarset(SEGS);
   slot_t: 0..SLOTS-1;
   counter_t: -SEGS..REACH+SEGS;
-  offset_t: -2*REACH..2*REACH;
+  offset_t: -REACH-SEGS..2*(REACH+SEGS);
   seq_t: 0..MAXSEG;
   length_t: 0..MAXSEG*WORDS;
   word_t: 0..WORDS;
@@ -177,6 +177,16 @@ begin
   return false;
 end;
 
+function overwritten(l: lane_t; x: counter_t): boolean;
+begin
+  for i: 1..AXI_DEPTH-1 do
+    if i < axi.count & axi.lane[i] = l & place(axi.entry[i].slot) = place(x) then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
 -- allocator
 
 function may_grant(l: lane_t): boolean;
@@ -215,14 +225,15 @@ procedure push(l: lane_t; s: seg_t);
 begin
   assert seg[s].busy & seg[s].words = WORDS & !seg[s].pushed "push of an incomplete segment";
   assert spill[l].count < QUEUE "spill queue overflow";
+  if entry[seg[s].row].state != FREE & entry[seg[s].row].gen = seg[s].gen then
+    assert spill[l].write = entry[seg[s].row].first_slot + seg[s].seq "segment pushed out of production order";
+  endif;
   spill[l].queue[spill[l].count].seg := s;
   spill[l].queue[spill[l].count].slot := spill[l].write;
   spill[l].count := spill[l].count + 1;
   spill[l].write := spill[l].write + 1;
   seg[s].pushed := true;
 end;
-
--- reclaim pointer
 
 -- Slot numbers are kept relative to the lane's reclaim pointer, so the model
 -- has no free-running counter. Reclaim moves every number of the lane down.
@@ -258,8 +269,8 @@ end;
 
 -- oldest row and reclaim
 
--- Retire and reclaim run at once when a row is consumed. Both only wait for
--- row states, so delaying them adds states but no new order of events.
+-- Retire and reclaim run as soon as a row is consumed. A slower reclaim only
+-- holds ring writes and row starts back for longer.
 procedure settle();
 var r: row_t;
 begin
@@ -504,7 +515,7 @@ ruleset l: lane_t do
     undefine packer[l].pad_seg;
   endrule;
 
--- ring writes and reclaim
+-- ring writes
 
   rule "ring write"
     spill[l].count > 0 & axi.count < AXI_DEPTH
@@ -552,7 +563,9 @@ ruleset okay: boolean do
     assert seg[s].busy & seg[s].pushed & !seg[s].wr_done "write response for a segment with no write";
     seg[s].wr_done := true;
     seg[s].written := okay;
-    if !okay | x < 0 then
+    -- A later write to the same slot may already have landed, and then the
+    -- slot keeps its data.
+    if (!okay | x < 0) & !overwritten(l, x) then
       undefine ring[l][place(x)];
       ring[l][place(x)].valid := false;
     endif;
@@ -770,6 +783,3 @@ invariant "no live row behind the reclaim pointer"
   forall r: row_t do
     live(r) -> entry[r].first_slot >= 0
   end;
-
--- liveness "rows keep retiring"
---   oldest = 0;

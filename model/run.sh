@@ -76,6 +76,7 @@ check() {
 
 check msg_two_lanes msg.m
 check msg_one_lane msg.m LANES=1
+check msg_long_rows msg.m MAXSEG=4 WORDS=1
 check index_pipe index_pipe.m
 
 echo "$passed passed, $failed failed"

@@ -137,7 +137,8 @@ module sbuf_row_index #(
   reg        p2_write;
 
   // The write of the op in the modify stage takes the port, so nothing issues beside it
-  wire p2_may_write = p2_valid && p2_op != OP_TAKE && p2_op != OP_REFRESH && p2_op != OP_DONE && p2_op != OP_RECLAIM;
+  reg  p2_may_write;
+  wire p1_may_write = p1_valid && p1_op != OP_TAKE && p1_op != OP_REFRESH && p1_op != OP_RECLAIM;
   wire issue_open = !sweeping && !p2_may_write;
 
   // Ring reclaim walks rows in order
@@ -158,15 +159,6 @@ module sbuf_row_index #(
 
   // Engine requests, round robin. An engine holds its request until the response, so it is skipped while in flight.
   reg  [NUM_ENGINES-1:0] engine_in_flight;
-
-  always @* begin : find_in_flight
-    integer engine;
-    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
-      engine_in_flight[engine] = (p1_valid && (p1_op == OP_TAKE || p1_op == OP_REFRESH) && p1_client == engine[2:0])
-                                 || (p2_valid && (p2_op == OP_TAKE || p2_op == OP_REFRESH) && p2_client == engine[2:0]);
-    end
-  end
-
   reg  [2:0]  engine_pointer;
   reg         engine_found;
   reg  [2:0]  engine_pick;
@@ -446,14 +438,28 @@ module sbuf_row_index #(
 
   assign oldest_row = oldest_q;
 
+  // Mark an engine busy from the issue of its take or refresh to the response
+  always @(posedge clk) begin : track_engines
+    integer engine;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      if (rst || (p2_valid && (p2_op == OP_TAKE || p2_op == OP_REFRESH) && p2_client == engine[2:0])) begin
+        engine_in_flight[engine] <= 1'b0;
+      end else if (grant_engine && engine_pick == engine[2:0] && issue_op != OP_DONE) begin
+        engine_in_flight[engine] <= 1'b1;
+      end
+    end
+  end
+
   // Pipeline advance
   always @(posedge clk) begin
     if (rst) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
+      p2_may_write <= 1'b0;
     end else begin
       p1_valid <= issue && issue_op != OP_DONE;
       p2_valid <= p1_valid;
+      p2_may_write <= p1_may_write;
     end
     p1_op <= issue_op;
     p1_client <= issue_client;

@@ -177,6 +177,17 @@ module alloc_tb;
     end
   end
 
+  // A pass granted in this cycle is not yet in the model
+  function granted_now(input [6:0] seg);
+    integer e;
+    begin
+      granted_now = 1'b0;
+      for (e = 0; e < ENGINES; e = e + 1) begin
+        if (free_gnt[e] && free_seg[e*7 +: 7] == seg) granted_now = 1'b1;
+      end
+    end
+  endfunction
+
   // Random stimulus: allocate, write back, pass and evict allocated segments
   reg  [6:0] pick;
   reg        busy [0:127];
@@ -209,7 +220,7 @@ module alloc_tb;
         else if (!free_req[k]) begin
           pick = $random(seed);
           if (!model_free[pick] && !model_passed[pick] && !busy[pick] && !(pass_pending && pass_seg == pick)
-              && ($random(seed) & 1)) begin
+              && !granted_now(pick) && !(evict_valid && evict_seg == pick) && ($random(seed) & 1)) begin
             free_req[k] <= 1'b1;
             free_seg[k*7 +: 7] <= pick;
             busy[pick] = 1'b1;
@@ -218,6 +229,7 @@ module alloc_tb;
       end
       pick = $random(seed);
       if (evicting && !model_free[pick] && !model_passed[pick] && !busy[pick] && !(pass_pending && pass_seg == pick)
+          && !granted_now(pick)
           && model_released[pick] && model_ok[pick]
           && !(done_valid && done_seg == pick)) begin
         evict_valid <= 1'b1;
