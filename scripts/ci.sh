@@ -35,7 +35,7 @@ record "flow to placement" $flow_status "$out/flow.log"
 # Hold the placed design to its constraints and taps
 if [ $flow_status -eq 0 ]; then
   echo "== early sign-off on the placed database"
-  signoff run signoff/sbuf.toml --early build/sbuf/4_place.odb --out "$out/early" > "$out/early.log" 2>&1
+  signoff run signoff/sbuf.toml --early build/sbuf/5_scan.odb --out "$out/early" > "$out/early.log" 2>&1
   record "early sign-off" $? "$out/early.log"
   echo "== floorplan and scan targets"
   make check-floorplan > "$out/floorplan.log" 2>&1
