@@ -9,8 +9,9 @@ The findings R1 to R19 were fixed in the plan, except R12. The cases S1 to S4
 came up when the units' interfaces were refined, and were checked the same
 way. Each fix is now part of the *sbuf specification* or of *Ports and
 registers*, and the last column names the testbench run, model or flow run
-that covers it. Bench runs are named as in *sbuf specification*, section
-Verification.
+that covers it. Bench runs and unit benches are named as in *sbuf
+specification*, section Verification. A cover that is a layout or sign-off
+run is marked "not yet run" until that run is recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,9 @@ Verification.
      - serious
      - Eviction never touches a row that an engine holds, and only written
        segments lose their on-chip copy.
-     - message model (data check), pipeline model (eviction against a
-       take), bench run spill (reads under eviction)
+     - model runs msg_two_lanes (data check) and index_pipe (eviction
+       against a take), bench run spill (reads under eviction), unit bench
+       tests/unit/r2 (row index)
    * - R2
      - An engine reading an open row uses the packer's live length and reads
        word 5 of the tail segment a cycle before the packer's bank write is
@@ -39,7 +41,8 @@ Verification.
      - serious
      - The packer publishes a committed word count that advances only when a
        bank write has been performed, and readers never pass it.
-     - bench run collide (read at the write front)
+     - bench run collide (read at the write front), unit bench
+       tests/unit/r1 (engine at the write front)
    * - R3
      - Writing each row out once keeps every closed row's partial last
        segment and every open row's growth on chip. Three frames of 8K rows
@@ -49,15 +52,17 @@ Verification.
      - The DRAM ring is the row store. Complete segments are written in
        production order to per-lane regions, the last segment is padded, and
        written segments can lose their on-chip copy.
-     - bench runs workload and spill (more live rows than on-chip segments)
+     - bench runs workload and spill (more live rows than on-chip
+       segments), unit bench tests/unit/r2 (rows that outgrow the banks)
    * - R4
      - Latency was counted to the ROW_START element, which needs no bank
        read. Counted to the first record it was 14 clk_sb cycles against the
        limit of 12.
      - serious
      - Latency is counted to the first element of the first block record,
-       with an 8-stage budget.
-     - bench run latency, ``FIGURE refill_latency_cycles``
+       and the read path is pipelined to 10 cycles.
+     - bench run latency (``FIGURE refill_latency_cycles``), unit bench
+       tests/unit/r1 (latency probe)
    * - R5
      - The mode record carried the level count, which is known only at end
        of block. With 1024 levels the mode record is already in a bank, and
@@ -66,7 +71,7 @@ Verification.
      - The count is dropped. End of block is the reserved Exp-Golomb code
        number 65537 (33 bits), above the 16-bit level range.
      - bench blocks of 0, 1 and 1024 levels and levels of 32767 and -32768
-       (workload, collide)
+       (workload, collide), unit bench tests/unit/r2 (packer)
    * - R6
      - With rows written out once and open rows larger than their share of
        the store, rows B to D take every freed segment, and row A, oldest and
@@ -75,8 +80,8 @@ Verification.
      - Production-order writing per lane region, a per-lane quota of
        unwritten segments, and four segments reserved for the lane that
        writes the oldest unconsumed row.
-     - message model (deadlock check), bench run large_row (a row larger
-       than the on-chip store)
+     - model run msg_long_rows (deadlock check), bench run large_row (a row
+       larger than the on-chip store)
    * - R7
      - Reclaiming up to the first slot of the oldest unconsumed row freed the
        slots of row 41, spilled before row 40, while row 41 was unread. The
@@ -84,8 +89,8 @@ Verification.
      - serious
      - Each lane region holds its rows in production order and is reclaimed
        only up to the first slot of its oldest unconsumed row.
-     - message model (data check), bench run spill (consumption out of
-       order)
+     - model runs msg_two_lanes and msg_one_lane (data check), bench run
+       spill (consumption out of order)
    * - R8
      - With rst_rec_n alone the clk_rec read pointer went to 0 while the
        clk_sb write pointer stayed at 13, so the port drove 13 stale
@@ -94,7 +99,7 @@ Verification.
      - Both pointers and the request capture are reset by the OR of both
        resets, made in clk_sb and passed to clk_rec over a timed path.
      - bench runs reset_rec and reset_sb, each with a request in the first
-       cycle after release
+       cycle after release, unit bench tests/unit/r1 (port and core resets)
    * - R9
      - With 3 engines, four ports asking again after a reset leave the oldest
        row without an engine while the other three wait on it. With 5 or 6
@@ -104,17 +109,20 @@ Verification.
      - NUM_ENGINES is chosen within 4 to 6. Dispatch is oldest first, each
        port may hold two requests, and the rate is counted per engine that
        holds a request.
-     - bench runs wavefront and workload (``FIGURE refill_rate``)
+     - bench runs wavefront and workload (``FIGURE refill_rate``), unit
+       bench tests/unit/r1 (4 and 5 engines)
    * - R10
      - The unpack loop was budgeted at 570 ps. From the SS Liberty, the scan
        flip-flop's clock to output, select buffering and a 7-level shifter
        put it at 780 to 980 ps, and a word advance inside the loop adds 120
        to 140 ps.
      - serious
-     - Only 17 bits are aligned in the loop, the value is extracted beside
-       it, the window holds three words with the advance a cycle later, and
-       the loop uses SLVT cells (about 700 ps).
-     - first synthesis and placed timing of the loop, recorded in ``runs/``
+     - Only 17 bits are aligned in the loop, the next position is selected
+       among sums formed before the count is known, the value is extracted
+       beside the loop, and the window holds three words with the advance a
+       cycle later.
+     - synthesis of the engine alone at SS, placed timing of the loop not
+       yet run
    * - R11
      - The 20 um pin gap could not sit at the centre of the south edge with
        four macros to the west and six to the east, because x = 124 um fell
@@ -122,7 +130,8 @@ Verification.
      - serious
      - Five macros on each side of a centred 10 um gap, with the fill
        buffers at the east end.
-     - CI floorplan check (pin sides, gap centre, macro orientation)
+     - CI floorplan check (pin sides, gap centre, macro orientation), not
+       yet run
    * - R12
      - The limit of 100,000 cells lets the size check pass at up to 150,000
        cells against a planned 50,000.
@@ -130,13 +139,13 @@ Verification.
      - The limit is a ceiling, since synthesis settings alone move the count
        by half. The planned size is met through NUM_ENGINES and reported from
        the project's own count.
-     - first synthesis cell count per unit, recorded in ``runs/``
+     - first synthesis cell count per unit, not yet run
    * - R13
      - The ingress FIFO estimate of 2,400 cells was below its own 2,560
        storage flip-flops, which moved the sizing rule to 3 engines.
      - minor
      - Estimate corrected to 4,000 cells.
-     - first synthesis cell count per unit
+     - first synthesis cell count per unit, not yet run
    * - R14
      - After rst_sb_n alone, the ingress write side left reset 240 ns before
        the row-index sweep ended, so each lane accepted 16 elements.
@@ -151,7 +160,8 @@ Verification.
      - minor
      - A segment counts as written only after OKAY, and an error marks the
        row bad.
-     - bench run axi_error
+     - bench run axi_error, unit bench tests/unit/r2 (allocator, spill and
+       fill engine)
    * - R16
      - OpenSTA passes no clock edge through an ICG whose test enable is held
        at 1, so a flow that holds scan_en in shift never repairs hold behind
@@ -159,13 +169,13 @@ Verification.
      - minor
      - The flow's constraints leave scan_en and test_mode free, and only the
        sign-off modes set them.
-     - sign-off hold in shift mode at every corner
+     - sign-off hold in shift mode at every corner, not yet run
    * - R17
      - The hold-cell split added up to exactly the 10% limit, and a constant
        30 ps SRAM clock offset cannot hold at every corner.
      - minor
      - 8% in all, and the SRAM clock offset is set at FF (15 ps).
-     - own hold-cell script on the routed database
+     - own hold-cell script on the routed database, not yet run
    * - R18
      - The row index north of the gap filled the gap's mouth where the clock
        roots go, and a clk_sb insertion budget of 300 ps left no room for the
@@ -173,7 +183,7 @@ Verification.
      - minor
      - Row index moved clear of the gap's mouth, clk_sb insertion budget
        320 ps.
-     - own insertion-delay script at SS
+     - own insertion-delay script at SS, not yet run
    * - R19
      - With every engine reading filled data of 33-bit codes, reads and fill
        writes need 2.06 accesses per cycle against the fill buffers' 2.
@@ -191,7 +201,8 @@ Verification.
      - serious
      - At most NUM_ENGINES - 4 engines hold next-row requests, so every
        port's current row always gets an engine.
-     - bench run wavefront
+     - bench run wavefront, unit bench tests/unit/r1 (no next row starts
+       early with 4 engines)
    * - S2
      - The row number did not identify the frame, so a ROW_START of the next
        frame overwrote the entry of a live row with the same number.
@@ -208,7 +219,8 @@ Verification.
      - The engine drains the abandoned row without output to its end,
        waiting while it is open and freeing segments as usual, and only then
        marks it CONSUMED.
-     - bench run reset_rec (an open row abandoned)
+     - bench run reset_rec (an open row abandoned), unit bench
+       tests/unit/r1 (abandon of an open row)
    * - S4
      - rst_ed_n could not drop a block record that was already partly
        committed to a bank and possibly read.

@@ -49,6 +49,11 @@ gives what the block does then. The chip must also follow these rules.
 * The entropy cluster must restart its row numbers at 0 after rst_sb_n,
   because every stored row is lost and the block frees rows in number order
   from 0.
+* The entropy cluster must number its rows one after another, modulo 256,
+  with no number skipped, and the reconstruction engines must read every row
+  to its end. The block frees a row only after every row with a lower number
+  has been read, so a skipped or unread number stops the freeing of every
+  later row, and the lanes stall once the numbers come round.
 * The registers return to their reset values with rst_sb_n, which enable the
   block with a 1 MiB ring at DRAM address 0. If the chip's memory map does not
   reserve that range, keep the entropy cluster from sending until software
@@ -62,8 +67,11 @@ Port timing
 
 Each interface is timed with the share of its clock period below taken
 outside the block, counted from the mean clock arrival at the block's port
-registers. Every input is registered at the edge and every output comes
-from a flip-flop.
+registers. Every output comes from a flip-flop, and every input is
+registered at the edge except refillN_rsp_ready. That input drives the load
+enable of the port's response registers directly, so its path inside the
+block is longer than that of the other refill inputs, and it is held to the
+same outside delay. This departure from a registered edge is open.
 
 ===============  ========  =====  ==========================================
 interface        clock     edge   outside delay
@@ -111,8 +119,8 @@ The block is node 3 on the register ring. The node number is the parameter
 ``NODE_ID`` of ``sbuf_ring_node``, fixed when the block is hardened, so both
 copies answer to node 3 unless one is hardened again with another value. Put
 the two pipes' blocks on different rings, or harden the second with another
-node number. A frame that passes through the block is delayed by one clk_ring
-cycle.
+node number. A frame that passes through the block is delayed by two
+clk_ring cycles, one in the input register and one in the output register.
 
 Pins
 ====
@@ -134,11 +142,14 @@ Power and static IR drop
 ========================
 
 The block's grid ends in an M8 and M9 mesh, and its static IR drop was
-judged with supply fed at an assumed flip-chip bump array. The assumption is
-one VDD and one VSS bump every 50 um, staggered, each on the block's M9
-straps under a 16 um pad. The SRAM macros are assumed to draw 4 mW each
-(256 x 128) and 2 mW (256 x 64) at full load, which are estimates. The
-block's limit is 3% of the supply on each rail, measured from the bumps.
+judged with supply fed at an assumed flip-chip bump array. Each supply has a
+bump every 50 um in x and y, with the VDD bumps at (25 + 50i, 25 + 50j) um
+and the VSS bumps at (50 + 50i, 50 + 50j) um from the block's lower left
+corner, so the two arrays are offset by half a pitch. Each bump feeds every
+M9 strap of its net that lies under its 16 um pad. The SRAM macros are
+assumed to draw 4 mW each (256 x 128) and 2 mW (256 x 64) at full load,
+which are estimates. The block's limit is 3% of the supply on each rail,
+measured from the bumps.
 
 Drops add through the levels of a hierarchy, so the chip must hold its own
 drop from package to bumps within its share, apart from the block's 3%. If
@@ -153,8 +164,9 @@ The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted
 with scan_en = 1 and test_mode = 1. Chains cross clock domains only through
 lockup latches, and all four clocks shift from one tester source. The chain
 lengths and order come from the layout and are written by the flow. In the
-RTL scan_out is tied low, so a chip-level RTL simulation sees 0 there, and
-the netlist is the reference for test.
+RTL scan_out is tied low. In the layout each scan_out is driven by an AND2 of
+its chain's last flip-flop and scan_en, so it is 0 in the functional mode as
+in the RTL. The netlist is the reference for test.
 
 Hand-off views
 ==============

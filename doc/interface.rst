@@ -25,9 +25,10 @@ clk_ed    1.25 ns    asynchronous to the others                    rst_ed_n
 clk_ring  10 ns      asynchronous to the others                    rst_ring_n
 ========  =========  ============================================  ===========
 
-All reset pins are active low. Every input is registered at the block edge
-and every output comes straight from a flip-flop, so an output changes only
-after a rising edge of its clock.
+All reset pins are active low. Every output comes straight from a
+flip-flop, so an output changes only after a rising edge of its clock. Every
+input is registered at the block edge except refillN_rsp_ready, which drives
+the load of the port's response registers directly.
 
 Elements
 ========
@@ -112,14 +113,15 @@ CONSUMED    an engine has read the row to its end, or abandoned it
 ==========  ==================================================================
 
 Row numbers start at 0 after rst_sb_n and follow the running order from
-there. Rows are freed in that order, so a CONSUMED row becomes FREE only once
-every row with an earlier number is CONSUMED too. The lanes may start their
-rows in any order. A ROW_START for a number that is not FREE waits in its
-packer until it is, and that lane accepts nothing more in the meantime (its
-ready falls once its FIFO is full). Every row must therefore be requested and
-read to its end, because a row that is never consumed keeps every later
-number from becoming FREE, and the lanes stall when the numbers come round
-again.
+there, with no number skipped. Rows are freed in that order, so a CONSUMED
+row becomes FREE only once every row with an earlier number is CONSUMED too,
+and a skipped number stops the freeing of every later row. The lanes may
+start their rows in any order. A ROW_START for a number that is not FREE
+waits in its packer until it is, and that lane accepts nothing more in the
+meantime (its ready falls once its FIFO is full). Every row must therefore be
+requested and read to its end, because a row that is never consumed keeps
+every later number from becoming FREE, and the lanes stall when the numbers
+come round again.
 
 Ingress lanes
 =============
@@ -142,9 +144,10 @@ elements in order, and lanes are independent of each other.
 
 Ready is low while the lane's FIFO (16 elements) is full, while rst_ed_n or
 rst_sb_n is asserted, until the row-index sweep that follows rst_sb_n has
-finished, and while CTRL.ENABLE is 0. Because these conditions reach clk_ed
-through synchronizers, ready follows them by two to three clk_ed cycles.
-A lane can accept one element per clk_ed cycle without a break.
+finished, and while CTRL.ENABLE is 0. Ready falls on the first rising edge
+of clk_ed after either reset pin is asserted. The sweep and CTRL.ENABLE reach
+clk_ed through a synchronizer, so ready follows them by two to three clk_ed
+cycles. A lane can accept one element per clk_ed cycle without a break.
 
 Refill ports
 ============
@@ -234,7 +237,7 @@ The latency is counted from the clk_rec edge that accepts a request to the
 clk_rec edge that presents the first element of the row's first block record
 (its MODE_LO), for a CLOSED row whose segments are all on chip, with no other
 request pending or being served. It is always an even number of clk_sb
-cycles. The plan is 8.
+cycles. The design takes 10.
 
 Workload
 --------
@@ -315,8 +318,8 @@ end of the region. Its write slot never overtakes the first slot of its
 oldest row that is not yet FREE. When the region is full the lane stalls, so
 a region must be larger than the largest row that its lane writes.
 
-Responses
----------
+Error responses
+---------------
 
 A response other than OKAY (2'b00) is an error. A write error sets
 STATUS.AXI_WRITE_ERROR and marks the row of that segment bad. A read error
@@ -352,13 +355,15 @@ D3..D0  write data, or read data in a response (don't care in a read request)
 ======  ============================================================
 
 The block is node 3. It forwards every byte that is not part of its own
-request or response, idle bytes included, one clk_ring cycle later. A request
-(response bit 0) addressed to node 3 is removed and replaced by idle bytes
-(0x00). The node then makes the access in clk_sb and sends a response frame
-{1'b1, 1'b1, write, 5'd3}, A, D, where D is the register's value for a read
-and the written data for a write. It starts the response only on a cycle in
-which it is not forwarding a frame. The ring master must keep one request
-outstanding on the ring at a time and wait for its response.
+request or response, idle bytes included. A byte passes an input register and
+an output register, so it leaves on ring_out two clk_ring cycles after it
+arrives on ring_in. A request (response bit 0) addressed to node 3 is removed
+and replaced by idle bytes (0x00). The node then makes the access in clk_sb
+and sends a response frame {1'b1, 1'b1, write, 5'd3}, A, D, where D is the
+register's value for a read and the written data for a write. It starts the
+response only on a cycle in which it is not forwarding a frame. The ring
+master must keep one request outstanding on the ring at a time and wait for
+its response.
 
 Registers
 =========
@@ -371,7 +376,7 @@ named in the table read as 0 and ignore writes.
 address  name         access  reset value   function
 =======  ===========  ======  ============  ===============================================================
 0x00     ID           RO      0x5B0F_0001   block identity
-0x04     CTRL         RW      0x0000_0001   bit 0 ENABLE: ingress accepted and requests taken
+0x04     CTRL         RW      0x0000_0001   bit 0 ENABLE: new elements and requests accepted
 0x08     RING_BASE    RW      0x0000_0000   DRAM address bits [39:8] of the ring
 0x0C     RING_SIZE    RW      0x0000_000A   [4:0] log2 of the slots in each lane region, 2 to 16
 0x10     WATERMARK    RW      0x0000_2010   [7:0] low watermark in free segments, [15:8] lane quota
@@ -384,11 +389,19 @@ Writes to RING_BASE, RING_SIZE and WATERMARK are ignored while CTRL.ENABLE is
 1, so you change the configuration with ENABLE at 0, and only while no row is
 stored. A RING_SIZE write outside 2 to 16 is ignored. Writing 1 to a STATUS
 bit clears it. A STATUS bit that is set by an event in the same cycle as a
-clearing write stays set. ROWS_SERVED counts rows whose ROW_END has been
-delivered, and counts neither ROW_ABSENT answers nor abandoned rows. FREE_SEGS
-and ROWS_SERVED are sampled when the access crosses into clk_sb, so read them
-while the ports are idle for an exact value. Every register is reset by
-rst_sb_n alone.
+clearing write stays set. FREE_SEGS and ROWS_SERVED are sampled when the
+access crosses into clk_sb, so read them while the ports are idle for an
+exact value. Every register is reset by rst_sb_n alone.
+
+Clearing CTRL.ENABLE stops only the acceptance of new work. Ingress ready and
+req_ready fall, but the elements already in the FIFOs are still packed, every
+accepted request is served to its end, and segments are still written to the
+DRAM ring and read back. Setting ENABLE again raises both readies.
+
+ROWS_SERVED adds one for every beat that transfers at a refill port
+(rsp_valid not 0, rsp_ready 1) with rsp_last set and a ROW_END as its last
+element. ROW_ABSENT answers and abandoned rows are not counted. The count
+reaches the register a few clk_sb cycles after the transfer.
 
 The low watermark is the free-segment count below which written segments lose
 their on-chip copy. The lane quota caps each lane's segments that are not yet
@@ -404,7 +417,7 @@ port           dir  width  function
 scan_en        in   1      scan shift enable, 0 in functional mode
 test_mode      in   1      resets taken straight from the pins, 0 in functional mode
 scan_in        in   16     scan chain inputs, ignored in functional mode
-scan_out       out  16     scan chain outputs, free in functional mode
+scan_out       out  16     scan chain outputs, 0 in functional mode
 =============  ===  =====  ====================================================
 
 Resets
@@ -460,8 +473,9 @@ while the logic behind it is in reset.
      - ring_out is idle (0x00) and a frame in flight is lost. A register
        write whose frame had fully arrived may or may not have been made,
        and no response is sent for it.
-     - The node forwards and takes frames from the first clk_ring cycle.
-       Register contents are kept.
+     - A frame whose header arrives in the first clk_ring cycle after
+       rst_ring_n rises is taken or forwarded as usual, and so is every
+       later frame. Register contents are kept.
 
 An access in the first cycle after a reset ends is allowed on every port. A
 source that raises valid then must hold it until ready, as always.
@@ -480,7 +494,7 @@ outcome is correct and a testbench must accept each of them.
    * - case
      - outcome
    * - Two ports ask for one row, or one port asks for it twice.
-     - The request that takes an engine first gets the whole row and the
+     - The request that is given an engine first gets the whole row and the
        other gets ROW_ABSENT. Engines are assigned as section Engines and
        dispatch gives, so the outcome is fixed by the acceptance edges and
        port numbers.
@@ -522,8 +536,9 @@ outcome is correct and a testbench must accept each of them.
        A reader of the slot's new row gets its own data.
    * - Engines, packers and the DRAM writer reach one bank in one cycle.
      - One access per bank per cycle, engines first, then packers, then the
-       DRAM writer, round robin within each class, and no requester waits
-       more than 8 cycles. Only timing is visible.
+       DRAM writer, round robin within each class. A requester refused for
+       7 cycles is served ahead of the classes, in turn with any other
+       requester that has waited as long. Only timing is visible.
    * - A ring write to RING_BASE, RING_SIZE or WATERMARK while ENABLE is 1.
      - Ignored, and the response echoes the written data. Read the register
        back to see its value.

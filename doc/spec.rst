@@ -56,17 +56,18 @@ Units
    * - row index
      - sbuf_row_index
      - clk_sb
-     - 256 x 64 entry SRAM, state flip-flops, read-modify-write pipeline
+     - 256 x 64 entry SRAM, state flip-flops, read-modify-write pipeline,
+       eviction scan, row reclaim
      - 1,500
    * - spill and fill engine
      - sbuf_spill_fill
      - clk_sb
-     - AXI4 master, lane regions, reclaim, eviction, two fill buffers
+     - AXI4 master, lane write queues and ring regions, two fill buffers
      - 7,000
    * - unpack engine (4)
      - sbuf_unpack_engine
      - clk_sb
-     - word prefetch, align-then-extract decode
+     - three-word window, align-then-extract decode
      - 12,000
    * - refill dispatch
      - sbuf_refill_dispatch
@@ -127,14 +128,16 @@ Resets
 ======
 
 Each reset pin is asserted asynchronously and released through an
-``sbuf_reset_sync`` in its own domain, two flip-flops with an asynchronous
-clear. Its output is an active-high synchronous reset for every flip-flop of
-the domain, because ASAP7 scan flip-flops have no asynchronous reset. In
-test_mode the synchronizer is bypassed and the pin drives the reset directly,
-so the tester controls it. Datapath registers and SRAM contents are not
-reset.
+``sbuf_reset_sync``, two flip-flops with an asynchronous clear. Its output is
+an active-high synchronous reset for every flip-flop that it drives, because
+ASAP7 scan flip-flops have no asynchronous reset. In test_mode the
+synchronizer is bypassed and the pin drives the reset directly, so the
+tester controls it. Datapath registers and SRAM contents are not reset.
 
-Four reset nets join two domains.
+rst_sb_n and rst_ring_n each have a synchronizer in their own domain, which
+gives rst_sb and rst_ring. No flip-flop uses a plain clk_ed or clk_rec reset,
+so rst_ed_n and rst_rec_n reach the logic only through the four nets below,
+which join two domains.
 
 ==============  =========  ====================================================================
 net             clock      made from
@@ -150,11 +153,11 @@ rst_fifo_sb, so a reset of either domain empties it and no pointer is left
 stale. Both sides of every refill port and its request capture are reset by
 rst_port_sb and rst_port_rec for the same reason (R8).
 
-The level ``core_ready`` is 1 when rst_sb is inactive, the row-index sweep
-has finished and CTRL.ENABLE is 1. It is synchronized into clk_ed in each
-ingress FIFO, and ingress ready is low until it is seen there (R14). The
-refill ports take it over the timed clk_sb to clk_rec path and keep req_ready
-low without it.
+The level ``core_ready`` is a clk_sb flip-flop at the top. It is 1 when
+rst_sb is inactive, the row-index sweep has finished and CTRL.ENABLE is 1.
+It is synchronized into clk_ed in each ingress FIFO, and ingress ready is
+low until it is seen there (R14). The refill ports take it over the timed
+clk_sb to clk_rec path and keep req_ready low without it.
 
 A reset of one domain alone has the following effect inside. The effect at
 the ports is given in *Ports and registers*, section Resets.
@@ -167,12 +170,13 @@ the ports is given in *Ports and registers*, section Resets.
      - effect
    * - rst_ed_n
      - Both sides of the four ingress FIFOs are reset. On the clk_sb side,
-       each lane's ``lane_flush`` is high while rst_fifo_sb is active and
-       rst_sb is not. A packer with an open row then finishes it: it encodes
-       the levels it has already taken, appends the EOB code if the block has
-       its mode record (a block with only MODE_LO is dropped), flushes its
-       accumulator, pads the segment and closes the row with the truncated
-       flag (S4). A record already partly committed to a bank,
+       each lane's ``lane_flush`` is rst_fifo_sb passed through an
+       ``sbuf_sync``, so it follows rst_fifo_sb two clk_sb cycles late, and
+       it is held at 0 while rst_sb is active. A packer with an open row then
+       finishes it: it encodes the levels it has already taken, appends the
+       EOB code if the block has its mode record (a block with only MODE_LO
+       is dropped), flushes its accumulator, pads the segment and closes the
+       row with the truncated flag (S4). A record already partly committed to a bank,
        and possibly read, is never taken back. A ROW_START that waits for its
        number stays queued, so that row opens when the number is FREE and is
        closed at once, with no blocks and the truncated flag.
@@ -194,10 +198,12 @@ the ports is given in *Ports and registers*, section Resets.
        CONSUMED at once, keeps the lane's reclaim order and the segments'
        owners correct while the packer is still writing the row.
    * - rst_ring_n
-     - The ring node resets and a frame in flight is lost. Configuration lives
-       in clk_sb and is kept. A four-phase handshake in progress completes on
-       the clk_sb side, and the node waits for the acknowledge to fall before
-       it starts another.
+     - The ring node resets and a frame in flight is lost. The node's input
+       register has no reset, so a header that arrives while the reset is
+       being released is held and taken in the first cycle out of reset.
+       Configuration lives in clk_sb and is kept. A four-phase handshake in
+       progress completes on the clk_sb side, and the node waits for the
+       acknowledge to fall before it starts another.
 
 Data formats
 ============
@@ -313,19 +319,26 @@ could overwrite a live row of the same number (S2). Three
 frames of 64-pixel rows of an 8K picture are 3 x 68 = 204 rows, so 256
 numbers leave 52 for the rows that are consumed but not yet reclaimed.
 
-The row index keeps an oldest-row pointer and a count of live rows. The
-pointer is 0 after rst_sb_n, and row numbers restart at 0 then. Whenever the
-row at the pointer is CONSUMED, the pointer steps to the next number, the row
-becomes FREE, and its lane's ring region is released up to the first slot of
-the lane's next row. Rows are therefore freed in row-number order, and each
-lane region in production order (R7). The pointer never jumps to the number
-of a new row, because the four lanes start their rows in any order and a row
-with a lower number may start after a higher one. A FREE row at the pointer
-is one that has not started yet, and the live count tells an empty index
-from one in which every number is in use. The message model gives the
-passed rows a state of their own (RETIRED) until their lane's reclaim has
-run. In the RTL both steps happen in the same cycle, so RETIRED does not
-appear there.
+The row index keeps an oldest-row pointer and a count of live rows, the rows
+that have started and are not yet FREE again. The pointer is 0 after
+rst_sb_n, and row numbers restart at 0 then. Whenever the row at the pointer
+is CONSUMED, a reclaim operation of the row-index pipeline sets the row FREE,
+steps the pointer to the next number, and moves the ring read pointer of the
+row's lane to first_slot + nseg, the slot after the row's last. Rows are
+therefore freed in row-number order, and each lane region in production order
+(R7). The pointer never jumps to the number of a new row, because the four
+lanes start their rows in any order and a row with a lower number may start
+after a higher one. A FREE row at the pointer is one that has not started
+yet, and the pointer waits for it. The live count tells an empty index from
+one in which every number is in use.
+
+A number that is skipped never becomes CONSUMED, so it stops the freeing of
+every later row. *Ports and registers*, section Row numbers, therefore asks
+for row numbers without gaps.
+
+The message model gives the passed rows a state of their own (RETIRED) until
+their lane's reclaim has run. In the RTL one reclaim operation does both, so
+the state has two bits and RETIRED does not appear.
 
 Segments and slots
 ------------------
@@ -335,10 +348,12 @@ complete (its 16th word written, or its row closed and the padding written).
 A packer asks for a new segment only when it has a word to write into it, so
 a row never ends with an empty segment that no reader would pass and free.
 A complete segment is pushed to its lane's write queue, which assigns it the
-lane's next ring slot from a write counter. It counts as written only after
-an OKAY response (R15). A written segment is freed when its reader has passed
-it or when eviction removes it, and never before both the reader and the ring
-write are done with it.
+lane's next ring slot from a write counter. The allocator keeps a count of
+unwritten segments for each lane, which drops on every write response. A
+segment is freed once its reader has passed it and its write has been
+answered, with any response. Eviction takes only a segment whose write was
+answered OKAY (R15), because the on-chip copy must stay while the ring copy
+is in doubt.
 
 A packer takes the next ROW_START only after the last segment of its previous
 row, padding included, has been pushed. The new row's first_slot is the
@@ -357,23 +372,24 @@ belong to a later row. A late error for a consumed row only sets
 STATUS.AXI_WRITE_ERROR.
 
 Each lane writes its region in production order, and each region is
-reclaimed in order, only up to the first slot of its oldest row that is not
-yet CONSUMED (R7). A row is therefore one run of consecutive slots from its
-first_slot. The reclaim queue holds (row, first_slot) pairs in the order the
-rows started, pops its head once that row is CONSUMED, and sets the row FREE.
-Writes stall when a region is full.
+reclaimed in order by the oldest-row pointer (R7), only past rows that are
+CONSUMED. A row is therefore one run of consecutive slots from its
+first_slot. A region holds at most 2^RING_SIZE - 1 slots in use, so that a
+full region differs from an empty one. Each lane has its own write queue, and
+a lane whose region is full holds back only its own writes.
 
 Eviction
 --------
 
 When the free count falls below the low watermark (WATERMARK[7:0], 16 by
-default), the spill and fill engine looks for a victim. It scans row numbers
-backwards from the row started last, so rows of the frame furthest ahead go
-first. It skips rows that are held, FREE or CONSUMED, or have nothing on
-chip. For a candidate it makes one read-modify-write of the entry: if the
-head segment has been written, the head moves to the next segment in the
-chain (the head becomes invalid when none is left) and the segment is freed.
-The segments of a row on chip are therefore always the suffix
+default), the row index looks for a victim. Its scan starts at the row
+started last and steps back towards the oldest row, so rows of the frame
+furthest ahead go first, and it starts again from the newest row after the
+oldest. It skips rows that are held, FREE or CONSUMED, or have nothing on
+chip. For a candidate it makes one read-modify-write of the entry through
+the row-index pipeline: if the head segment's write was answered OKAY, the
+head moves to the next segment in the chain (the head becomes invalid when
+none is left) and the segment is freed. The segments of a row on chip are therefore always the suffix
 [head_seq, nseg) of its chain. A held row is never touched, so a reader can
 never follow a link into a segment that has been freed and reused (R1).
 Eviction checks the held bit again in its modify stage and leaves the entry
@@ -402,11 +418,11 @@ of t + 3. No request is granted in a cycle in which a write is issued. Take,
 refresh, done and reclaim issue no SRAM write. With these rules a bypass of
 one entry, the previous cycle's modify result compared by row number, gives
 every operation the latest entry. The state and held flip-flops change when
-a request is granted, and the on-chip bit in the modify stage. A take samples
-the state when it is granted and returns the entry fields from its modify
-stage, so a close granted in between is seen by the engine through
-``lane_open``, and a take that reports CLOSED always carries the final
-length.
+a request is granted, and the on-chip bit follows the modify stage a cycle
+later. A take samples the state when it is granted and returns the entry
+fields from its modify stage, so a close granted in between is seen by the
+engine through ``lane_open``, and a take that reports CLOSED always carries
+the final length.
 
 Allocation, quota and reserve
 -----------------------------
@@ -426,9 +442,12 @@ writes the row index only at row start, at each new segment and at row end.
 It publishes a committed word count for its row, which advances only when a
 word's bank write has been performed. A reader of an open row never passes
 that count, and the bits still in the accumulator become readable only after
-the row closes (R2). The packer clears ``lane_open`` only after its close
-update has been accepted by the row index, so a reader that sees the lane
-closed and refreshes the entry always finds the final length.
+the row closes (R2). The count covers whole words only. The last partial
+word and the padding of a row are written when it closes, and a reader
+reaches them through the row's length once ``lane_open`` has fallen. The
+packer clears ``lane_open`` only after its close update has been accepted by
+the row index, so a reader that sees the lane closed and refreshes the entry
+always finds the final length.
 
 Refill
 ======
@@ -447,6 +466,12 @@ on row 4 forever (S1). With 4 engines no next row starts
 early. The dispatcher routes each engine's output to its port in request
 order.
 
+A request for a row whose take by another engine is still in flight waits in
+the dispatcher until that take is answered, so the request dispatched first
+is the one that takes the row. Only the refill ports look at CTRL.ENABLE.
+Every request that a port has accepted is dispatched and served, whatever
+ENABLE is by then.
+
 Unpack engine
 -------------
 
@@ -460,16 +485,22 @@ buffer and loads the next word when the position crosses into the second.
 The engine does the same with three words, so that a 64-bit mode record
 starting anywhere in a word still fits.
 
-The bit-position loop sets the element rate and must close in one clk_sb
-cycle. Only the 17 bits that the leading-zero count needs are aligned inside
-the loop. The count z gives the code length 2z + 1, or 64 for a mode record,
-and the length is added to the position. The full 64-bit alignment and the
-value extraction run beside the loop from the same position register, and
-are registered for the output. The window holds three 128-bit words, so the
-word advance uses the carry registered a cycle earlier and stays out of the
-loop (R10). A four-word prefetch FIFO in front of the window hides bank
-conflicts. A mode record leaves the engine as two elements, MODE_LO and
-MODE_HI, in two cycles.
+The window is the engine's only word buffer. A bank or fill-buffer read is
+requested only while the window has room for it, counting the reads in
+flight, so a returned word always finds a slot. The window then holds up to
+two words ahead of the word being decoded, which covers the wait behind a
+bank conflict. It shifts down by one word when the position passes the end
+of its first word, using the position registered a cycle earlier, so the
+word advance stays out of the loop (R10). After the last word of a closed
+row, zero words are pushed so that the last records can be aligned.
+
+The decode loop aligns only the 17 bits that the leading-zero count needs
+(section Unpack loop). The full 64-bit alignment and the value extraction
+run beside the loop and are registered for the output, where the code number
+is mapped back to a level. A mode record leaves the engine as two elements,
+MODE_LO and MODE_HI, in two cycles. Decoded elements wait in a four-entry
+output queue, and the loop takes a step only when the queue has room for its
+elements. A row ends when a mode record would start at the row's length.
 
 Refill port
 -----------
@@ -478,6 +509,17 @@ The engine writes one element per clk_sb cycle into the port's 8-entry
 buffer, and the clk_rec side drains two per clk_rec cycle into the registered
 response outputs. Both pointers are plain binary, because the two clocks are
 synchronous and every path between them is timed.
+
+The response registers load a new beat when they are empty or when
+refillN_rsp_ready is 1, and refillN_rsp_ready drives that load enable
+directly. It is the one input of the block without an edge register, which
+departs from the rule that every input is registered at the edge. The
+departure is open. The input is constrained with the same outside delay as
+the other refill inputs (*Integration notes*, section Port timing).
+
+A beat that transfers with rsp_last and a ROW_END as its last element is
+passed into clk_sb as a one-cycle pulse, placed by the clk_rec toggle
+register, and ROWS_SERVED counts these pulses.
 
 Register map
 ============
@@ -578,9 +620,8 @@ Power grid
 
 The grid uses M1 and M2 rails, M5 straps across the cells and across the
 macros' M4 supply pins, and an M8 and M9 mesh. Static IR drop is judged with
-feed points at an assumed flip-chip bump array of one VDD and one VSS bump
-every 50 um, staggered, each on the M9 straps under a 16 um pad, which gives
-about 18 bumps of each supply over the core. The macros draw 4 mW each
+feed points at the assumed bump array of *Integration notes*, section Power
+and static IR drop. The macros draw 4 mW each
 (256 x 128) and 2 mW (256 x 64) at full load, 42 mW in all, as estimates.
 The budget is 2.5% per rail at TT against the 3% limit. The standard-cell
 power comes from the activity of the workload run.
@@ -593,15 +634,17 @@ are leaves of the clk_sb register tree, not a separate tree, and are built to
 arrive about 15 ps before their input registers at FF (about 25 ps at SS),
 which eases the 50 ps hold requirement of the SRAM inputs. The clk_rec tree is
 delay-matched to clk_sb at its root, to within 20 ps at SS. Every register
-group of 16 bits or more with a common enable is gated by an ICG cell in
-``sbuf_clock_gate``, with its test enable on scan_en.
+group of 16 bits or more with a common enable is gated by an
+ICGx4_ASAP7_75t_L cell in ``sbuf_clock_gate``, with its test enable on
+scan_en.
 
 Sizes and margins
 =================
 
-Every figure in this section is a plan. Figures that rest on the SRAM
-macros are estimates, because the macros have only a typical view, and
-sign-off derates them by 10%. Measured figures are in ``runs/``.
+Every figure in this section is a plan unless it is named as measured. Figures
+that rest on the SRAM macros are estimates, because the macros have only a
+typical view, and sign-off derates them by 10%. Measured figures are in
+``runs/``.
 
 Rates
 -----
@@ -629,14 +672,18 @@ workload, 4 engines            1.09                 14%
 =============================  ===================  ==================
 
 The arbiter serves engines first, then packers, then the DRAM writer, round
-robin within each class, with a starvation limit of 8 cycles. A four-word
-prefetch FIFO per engine covers the wait behind a conflict.
+robin within each class. A requester that has been refused for 7 cycles
+joins one round robin of every such requester, which is served ahead of the
+classes. An engine's window holds up to two words ahead of its position,
+which covers the wait behind a conflict.
 
 Fill-buffer bandwidth
 ---------------------
 
-The two fill buffers are single-port and interleaved by word, so one 256-bit
-R beat writes one word to each in the same cycle. With E engines all reading
+The two fill buffers are single-port and interleaved by word. Word w of region
+slot k of engine e is in buffer w[0] at address {e, k, w[3:1]}, and beat j of
+a slot's burst carries word 2j in bits [127:0], so one 256-bit R beat writes
+the same address in both buffers in one cycle. With E engines all reading
 filled data at b bits per element, reads need E b / 128 accesses per cycle and
 the fill writes as many again, against the buffers' 2. The buffers therefore
 keep the full rate while E b is at most 128, that is b at most 32 bits for 4
@@ -653,8 +700,10 @@ DRAM ring bandwidth
 -------------------
 
 The AXI port moves 256 bits per clk_sb cycle in each direction, 34.1 GB/s,
-which equals the peak of one x32 LPDDR5X-8533 channel. Every complete segment
-is written once, and a row's last segment is padded.
+which equals the peak of one x32 LPDDR5X-8533 channel. Write data comes from
+one bank read of 128 bits per cycle, so writes move at most half that,
+17.1 GB/s. Every complete segment is written once, and a row's last segment
+is padded.
 
 =============================================  =============  ==============
 traffic                                        workload       33-bit codes
@@ -663,9 +712,10 @@ writes, at the ingress rate, with padding      5.7 GB/s       13.2 GB/s
 reads, when every engine reads from the ring   7.4 GB/s       17.6 GB/s
 =============================================  =============  ==============
 
-The workload reads its rows on chip, so it uses only the write figure, 17%
-of the port. The worst case together, 30.8 GB/s, is 90% of the channel's
-peak, and the channel is shared with the rest of the decoder.
+The workload reads its rows on chip, so it uses only the write figure, 33%
+of the write path. Writes of 33-bit codes use 77% of it. The worst case
+together, 30.8 GB/s, is 90% of the channel's peak, and the channel is shared
+with the rest of the decoder.
 
 The default RING_SIZE of 10 gives each lane 1,024 slots (256 KiB) and the
 ring 1 MiB. A workload row of 256 blocks fills 19 slots, and three frames of
@@ -687,45 +737,52 @@ Refill latency
 The latency is counted in clk_sb cycles from the clk_rec edge that accepts a
 request to the clk_rec edge that presents the first element of the row's
 first block record, for a resident row without contention (R4). The limit is
-12 and the plan is 8.
+12, and the read path takes 10. The table gives the clk_sb edge, counted from
+the accepting clk_rec edge, at which each stage is registered.
 
-=====  ==================================================
-cycle  stage
-=====  ==================================================
-1      request seen by the dispatcher
-2      row-index read registered in its wrapper
-3      row-index data out and bank request registered
-4      bank read
-5      reader register loaded as the window
-6      first element registered
-7      port buffer written
-8      clk_rec output register
-=====  ==================================================
+=====  ================================================================
+edge   stage
+=====  ================================================================
+0      request captured in the port's edge register
+1      dispatcher starts an idle engine
+2      row-index take granted, address in the SRAM wrapper
+4      take answered, entry loaded into the engine, ROW_START queued
+5      first bank read granted, address in the bank wrapper
+6      bank macro read
+7      first word loaded into the window
+8      first decode step registered
+9      MODE_LO written to the engine's output queue
+10     MODE_LO presented by the port's response registers
+=====  ================================================================
+
+The first bank read is requested from the loaded entry, not from the row
+index's answer, which keeps the bank request off the row-index read path. In
+the cycle after edge 9 the element passes from the engine's output queue to
+the port. The port's response registers take an element that is written to
+the port buffer in the clk_sb cycle ending at a clk_rec edge straight from
+the write data, so it is presented at edge 10.
 
 Unpack loop
 -----------
 
-The bit-position loop is timed from the SS Liberty with SLVT cells on the
-loop.
+The bit-position loop sets the element rate and must close in one clk_sb
+cycle. It runs from the 8-bit position register through a 7-level shifter
+that aligns the 17 bits at the position, a first-one detect in each 4-bit
+group of those bits, and a select of the next position. Every code length
+2z + 1 is odd, so each candidate next position, position + 2z + 1 for z = 0
+to 16, is formed from the position alone before the count is known. Each
+group selects among its own four candidates, and a two-level select over the
+groups that hold a one picks the result, so no adder follows the count. A
+mode record moves the position by 64. The end-of-row test compares the row's
+length with the current position, not the next, which keeps it off the loop.
 
-===================================  =========
-step                                 delay
-===================================  =========
-clock to output                      60 ps
-select buffering                     25 ps
-shifter, 7 levels of 35 ps           245 ps
-leading-zero count                   130 ps
-length select                        30 ps
-position add                         120 ps
-setup                                25 ps
-uncertainty                          30 ps
-total                                665 ps
-with 5% derate                       about 700 ps
-===================================  =========
+The 64-bit field shifter and the window shift are driven from an inverted
+copy of the position register. Its fanout then stays off the loop, and
+because it is inverted, synthesis does not merge it with the loop register.
 
-This leaves about 240 ps of the 937.5 ps period for wire and placement. If the
-first synthesis shows the loop above 850 ps, the loop is restructured in the
-RTL before any other work.
+Synthesized alone at SS with scan flip-flops and no wire load, the loop
+takes 620 ps of the 937.5 ps period, which leaves about 300 ps for wire,
+placement and clock uncertainty.
 
 Bank read path
 --------------
@@ -793,6 +850,10 @@ of a synchronizer. OpenSTA passes no clock edge through an ICG whose test
 enable is held at 1, so the flow's constraints leave scan_en and test_mode
 free and only the sign-off modes set them by case analysis (R16).
 
+The RTL ties scan_out to 0. In the layout each scan_out is driven by an AND2
+of its chain's last flip-flop and scan_en, so it stays at 0 in the
+functional mode, as in the RTL.
+
 Verification
 ============
 
@@ -809,10 +870,12 @@ run             traffic
 ==============  ======================================================================
 workload        sustained traffic of section Workload on every lane and port
 latency         single requests for resident rows
-spill           a small ring, 320 rows so that row numbers wrap, more live rows
-                than on-chip segments, reads out of order under eviction
-large_row       one row larger than the on-chip store, read from the ring and then
-                at its write front
+spill           RING_SIZE 6, so the lane regions wrap, 320 rows so that row
+                numbers wrap, more live rows than on-chip segments, reads out of
+                order under eviction
+large_row       RING_SIZE 8, one row larger than the on-chip store, read from the
+                ring once closed, while the other lanes' rows are read as they
+                close
 reset_ed        rst_ed_n alone in mid-traffic, then a transfer in the first cycle
 reset_sb        rst_sb_n alone in mid-traffic, then a transfer in the first cycle
 reset_rec       rst_rec_n alone in mid-traffic, then a request in the first cycle
@@ -826,34 +889,75 @@ wavefront       wavefront-dependent consumers on all four ports
 Blocks with 0, 1 and 1024 levels, and levels of 32767 and -32768, appear in
 these runs.
 
+Unit benches
+------------
+
+Each side of the core also has its own benches, which drive a unit's
+internal interfaces directly and reach cases that are hard to force from
+the ports.
+
+==================  ==========================================================================
+bench               units and cases
+==================  ==========================================================================
+tests/unit/r1       unpack engine alone (edge levels, empty rows and blocks, rows in the ring,
+                    reads at the write front, abandon), and dispatch, engines and refill
+                    ports together (latency, rate, two requests on one row, ENABLE falling,
+                    port and core resets, served-row count)
+tests/unit/r2       packer, bank array, allocator, row index and spill and fill engine alone,
+                    and the store side of the whole block with rows that outgrow the banks
+==================  ==========================================================================
+
 Model checking
 --------------
 
-The segment and row life cycle is model-checked in Murphi, and ``make
-model`` runs the two models outside CI. ``model/msg.m`` models the messages
-between the packers, allocator, row index, spill and fill engine, DRAM ring
-and engines, and checks ownership, data, order and deadlock. An unexpected
-message in any state is an error. ``model/index_pipe.m`` models the row-index
-pipeline cycle by cycle with its SRAM wrapper, state flip-flops and bypass,
-and checks that every operation sees the latest entry and that eviction never
-changes a held row. Each must finish within five minutes on 4 threads.
+The segment and row life cycle is model-checked in Murphi. ``model/msg.m``
+models the messages between the packers, allocator, row index, spill and fill
+engine, DRAM ring and engines, and every receiver asserts that a message fits
+its state. ``model/index_pipe.m`` models the row-index pipeline cycle by
+cycle with its SRAM wrapper, state, held and on-chip flip-flops, bypass and
+every client. ``make model`` runs them outside CI through ``model/run.sh``,
+each on 4 threads with a limit of 300 s, and fails on any assertion,
+invariant, deadlock or time-out. The message model runs in three
+configurations.
 
-================================  ================  ===================
-item                              message model     pipeline model
-================================  ================  ===================
-lanes                             2                 1
-row numbers                       4                 2
-segments                          3                 3
-words per segment                 2                 not modelled
-segments per row                  at most 2         at most 2
-ring slots per lane region        2                 not modelled
-engines, one per port             2                 2
-outstanding AXI writes            2, in order       not modelled
-quota, reserve, low watermark     1, 1 and 2        not modelled
-================================  ================  ===================
+=============  ==============================================================  ==========  ======
+run            configuration                                                   states      time
+=============  ==============================================================  ==========  ======
+msg_two_lanes  2 lanes, 2 row numbers, 2 ports, 3 segments of 2 words, rows    23,443,009  189 s
+               of up to 2 segments, 2 ring slots per lane
+msg_one_lane   as msg_two_lanes with 1 lane, so both ports read rows of one    1,186,373   8 s
+               lane region
+msg_long_rows  as msg_two_lanes with rows of up to 4 segments of 1 word,       12,775,727  104 s
+               longer than the on-chip store and the ring region
+index_pipe     1 packer, 2 engines, eviction, reclaim, 2 row numbers,          25,813,064  155 s
+               3 segments, rows of up to 2 segments
+=============  ==============================================================  ==========  ======
 
-The models found three faults, each now fixed in the rules above and each a
-case for the testbench.
+Every run completed with no error. The times come from one run on a shared
+machine under load. The message model uses a lane quota of 1 unwritten
+segment, a reserve of 2, eviction below 3 free segments and up to 2
+outstanding AXI writes, answered in order with OKAY or an error.
+
+The message model checks ownership (a segment belongs to one row and is never
+freed while a reader, its packer or its ring write still needs it), data (a
+reader reads only its row's segments, in order, from the chip or from a slot
+whose write was answered and not reclaimed), order (segment s of a row is
+written at slot first_slot + s) and deadlock, with ports that follow a
+wavefront. The pipeline model checks that every operation sees the entry that
+execution in grant order would give it, that eviction never changes a held
+row, and that two engines never hold one row. Each property was shown to
+fail when the rule behind it was removed.
+
+The rules that the models forced are stated in the sections above. Three
+more follow from them. The reserve for the lane that writes the oldest
+unconsumed row must be at least 2 segments, because that row's open tail
+stays allocated, and the reserve of 4 meets it. A lane region must hold the
+largest row of its lane, which for rows of 255 segments means a RING_SIZE of
+at least 8. A port asks for a row only after the row has started, because a
+request for a FREE row gets ROW_ABSENT.
+
+The models found the faults below, each now fixed in the rules above and
+each a case for the testbench.
 
 ===  ===============  ===================================================================================
 id   model            case
@@ -864,26 +968,30 @@ C1   message model    An open row's only complete segment has been written, and 
 C2   message model    A row ends with a partial segment and the next ROW_START follows at once in the
                       same lane. The padded segment was pushed after the new row had taken its
                       first_slot, so a reader of the new row from the ring got the old row's segment.
+C3   message model    With a reserve of 1 segment, the oldest row is open and read at its write front
+                      while a younger row's reader waits for it. Every segment ends up held by an open
+                      tail or a waiting reader.
+C4   message model    As C3, with the oldest row's lane treated like any other and a write error that
+                      leaves a younger row's segment on chip. The model deadlocks.
+C5   message model    A ring region of 1 slot with rows of 4 segments and a reserve of 2. The model
+                      deadlocks, because the oldest row's segments beyond the region stay unwritten.
 P1   pipeline model   An eviction of row r is granted, and a take of r is granted in the next cycle.
                       The eviction moved the head of a row that was already held.
 ===  ===============  ===================================================================================
 
 The message model makes every row-index operation atomic, since the
 pipeline model covers their timing, and folds a bank write and its committed
-word count into one step. It has one fill region of one segment per engine.
-It leaves out AXI read errors, register access, resets, the ingress FIFOs,
-the bank arbiter and the refill output path, where ports always drain. An
-engine abandoned by a port reset reads to the end of its row like any other,
-so abandoning is covered as a normal read. Its wavefront consumer has one
-port per lane, and the eviction scan may pick any candidate. Dispatch with
-two requests per port and more engines than ports does not fit at this size
-and is left to the wavefront run. The pipeline model has one packer, two row
-numbers and no word counts, segments without contents, a ring write that
-completes at any time, and reader frees folded into reclaim. Any pending
-request may be granted in any legal cycle, which covers every fixed priority.
-
-The pipeline model ran to completion with no error (25,813,064 states in
-166 s). The message model at the size above did not finish within the
-five-minute limit. It was stopped at 300 s with 28.6 million states explored
-and states still queued, so it has not yet given a complete result and has
-to be cut down. Measured figures of the design are recorded in ``runs/``.
+word count into one step. It has one fill region of one segment per engine
+and runs retire and reclaim as soon as a row is consumed. It leaves out AXI
+read errors, register access, resets, the ingress FIFOs, the bank arbiter
+and the refill output path, where ports always drain. An engine abandoned by
+a port reset reads to the end of its row like any other, so abandoning is
+covered as a normal read. The eviction scan may pick any candidate. There is
+one port per engine, so the dispatch of next-row requests to spare engines
+is left to the wavefront run. The lane quota is never reached at these
+sizes, and only the large_row run checks it. Progress is checked as freedom
+from deadlock, and livelock is not checked by ``make model``. The pipeline
+model has one packer, two row numbers and no word counts, segments without
+contents, a ring write that completes at any time, and reader frees folded
+into reclaim. Any pending request may be granted in any legal cycle, which
+covers every fixed priority.
