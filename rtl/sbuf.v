@@ -543,6 +543,7 @@ module sbuf #(
   ) u_alloc (
     .clk(clk_sb),
     .rst(rst_sb),
+    .scan_en(scan_en),
     .alloc_req(alloc_req),
     .alloc_gnt(alloc_gnt),
     .alloc_seg(alloc_seg),

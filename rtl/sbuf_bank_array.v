@@ -77,28 +77,34 @@ module sbuf_bank_array #(
     end
   end
 
-  // One-hot first request at or after the pointer, wrapping round
+  // One-hot first request above the last winner, else the first request, wrapping round
   function [15:0] round_robin;
     input [15:0] request;
-    input [3:0]  pointer;
+    input [15:0] above;
     reg   [15:0] upper;
-    reg   [15:0] upper_seen;
-    reg   [15:0] all_seen;
+    reg   [15:0] pool;
+    reg   [15:0] seen;
     begin
-      upper = request & ~((16'd1 << pointer) - 16'd1);
-      upper_seen = upper | (upper << 1);
-      upper_seen = upper_seen | (upper_seen << 2);
-      upper_seen = upper_seen | (upper_seen << 4);
-      upper_seen = upper_seen | (upper_seen << 8);
-      all_seen = request | (request << 1);
-      all_seen = all_seen | (all_seen << 2);
-      all_seen = all_seen | (all_seen << 4);
-      all_seen = all_seen | (all_seen << 8);
-      if (upper != 16'd0) begin
-        round_robin = upper & ~(upper_seen << 1);
-      end else begin
-        round_robin = request & ~(all_seen << 1);
-      end
+      upper = request & above;
+      pool = (upper != 16'd0) ? upper : request;
+      seen = pool | (pool << 1);
+      seen = seen | (seen << 2);
+      seen = seen | (seen << 4);
+      seen = seen | (seen << 8);
+      round_robin = pool & ~(seen << 1);
+    end
+  endfunction
+
+  // Mask of the positions above a one-hot winner
+  function [15:0] above_of;
+    input [15:0] winner;
+    reg   [15:0] seen;
+    begin
+      seen = winner | (winner << 1);
+      seen = seen | (seen << 2);
+      seen = seen | (seen << 4);
+      seen = seen | (seen << 8);
+      above_of = seen << 1;
     end
   endfunction
 
@@ -116,9 +122,9 @@ module sbuf_bank_array #(
       reg  [15:0]      engine_pick;
       reg  [15:0]      packer_pick;
       reg              spill_pick;
-      reg  [3:0]       engine_pointer;
-      reg  [3:0]       packer_pointer;
-      reg  [3:0]       starve_pointer;
+      reg  [15:0]      engine_above;
+      reg  [15:0]      packer_above;
+      reg  [15:0]      starve_above;
       reg              spill_request;
       reg              bank_we;
       reg  [7:0]       bank_addr;
@@ -148,7 +154,7 @@ module sbuf_bank_array #(
         engine_pick = 16'd0;
         packer_pick = 16'd0;
         spill_pick = 1'b0;
-        starve_pick = round_robin(starving, starve_pointer);
+        starve_pick = round_robin(starving, starve_above);
         if (starving != 16'd0) begin
           for (index = 0; index < NUM_ENGINES; index = index + 1) begin
             engine_pick[index] = starve_pick[index];
@@ -158,32 +164,29 @@ module sbuf_bank_array #(
           end
           spill_pick = starve_pick[NUM_ENGINES + 4];
         end else if (engine_request != 16'd0) begin
-          engine_pick = round_robin(engine_request, engine_pointer);
+          engine_pick = round_robin(engine_request, engine_above);
         end else if (packer_request != 16'd0) begin
-          packer_pick = round_robin(packer_request, packer_pointer);
+          packer_pick = round_robin(packer_request, packer_above);
         end else begin
           spill_pick = spill_request;
         end
       end
 
-      // Move each pointer past its winner
-      always @(posedge clk) begin : move_pointers
-        integer index;
+      // Move each round robin past its winner
+      always @(posedge clk) begin
         if (rst) begin
-          engine_pointer <= 4'd0;
-          packer_pointer <= 4'd0;
-          starve_pointer <= 4'd0;
+          engine_above <= 16'd0;
+          packer_above <= 16'd0;
+          starve_above <= 16'd0;
         end else begin
-          for (index = 0; index < 16; index = index + 1) begin
-            if (engine_pick[index]) begin
-              engine_pointer <= (index == NUM_ENGINES - 1) ? 4'd0 : index[3:0] + 4'd1;
-            end
-            if (packer_pick[index]) begin
-              packer_pointer <= index[3:0] + 4'd1;
-            end
-            if (starving != 16'd0 && starve_pick[index]) begin
-              starve_pointer <= (index == NUM_ENGINES + 4) ? 4'd0 : index[3:0] + 4'd1;
-            end
+          if (engine_pick != 16'd0) begin
+            engine_above <= above_of(engine_pick);
+          end
+          if (packer_pick != 16'd0) begin
+            packer_above <= above_of(packer_pick);
+          end
+          if (starving != 16'd0) begin
+            starve_above <= above_of(starve_pick);
           end
         end
       end
@@ -195,18 +198,12 @@ module sbuf_bank_array #(
         bank_addr = 8'd0;
         bank_wdata = 128'd0;
         for (index = 0; index < NUM_ENGINES; index = index + 1) begin
-          if (engine_pick[index]) begin
-            bank_addr = bank_addr | read_word[index*8 +: 8];
-          end
+          bank_addr = bank_addr | ({8{engine_pick[index]}} & read_word[index*8 +: 8]);
         end
-        if (spill_pick) begin
-          bank_addr = bank_addr | read_word[SPILL*8 +: 8];
-        end
+        bank_addr = bank_addr | ({8{spill_pick}} & read_word[SPILL*8 +: 8]);
         for (index = 0; index < 4; index = index + 1) begin
-          if (packer_pick[index]) begin
-            bank_addr = bank_addr | write_word[index*8 +: 8];
-            bank_wdata = bank_wdata | bw_data[index*128 +: 128];
-          end
+          bank_addr = bank_addr | ({8{packer_pick[index]}} & write_word[index*8 +: 8]);
+          bank_wdata = bank_wdata | ({128{packer_pick[index]}} & bw_data[index*128 +: 128]);
         end
       end
 
@@ -242,13 +239,14 @@ module sbuf_bank_array #(
   assign br_gnt = read_grant;
   assign bw_gnt = write_grant;
 
-  // Track each read to its data, two cycles after the grant
+  // Track each read to its data, two cycles after the grant, with the bank as a one-hot select
   reg [READERS-1:0]   read_valid_1;
   reg [READERS-1:0]   read_valid_2;
-  reg [READERS*3-1:0] read_bank_1;
-  reg [READERS*3-1:0] read_bank_2;
+  reg [READERS*8-1:0] read_hot_1;
+  reg [READERS*8-1:0] read_hot_2;
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : track_reads
+    integer index;
     if (rst) begin
       read_valid_1 <= {READERS{1'b0}};
       read_valid_2 <= {READERS{1'b0}};
@@ -256,8 +254,10 @@ module sbuf_bank_array #(
       read_valid_1 <= read_grant;
       read_valid_2 <= read_valid_1;
     end
-    read_bank_1 <= read_bank;
-    read_bank_2 <= read_bank_1;
+    for (index = 0; index < READERS; index = index + 1) begin
+      read_hot_1[index*8 +: 8] <= 8'd1 << read_bank[index*3 +: 3];
+    end
+    read_hot_2 <= read_hot_1;
   end
 
   assign br_rvalid = read_valid_2;
@@ -265,7 +265,17 @@ module sbuf_bank_array #(
   // Read crossbar
   generate
     for (reader = 0; reader < READERS; reader = reader + 1) begin : g_read_data
-      assign br_rdata[reader*128 +: 128] = bank_rdata[read_bank_2[reader*3 +: 3]*128 +: 128];
+      reg [127:0] data;
+
+      always @* begin : select
+        integer index;
+        data = 128'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+          data = data | ({128{read_hot_2[reader*8 + index]}} & bank_rdata[index*128 +: 128]);
+        end
+      end
+
+      assign br_rdata[reader*128 +: 128] = data;
     end
   endgenerate
 

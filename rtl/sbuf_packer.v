@@ -365,7 +365,6 @@ module sbuf_packer (
 
   wire [QUEUE_DEPTH*ENTRY_BITS-1:0] q_entries;
   reg  [1:0]   q_write_ptr;
-  reg  [1:0]   q_read_ptr;
   wire         q_push = word_out || s1_is_start || s1_is_end;
   wire [1:0]   push_kind = s1_is_start ? Q_START : (s1_is_end ? Q_END : Q_WORD);
   wire [127:0] push_word = s1_is_end ? acc : merged_word;
@@ -397,22 +396,36 @@ module sbuf_packer (
   always @(posedge clk) begin
     if (rst) begin
       q_write_ptr <= 2'd0;
-      q_read_ptr <= 2'd0;
       queue_count <= 3'd0;
     end else begin
       if (q_push) begin
         q_write_ptr <= q_write_ptr + 2'd1;
       end
-      if (q_pop) begin
-        q_read_ptr <= q_read_ptr + 2'd1;
-      end
       queue_count <= queue_count + {2'd0, q_push} - {2'd0, q_pop};
     end
   end
 
-  // Queue head
-  wire         head_valid = queue_count != 3'd0;
-  wire [ENTRY_BITS-1:0] head_entry = q_entries[q_read_ptr*ENTRY_BITS +: ENTRY_BITS];
+  // Queue head, read through a one-hot pointer, which maps to far fewer cells than a mux tree
+  reg  [QUEUE_DEPTH-1:0] q_read_hot;
+  reg  [ENTRY_BITS-1:0]  head_entry;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      q_read_hot <= {{QUEUE_DEPTH-1{1'b0}}, 1'b1};
+    end else if (q_pop) begin
+      q_read_hot <= {q_read_hot[QUEUE_DEPTH-2:0], q_read_hot[QUEUE_DEPTH-1]};
+    end
+  end
+
+  always @* begin : read_head
+    integer index;
+    head_entry = {ENTRY_BITS{1'b0}};
+    for (index = 0; index < QUEUE_DEPTH; index = index + 1) begin
+      head_entry = head_entry | ({ENTRY_BITS{q_read_hot[index]}} & q_entries[index*ENTRY_BITS +: ENTRY_BITS]);
+    end
+  end
+
+  wire                  head_valid = queue_count != 3'd0;
   wire [1:0]            head_kind = head_entry[152:151];
   wire [22:0]           head_meta = head_entry[150:128];
   wire [127:0]          head_word = head_entry[127:0];

@@ -89,16 +89,67 @@ module sbuf_row_index #(
   localparam NSEG_LSB  = 28;
   localparam SLOT_LSB  = 12;
 
-  // Row flop arrays
+  // Row flop arrays, cleared by the sweep after reset
   reg [1:0] row_state [0:255];
-  reg       row_held   [0:255];
   reg       row_onchip [0:255];
 
-  // Row flop update, applied a cycle after issue
+  // Read the arrays through one-hot selects, which map to far fewer cells than trees of muxes
+  wire [511:0] state_bits;
+  wire [255:0] onchip_bits;
+
+  genvar row_index;
+  generate
+    for (row_index = 0; row_index < 256; row_index = row_index + 1) begin : g_row_bits
+      assign state_bits[row_index*2 +: 2] = row_state[row_index];
+      assign onchip_bits[row_index] = row_onchip[row_index];
+    end
+  endgenerate
+
+  function [2:0] row_flags;
+    input [511:0] states;
+    input [255:0] onchips;
+    input [7:0]   row;
+    integer index;
+    begin
+      row_flags = 3'd0;
+      for (index = 0; index < 256; index = index + 1) begin
+        row_flags = row_flags | ({3{row == index[7:0]}} & {onchips[index], states[index*2 +: 2]});
+      end
+    end
+  endfunction
+
+  function [1:0] state_of;
+    input [511:0] states;
+    input [7:0]   row;
+    integer index;
+    begin
+      state_of = 2'd0;
+      for (index = 0; index < 256; index = index + 1) begin
+        state_of = state_of | ({2{row == index[7:0]}} & states[index*2 +: 2]);
+      end
+    end
+  endfunction
+
+  // Rows held by engines, one register each, since an engine holds at most one row
+  reg [NUM_ENGINES-1:0]   held_valid;
+  reg [NUM_ENGINES*8-1:0] held_row;
+
+  function row_is_held;
+    input [NUM_ENGINES-1:0]   valid;
+    input [NUM_ENGINES*8-1:0] rows;
+    input [7:0]               row;
+    integer engine;
+    begin
+      row_is_held = 1'b0;
+      for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+        row_is_held = row_is_held | (valid[engine] && rows[engine*8 +: 8] == row);
+      end
+    end
+  endfunction
+
+  // Row state update, applied a cycle after issue
   reg        update_state_we;
-  reg        update_held_we;
   reg [1:0]  update_state;
-  reg        update_held;
   reg [7:0]  update_row;
 
   // Clearing sweep after reset
@@ -153,8 +204,6 @@ module sbuf_row_index #(
   reg        scan_candidate;
   reg  [7:0] scan_row;
   wire       evict_active = free_count < cfg_low_watermark && live_rows != 9'd0;
-  wire [1:0] scan_state = row_state[scan_row];
-  wire       scan_eligible = (scan_state == ROW_OPEN || scan_state == ROW_CLOSED) && !row_held[scan_row] && row_onchip[scan_row];
   wire       evict_req = evict_active && scan_probed && !scan_wait && scan_candidate;
 
   // Engine requests, round robin. An engine holds its request until the response, so it is skipped while in flight.
@@ -227,12 +276,13 @@ module sbuf_row_index #(
   reg        packer_found;
   reg  [1:0] packer_pick;
   reg  [1:0] packer_try;
-  reg  [3:0] start_free;
+  reg        start_free;
+  reg  [1:0] start_free_lane;
 
   always @* begin : pick_packer
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      packer_ready[lane] = pk_req[lane] && (pk_op[lane*2 +: 2] != OP_START[1:0] || start_free[lane]);
+      packer_ready[lane] = pk_req[lane] && (pk_op[lane*2 +: 2] != OP_START[1:0] || (start_free && start_free_lane == lane[1:0]));
     end
     packer_found = 1'b0;
     packer_pick = 2'd0;
@@ -303,16 +353,85 @@ module sbuf_row_index #(
     issue = grant_engine || grant_packer || grant_bad || grant_reclaim || grant_evict;
   end
 
-  // Check a cycle ahead that each start finds its row free, counting the update in flight and a start issued now
-  always @(posedge clk) begin : check_starts
+  // One read port of the row flops serves start checks, reclaim and the eviction scan in turn. Each result is
+  // used in the next cycle only, except a reclaim, whose row cannot change until the reclaim is granted.
+  localparam [1:0] PROBE_START   = 2'd0;
+  localparam [1:0] PROBE_RECLAIM = 2'd1;
+  localparam [1:0] PROBE_SCAN    = 2'd2;
+
+  reg  [3:0] start_want;
+  reg  [1:0] start_pointer;
+  reg  [1:0] start_lane;
+  reg        start_found;
+  reg  [1:0] start_try;
+
+  always @* begin : pick_start
     integer lane;
-    reg [7:0] row;
-    reg       free_now;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      row = pk_row[lane*8 +: 8];
-      free_now = (update_state_we && update_row == row) ? update_state == ROW_FREE : row_state[row] == ROW_FREE;
-      start_free[lane] <= !rst && pk_req[lane] && free_now && !(issue && issue_row == row) && !pk_gnt[lane];
+      start_want[lane] = pk_req[lane] && pk_op[lane*2 +: 2] == OP_START[1:0];
     end
+    start_found = 1'b0;
+    start_lane = 2'd0;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      start_try = start_pointer + lane[1:0];
+      if (!start_found && start_want[start_try]) begin
+        start_found = 1'b1;
+        start_lane = start_try;
+      end
+    end
+  end
+
+  // Rotate the port over the clients that want it
+  reg  [1:0] probe_pointer;
+  reg  [2:0] probe_want;
+  reg  [1:0] probe_client;
+  reg        probe_found;
+  reg  [1:0] probe_try;
+  reg  [2:0] probe_sum;
+
+  always @* begin : pick_probe
+    integer step;
+    probe_want = {evict_active, live_rows != 9'd0 && !reclaim_req, start_found};
+    probe_found = 1'b0;
+    probe_client = PROBE_START;
+    for (step = 0; step < 3; step = step + 1) begin
+      probe_sum = {1'b0, probe_pointer} + step[2:0];
+      probe_try = (probe_sum > 3'd2) ? probe_sum[1:0] - 2'd3 : probe_sum[1:0];
+      if (!probe_found && probe_want[probe_try]) begin
+        probe_found = 1'b1;
+        probe_client = probe_try;
+      end
+    end
+  end
+
+  wire       probe_start = probe_found && probe_client == PROBE_START;
+  wire       probe_reclaim = probe_found && probe_client == PROBE_RECLAIM;
+  wire       probe_scan = probe_found && probe_client == PROBE_SCAN;
+  wire [7:0] start_row = pk_row[start_lane*8 +: 8];
+  wire [7:0] probe_row = probe_start ? start_row : (probe_reclaim ? oldest_q : scan_row);
+  wire [2:0] probe_flags = row_flags(state_bits, onchip_bits, probe_row);
+  wire [1:0] probe_state = probe_flags[1:0];
+  wire       probe_onchip = probe_flags[2];
+  wire       probe_held = row_is_held(held_valid, held_row, probe_row);
+
+  // Check a cycle ahead that a start finds its row free, counting the update in flight and a start issued now
+  wire       start_row_free = (update_state_we && update_row == start_row) ? update_state == ROW_FREE : probe_state == ROW_FREE;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      probe_pointer <= 2'd0;
+      start_pointer <= 2'd0;
+      start_free <= 1'b0;
+    end else begin
+      if (probe_found) begin
+        probe_pointer <= (probe_client == 2'd2) ? 2'd0 : probe_client + 2'd1;
+      end
+      if (probe_start) begin
+        start_pointer <= start_lane + 2'd1;
+      end
+      start_free <= probe_start && start_row_free && !(issue && issue_row == start_row) && !pk_gnt[start_lane];
+    end
+    start_free_lane <= start_lane;
   end
 
   genvar client;
@@ -332,40 +451,30 @@ module sbuf_row_index #(
 
   // Issue-time view of the row flops, including the update registered in the previous cycle
   wire       update_hit = update_row == issue_row;
-  wire [1:0] issue_state = (update_state_we && update_hit) ? update_state : row_state[issue_row];
-  wire       issue_held = (update_held_we && update_hit) ? update_held : row_held[issue_row];
+  wire [1:0] issue_state = (update_state_we && update_hit) ? update_state : state_of(state_bits, issue_row);
+  wire       issue_held = row_is_held(held_valid, held_row, issue_row);
   wire       take_ok = (issue_state == ROW_OPEN || issue_state == ROW_CLOSED) && !issue_held;
 
   // Decide the state change at issue
   reg        next_state_we;
-  reg        next_held_we;
   reg [1:0]  next_state;
-  reg        next_held;
 
   always @* begin
     next_state_we = 1'b0;
-    next_held_we = 1'b0;
     next_state = ROW_FREE;
-    next_held = 1'b0;
     if (issue) begin
       case (issue_op)
         OP_START: begin
           next_state_we = 1'b1;
           next_state = ROW_OPEN;
-          next_held_we = 1'b1;
         end
         OP_CLOSE: begin
           next_state_we = 1'b1;
           next_state = ROW_CLOSED;
         end
-        OP_TAKE: begin
-          next_held_we = take_ok;
-          next_held = 1'b1;
-        end
         OP_DONE: begin
           next_state_we = 1'b1;
           next_state = ROW_CONSUMED;
-          next_held_we = 1'b1;
         end
         OP_RECLAIM: begin
           next_state_we = 1'b1;
@@ -381,29 +490,34 @@ module sbuf_row_index #(
   always @(posedge clk) begin
     if (rst) begin
       update_state_we <= 1'b0;
-      update_held_we <= 1'b0;
     end else begin
       update_state_we <= next_state_we;
-      update_held_we <= next_held_we;
     end
     update_state <= next_state;
-    update_held <= next_held;
     update_row <= issue_row;
   end
 
-  always @(posedge clk) begin : update_arrays
-    integer row;
-    if (rst) begin
-      for (row = 0; row < 256; row = row + 1) begin
-        row_state[row] <= ROW_FREE;
-        row_held[row] <= 1'b0;
+  wire [7:0] state_write_row = sweeping ? sweep_row : update_row;
+
+  always @(posedge clk) begin
+    if (sweeping || update_state_we) begin
+      row_state[state_write_row] <= sweeping ? ROW_FREE : update_state;
+    end
+  end
+
+  // A take sets its engine's held row at issue, and done clears it
+  always @(posedge clk) begin : update_held
+    integer engine;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      if (rst) begin
+        held_valid[engine] <= 1'b0;
+      end else if (grant_engine && engine_pick == engine[2:0] && issue_op == OP_TAKE && take_ok) begin
+        held_valid[engine] <= 1'b1;
+      end else if (grant_engine && engine_pick == engine[2:0] && issue_op == OP_DONE) begin
+        held_valid[engine] <= 1'b0;
       end
-    end else begin
-      if (update_state_we) begin
-        row_state[update_row] <= update_state;
-      end
-      if (update_held_we) begin
-        row_held[update_row] <= update_held;
+      if (grant_engine && engine_pick == engine[2:0] && issue_op == OP_TAKE) begin
+        held_row[engine*8 +: 8] <= issue_row;
       end
     end
   end
@@ -499,7 +613,7 @@ module sbuf_row_index #(
   // The length is kept as the bits used in the last segment
   wire [11:0] close_last = (payload_length == 19'd0) ? 12'd0 : ((payload_length[10:0] == 11'd0) ? 12'd2048 : {1'b0, payload_length[10:0]});
 
-  wire        p2_held = (update_held_we && update_row == p2_row) ? update_held : row_held[p2_row];
+  wire        p2_held = row_is_held(held_valid, held_row, p2_row);
 
   // An open row keeps its last segment, whose link the packer still writes. A take granted behind the eviction wins.
   wire [7:0]  seq_next = entry_seq + 8'd1;
@@ -583,14 +697,11 @@ module sbuf_row_index #(
     onchip_row <= p2_row;
   end
 
-  always @(posedge clk) begin : update_onchip
-    integer row;
-    if (rst) begin
-      for (row = 0; row < 256; row = row + 1) begin
-        row_onchip[row] <= 1'b0;
-      end
-    end else if (onchip_we) begin
-      row_onchip[onchip_row] <= onchip_value;
+  wire [7:0] onchip_write_row = sweeping ? sweep_row : onchip_row;
+
+  always @(posedge clk) begin
+    if (sweeping || onchip_we) begin
+      row_onchip[onchip_write_row] <= onchip_value && !sweeping;
     end
   end
 
@@ -622,22 +733,22 @@ module sbuf_row_index #(
       end else if (scan_result) begin
         scan_wait <= 1'b0;
       end
-      scan_probed <= evict_active && !scan_step && !grant_evict && !scan_result;
+      scan_probed <= probe_scan && !scan_step && !grant_evict && !scan_result;
       if (!evict_active && !scan_wait) begin
         scan_row <= newest_q;
       end else if (scan_step) begin
         scan_row <= (scan_row == oldest_q || !scan_in_window) ? newest_q : scan_row - 8'd1;
       end
     end
-    scan_candidate <= scan_eligible;
+    scan_candidate <= (probe_state == ROW_OPEN || probe_state == ROW_CLOSED) && !probe_held && probe_onchip;
   end
 
-  // Reclaim the oldest row once consumed, checked a cycle ahead
+  // Reclaim the oldest row once consumed
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst || grant_reclaim) begin
       reclaim_req <= 1'b0;
-    end else begin
-      reclaim_req <= !grant_reclaim && live_rows != 9'd0 && row_state[oldest_q] == ROW_CONSUMED;
+    end else if (probe_reclaim && probe_state == ROW_CONSUMED) begin
+      reclaim_req <= 1'b1;
     end
   end
 

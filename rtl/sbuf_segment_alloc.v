@@ -5,6 +5,7 @@ module sbuf_segment_alloc #(
 ) (
   input  wire                     clk,
   input  wire                     rst,
+  input  wire                     scan_en,
 
   // packer requests
   input  wire [3:0]               alloc_req,
@@ -47,12 +48,11 @@ module sbuf_segment_alloc #(
   // Four segments stay free for the lane writing the oldest unconsumed row
   localparam [7:0] RESERVE = 8'd4;
 
-  // Segment state
+  // Segment state. A segment is freed by the second of its two events, the pass by its reader and the write
+  // response, or by an eviction. half_done marks a segment that has seen one of the two.
   reg [127:0] free_map;
-  reg [127:0] passed;
-  reg [127:0] released;
+  reg [127:0] half_done;
   reg [127:0] written;
-  reg [6:0]   link [0:127];
   reg [7:0]   free_count_q;
   reg [7:0]   unwritten [0:3];
 
@@ -197,7 +197,6 @@ module sbuf_segment_alloc #(
 
   assign eng_free_gnt = engine_grant;
 
-  // A segment is freed once it is both passed and released
   // Take the granted engine free into a register and apply it a cycle later
   reg         engine_free;
   reg  [6:0]  freed_seg;
@@ -211,19 +210,18 @@ module sbuf_segment_alloc #(
     freed_seg <= engine_seg;
   end
 
-  wire        engine_free_now = engine_free && (released[freed_seg] || (wr_done_valid && wr_done_seg == freed_seg));
-  wire        done_free_now = wr_done_valid && (passed[wr_done_seg] || (engine_free && freed_seg == wr_done_seg))
-                              && !(engine_free_now && freed_seg == wr_done_seg);
+  // A pass and a write response of one segment in the same cycle free it together
+  wire [127:0] pass_hits;
+  wire [127:0] done_hits;
+  wire         same_seg = engine_free && wr_done_valid && freed_seg == wr_done_seg;
+  wire         engine_free_now = engine_free && ((|(pass_hits & half_done)) || same_seg);
+  wire         done_free_now = wr_done_valid && (|(done_hits & half_done)) && !same_seg;
   wire [1:0]  frees = {1'b0, engine_free_now} + {1'b0, done_free_now} + {1'b0, evict_free_valid};
   wire        granting = grant_found;
   wire [6:0]  grant_prev = alloc_prev_seg[grant_lane*7 +: 7];
 
   always @(posedge clk) begin
     if (rst) begin
-      free_map <= {128{1'b1}};
-      passed <= 128'd0;
-      released <= 128'd0;
-      written <= 128'd0;
       free_count_q <= 8'd128;
       bank_pointer <= 3'd0;
       lane_pointer <= 2'd0;
@@ -234,35 +232,50 @@ module sbuf_segment_alloc #(
       candidate_valid <= pick_found && !granting;
       free_count_q <= free_count_q + {6'd0, frees} - {7'd0, granting};
       if (granting) begin
-        free_map[candidate_seg] <= 1'b0;
-        passed[candidate_seg] <= 1'b0;
-        released[candidate_seg] <= 1'b0;
-        written[candidate_seg] <= 1'b0;
         bank_pointer <= candidate_seg[2:0] + 3'd1;
         lane_pointer <= grant_lane + 2'd1;
       end
       if (engine_found) begin
         engine_pointer <= engine_next;
       end
-      if (engine_free) begin
-        passed[freed_seg] <= !engine_free_now;
-        if (engine_free_now) begin
-          free_map[freed_seg] <= 1'b1;
-        end
-      end
-      if (wr_done_valid) begin
-        released[wr_done_seg] <= 1'b1;
-        written[wr_done_seg] <= wr_done_ok;
-        if (done_free_now) begin
-          free_map[wr_done_seg] <= 1'b1;
-          passed[wr_done_seg] <= 1'b0;
-        end
-      end
-      if (evict_free_valid) begin
-        free_map[evict_free_seg] <= 1'b1;
-      end
     end
   end
+
+  // Update every segment from the four events that can name it
+  genvar seg_index;
+  generate
+    for (seg_index = 0; seg_index < 128; seg_index = seg_index + 1) begin : g_seg
+      wire grant_hit = granting && candidate_seg == seg_index;
+      wire pass_hit = engine_free && freed_seg == seg_index;
+      wire done_hit = wr_done_valid && wr_done_seg == seg_index;
+      wire evict_hit = evict_free_valid && evict_free_seg == seg_index;
+
+      assign pass_hits[seg_index] = freed_seg == seg_index;
+      assign done_hits[seg_index] = wr_done_seg == seg_index;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          free_map[seg_index] <= 1'b1;
+          half_done[seg_index] <= 1'b0;
+          written[seg_index] <= 1'b0;
+        end else if (grant_hit) begin
+          free_map[seg_index] <= 1'b0;
+          half_done[seg_index] <= 1'b0;
+          written[seg_index] <= 1'b0;
+        end else begin
+          if (evict_hit || ((pass_hit || done_hit) && half_done[seg_index]) || (pass_hit && done_hit)) begin
+            free_map[seg_index] <= 1'b1;
+          end
+          if (pass_hit != done_hit) begin
+            half_done[seg_index] <= !half_done[seg_index];
+          end
+          if (done_hit) begin
+            written[seg_index] <= wr_done_ok;
+          end
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     candidate_seg <= {pick_slot, pick_bank};
@@ -285,21 +298,77 @@ module sbuf_segment_alloc #(
     end
   endgenerate
 
-  // Link table
+  // Link table, one gated entry per segment
+  wire            link_write = granting && alloc_prev_valid[grant_lane];
+  wire [128*7-1:0] link_entries;
+
+  generate
+    for (seg_index = 0; seg_index < 128; seg_index = seg_index + 1) begin : g_link
+      wire       entry_clk;
+      reg  [6:0] entry_q;
+
+      sbuf_clock_gate u_gate (
+        .clk(clk),
+        .enable(link_write && grant_prev == seg_index),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_q <= candidate_seg;
+      end
+
+      assign link_entries[seg_index*7 +: 7] = entry_q;
+    end
+  endgenerate
+
+  // Read a table entry as a one-hot select, which maps to far fewer cells than a tree of muxes
+  function [6:0] link_of;
+    input [128*7-1:0] entries;
+    input [6:0]       seg;
+    integer index;
+    begin
+      link_of = 7'd0;
+      for (index = 0; index < 128; index = index + 1) begin
+        link_of = link_of | ({7{seg == index[6:0]}} & entries[index*7 +: 7]);
+      end
+    end
+  endfunction
+
+  assign evict_link_next = link_of(link_entries, evict_link_seg);
+
+  // Engine link reads share one table port through a copy per engine. The port visits the engines in turn,
+  // so a copy follows a new address within NUM_ENGINES cycles, and a table write to an engine's address goes
+  // straight into its copy. An engine uses the link of its current segment only after reading the segment's
+  // 16 words, so it never sees a copy in flight.
+  reg  [2:0]               refresh_engine;
+  reg  [NUM_ENGINES*7-1:0] copy_next;
+  wire [6:0]               refresh_seg = link_rd_seg[refresh_engine*7 +: 7];
+  wire [6:0]               refresh_link = link_of(link_entries, refresh_seg);
+
   always @(posedge clk) begin
-    if (granting && alloc_prev_valid[grant_lane]) begin
-      link[grant_prev] <= candidate_seg;
+    if (rst || {29'd0, refresh_engine} == NUM_ENGINES - 1) begin
+      refresh_engine <= 3'd0;
+    end else begin
+      refresh_engine <= refresh_engine + 3'd1;
     end
   end
 
   genvar port;
   generate
-    for (port = 0; port < NUM_ENGINES; port = port + 1) begin : g_link_read
-      assign link_rd_next[port*7 +: 7] = link[link_rd_seg[port*7 +: 7]];
+    for (port = 0; port < NUM_ENGINES; port = port + 1) begin : g_link_copy
+      always @(posedge clk) begin
+        if (link_write && grant_prev == link_rd_seg[port*7 +: 7]) begin
+          copy_next[port*7 +: 7] <= candidate_seg;
+        end else if ({29'd0, refresh_engine} == port) begin
+          copy_next[port*7 +: 7] <= refresh_link;
+        end
+      end
+
+      assign link_rd_next[port*7 +: 7] = copy_next[port*7 +: 7];
     end
   endgenerate
 
-  assign evict_link_next = link[evict_link_seg];
   assign seg_written = written;
   assign free_count = free_count_q;
 

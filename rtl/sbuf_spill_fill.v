@@ -86,7 +86,7 @@ module sbuf_spill_fill #(
 );
 
   localparam [1:0] RESP_OKAY = 2'b00;
-  localparam WRITE_TRACK = 16;
+  localparam WRITE_TRACK = 8;
   localparam READ_TRACK = 8;
 
   // Region size in slots, less one so that a full region differs from an empty one
@@ -108,30 +108,125 @@ module sbuf_spill_fill #(
     end
   endfunction
 
-  // Write queues, one linked list per lane in production order
-  reg [6:0]  queue_next [0:127];
-  reg [7:0]  seg_row    [0:127];
+  genvar index;
+
+  // Write queues, one list per lane in production order. Entry s holds the segment queued after s and the row of
+  // s. An entry is written when its successor is pushed, so the row of a lane's last segment stays in
+  // queue_tail_row. The entries live in the fill buffers above the engines' regions (address 192 and up, free
+  // for up to 6 engines), entry s in buffer s[0] at {2'b11, s[6:1]}.
   reg [6:0]  queue_head [0:3];
   reg [6:0]  queue_tail [0:3];
+  reg [7:0]  queue_tail_row [0:3];
   reg [7:0]  queue_count [0:3];
   reg [15:0] next_slot  [0:3];
   reg [15:0] write_slot [0:3];
   reg [15:0] read_slot  [0:3];
 
+  // Link writes wait here for the table port
+  reg [3:0]  link_pending;
+  reg [6:0]  link_at   [0:3];
+  reg [14:0] link_data [0:3];
+
   wire [3:0] lane_start;
   wire [1:0] start_lane;
   wire       start_write;
 
-  // Push complete segments
+  // Head entry reads, at most one in flight because a start blocks the next for a whole segment. A read waits
+  // at most for one link write per lane.
+  reg        fetch_pending;
+  reg  [6:0] fetch_seg;
+  reg  [1:0] fetch_lane;
+
+  // Pick one waiting link write, lowest lane first
+  reg  [1:0] link_lane;
+  reg        link_ready;
+
+  always @* begin : pick_link
+    integer lane;
+    link_lane = 2'd0;
+    link_ready = 1'b0;
+    for (lane = 3; lane >= 0; lane = lane - 1) begin
+      if (link_pending[lane]) begin
+        link_lane = lane[1:0];
+        link_ready = 1'b1;
+      end
+    end
+  end
+
+  // The table port goes to a link write first, then to a head read, ahead of beat writes and engine reads
+  wire        link_write = link_ready;
+  wire        table_read = fetch_pending && !link_ready;
+  wire        table_access = table_read || link_write;
+  wire [6:0]  table_seg = link_write ? link_at[link_lane] : fetch_seg;
+  wire [14:0] table_wdata = link_data[link_lane];
+  wire [7:0]  table_addr = {2'b11, table_seg[6:1]};
+  wire [1:0]  table_buffer = table_access ? (table_seg[0] ? 2'b10 : 2'b01) : 2'b00;
+
+  // Push complete segments. A lane pushes at most once in 16 cycles, so its link write has long left the queue
+  // before the next push.
   always @(posedge clk) begin : push_segments
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      if (sp_push[lane]) begin
-        seg_row[sp_seg[lane*7 +: 7]] <= sp_row[lane*8 +: 8];
-        if (queue_count[lane] != 8'd0) begin
-          queue_next[queue_tail[lane]] <= sp_seg[lane*7 +: 7];
-        end
+      if (rst) begin
+        link_pending[lane] <= 1'b0;
+      end else if (sp_push[lane] && queue_count[lane] != 8'd0) begin
+        link_pending[lane] <= 1'b1;
+      end else if (link_write && link_lane == lane[1:0]) begin
+        link_pending[lane] <= 1'b0;
       end
+      if (sp_push[lane]) begin
+        link_at[lane] <= queue_tail[lane];
+        link_data[lane] <= {sp_seg[lane*7 +: 7], queue_tail_row[lane]};
+        queue_tail[lane] <= sp_seg[lane*7 +: 7];
+        queue_tail_row[lane] <= sp_row[lane*8 +: 8];
+      end
+    end
+  end
+
+  // A head with no successor gives its row from queue_tail_row, a head whose link write still waits takes it from
+  // there, and any other head is read from the table
+  wire [6:0]  start_seg = queue_head[start_lane];
+  wire        start_single = queue_count[start_lane] == 8'd1;
+  wire        start_bypass = link_pending[start_lane] && link_at[start_lane] == start_seg;
+  wire        start_fetch = start_write && !start_single && !start_bypass;
+  reg         table_read_1;
+  reg         table_read_2;
+  reg         fetch_buffer_1;
+  reg         fetch_buffer_2;
+  wire [127:0] fill_rdata0;
+  wire [127:0] fill_rdata1;
+  wire [14:0] fetch_entry = fetch_buffer_2 ? fill_rdata1[14:0] : fill_rdata0[14:0];
+
+  // Row of the burst for the write track, known at the start or when the head read returns
+  reg         row_known;
+  reg  [7:0]  row_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fetch_pending <= 1'b0;
+      table_read_1 <= 1'b0;
+      table_read_2 <= 1'b0;
+      row_known <= 1'b0;
+    end else begin
+      if (start_fetch) begin
+        fetch_pending <= 1'b1;
+      end else if (table_read) begin
+        fetch_pending <= 1'b0;
+      end
+      table_read_1 <= table_read;
+      table_read_2 <= table_read_1;
+      row_known <= (start_write && !start_fetch) || table_read_2;
+    end
+    if (start_fetch) begin
+      fetch_seg <= start_seg;
+      fetch_lane <= start_lane;
+    end
+    fetch_buffer_1 <= table_seg[0];
+    fetch_buffer_2 <= fetch_buffer_1;
+    if (start_write) begin
+      row_q <= start_single ? queue_tail_row[start_lane] : link_data[start_lane][7:0];
+    end else if (table_read_2) begin
+      row_q <= fetch_entry[7:0];
     end
   end
 
@@ -147,7 +242,6 @@ module sbuf_spill_fill #(
         queue_count[lane] <= queue_count[lane] + {7'd0, sp_push[lane]} - {7'd0, lane_start[lane]};
         if (sp_push[lane]) begin
           next_slot[lane] <= next_slot[lane] + 16'd1;
-          queue_tail[lane] <= sp_seg[lane*7 +: 7];
         end
         if (lane_start[lane]) begin
           write_slot[lane] <= write_slot[lane] + 16'd1;
@@ -158,14 +252,15 @@ module sbuf_spill_fill #(
         // The new head comes from the push when the list empties in the same cycle
         if (sp_push[lane] && (queue_count[lane] == 8'd0 || (queue_count[lane] == 8'd1 && lane_start[lane]))) begin
           queue_head[lane] <= sp_seg[lane*7 +: 7];
-        end else if (lane_start[lane]) begin
-          queue_head[lane] <= queue_next[queue_head[lane]];
+        end else if (lane_start[lane] && start_bypass) begin
+          queue_head[lane] <= link_data[lane][14:8];
+        end else if (table_read_2 && fetch_lane == lane[1:0]) begin
+          queue_head[lane] <= fetch_entry[14:8];
         end
       end
     end
   end
 
-  genvar index;
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_next_slot
       assign sp_next_slot[index*16 +: 16] = next_slot[index];
@@ -183,10 +278,10 @@ module sbuf_spill_fill #(
   reg  [15:0] read_back;
 
   // Write track FIFO, one entry per burst awaiting its response
-  reg  [24:0] write_track [0:WRITE_TRACK-1];
-  reg  [3:0] write_track_in;
-  reg  [3:0] write_track_out;
-  reg  [4:0] write_track_count;
+  wire [WRITE_TRACK*33-1:0] write_track;
+  reg  [2:0] write_track_in;
+  reg  [2:0] write_track_out;
+  reg  [3:0] write_track_count;
 
   reg        reading;
   reg  [6:0] read_seg;
@@ -218,8 +313,6 @@ module sbuf_spill_fill #(
   assign start_write = lane_found && !reading && aw_space && !aw_pending && write_track_count != WRITE_TRACK;
   assign start_lane = lane_pick;
   assign lane_start = start_write ? (4'd1 << lane_pick) : 4'd0;
-
-  wire [6:0]  start_seg = queue_head[start_lane];
 
   // Form the burst address a cycle after the start
   reg  [1:0]  aw_lane;
@@ -352,19 +445,25 @@ module sbuf_spill_fill #(
 
   assign w_count = {1'b0, w_valid_q} + {1'b0, w_skid_valid};
 
+  // Keep the skid state in both polarities, in flops of their own, so the data select maps to one gate a bit
+  reg w_skid_empty;
+
   always @(posedge clk) begin
     if (rst) begin
       w_valid_q <= 1'b0;
       w_last_q <= 1'b0;
       w_skid_valid <= 1'b0;
+      w_skid_empty <= 1'b1;
       w_skid_last <= 1'b0;
     end else begin
       if (w_move) begin
         w_valid_q <= w_skid_valid || beat_push;
         w_last_q <= w_skid_valid ? w_skid_last : beat_push && beat_last;
         w_skid_valid <= w_skid_valid && beat_push;
+        w_skid_empty <= !(w_skid_valid && beat_push);
       end else if (beat_push) begin
         w_skid_valid <= 1'b1;
+        w_skid_empty <= 1'b0;
       end
       if (beat_push) begin
         w_skid_last <= beat_last;
@@ -380,7 +479,7 @@ module sbuf_spill_fill #(
   );
 
   always @(posedge w_main_clk) begin
-    w_data_q <= w_skid_valid ? w_skid_data : beat_data;
+    w_data_q <= ({256{w_skid_valid}} & w_skid_data) | ({256{w_skid_empty}} & beat_data);
   end
 
   // The skid entry takes a beat when the head stalls, or when the head takes the older skid beat
@@ -447,28 +546,43 @@ module sbuf_spill_fill #(
 
   assign axi_bready = b_ready_q;
 
-  // Track each burst from its start to its response
-  wire [24:0] track_head = write_track[write_track_out];
+  // Track each burst from its start to its response. The entry is written at most four cycles after the start,
+  // long before the response, which needs the burst's 16 bank reads.
+  generate
+    for (index = 0; index < WRITE_TRACK; index = index + 1) begin : g_write_track
+      wire        entry_clk;
+      reg  [32:0] entry_q;
+
+      sbuf_clock_gate u_gate (
+        .clk(clk),
+        .enable(row_known && write_track_in == index),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_q <= {row_q, aw_slot, aw_lane, read_seg};
+      end
+
+      assign write_track[index*33 +: 33] = entry_q;
+    end
+  endgenerate
+
+  wire [32:0] track_head = write_track[write_track_out*33 +: 33];
 
   always @(posedge clk) begin
     if (rst) begin
-      write_track_in <= 4'd0;
-      write_track_out <= 4'd0;
-      write_track_count <= 5'd0;
+      write_track_in <= 3'd0;
+      write_track_out <= 3'd0;
+      write_track_count <= 4'd0;
     end else begin
-      if (start_write) begin
-        write_track_in <= write_track_in + 4'd1;
+      if (row_known) begin
+        write_track_in <= write_track_in + 3'd1;
       end
       if (b_pop) begin
-        write_track_out <= write_track_out + 4'd1;
+        write_track_out <= write_track_out + 3'd1;
       end
-      write_track_count <= write_track_count + {4'd0, start_write} - {4'd0, b_pop};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (start_write) begin
-      write_track[write_track_in] <= {write_slot[start_lane], start_lane, start_seg};
+      write_track_count <= write_track_count + {3'd0, row_known} - {3'd0, b_pop};
     end
   end
 
@@ -477,7 +591,7 @@ module sbuf_spill_fill #(
   assign wr_done_lane = track_head[8:7];
   assign wr_done_ok = b_ok;
   assign wr_err_req = error_wait;
-  assign wr_err_row = seg_row[track_head[6:0]];
+  assign wr_err_row = track_head[32:25];
   assign wr_err_slot = track_head[24:9];
   assign axi_write_error = b_pop && !b_ok;
 
@@ -584,19 +698,19 @@ module sbuf_spill_fill #(
   reg          r_ready_q;
   wire [517:0] r_entries;
   reg          r_write_ptr;
-  reg          r_read_ptr;
+  reg  [1:0]   r_read_hot;
   reg  [1:0]   r_count;
   wire         r_capture = axi_rvalid && r_ready_q;
   wire         r_head_valid = r_count != 2'd0;
-  wire [258:0] r_head = r_read_ptr ? r_entries[517:259] : r_entries[258:0];
-  wire         r_pop = r_head_valid;
+  wire [258:0] r_head = ({259{r_read_hot[1]}} & r_entries[517:259]) | ({259{r_read_hot[0]}} & r_entries[258:0]);
+  wire         r_pop = r_head_valid && !table_access;
   wire [1:0]   r_count_next = r_count + {1'b0, r_capture} - {1'b0, r_pop};
 
   always @(posedge clk) begin
     if (rst) begin
       r_ready_q <= 1'b0;
       r_write_ptr <= 1'b0;
-      r_read_ptr <= 1'b0;
+      r_read_hot <= 2'b01;
       r_count <= 2'd0;
     end else begin
       r_ready_q <= r_count_next != 2'd2;
@@ -605,7 +719,7 @@ module sbuf_spill_fill #(
         r_write_ptr <= !r_write_ptr;
       end
       if (r_pop) begin
-        r_read_ptr <= !r_read_ptr;
+        r_read_hot <= {r_read_hot[0], r_read_hot[1]};
       end
     end
   end
@@ -712,7 +826,7 @@ module sbuf_spill_fill #(
         if (engine_try >= NUM_ENGINES) begin
           engine_try = engine_try - NUM_ENGINES;
         end
-        if (!r_pop && !fb_found && fb_req[engine_try] && fb_addr[engine_try*6] == buffer[0]) begin
+        if (!r_pop && !table_buffer[buffer] && !fb_found && fb_req[engine_try] && fb_addr[engine_try*6] == buffer[0]) begin
           fb_found = 1'b1;
           fb_grant[engine_try] = 1'b1;
           fb_read[buffer] = 1'b1;
@@ -736,13 +850,14 @@ module sbuf_spill_fill #(
     end
   end
 
-  // Return read data two cycles after the grant
+  // Return read data two cycles after the grant. The buffer select is kept in both polarities, in flops of their
+  // own, so the data select maps to one gate a bit.
   reg  [NUM_ENGINES-1:0] fb_valid_1;
   reg  [NUM_ENGINES-1:0] fb_valid_2;
   reg  [NUM_ENGINES-1:0] fb_select_1;
   reg  [NUM_ENGINES-1:0] fb_select_2;
-  wire [127:0]           fill_rdata0;
-  wire [127:0]           fill_rdata1;
+  reg  [NUM_ENGINES-1:0] fb_other_1;
+  reg  [NUM_ENGINES-1:0] fb_other_2;
 
   always @(posedge clk) begin : track_fill_reads
     integer step;
@@ -755,34 +870,36 @@ module sbuf_spill_fill #(
     end
     for (step = 0; step < NUM_ENGINES; step = step + 1) begin
       fb_select_1[step] <= fb_addr[step*6];
+      fb_other_1[step] <= !fb_addr[step*6];
     end
     fb_select_2 <= fb_select_1;
+    fb_other_2 <= fb_other_1;
   end
 
   generate
     for (index = 0; index < NUM_ENGINES; index = index + 1) begin : g_fill_read
       assign fb_rvalid[index] = fb_valid_2[index];
-      assign fb_rdata[index*128 +: 128] = fb_select_2[index] ? fill_rdata1 : fill_rdata0;
+      assign fb_rdata[index*128 +: 128] = ({128{fb_select_2[index]}} & fill_rdata1) | ({128{fb_other_2[index]}} & fill_rdata0);
     end
   endgenerate
 
   sbuf_sram_256x128 u_fill0 (
     .clk(clk),
     .rst(rst),
-    .ce(r_pop || fb_read[0]),
-    .we(r_pop),
-    .addr(r_pop ? fill_write_addr : fb_read_addr[0]),
-    .wdata(r_head[127:0]),
+    .ce(r_pop || fb_read[0] || table_buffer[0]),
+    .we(r_pop || (table_buffer[0] && link_write)),
+    .addr(table_buffer[0] ? table_addr : (r_pop ? fill_write_addr : fb_read_addr[0])),
+    .wdata({r_head[127:15], table_buffer[0] ? table_wdata : r_head[14:0]}),
     .rdata(fill_rdata0)
   );
 
   sbuf_sram_256x128 u_fill1 (
     .clk(clk),
     .rst(rst),
-    .ce(r_pop || fb_read[1]),
-    .we(r_pop),
-    .addr(r_pop ? fill_write_addr : fb_read_addr[1]),
-    .wdata(r_head[255:128]),
+    .ce(r_pop || fb_read[1] || table_buffer[1]),
+    .we(r_pop || (table_buffer[1] && link_write)),
+    .addr(table_buffer[1] ? table_addr : (r_pop ? fill_write_addr : fb_read_addr[1])),
+    .wdata({r_head[255:143], table_buffer[1] ? table_wdata : r_head[142:128]}),
     .rdata(fill_rdata1)
   );
 

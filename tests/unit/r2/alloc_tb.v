@@ -34,7 +34,7 @@ module alloc_tb;
   wire [7:0]          free_count;
 
   sbuf_segment_alloc #(.NUM_ENGINES(ENGINES)) dut (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .alloc_req(alloc_req), .alloc_gnt(alloc_gnt), .alloc_seg(alloc_seg), .alloc_prev_valid(prev_valid),
     .alloc_prev_seg(prev_seg),
     .eng_free_req(free_req), .eng_free_gnt(free_gnt), .eng_free_seg(free_seg),
@@ -155,7 +155,9 @@ module alloc_tb;
     end
   end
 
-  // Compare links and written flags after the edge has settled
+  // Compare links and written flags after the edge has settled. A link read is valid once its address has
+  // stood for ENGINES cycles.
+  integer link_age [0:ENGINES-1];
   integer j;
   reg [6:0] t;
 
@@ -163,7 +165,7 @@ module alloc_tb;
     if (!rst) begin
       for (j = 0; j < ENGINES; j = j + 1) begin
         t = link_seg[j*7 +: 7];
-        if (model_link_valid[t] && !model_free[t] && link_next[j*7 +: 7] !== model_link[t]) begin
+        if (link_age[j] >= ENGINES && model_link_valid[t] && !model_free[t] && link_next[j*7 +: 7] !== model_link[t]) begin
           $display("FAIL: link of %0d reads %0d, model %0d", t, link_next[j*7 +: 7], model_link[t]);
           errors = errors + 1;
         end
@@ -235,7 +237,15 @@ module alloc_tb;
         evict_valid <= 1'b1;
         evict_seg <= pick;
       end
-      for (k = 0; k < ENGINES; k = k + 1) link_seg[k*7 +: 7] <= $random(seed);
+      // An engine holds its address for a segment's 16 reads, so each address stays for 16 cycles
+      for (k = 0; k < ENGINES; k = k + 1) begin
+        if (link_age[k] == 15 + 4 * k) begin
+          link_seg[k*7 +: 7] <= $random(seed);
+          link_age[k] <= 0;
+        end else begin
+          link_age[k] <= link_age[k] + 1;
+        end
+      end
     end
   end
 
@@ -247,6 +257,7 @@ module alloc_tb;
 
   initial begin
     for (k = 0; k < 128; k = k + 1) busy[k] = 1'b0;
+    for (k = 0; k < ENGINES; k = k + 1) link_age[k] = 0;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     $display("alloc_tb: random allocation, write responses and passes");

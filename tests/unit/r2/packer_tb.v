@@ -291,11 +291,36 @@ module packer_tb;
     end
   end
 
-  // Committed count follows performed writes
+  // Committed count follows performed writes of whole words. The words written at the close (the last partial
+  // word and the padding) are not counted, so the count stops at the row's whole words, checked at the close.
+  integer commit_stop = -1;
+
   always @(negedge clk) begin
-    if (!rst && lane_open && lane_commit_words != writes_in_row[11:0]) begin
-      $display("FAIL: committed %0d words, %0d written", lane_commit_words, writes_in_row);
-      errors = errors + 1;
+    if (!rst && lane_open) begin
+      if (lane_commit_words > writes_in_row[11:0]) begin
+        $display("FAIL: committed %0d words, only %0d written", lane_commit_words, writes_in_row);
+        errors = errors + 1;
+      end else if (lane_commit_words != writes_in_row[11:0]) begin
+        if (commit_stop < 0) begin
+          commit_stop = lane_commit_words;
+        end else if (lane_commit_words != commit_stop) begin
+          $display("FAIL: committed count moved from %0d to %0d after the closing words", commit_stop, lane_commit_words);
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && ri_req && ri_gnt && ri_op == 2'd2) begin
+      if (lane_commit_words != ri_length[18:7]) begin
+        $display("FAIL: committed %0d words at the close of a row of %0d bits", lane_commit_words, ri_length);
+        errors = errors + 1;
+      end
+      commit_stop = -1;
+    end
+    if (!rst && ri_req && ri_gnt && ri_op == 2'd0) begin
+      commit_stop = -1;
     end
   end
 

@@ -161,6 +161,11 @@ module spill_tb;
       end else begin
         address = aw_list[aw_out % 64] + beat * 32;
         dram[address[17:5]] = axi_wdata;
+        if (axi_wdata !== {bank_word(dram_seg[address[17:8]], beat * 2 + 1), bank_word(dram_seg[address[17:8]], beat * 2)}) begin
+          $display("FAIL: beat %0d of the burst to %h does not hold segment %0d", beat, aw_list[aw_out % 64],
+                   dram_seg[address[17:8]]);
+          errors = errors + 1;
+        end
         if (axi_wlast !== (beat == 7)) begin
           $display("FAIL: wlast %b on beat %0d", axi_wlast, beat);
           errors = errors + 1;
@@ -188,6 +193,8 @@ module spill_tb;
 
   // Check each burst address and the write responses
   integer done_count = 0;
+  integer aw_count = 0;
+  reg [6:0] done_seg_list [0:63];
   integer err_count = 0;
   reg [6:0] seg_expected;
 
@@ -203,11 +210,17 @@ module spill_tb;
         errors = errors + 1;
       end else begin
         dram_seg[axi_awaddr[17:8]] = queue_seg[lane_of][queue_out[lane_of]];
+        done_seg_list[aw_count % 64] = queue_seg[lane_of][queue_out[lane_of]];
+        aw_count = aw_count + 1;
         queue_out[lane_of] = queue_out[lane_of] + 1;
         slot_expected[lane_of] = slot_expected[lane_of] + 1;
       end
     end
     if (!rst && wr_done_valid) begin
+      if (wr_done_seg !== done_seg_list[done_count % 64]) begin
+        $display("FAIL: write response for segment %0d, expected %0d", wr_done_seg, done_seg_list[done_count % 64]);
+        errors = errors + 1;
+      end
       done_count = done_count + 1;
       if (!wr_done_ok) err_count = err_count + 1;
     end
@@ -418,6 +431,30 @@ module spill_tb;
     end
     if (err_slot_seen !== 16'd3) begin
       $display("FAIL: error slot %0d, expected 3", err_slot_seen);
+      errors = errors + 1;
+    end
+
+    $display("spill_tb: heads queued behind a full region are read from the table");
+    push(0, 7'd120, 8'd60);
+    wait_bursts(20);
+    push(0, 7'd121, 8'd61);
+    push(0, 7'd122, 8'd62);
+    push(0, 7'd123, 8'd63);
+    repeat (50) @(posedge clk);
+    if (done_count != 20) begin
+      $display("FAIL: a write went into a full region");
+      errors = errors + 1;
+    end
+    error_burst = bursts + 1;
+    reclaim_valid <= 1'b1;
+    reclaim_lane <= 2'd0;
+    reclaim_slot <= 16'd8;
+    @(posedge clk);
+    reclaim_valid <= 1'b0;
+    wait_bursts(23);
+    if (err_count != 2 || write_errors_flagged != 2 || err_row_seen !== 8'd62 || err_slot_seen !== 16'd6) begin
+      $display("FAIL: %0d error responses, %0d flagged, row %0d slot %0d, expected row 62 slot 6", err_count,
+               write_errors_flagged, err_row_seen, err_slot_seen);
       errors = errors + 1;
     end
 
