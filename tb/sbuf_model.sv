@@ -13,8 +13,9 @@ package sbuf_model_pkg;
     localparam bit [7:0] TAG_ROW_END    = 8'h06;
     localparam bit [7:0] TAG_ROW_ABSENT = 8'h07;
 
-    localparam int SEGMENT_BITS = 2048;
-    localparam int EOB_CODE     = 65537;
+    localparam int SEGMENT_BITS  = 2048;
+    localparam int EOB_CODE      = 65537;
+    localparam int ROW_FULL_BITS = 522143;
 
     typedef struct packed {
         bit [7:0]  tag;
@@ -96,6 +97,7 @@ package sbuf_model_pkg;
         bit          bad = 1'b0;
         bit          truncated_possible = 1'b0;
         bit          absent_possible = 1'b0;
+        bit          absent_seen = 1'b0;
         bit          claimed = 1'b0;
         bit          claim_uncertain = 1'b0;
         bit          delivered = 1'b0;
@@ -105,6 +107,8 @@ package sbuf_model_pkg;
         realtime     resolve_time = 0.0;
         longint      bits = 0;
         longint      block_bits = 0;
+        longint      stored_bits = 0;
+        bit          cut = 1'b0;
         int          start_count = 0;
         int          end_count = 0;
         realtime     start_time = 0.0;
@@ -221,11 +225,21 @@ package sbuf_model_pkg;
                 if (!last) begin
                     return $sformatf("ROW_END of %s without last", row.name());
                 end
-                flags[0] = (index < row.stream.size()) || !row.closed || closing_eob;
+                flags[0] = (index < row.stream.size()) || !row.closed || closing_eob || row.cut;
                 flags[1] = row.bad;
-                flags[2] = clamped_seen != 0;
+                flags[2] = clamped_seen != 0 || row.cut;
                 flags[31:3] = '0;
-                if (flags[0] && !row.truncated_possible) begin
+                if (row.cut && index < row.stream.size()) begin
+                    return $sformatf("%s cut at its size limit ends with ROW_END %08h at element %0d of %0d",
+                                     row.name(), e.value, index, row.stream.size());
+                end
+
+                // A row whose ROW_END was still in the FIFO at a clk_ed reset is closed as truncated
+                // with every block, so the flag is free there.
+                if (!flags[0] && row.truncated_possible) begin
+                    flags[0] = e.value[0];
+                end
+                if (flags[0] && !row.truncated_possible && !row.cut) begin
                     return $sformatf("%s ends early with ROW_END %08h at element %0d of %0d",
                                      row.name(), e.value, index, row.stream.size());
                 end
@@ -299,6 +313,31 @@ package sbuf_model_pkg;
         bit          status_protocol = 1'b0;
         int          rows_delivered = 0;
 
+        // Size limit: once the stored codes pass ROW_FULL_BITS, the next code becomes an EOB if a block
+        // is open, and the rest of the row is dropped. Returns 1 when the element is dropped.
+        function bit row_limit(row_model row, int lane, int code_bits);
+            if (row.cut) begin
+                return 1'b1;
+            end
+            if (row.stored_bits <= ROW_FULL_BITS) begin
+                row.stored_bits += code_bits;
+                return 1'b0;
+            end
+            row.cut = 1'b1;
+            row.protocol = 1'b1;
+            status_protocol = 1'b1;
+            if (lane_state[lane] == IN_BLOCK) begin
+                row.append(make_element(TAG_EOB, 32'h0), 1'b0);
+                row.stored_bits += code_length(EOB_CODE);
+                row.bits += row.block_bits;
+                row.block_bits = 0;
+            end else if (lane_state[lane] == AFTER_MODE_LO) begin
+                void'(row.stream.pop_back());
+                void'(row.clamped.pop_back());
+            end
+            return 1'b1;
+        endfunction
+
         // ingress element taken by the block; serial names the row that the source is sending
         function void ingress(int lane, element_t e, realtime now, int serial);
             row_model row;
@@ -338,8 +377,10 @@ package sbuf_model_pkg;
                         status_protocol = 1'b1;
                         return;
                     end
-                    row.append(e, 1'b0);
-                    row.block_bits = 64 + code_length(EOB_CODE);
+                    if (!row.cut) begin
+                        row.append(e, 1'b0);
+                        row.block_bits = 64 + code_length(EOB_CODE);
+                    end
                     lane_state[lane] = AFTER_MODE_LO;
                 end
                 TAG_MODE_HI: begin
@@ -347,7 +388,9 @@ package sbuf_model_pkg;
                         status_protocol = 1'b1;
                         return;
                     end
-                    row.append(e, 1'b0);
+                    if (!row_limit(row, lane, 64)) begin
+                        row.append(e, 1'b0);
+                    end
                     lane_state[lane] = IN_BLOCK;
                 end
                 TAG_LEVEL: begin
@@ -359,17 +402,21 @@ package sbuf_model_pkg;
                     if (level != int'(e.value)) begin
                         status_protocol = 1'b1;
                     end
-                    row.append(make_element(TAG_LEVEL, level), level != int'(e.value));
-                    row.block_bits += code_length(level_code(level));
+                    if (!row_limit(row, lane, code_length(level_code(level)))) begin
+                        row.append(make_element(TAG_LEVEL, level), level != int'(e.value));
+                        row.block_bits += code_length(level_code(level));
+                    end
                 end
                 TAG_EOB: begin
                     if (lane_state[lane] != IN_BLOCK) begin
                         status_protocol = 1'b1;
                         return;
                     end
-                    row.append(make_element(TAG_EOB, 32'h0), 1'b0);
-                    row.bits += row.block_bits;
-                    row.block_bits = 0;
+                    if (!row_limit(row, lane, code_length(EOB_CODE))) begin
+                        row.append(make_element(TAG_EOB, 32'h0), 1'b0);
+                        row.bits += row.block_bits;
+                        row.block_bits = 0;
+                    end
                     lane_state[lane] = BETWEEN_BLOCKS;
                 end
                 default: begin
@@ -432,8 +479,9 @@ package sbuf_model_pkg;
             return check;
         endfunction
 
-        // Stream ended: settle what the answer tells about the row
-        function void finished(stream_check check, realtime now);
+        // Stream ended: settle what the answer tells about the row. ROWS_SERVED is held in reset while
+        // rst_sb_n is low, but a port still passes beats for a few clk_rec edges, so counted is 0 then.
+        function void finished(stream_check check, realtime now, bit counted);
             row_model row;
             row = check.row;
             if (row == null) begin
@@ -445,13 +493,22 @@ package sbuf_model_pkg;
                 row.queued = 1'b0;
                 return;
             end
+            if (check.got_absent && row.absent_possible && !row.absent_seen && !row.claim_uncertain) begin
+                // its ROW_START may still have been in the packer at the clk_ed reset, so ask once more later
+                row.absent_seen = 1'b1;
+                row.claimed = 1'b0;
+                row.queued = 1'b0;
+                return;
+            end
             row.claim_uncertain = 1'b0;
             row.claimed = 1'b1;
             row.resolved = 1'b1;
             row.resolve_time = now;
             if (!check.got_absent) begin
                 row.delivered = 1'b1;
-                rows_delivered++;
+                if (counted) begin
+                    rows_delivered++;
+                end
             end
         endfunction
 

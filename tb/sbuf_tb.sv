@@ -297,9 +297,10 @@ module sbuf_tb;
     bit       ring_send_own[$];
     bit       ring_in_own = 1'b0;
     bit       ring_in_frame = 1'b0;
-    bit [7:0] ring_in_previous = '0;
-    bit       ring_in_previous_own = 1'b0;
-    bit       ring_in_previous_frame = 1'b0;
+    // ring_in at the last two edges, since the node forwards a byte two edges after it samples it
+    bit [7:0] ring_in_history [2] = '{default: 0};
+    bit       ring_in_own_history [2] = '{default: 0};
+    bit       ring_in_frame_history [2] = '{default: 0};
     frame_t   ring_responses[$];
     bit [7:0] ring_frame[$];
     int       ring_reset_edges = 0;
@@ -511,7 +512,10 @@ module sbuf_tb;
             end
 
             if (check.done || message != "") begin
-                model.finished(check, $realtime);
+                if (check.got_absent && check.row != null) begin
+                    note($sformatf("refill%0d: ROW_ABSENT for %s", p, check.row.name()));
+                end
+                model.finished(check, $realtime, rst_sb_n);
                 if (!check.got_absent) begin
                     row_done[check.number] = 1'b1;
                 end
@@ -548,7 +552,7 @@ module sbuf_tb;
             if (row.closed && $realtime - row.close_time < feeder_delay_cycles * period_ns) begin
                 return 1'b0;
             end
-            return settled(row) || row.absent_possible;
+            return settled(row) || (row.absent_possible && !row.absent_seen);
         endfunction
 
         function int pending(int p);
@@ -802,14 +806,28 @@ module sbuf_tb;
             endcase
         endtask
 
-        // Drop requests not yet presented, so their rows can be asked for again
-        function void clear_requests(int p);
+        // Drop requests not yet presented, so their rows can be asked for again. A request already on the
+        // pins must stay there until it is accepted. After rst_sb_n it names a row that no longer exists.
+        function void clear_requests(int p, bit rows_lost);
+            request_t presented;
+            bit keep;
+            keep = req_valid[p] && ports[p].requests.size() != 0;
+            if (keep) begin
+                presented = ports[p].requests.pop_front();
+                if (rows_lost) begin
+                    presented.row = null;
+                end
+            end
             foreach (ports[p].requests[k]) begin
                 if (ports[p].requests[k].row != null) begin
                     ports[p].requests[k].row.queued = 1'b0;
                 end
             end
             ports[p].requests.delete();
+            if (keep) begin
+                note($sformatf("refill%0d keeps its request for row %0d on the pins", p, presented.number));
+                ports[p].requests.push_back(presented);
+            end
         endfunction
 
         // runs
@@ -896,6 +914,9 @@ module sbuf_tb;
                 end
             end
             note($sformatf("spill: %0d rows written before any read", phase_rows));
+
+            // stall every AXI channel at random from here on
+            axi_ready_percent = 60;
             wait_lanes(60);
             wait_sb(300);
             note("spill: reading out of order while 160 more rows arrive");
@@ -920,7 +941,8 @@ module sbuf_tb;
             end
         endtask
 
-        // One row larger than the on-chip store, read from the ring and then at its write front
+        // One row larger than the on-chip store and cut at the size limit, read from the ring, while
+        // the other lanes are read as they close
         task run_large_row();
             int big_serial;
             row_model row;
@@ -930,7 +952,7 @@ module sbuf_tb;
             reg_write(REG_RING_SIZE, 32'd8);
             reg_write(REG_CTRL, 32'h1);
             serial_next = 0;
-            big_serial = push_row(0, 11, STYLE_EXTREME, 1024);
+            big_serial = push_row(0, 24, STYLE_EXTREME, 1024);
             for (int i = 0; i < 24; i++) begin
                 void'(push_row(1 + i % 3, 24, STYLE_LARGE));
             end
@@ -954,8 +976,16 @@ module sbuf_tb;
                     queue_request(0, row, 0, 0);
                 end
                 begin
-                    while (lanes[1].queue.size() + lanes[2].queue.size() + lanes[3].queue.size() != 0
-                           || pending(1) + pending(2) + pending(3) != 0) begin
+                    bit unread;
+                    unread = 1'b1;
+                    while (unread) begin
+                        unread = 1'b0;
+                        foreach (model.all_rows[i]) begin
+                            if (model.all_rows[i].lane != 0 && !model.all_rows[i].resolved) begin
+                                unread = 1'b1;
+                            end
+                        end
+                        unread |= lanes[1].queue.size() + lanes[2].queue.size() + lanes[3].queue.size() != 0;
                         foreach (model.all_rows[i]) begin
                             row_model other;
                             other = model.all_rows[i];
@@ -971,6 +1001,9 @@ module sbuf_tb;
             row = row_of(big_serial);
             if (row.bits <= needed) begin
                 fail($sformatf("large row holds %0d bits, not more than the %0d on chip", row.bits, needed));
+            end
+            if (!row.cut) begin
+                fail($sformatf("large row holds %0d bits and did not reach the size limit", row.stored_bits));
             end
             drain_rows(60);
             note($sformatf("large row: %0d bits in %0d segments, %0d bursts written, %0d read", row.bits,
@@ -1070,7 +1103,7 @@ module sbuf_tb;
                 lanes[l].serials.delete();
             end
             foreach (ports[p]) begin
-                clear_requests(p);
+                clear_requests(p, 1'b1);
             end
             repeat (12) @(posedge clk_sb);
 
@@ -1112,7 +1145,7 @@ module sbuf_tb;
             set_reset("rst_rec_n", 1'b0);
             feeder_on = 1'b0;
             foreach (ports[p]) begin
-                clear_requests(p);
+                clear_requests(p, 1'b0);
             end
             repeat (5) @(posedge clk_rec);
 
@@ -1181,6 +1214,7 @@ module sbuf_tb;
         task run_collide();
             int serials[$];
             row_model row;
+            int first;
             for (int i = 0; i < 8; i++) begin
                 serials.push_back(push_row(i % 4, $urandom_range(10, 4), STYLE_WORKLOAD));
             end
@@ -1246,11 +1280,72 @@ module sbuf_tb;
                 queue_request(i % 4, row_of(serials[i]), 0, 0);
             end
             wait_ports(40);
+
+            // A ROW_ABSENT take must leave no held row behind, or the row is refused once it is written.
+            // Ports 0 to 2 stall rows on the lower engines, so that each engine in turn takes a number
+            // that is not written yet.
+            note("collide: every engine is asked for a row before it is written, then for the stored row");
+            first = serial_next;
+            for (int k = 0; k < 3; k++) begin
+                serials.push_back(push_row(k, 12, STYLE_WORKLOAD));
+            end
+            wait_lanes(40);
+            wait_sb(200);
+            for (int k = 0; k < 3; k++) begin
+                ports[k].hold = 1'b1;
+                queue_request(k, row_of(first + k), 0, 0);
+            end
+            wait_sb(100);
+            for (int k = 3; k >= 0; k--) begin
+                queue_request(3, null, (first + 3 + k) % 256, 0);
+                while (pending(3) != 0) begin
+                    wait_sb(8);
+                end
+                if (k > 0) begin
+                    ports[k - 1].hold = 1'b0;
+                    while (pending(k - 1) != 0) begin
+                        wait_sb(8);
+                    end
+                end
+            end
+            for (int k = 0; k < 4; k++) begin
+                serials.push_back(push_row(k, 6, STYLE_WORKLOAD));
+            end
+            wait_lanes(40);
+            wait_sb(200);
+            for (int k = 0; k < 4; k++) begin
+                queue_request(k, row_of(first + 3 + k), 0, 0);
+            end
+            wait_ports(40);
+
+            note("collide: every port holds two requests and is offered a third");
+            first = serials.size();
+            for (int i = 0; i < 12; i++) begin
+                serials.push_back(push_row(i % 4, 8, STYLE_WORKLOAD));
+            end
+            wait_lanes(40);
+            wait_sb(200);
+            foreach (ports[p]) begin
+                ports[p].hold = 1'b1;
+                for (int k = 0; k < 3; k++) begin
+                    queue_request(p, row_of(serials[first + p + 4 * k]), 0, 0);
+                end
+            end
+            wait_sb(300);
+            foreach (ports[p]) begin
+                if (ports[p].requests.size() != 1 || ports[p].outstanding.size() != 2) begin
+                    fail($sformatf("refill%0d holds %0d requests with its receiver stopped, expected 2",
+                                   p, ports[p].outstanding.size()));
+                end
+                ports[p].hold = 1'b0;
+            end
+            wait_ports(40);
         endtask
 
         // Error responses from DRAM
         task run_axi_error();
             int serial;
+            int first;
             row_model row;
             bit [31:0] result;
             reg_write(REG_CTRL, 32'h0);
@@ -1302,6 +1397,40 @@ module sbuf_tb;
             wait_axi_idle(400);
             request_and_wait(2, row_of(serial));
             reg_expect(REG_STATUS, 32'h0000_0000, "axi_error: STATUS after a clean row");
+
+            // Each engine then reads ring segments through all four fill slots, follows the links
+            // of the segments still on chip, and waits at the write front.
+            note("axi_error: four rows read at their write fronts while written segments are evicted");
+            first = serial_next;
+            foreach (lanes[l]) begin
+                lanes[l].gap_percent = 60;
+                void'(push_row(l, 20, STYLE_LARGE, 60));
+            end
+            foreach (lanes[l]) begin
+                row = row_of(first + l);
+                while (row == null || row.bits < 10 * SEGMENT_BITS || !settled(row)) begin
+                    if (lane_idle(l)) begin
+                        fail($sformatf("axi_error: lane %0d row ended before ten segments", l));
+                        break;
+                    end
+                    wait_sb(16);
+                    row = row_of(first + l);
+                end
+            end
+            wait_sb(100);
+            axi_reads = 0;
+            foreach (ports[p]) begin
+                queue_request(p, row_of(first + p), 0, 0);
+            end
+            wait_lanes(60);
+            foreach (lanes[l]) begin
+                lanes[l].gap_percent = 0;
+            end
+            wait_ports(40);
+            note($sformatf("axi_error: %0d ring reads for the four rows", axi_reads));
+            if (axi_reads < 16) begin
+                fail("axi_error: too few ring reads for four rows read at their write fronts");
+            end
         endtask
 
         // Register map over the ring
@@ -1698,6 +1827,10 @@ module sbuf_tb;
 
             // request handshake
             if (checks_on && live && req_valid[p] && req_ready[p] === 1'b1) begin
+                if (ports[p].requests.size() == 0) begin
+                    steps.fail($sformatf("refill%0d request accepted with none queued", p));
+                    continue;
+                end
                 request = ports[p].requests[0];
                 if (request.row != null) begin
                     check = model.request_row(request.row, p, $realtime);
@@ -1706,8 +1839,20 @@ module sbuf_tb;
                 end
                 check.unsettled = !steps.settled(check.row);
                 ports[p].outstanding.push_back(check);
-                if (ports[p].outstanding.size() > 2) begin
-                    steps.fail($sformatf("refill%0d accepted a third outstanding request", p));
+                // A port frees a request once its last element is in the port buffer (8 elements) or the
+                // output register (2), so the bench can see a third request only while the oldest row has
+                // no more than 10 elements left.
+                if (ports[p].outstanding.size() == 3) begin
+                    stream_check oldest;
+                    oldest = ports[p].outstanding[0];
+                    if (oldest.row != null && oldest.row.closed && !oldest.row.truncated_possible && !oldest.row.bad
+                        && !oldest.absent_allowed() && oldest.row.stream.size() + 1 - oldest.index > 10) begin
+                        steps.fail($sformatf("refill%0d accepted a third request with %0d elements of row %0d still to come",
+                                             p, oldest.row.stream.size() + 1 - oldest.index, oldest.number));
+                    end
+                end
+                if (ports[p].outstanding.size() > 3) begin
+                    steps.fail($sformatf("refill%0d accepted a fourth outstanding request", p));
                 end
                 void'(ports[p].requests.pop_front());
                 accepted = 1'b1;
@@ -2053,10 +2198,10 @@ module sbuf_tb;
 
         // forwarded bytes and response frames
         if (checks_on && !reset_now && ring_release_edges >= 3) begin
-            expected = ring_in_previous_own ? 8'h00 : ring_in_previous;
+            expected = ring_in_own_history[1] ? 8'h00 : ring_in_history[1];
             if (ring_frame.size() != 0 || (ring_out[7] && ring_out != expected)) begin
                 ring_frame.push_back(ring_out);
-                if (ring_forward_check && ring_in_previous_frame && !ring_in_previous_own) begin
+                if (ring_forward_check && ring_in_frame_history[1] && !ring_in_own_history[1]) begin
                     steps.fail($sformatf("ring byte %02h of a passing frame lost under a response", expected));
                 end
                 if (ring_frame.size() == 6) begin
@@ -2073,7 +2218,7 @@ module sbuf_tb;
                     ring_frame.delete();
                 end
             end else if (ring_forward_check && ring_out != expected) begin
-                steps.fail($sformatf("ring_out %02h, expected %02h forwarded one cycle later", ring_out, expected));
+                steps.fail($sformatf("ring_out %02h, expected %02h forwarded two cycles later", ring_out, expected));
             end
         end
         if (reset_now) begin
@@ -2101,9 +2246,12 @@ module sbuf_tb;
         end
 
         // next byte
-        ring_in_previous = ring_in;
-        ring_in_previous_own = ring_in_own;
-        ring_in_previous_frame = ring_in_frame;
+        ring_in_history[1] = ring_in_history[0];
+        ring_in_own_history[1] = ring_in_own_history[0];
+        ring_in_frame_history[1] = ring_in_frame_history[0];
+        ring_in_history[0] = ring_in;
+        ring_in_own_history[0] = ring_in_own;
+        ring_in_frame_history[0] = ring_in_frame;
         if (ring_send.size() != 0) begin
             ring_in <= ring_send.pop_front();
             ring_in_own <= ring_send_own.pop_front();
