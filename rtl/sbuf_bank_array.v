@@ -78,7 +78,7 @@ module sbuf_bank_array #(
   end
 
   // One-hot first request above the last winner, else the first request, wrapping round
-  function [15:0] round_robin;
+  function automatic [15:0] round_robin;
     input [15:0] request;
     input [15:0] above;
     reg   [15:0] upper;
@@ -96,7 +96,7 @@ module sbuf_bank_array #(
   endfunction
 
   // Mask of the positions above a one-hot winner
-  function [15:0] above_of;
+  function automatic [15:0] above_of;
     input [15:0] winner;
     reg   [15:0] seen;
     begin

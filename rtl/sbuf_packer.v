@@ -350,7 +350,7 @@ module sbuf_packer (
           acc_bits <= total_bits[6:0];
           row_bits <= row_bits_next;
           row_full <= row_bits_next > ROW_FULL_BITS;
-          block_open <= s1_kind == KIND_MODE && !replace_eob;
+          block_open <= !replace_eob && (s1_kind == KIND_MODE || (s1_kind == KIND_LEVEL && block_open));
         end
         if (cut_row) begin
           row_dropping <= 1'b1;

@@ -105,7 +105,7 @@ module sbuf_row_index #(
     end
   endgenerate
 
-  function [2:0] row_flags;
+  function automatic [2:0] row_flags;
     input [511:0] states;
     input [255:0] onchips;
     input [7:0]   row;
@@ -118,7 +118,7 @@ module sbuf_row_index #(
     end
   endfunction
 
-  function [1:0] state_of;
+  function automatic [1:0] state_of;
     input [511:0] states;
     input [7:0]   row;
     integer index;
@@ -134,7 +134,7 @@ module sbuf_row_index #(
   reg [NUM_ENGINES-1:0]   held_valid;
   reg [NUM_ENGINES*8-1:0] held_row;
 
-  function row_is_held;
+  function automatic row_is_held;
     input [NUM_ENGINES-1:0]   valid;
     input [NUM_ENGINES*8-1:0] rows;
     input [7:0]               row;
@@ -203,7 +203,9 @@ module sbuf_row_index #(
   reg        scan_probed;
   reg        scan_candidate;
   reg  [7:0] scan_row;
-  wire       evict_active = free_count < cfg_low_watermark && live_rows != 9'd0;
+  reg        free_low;
+  reg        rows_live;
+  wire       evict_active = free_low && rows_live;
   wire       evict_req = evict_active && scan_probed && !scan_wait && scan_candidate;
 
   // Engine requests, round robin. An engine holds its request until the response, so it is skipped while in flight.
@@ -218,7 +220,7 @@ module sbuf_row_index #(
   reg  [7:0]  engine_done_row;
 
   // One-hot first request at or after the pointer, wrapping round
-  function [15:0] first_from;
+  function automatic [15:0] first_from;
     input [15:0] request;
     input [3:0]  pointer;
     reg   [15:0] upper;
@@ -270,6 +272,23 @@ module sbuf_row_index #(
     end
   end
 
+  // Register the packer requests, op and row, so that the packer's queue logic and this arbiter are in different
+  // cycles. A packer holds its request and fields until its grant, so the payload is taken live. Masking a granted
+  // request for one cycle avoids a second grant.
+  reg  [3:0]  packer_req;
+  reg  [7:0]  packer_op;
+  reg  [31:0] packer_row;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      packer_req <= 4'd0;
+    end else begin
+      packer_req <= pk_req & ~pk_gnt;
+    end
+    packer_op <= pk_op;
+    packer_row <= pk_row;
+  end
+
   // Packer requests, round robin, with a start waiting for its row to be free
   reg  [1:0] packer_pointer;
   reg  [3:0] packer_ready;
@@ -282,7 +301,7 @@ module sbuf_row_index #(
   always @* begin : pick_packer
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      packer_ready[lane] = pk_req[lane] && (pk_op[lane*2 +: 2] != OP_START[1:0] || (start_free && start_free_lane == lane[1:0]));
+      packer_ready[lane] = packer_req[lane] && (packer_op[lane*2 +: 2] != OP_START[1:0] || (start_free && start_free_lane == lane[1:0]));
     end
     packer_found = 1'b0;
     packer_pick = 2'd0;
@@ -331,8 +350,8 @@ module sbuf_row_index #(
       end else if (packer_found) begin
         grant_packer = 1'b1;
         issue_client = {1'b0, packer_pick};
-        issue_op = {2'b00, pk_op[packer_pick*2 +: 2]};
-        issue_row = pk_row[packer_pick*8 +: 8];
+        issue_op = {2'b00, packer_op[packer_pick*2 +: 2]};
+        issue_row = packer_row[packer_pick*8 +: 8];
         issue_payload = {pk_frame[packer_pick*8 +: 8], pk_slot[packer_pick*16 +: 16], pk_seg[packer_pick*7 +: 7],
                          pk_length[packer_pick*19 +: 19], pk_flags[packer_pick*3 +: 3]};
       end else if (wr_err_req) begin
@@ -361,24 +380,41 @@ module sbuf_row_index #(
 
   reg  [3:0] start_want;
   reg  [1:0] start_pointer;
-  reg  [1:0] start_lane;
-  reg        start_found;
+  reg  [1:0] start_pick;
+  reg        start_pick_found;
   reg  [1:0] start_try;
 
   always @* begin : pick_start
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      start_want[lane] = pk_req[lane] && pk_op[lane*2 +: 2] == OP_START[1:0];
+      start_want[lane] = packer_req[lane] && packer_op[lane*2 +: 2] == OP_START[1:0];
     end
-    start_found = 1'b0;
-    start_lane = 2'd0;
+    start_pick_found = 1'b0;
+    start_pick = 2'd0;
     for (lane = 0; lane < 4; lane = lane + 1) begin
       start_try = start_pointer + lane[1:0];
-      if (!start_found && start_want[start_try]) begin
-        start_found = 1'b1;
-        start_lane = start_try;
+      if (!start_pick_found && start_want[start_try]) begin
+        start_pick_found = 1'b1;
+        start_pick = start_try;
       end
     end
+  end
+
+  // Register the start pick to keep the round robin out of the row check. A pick is used only while its lane
+  // still wants a start, and the packer holds the row with the request.
+  reg  [1:0] start_lane;
+  reg  [7:0] start_row;
+  reg        start_picked;
+  wire       start_found = start_picked && start_want[start_lane];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      start_picked <= 1'b0;
+    end else begin
+      start_picked <= start_pick_found;
+    end
+    start_lane <= start_pick;
+    start_row <= packer_row[start_pick*8 +: 8];
   end
 
   // Rotate the port over the clients that want it
@@ -391,7 +427,7 @@ module sbuf_row_index #(
 
   always @* begin : pick_probe
     integer step;
-    probe_want = {evict_active, live_rows != 9'd0 && !reclaim_req, start_found};
+    probe_want = {evict_active, rows_live && !reclaim_req, start_found};
     probe_found = 1'b0;
     probe_client = PROBE_START;
     for (step = 0; step < 3; step = step + 1) begin
@@ -407,7 +443,6 @@ module sbuf_row_index #(
   wire       probe_start = probe_found && probe_client == PROBE_START;
   wire       probe_reclaim = probe_found && probe_client == PROBE_RECLAIM;
   wire       probe_scan = probe_found && probe_client == PROBE_SCAN;
-  wire [7:0] start_row = pk_row[start_lane*8 +: 8];
   wire [7:0] probe_row = probe_start ? start_row : (probe_reclaim ? oldest_q : scan_row);
   wire [2:0] probe_flags = row_flags(state_bits, onchip_bits, probe_row);
   wire [1:0] probe_state = probe_flags[1:0];
@@ -452,8 +487,12 @@ module sbuf_row_index #(
   // Issue-time view of the row flops, including the update registered in the previous cycle
   wire       update_hit = update_row == issue_row;
   wire [1:0] issue_state = (update_state_we && update_hit) ? update_state : state_of(state_bits, issue_row);
-  wire       issue_held = row_is_held(held_valid, held_row, issue_row);
-  wire       take_ok = (issue_state == ROW_OPEN || issue_state == ROW_CLOSED) && !issue_held;
+
+  // Check a take on the engine's own row, so the packer arbitration is not in front of the held flags
+  wire       take_hit = update_row == engine_take_row;
+  wire [1:0] take_state = (update_state_we && take_hit) ? update_state : state_of(state_bits, engine_take_row);
+  wire       take_held = row_is_held(held_valid, held_row, engine_take_row);
+  wire       take_ok = (take_state == ROW_OPEN || take_state == ROW_CLOSED) && !take_held;
 
   // Decide the state change at issue
   reg        next_state_we;
@@ -522,9 +561,14 @@ module sbuf_row_index #(
     end
   end
 
-  // Oldest and newest rows
+  // Oldest and newest rows, and the eviction condition a cycle late
+  wire [7:0] newest_step = issue_row - newest_q;
+  wire [8:0] live_rows_next = live_rows + {8'd0, issue && issue_op == OP_START} - {8'd0, grant_reclaim};
+
   always @(posedge clk) begin
     if (rst) begin
+      rows_live <= 1'b0;
+      free_low <= 1'b0;
       oldest_q <= 8'd0;
       newest_q <= 8'd0;
       live_rows <= 9'd0;
@@ -537,16 +581,16 @@ module sbuf_row_index #(
       if (grant_packer) begin
         packer_pointer <= packer_pick + 2'd1;
       end
-      if (issue && issue_op == OP_START) begin
+      // Keep the newest row when an earlier row starts late, because the lanes can start rows out of order
+      if (issue && issue_op == OP_START && newest_step < 8'd128) begin
         newest_q <= issue_row;
-        if (live_rows == 9'd0) begin
-          oldest_q <= issue_row;
-        end
       end
       if (grant_reclaim) begin
         oldest_q <= oldest_q + 8'd1;
       end
-      live_rows <= live_rows + {8'd0, issue && issue_op == OP_START} - {8'd0, grant_reclaim};
+      live_rows <= live_rows_next;
+      rows_live <= live_rows_next != 9'd0;
+      free_low <= free_count < cfg_low_watermark;
     end
   end
 
@@ -682,7 +726,19 @@ module sbuf_row_index #(
   assign evict_free_valid = evict_free_q;
   assign evict_free_seg = evict_seg_q;
 
-  // Mirror the head in the on-chip flag a cycle late, because the modify stage checks the head itself
+  // Mirror the head in the on-chip flag a cycle late, because the modify stage checks the head itself. The flag
+  // is worked out per op, which keeps the eviction decision at the last gate.
+  reg       onchip_next;
+
+  always @* begin
+    case (p2_op)
+      OP_START: onchip_next = 1'b0;
+      OP_SEGMENT: onchip_next = entry_seq != entry_nseg + 8'd1;
+      OP_EVICT: onchip_next = evict_ok ? seq_next != entry_nseg : entry_head_valid;
+      default: onchip_next = entry_head_valid;
+    endcase
+  end
+
   reg       onchip_we;
   reg       onchip_value;
   reg [7:0] onchip_row;
@@ -693,7 +749,7 @@ module sbuf_row_index #(
     end else begin
       onchip_we <= p2_write;
     end
-    onchip_value <= entry_new[SEQ_LSB +: 8] != entry_new[NSEG_LSB +: 8];
+    onchip_value <= onchip_next;
     onchip_row <= p2_row;
   end
 

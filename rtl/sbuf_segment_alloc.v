@@ -69,7 +69,7 @@ module sbuf_segment_alloc #(
   reg         pick_found;
 
   // One-hot first request at or after the pointer, wrapping round
-  function [15:0] first_from;
+  function automatic [15:0] first_from;
     input [15:0] request;
     input [3:0]  pointer;
     reg   [15:0] upper;
@@ -124,7 +124,9 @@ module sbuf_segment_alloc #(
     end
   end
 
-  // Lane eligibility
+  // Lane eligibility. The quota check is registered, which is exact because a lane asks again only after
+  // writing the 16 words of the segment it was granted.
+  reg  [3:0] under_quota;
   reg  [3:0] lane_oldest;
   reg  [3:0] lane_eligible;
 
@@ -135,7 +137,7 @@ module sbuf_segment_alloc #(
       if (lane_oldest[lane]) begin
         lane_eligible[lane] = free_count_q != 8'd0;
       end else begin
-        lane_eligible[lane] = unwritten[lane] < cfg_lane_quota && free_count_q > RESERVE;
+        lane_eligible[lane] = under_quota[lane] && free_count_q > RESERVE;
       end
     end
   end
@@ -291,8 +293,10 @@ module sbuf_segment_alloc #(
       always @(posedge clk) begin
         if (rst) begin
           unwritten[lane_index] <= 8'd0;
+          under_quota[lane_index] <= 1'b0;
         end else begin
           unwritten[lane_index] <= unwritten[lane_index] + {7'd0, add} - {7'd0, remove};
+          under_quota[lane_index] <= unwritten[lane_index] < cfg_lane_quota;
         end
       end
     end
@@ -323,7 +327,7 @@ module sbuf_segment_alloc #(
   endgenerate
 
   // Read a table entry as a one-hot select, which maps to far fewer cells than a tree of muxes
-  function [6:0] link_of;
+  function automatic [6:0] link_of;
     input [128*7-1:0] entries;
     input [6:0]       seg;
     integer index;

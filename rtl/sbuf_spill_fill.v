@@ -94,21 +94,35 @@ module sbuf_spill_fill #(
   wire [15:0] slot_mask = region_slots[15:0] - 16'd1;
   wire [16:0] region_limit = region_slots - 17'd1;
 
-  // Ring address of a slot, in 256-byte units
-  function [31:0] slot_address;
+  genvar index;
+
+  // Register the ring address of each lane's region, in 256-byte units, so that a burst address needs one add only.
+  // The configuration is static while the block is enabled.
+  // The upper half of each base is also kept plus one, so that an address is a 16-bit add and a carry select.
+  reg [31:0] lane_base [0:3];
+  reg [15:0] lane_base_up [0:3];
+
+  function automatic [31:0] ring_address;
     input [31:0] base;
-    input [4:0]  size;
-    input [1:0]  lane;
-    input [15:0] slot;
-    input [15:0] mask;
-    reg   [17:0] offset;
+    input [15:0] base_up;
+    input [15:0] offset;
+    reg   [16:0] low;
     begin
-      offset = ({16'd0, lane} << size) | {2'd0, slot & mask};
-      slot_address = base + {14'd0, offset};
+      low = {1'b0, base[15:0]} + {1'b0, offset};
+      ring_address = {low[16] ? base_up : base[31:16], low[15:0]};
     end
   endfunction
 
-  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_lane_base
+      wire [17:0] lane_offset = {16'd0, index[1:0]} << cfg_ring_size;
+
+      always @(posedge clk) begin
+        lane_base[index] <= cfg_ring_base + {14'd0, lane_offset};
+        lane_base_up[index] <= lane_base[index][31:16] + 16'd1;
+      end
+    end
+  endgenerate
 
   // Write queues, one list per lane in production order. Entry s holds the segment queued after s and the row of
   // s. An entry is written when its successor is pushed, so the row of a lane's last segment stays in
@@ -120,6 +134,8 @@ module sbuf_spill_fill #(
   reg [7:0]  queue_count [0:3];
   reg [15:0] next_slot  [0:3];
   reg [15:0] write_slot [0:3];
+  reg        aw_pending;
+  reg [1:0]  aw_lane;
   reg [15:0] read_slot  [0:3];
 
   // Link writes wait here for the table port
@@ -243,7 +259,9 @@ module sbuf_spill_fill #(
         if (sp_push[lane]) begin
           next_slot[lane] <= next_slot[lane] + 16'd1;
         end
-        if (lane_start[lane]) begin
+        // Advance the write slot a cycle after the start, off the lane arbitration path. The next start is a
+        // whole segment later, and the start itself reads the slot before the advance.
+        if (aw_pending && aw_lane == lane[1:0]) begin
           write_slot[lane] <= write_slot[lane] + 16'd1;
         end
         if (reclaim_valid && reclaim_lane == lane[1:0]) begin
@@ -273,6 +291,8 @@ module sbuf_spill_fill #(
   reg  [1:0] lane_pointer;
   reg  [1:0] lane_pick;
   reg        lane_found;
+  reg  [1:0] lane_choice;
+  reg        lane_choice_found;
   reg  [1:0] lane_try;
   reg  [15:0] write_back;
   reg  [15:0] read_back;
@@ -287,7 +307,6 @@ module sbuf_spill_fill #(
   reg  [6:0] read_seg;
   reg  [3:0] read_word;
   wire       aw_space;
-  reg        aw_pending;
 
   always @* begin : pick_lane
     integer lane;
@@ -298,26 +317,38 @@ module sbuf_spill_fill #(
       read_back = next_slot[lane] - read_slot[lane];
       lane_ready[lane] = queue_count[lane] != 8'd0 && (write_back >= read_back || {1'b0, read_back - write_back} < region_limit);
     end
-    lane_found = 1'b0;
-    lane_pick = 2'd0;
+    lane_choice_found = 1'b0;
+    lane_choice = 2'd0;
     for (step = 0; step < 4; step = step + 1) begin
       lane_try = lane_pointer + step[1:0];
-      if (!lane_found && lane_ready_q[lane_try]) begin
-        lane_found = 1'b1;
-        lane_pick = lane_try;
+      if (!lane_choice_found && lane_ready_q[lane_try]) begin
+        lane_choice_found = 1'b1;
+        lane_choice = lane_try;
       end
     end
   end
 
-  // Lane readiness is registered. A start blocks the next one for a whole segment, so it is never stale.
+  always @(posedge clk) begin
+    if (rst) begin
+      lane_found <= 1'b0;
+    end else begin
+      lane_found <= lane_choice_found;
+    end
+    lane_pick <= lane_choice;
+  end
+
+  // Lane readiness and the lane choice are registered. A start blocks the next one for a whole segment, so
+  // neither is stale when used.
   assign start_write = lane_found && !reading && aw_space && !aw_pending && write_track_count != WRITE_TRACK;
   assign start_lane = lane_pick;
   assign lane_start = start_write ? (4'd1 << lane_pick) : 4'd0;
 
   // Form the burst address a cycle after the start
-  reg  [1:0]  aw_lane;
   reg  [15:0] aw_slot;
-  wire [31:0] start_address = slot_address(cfg_ring_base, cfg_ring_size, aw_lane, aw_slot, slot_mask);
+  reg  [31:0] aw_base;
+  reg  [15:0] aw_base_up;
+  reg  [15:0] aw_offset;
+  wire [31:0] start_address = ring_address(aw_base, aw_base_up, aw_offset);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -330,6 +361,9 @@ module sbuf_spill_fill #(
     if (start_write) begin
       aw_lane <= start_lane;
       aw_slot <= write_slot[start_lane];
+      aw_offset <= write_slot[start_lane] & slot_mask;
+      aw_base <= lane_base[start_lane];
+      aw_base_up <= lane_base_up[start_lane];
     end
   end
 
@@ -599,6 +633,7 @@ module sbuf_spill_fill #(
   reg  [2:0]             fill_pointer;
   reg                    fill_found;
   reg  [2:0]             fill_pick;
+  reg                    fill_live;
   reg  [2:0]             fill_next;
 
   // Read track FIFO with the engine and region slot of each burst in flight
@@ -608,10 +643,24 @@ module sbuf_spill_fill #(
   reg  [3:0] read_track_count;
   wire       ar_space;
 
+  // Arbitrate on the requests of the last cycle, because an engine's request logic is too deep to share a cycle
+  // with the arbiter. The grant still needs the live request. Masking a granted request for one cycle avoids
+  // a second grant, since the engine drops it only on seeing the grant.
+  reg  [NUM_ENGINES-1:0] fill_req_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fill_req_q <= {NUM_ENGINES{1'b0}};
+    end else begin
+      fill_req_q <= fl_req & ~fl_gnt;
+    end
+  end
+
   always @* begin : pick_fill
     integer step;
     integer engine_try;
     fill_found = 1'b0;
+    fill_live = 1'b0;
     fill_pick = 3'd0;
     fill_next = fill_pointer;
     for (step = 0; step < NUM_ENGINES; step = step + 1) begin
@@ -619,8 +668,9 @@ module sbuf_spill_fill #(
       if (engine_try >= NUM_ENGINES) begin
         engine_try = engine_try - NUM_ENGINES;
       end
-      if (!fill_found && fl_req[engine_try]) begin
+      if (!fill_found && fill_req_q[engine_try]) begin
         fill_found = 1'b1;
+        fill_live = fl_req[engine_try];
         fill_pick = engine_try[2:0];
         fill_next = (engine_try == NUM_ENGINES - 1) ? 3'd0 : engine_try[2:0] + 3'd1;
       end
@@ -628,11 +678,12 @@ module sbuf_spill_fill #(
   end
 
   reg         ar_pending;
-  reg  [1:0]  ar_lane;
-  reg  [15:0] ar_slot;
-  wire        fill_start = fill_found && ar_space && !ar_pending && read_track_count != READ_TRACK;
+  reg  [31:0] ar_base;
+  reg  [15:0] ar_base_up;
+  reg  [15:0] ar_offset;
+  wire        fill_start = fill_found && fill_live && ar_space && !ar_pending && read_track_count != READ_TRACK;
   wire [1:0]  fill_buf = fl_buf[fill_pick*2 +: 2];
-  wire [31:0] fill_address = slot_address(cfg_ring_base, cfg_ring_size, ar_lane, ar_slot, slot_mask);
+  wire [31:0] fill_address = ring_address(ar_base, ar_base_up, ar_offset);
 
   // Form the read address a cycle after the grant
   always @(posedge clk) begin
@@ -642,8 +693,9 @@ module sbuf_spill_fill #(
       ar_pending <= fill_start;
     end
     if (fill_start) begin
-      ar_lane <= fl_lane[fill_pick*2 +: 2];
-      ar_slot <= fl_slot[fill_pick*16 +: 16];
+      ar_base <= lane_base[fl_lane[fill_pick*2 +: 2]];
+      ar_base_up <= lane_base_up[fl_lane[fill_pick*2 +: 2]];
+      ar_offset <= fl_slot[fill_pick*16 +: 16] & slot_mask;
     end
   end
 

@@ -171,6 +171,7 @@ module index_tb;
 
   integer cycles;
   integer waited;
+  integer reclaims_before;
 
   initial begin
     for (k = 0; k < 128; k = k + 1) link[k] = k + 1;
@@ -186,11 +187,11 @@ module index_tb;
     end
     expect(cycles, 256, "cycles until index ready");
 
-    $display("index_tb: open row 10 with two segments, take it");
-    packer(1, 2'd0, 8'd10, 8'd3, 7'd0, 16'd100, 19'd0, 3'd0);
-    packer(1, 2'd1, 8'd10, 8'd0, 7'd5, 16'd0, 19'd0, 3'd0);
-    packer(1, 2'd1, 8'd10, 8'd0, 7'd13, 16'd0, 19'd0, 3'd0);
-    engine(0, 0, 8'd10);
+    $display("index_tb: open row 0 with two segments, take it");
+    packer(1, 2'd0, 8'd0, 8'd3, 7'd0, 16'd100, 19'd0, 3'd0);
+    packer(1, 2'd1, 8'd0, 8'd0, 7'd5, 16'd0, 19'd0, 3'd0);
+    packer(1, 2'd1, 8'd0, 8'd0, 7'd13, 16'd0, 19'd0, 3'd0);
+    engine(0, 0, 8'd0);
     expect(got_ok, 1, "take ok");
     expect(got_open, 1, "open");
     expect(got_frame, 3, "frame");
@@ -202,7 +203,7 @@ module index_tb;
     expect(got_slot, 100, "first slot");
 
     $display("index_tb: second take of a held row is refused");
-    engine(1, 0, 8'd10);
+    engine(1, 0, 8'd0);
     expect(got_ok, 0, "second take ok");
 
     $display("index_tb: a take of a row that never started is refused");
@@ -210,19 +211,19 @@ module index_tb;
     expect(got_ok, 0, "take of free row");
 
     $display("index_tb: close and refresh");
-    packer(1, 2'd2, 8'd10, 8'd0, 7'd0, 16'd0, 19'd3000, 3'd1);
-    engine(0, 1, 8'd10);
+    packer(1, 2'd2, 8'd0, 8'd0, 7'd0, 16'd0, 19'd3000, 3'd1);
+    engine(0, 1, 8'd0);
     expect(got_open, 0, "open after close");
     expect(got_length, 3000, "length");
     expect(got_flags, 1, "flags");
 
     $display("index_tb: take one cycle behind a start and a segment, through the bypass");
     fork
-      packer(2, 2'd0, 8'd11, 8'd4, 7'd0, 16'd7, 19'd0, 3'd0);
+      packer(2, 2'd0, 8'd1, 8'd4, 7'd0, 16'd7, 19'd0, 3'd0);
       begin
         @(posedge clk);
         while (!pk_gnt[2]) @(posedge clk);
-        engine(3, 0, 8'd11);
+        engine(3, 0, 8'd1);
       end
     join
     expect(got_ok, 1, "take behind start");
@@ -230,18 +231,18 @@ module index_tb;
     expect(got_slot, 7, "slot behind start");
     expect(got_nseg, 0, "segments behind start");
     fork
-      packer(2, 2'd1, 8'd11, 8'd0, 7'd21, 16'd0, 19'd0, 3'd0);
+      packer(2, 2'd1, 8'd1, 8'd0, 7'd21, 16'd0, 19'd0, 3'd0);
       begin
         @(posedge clk);
         while (!pk_gnt[2]) @(posedge clk);
-        engine(3, 1, 8'd11);
+        engine(3, 1, 8'd1);
       end
     join
     expect(got_nseg, 1, "segments behind segment");
     expect(got_head, 21, "head behind segment");
     expect(got_head_valid, 1, "head valid behind segment");
-    packer(2, 2'd2, 8'd11, 8'd0, 7'd0, 16'd0, 19'd2048, 3'd0);
-    engine(3, 1, 8'd11);
+    packer(2, 2'd2, 8'd1, 8'd0, 7'd0, 16'd0, 19'd2048, 3'd0);
+    engine(3, 1, 8'd1);
     expect(got_length, 2048, "length of one full segment");
 
     $display("index_tb: a start waits while its row number is still live");
@@ -249,7 +250,7 @@ module index_tb;
       begin
         pk_req[0] <= 1'b1;
         pk_op[1:0] <= 2'd0;
-        pk_row[7:0] <= 8'd10;
+        pk_row[7:0] <= 8'd0;
         pk_frame[7:0] <= 8'd9;
         pk_slot[15:0] <= 16'd500;
         waited = 0;
@@ -263,7 +264,7 @@ module index_tb;
       begin
         repeat (20) @(posedge clk);
         expect(reclaims, 0, "reclaims before done");
-        done(0, 8'd10);
+        done(0, 8'd0);
         repeat (8) @(posedge clk);
         expect(reclaims, 1, "reclaims after done");
         expect(reclaimed_lane, 1, "reclaimed lane");
@@ -274,39 +275,39 @@ module index_tb;
       $display("FAIL: start of a live row number granted after %0d cycles", waited);
       errors = errors + 1;
     end
-    engine(1, 0, 8'd10);
+    engine(1, 0, 8'd0);
     expect(got_ok, 1, "take of the restarted row");
     expect(got_frame, 9, "frame of the restarted row");
     expect(got_nseg, 0, "segments of the restarted row");
-    done(1, 8'd10);
-    done(3, 8'd11);
+    done(1, 8'd0);
+    done(3, 8'd1);
     repeat (8) @(posedge clk);
-    expect(reclaims, 2, "reclaims, row 10 waits behind row 11");
-    expect(oldest_row, 12, "oldest row");
+    expect(reclaims, 2, "reclaims, row 0 waits behind row 1");
+    expect(oldest_row, 2, "oldest row");
 
     $display("index_tb: write errors charge only the row that owns the slot");
-    packer(0, 2'd0, 8'd12, 8'd1, 7'd0, 16'd40, 19'd0, 3'd0);
-    packer(0, 2'd1, 8'd12, 8'd0, 7'd30, 16'd0, 19'd0, 3'd0);
+    packer(0, 2'd0, 8'd2, 8'd1, 7'd0, 16'd40, 19'd0, 3'd0);
+    packer(0, 2'd1, 8'd2, 8'd0, 7'd30, 16'd0, 19'd0, 3'd0);
     wr_err_req <= 1'b1;
-    wr_err_row <= 8'd12;
+    wr_err_row <= 8'd2;
     wr_err_slot <= 16'd39;
     @(posedge clk);
     while (!wr_err_gnt) @(posedge clk);
     wr_err_req <= 1'b0;
-    engine(0, 0, 8'd12);
+    engine(0, 0, 8'd2);
     expect(got_flags, 0, "flags after an error outside the row");
     wr_err_req <= 1'b1;
     wr_err_slot <= 16'd40;
     @(posedge clk);
     while (!wr_err_gnt) @(posedge clk);
     wr_err_req <= 1'b0;
-    engine(0, 1, 8'd12);
+    engine(0, 1, 8'd2);
     expect(got_flags, 2, "flags after an error inside the row");
-    done(0, 8'd12);
+    done(0, 8'd2);
 
     $display("index_tb: eviction keeps the tail of an open row");
-    packer(0, 2'd0, 8'd13, 8'd1, 7'd0, 16'd41, 19'd0, 3'd0);
-    packer(0, 2'd1, 8'd13, 8'd0, 7'd40, 16'd0, 19'd0, 3'd0);
+    packer(0, 2'd0, 8'd3, 8'd1, 7'd0, 16'd41, 19'd0, 3'd0);
+    packer(0, 2'd1, 8'd3, 8'd0, 7'd40, 16'd0, 19'd0, 3'd0);
     seg_written[40] = 1'b1;
     free_count <= 8'd3;
     repeat (60) @(posedge clk);
@@ -315,30 +316,30 @@ module index_tb;
     $display("index_tb: eviction walks the written head of a closed row");
     link[40] = 7'd41;
     link[41] = 7'd42;
-    packer(0, 2'd1, 8'd13, 8'd0, 7'd41, 16'd0, 19'd0, 3'd0);
-    packer(0, 2'd1, 8'd13, 8'd0, 7'd42, 16'd0, 19'd0, 3'd0);
-    packer(0, 2'd2, 8'd13, 8'd0, 7'd0, 16'd0, 19'd5000, 3'd0);
+    packer(0, 2'd1, 8'd3, 8'd0, 7'd41, 16'd0, 19'd0, 3'd0);
+    packer(0, 2'd1, 8'd3, 8'd0, 7'd42, 16'd0, 19'd0, 3'd0);
+    packer(0, 2'd2, 8'd3, 8'd0, 7'd0, 16'd0, 19'd5000, 3'd0);
     seg_written[41] = 1'b1;
     repeat (60) @(posedge clk);
     expect(evictions, 2, "evictions of written segments");
     expect(evicted_seg, 41, "last evicted segment");
     free_count <= 8'd100;
-    engine(2, 0, 8'd13);
+    engine(2, 0, 8'd3);
     expect(got_seq, 2, "head sequence after eviction");
     expect(got_head, 42, "head after eviction");
     expect(got_head_valid, 1, "head valid after eviction");
     expect(got_nseg, 3, "segments after eviction");
-    done(2, 8'd13);
+    done(2, 8'd3);
 
     $display("index_tb: a take one cycle after an eviction grant wins");
-    packer(3, 2'd0, 8'd14, 8'd1, 7'd0, 16'd60, 19'd0, 3'd0);
-    packer(3, 2'd1, 8'd14, 8'd0, 7'd50, 16'd0, 19'd0, 3'd0);
-    packer(3, 2'd2, 8'd14, 8'd0, 7'd0, 16'd0, 19'd100, 3'd0);
+    packer(3, 2'd0, 8'd4, 8'd1, 7'd0, 16'd60, 19'd0, 3'd0);
+    packer(3, 2'd1, 8'd4, 8'd0, 7'd50, 16'd0, 19'd0, 3'd0);
+    packer(3, 2'd2, 8'd4, 8'd0, 7'd0, 16'd0, 19'd100, 3'd0);
     seg_written[50] = 1'b1;
     free_count <= 8'd3;
     @(posedge clk);
     while (!dut.grant_evict) @(posedge clk);
-    engine(1, 0, 8'd14);
+    engine(1, 0, 8'd4);
     expect(got_ok, 1, "take after eviction grant");
     expect(got_seq, 0, "head sequence of the held row");
     expect(got_head_valid, 1, "head valid of the held row");
@@ -347,6 +348,34 @@ module index_tb;
 
     repeat (4) @(posedge clk);
     expect(responses, 12, "engine responses");
+
+    $display("index_tb: after a reset the reclaim pointer is 0 even when row 1 starts first");
+    rst <= 1'b1;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+    while (!index_ready) @(posedge clk);
+    expect(oldest_row, 0, "oldest row after reset");
+    reclaims_before = reclaims;
+    packer(1, 2'd0, 8'd1, 8'd5, 7'd0, 16'd300, 19'd0, 3'd0);
+    repeat (4) @(posedge clk);
+    expect(oldest_row, 0, "oldest row after row 1 starts");
+    packer(0, 2'd0, 8'd0, 8'd5, 7'd0, 16'd200, 19'd0, 3'd0);
+    packer(1, 2'd2, 8'd1, 8'd0, 7'd0, 16'd0, 19'd10, 3'd0);
+    packer(0, 2'd2, 8'd0, 8'd0, 7'd0, 16'd0, 19'd20, 3'd0);
+    engine(0, 0, 8'd1);
+    expect(got_ok, 1, "take of row 1");
+    done(0, 8'd1);
+    repeat (8) @(posedge clk);
+    expect(reclaims - reclaims_before, 0, "reclaims while row 0 is live");
+    expect(oldest_row, 0, "oldest row while row 0 is live");
+    engine(1, 0, 8'd0);
+    expect(got_ok, 1, "take of row 0");
+    done(1, 8'd0);
+    repeat (8) @(posedge clk);
+    expect(reclaims - reclaims_before, 2, "reclaims of rows 0 and 1");
+    expect(reclaimed_lane, 1, "lane of the last reclaim");
+    expect(oldest_row, 2, "oldest row after both reclaims");
     if (errors == 0) $display("PASS index_tb");
     else $display("FAIL index_tb: %0d errors", errors);
     $finish;

@@ -126,7 +126,7 @@ module packer_tb;
         end else begin
           if (kind == 2) append_bits(row_slot, mode, 64);
           else append_code(row_slot, code_number);
-          block_open = (kind == 2);
+          block_open = (kind == 2) || (kind == 0 && block_open);
           row_full = expect_length[row_slot] > 522143;
         end
       end

@@ -9,7 +9,7 @@ module spill_tb;
   reg rst = 1'b1;
   always #0.5 clk = !clk;
 
-  reg  [31:0]  ring_base = 32'h0012_3400;
+  reg  [31:0]  ring_base = 32'h0012_FFF6;
   reg  [4:0]   ring_size = 5'd2;
   reg  [3:0]   sp_push = 4'd0;
   reg  [27:0]  sp_seg = 28'd0;
