@@ -659,10 +659,19 @@ module sbuf_row_index #(
 
   wire        p2_held = row_is_held(held_valid, held_row, p2_row);
 
+  // Catch a done issued right behind an eviction of its row. The done has already cleared the held row, and the
+  // state seen at issue still shows the row live, but the engine has passed and freed every segment of the row.
+  reg         p2_done_behind;
+
+  always @(posedge clk) begin
+    p2_done_behind <= issue && issue_op == OP_DONE && issue_row == p1_row;
+  end
+
   // An open row keeps its last segment, whose link the packer still writes. A take granted behind the eviction wins.
+  // A consumed row is never evicted, because its engine has freed the segments it passed.
   wire [7:0]  seq_next = entry_seq + 8'd1;
-  wire        evict_ok = entry_head_valid && seg_written[entry_head] && (p2_state == ROW_CLOSED || seq_next != entry_nseg)
-                         && !p2_held;
+  wire        evict_ok = entry_head_valid && seg_written[entry_head] && !p2_held && !p2_done_behind
+                         && (p2_state == ROW_CLOSED || (p2_state == ROW_OPEN && seq_next != entry_nseg));
 
   // A late write error may name a row number that now belongs to a later row, so check the slot range
   wire [15:0] bad_offset = payload_slot - entry[SLOT_LSB +: 16];

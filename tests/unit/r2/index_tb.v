@@ -172,6 +172,8 @@ module index_tb;
   integer cycles;
   integer waited;
   integer reclaims_before;
+  integer evictions_before;
+  integer offset;
 
   initial begin
     for (k = 0; k < 128; k = k + 1) link[k] = k + 1;
@@ -346,8 +348,28 @@ module index_tb;
     expect(evictions, 2, "evictions of a row taken behind the grant");
     free_count <= 8'd100;
 
+    $display("index_tb: a row done during an eviction scan is never evicted");
+    evictions_before = evictions;
+    for (offset = 0; offset < 24; offset = offset + 1) begin
+      packer(2, 2'd0, 8'd5 + offset, 8'd2, 7'd0, 16'd100 + 2 * offset, 19'd0, 3'd0);
+      packer(2, 2'd1, 8'd5 + offset, 8'd0, 7'd60 + 2 * offset, 16'd0, 19'd0, 3'd0);
+      packer(2, 2'd1, 8'd5 + offset, 8'd0, 7'd61 + 2 * offset, 16'd0, 19'd0, 3'd0);
+      packer(2, 2'd2, 8'd5 + offset, 8'd0, 7'd0, 16'd0, 19'd4096, 3'd0);
+      seg_written[60 + 2 * offset] = 1'b1;
+      seg_written[61 + 2 * offset] = 1'b1;
+      engine(0, 0, 8'd5 + offset);
+      expect(got_ok, 1, "take of the row read to its end");
+      free_count <= 8'd3;
+      repeat (offset) @(posedge clk);
+      done(0, 8'd5 + offset);
+      repeat (40) @(posedge clk);
+      free_count <= 8'd100;
+      repeat (4) @(posedge clk);
+    end
+    expect(evictions - evictions_before, 0, "evictions of consumed rows");
+
     repeat (4) @(posedge clk);
-    expect(responses, 12, "engine responses");
+    expect(responses, 36, "engine responses");
 
     $display("index_tb: after a reset the reclaim pointer is 0 even when row 1 starts first");
     rst <= 1'b1;
