@@ -82,7 +82,7 @@ var
   engine: array[engine_t] of engine_rec;
   packer: packer_rec;
 
--- helpers
+-- procedures
 
 function live(r: row_t): boolean;
 begin

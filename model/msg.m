@@ -116,7 +116,7 @@ var
   engine: array[port_t] of engine_t;
   oldest: row_t;
 
--- helpers
+-- procedures
 
 function lane_of(r: row_t): lane_t;
 begin

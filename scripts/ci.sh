@@ -28,7 +28,7 @@ function_pid=$!
 
 # Run the flow through global placement
 echo "== flow through placement, $threads threads"
-make flow-to-place THREADS="$threads" > "$out/flow.log" 2>&1
+make flow-to-place THREADS="$threads" PLACE_TIMING_DRIVEN=0 > "$out/flow.log" 2>&1
 flow_status=$?
 record "flow to placement" $flow_status "$out/flow.log"
 

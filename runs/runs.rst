@@ -1,0 +1,33 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the RTL of the commit named. Slack is at SS
+in ``func`` with ideal clocks unless the stage is after the clock tree. A dash
+means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 01
+     - 9319f2a and earlier
+     - scan-stitched placement
+     - -866.4
+     - -1,580,671.8
+     - -17.8
+     - \-
+     - \-
+     - 142,068
+     - \-
+     - r01_first_placement.rst
