@@ -31,3 +31,14 @@ means the run did not reach the stage that gives the figure.
      - 142,068
      - \-
      - r01_first_placement.rst
+   * - 02
+     - 4abcfec
+     - scan-stitched placement
+     - -468.9
+     - -425,593.9
+     - -18.41
+     - \-
+     - \-
+     - 92,013
+     - 28,042
+     - r02_reworked_store.rst
