@@ -288,14 +288,16 @@ module sbuf_refill_dispatch #(
     end
   end
 
+  // Hand the start to the engine in the cycle it is picked
+  // The engine registers it as its row index take request, so a second register here would cost a cycle
+  // of refill latency. The start and start_row registers above still guard the dispatch itself.
   genvar g;
   generate
     for (g = 0; g < NUM_ENGINES; g = g + 1) begin : g_engine
-      assign eng_start_row[g*8 +: 8] = start_row[g];
+      assign eng_start[g] = fire & engine_pick[g];
+      assign eng_start_row[g*8 +: 8] = pick_row;
     end
   endgenerate
-
-  assign eng_start = start;
   assign eng_abandon = abandon;
 
   // Free slots seen by the ports

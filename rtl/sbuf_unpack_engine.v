@@ -112,7 +112,6 @@ module sbuf_unpack_engine (
   reg         head_valid;
   reg [7:0]   head_seq;
   reg [7:0]   nseg;
-  reg [15:0]  first_slot;
   reg [18:0]  length_bits;
   reg [12:0]  nwords;
   reg         closed;
@@ -130,6 +129,7 @@ module sbuf_unpack_engine (
   reg         free_pending;
   reg [6:0]   free_seg;
   reg [8:0]   fill_next;
+  reg [15:0]  fill_slot;
   reg [3:0]   fill_busy;
   reg [1:0]   inflight;
 
@@ -164,9 +164,7 @@ module sbuf_unpack_engine (
   wire refresh_load = (state == RUN) & ri_refresh_ack;
 
   assign eng_taking = (state == TAKE);
-  assign ri_take_req = (state == TAKE) | ((state == IDLE) & eng_start);
-  assign ri_take_row = (state == IDLE) ? eng_start_row : row;
-  assign ri_done_req = (state == DONE);
+  assign ri_take_row = row;
   assign ri_done_row = row;
 
   // Select the lane of the row
@@ -199,13 +197,12 @@ module sbuf_unpack_engine (
   // Refresh the entry when the row closes or when the head is unknown
   wire close_seen = ~closed & ~lane_open_q;
   wire head_needed = ~seg_ready & word_available & ~seg_in_ring & ~head_valid;
-  assign ri_refresh_req = (state == RUN) & (close_seen | head_needed);
+  wire refresh_want = close_seen | head_needed;
 
   // Row description registers
   always @(posedge clk) begin
     if (take_load) begin
       lane <= ri_lane;
-      first_slot <= ri_first_slot;
     end
     if (take_load | refresh_load) begin
       flags <= ri_flags;
@@ -252,23 +249,43 @@ module sbuf_unpack_engine (
   // Issue word reads
   wire [3:0] reserved = {1'b0, win_count} + {2'd0, inflight};
   wire       ring_word_ready = fill_busy[seg_index[1:0]] & fl_done[seg_index[1:0]] & (fill_next > seg_index);
-  wire       fetch_want = (state == RUN) & seg_ready & word_available & (reserved < WINDOW_WORDS);
-  assign fb_req = fetch_want & seg_ring & ring_word_ready;
+  wire       fetch_want = seg_ready & word_available & (reserved < WINDOW_WORDS);
+  wire       fb_want = fetch_want & seg_ring & ring_word_ready;
+  wire       br_want = fetch_want & ~seg_ring;
   assign fb_addr = {seg_index[1:0], fetch_word[3:0]};
-  wire       seg_last_word = (fetch_word[3:0] == 4'hf);
-  wire       ring_pass = fb_req & fb_gnt & seg_last_word;
-
-  assign br_req = fetch_want & ~seg_ring;
   assign br_addr = {cur_seg, fetch_word[3:0]};
-  wire       fetch_gnt = (br_req & br_gnt) | (fb_req & fb_gnt);
+  wire       seg_last_word = (fetch_word[3:0] == 4'hf);
 
   // Request fills ahead of the walk
   wire [12:0] fill_first_word = {fill_next, 4'd0};
-  assign fl_req = (state == RUN) & (fill_next < ring_limit) & ~fill_busy[fill_next[1:0]] & (fill_first_word < word_limit);
+  wire        fl_want = (fill_next < ring_limit) & ~fill_busy[fill_next[1:0]] & (fill_first_word < word_limit);
   assign fl_lane = lane;
-  assign fl_slot = first_slot + {7'd0, fill_next};
+  assign fl_slot = fill_slot;
   assign fl_buf = fill_next[1:0];
-  wire fill_gnt = fl_req & fl_gnt;
+
+  // Register every request to the store side
+  // A request flop is set from the wants of this cycle and cleared in the cycle after its grant, so a
+  // request is never granted twice. Each want only grows while it waits, because the state it reads
+  // changes on a grant of that request, on a row index answer or on a return that frees room.
+  reg        take_req_q;
+  reg        refresh_req_q;
+  reg        done_req_q;
+  reg        br_req_q;
+  reg        fb_req_q;
+  reg        fl_req_q;
+  reg  [3:0] release_q;
+
+  wire fetch_gnt = (br_req_q & br_gnt) | (fb_req_q & fb_gnt);
+  wire fill_gnt = fl_req_q & fl_gnt;
+  wire ring_pass = fb_req_q & fb_gnt & seg_last_word;
+
+  assign ri_take_req = take_req_q;
+  assign ri_refresh_req = refresh_req_q;
+  assign ri_done_req = done_req_q;
+  assign br_req = br_req_q;
+  assign fb_req = fb_req_q;
+  assign fl_req = fl_req_q;
+  assign fl_release = release_q;
 
   // Release fill slots once passed, and all at the end of the row
   reg [3:0] release_mask;
@@ -281,7 +298,6 @@ module sbuf_unpack_engine (
       release_mask = fill_busy & fl_done;
     end
   end
-  assign fl_release = release_mask;
 
   // Finish condition
   wire finish_free = (state == FINISH) & onchip_hold & ~free_pending;
@@ -304,6 +320,7 @@ module sbuf_unpack_engine (
       if (take_load) begin
         fetch_word <= 13'd0;
         fill_next <= 9'd0;
+        fill_slot <= ri_first_slot;
         seg_ready <= ri_head_valid & (ri_head_seq == 8'd0);
         seg_ring <= 1'b0;
         onchip_hold <= ri_head_valid & (ri_head_seq == 8'd0);
@@ -328,6 +345,7 @@ module sbuf_unpack_engine (
         end
         if (fill_gnt) begin
           fill_next <= fill_next + 9'd1;
+          fill_slot <= fill_slot + 16'd1;
         end
       end
       if (prepare_link | finish_free) begin
@@ -623,6 +641,32 @@ module sbuf_unpack_engine (
   always @(posedge clk) begin
     if (state == IDLE) begin
       row <= eng_start_row;
+    end
+  end
+
+  // Request flops
+  // The first bank read of a closed resident row is asked for on the take answer itself, which keeps the
+  // refill latency at its old count.
+  wire run_next = (state == RUN) & ~end_write;
+  wire first_read = take_load & ri_head_valid & (ri_head_seq == 8'd0) & ~ri_open & (ri_length_bits != 19'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      take_req_q <= 1'b0;
+      refresh_req_q <= 1'b0;
+      done_req_q <= 1'b0;
+      br_req_q <= 1'b0;
+      fb_req_q <= 1'b0;
+      fl_req_q <= 1'b0;
+      release_q <= 4'd0;
+    end else begin
+      take_req_q <= ((state == IDLE) & eng_start) | ((state == TAKE) & ~ri_take_ack);
+      refresh_req_q <= run_next & refresh_want & ~refresh_load;
+      done_req_q <= ((state == FINISH) & finish_clear) | ((state == DONE) & ~ri_done_ack);
+      br_req_q <= (run_next & br_want & ~fetch_gnt) | first_read;
+      fb_req_q <= run_next & fb_want & ~fetch_gnt;
+      fl_req_q <= run_next & fl_want & ~fill_gnt;
+      release_q <= release_mask;
     end
   end
 

@@ -507,4 +507,61 @@ module r1_store_model #(
     end
   end
 
+  // Check the request handshakes of every engine
+  // A request must hold with a stable payload until its grant and must be low in the cycle after it.
+  wire [NE*7-1:0]  request_now = {ri_take_req, ri_refresh_req, ri_done_req, br_req, fb_req, fl_req, eng_free_req};
+  wire [NE*7-1:0]  grant_now = {ri_take_ack, ri_refresh_ack, ri_done_ack, br_gnt, fb_gnt, fl_gnt, eng_free_gnt};
+  wire [NE*60-1:0] payload_now = {ri_take_row, ri_done_row, br_addr, fb_addr, fl_lane, fl_slot, fl_buf, eng_free_seg};
+  reg  [NE*7-1:0]  request_last;
+  reg  [NE*7-1:0]  grant_last;
+  reg  [NE*60-1:0] payload_last;
+  reg              check_armed;
+  integer          kind;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b0;
+    end else begin
+      check_armed <= 1'b1;
+      if (check_armed) begin
+        for (kind = 0; kind < NE * 7; kind = kind + 1) begin
+          if (request_last[kind] & grant_last[kind] & request_now[kind]) begin
+            $display("MODEL ERROR: request %0d of kind %0d still high after its grant", kind % NE, kind / NE);
+            errors = errors + 1;
+          end
+          if (request_last[kind] & ~grant_last[kind] & ~request_now[kind]) begin
+            $display("MODEL ERROR: request %0d of kind %0d dropped before its grant", kind % NE, kind / NE);
+            errors = errors + 1;
+          end
+        end
+        for (n = 0; n < NE; n = n + 1) begin
+          if (request_last[6 * NE + n] & ~grant_last[6 * NE + n] & (ri_take_row[n * 8 +: 8] != payload_last[52 * NE + n * 8 +: 8])) begin
+            $display("MODEL ERROR: engine %0d changed its take row while asking", n);
+            errors = errors + 1;
+          end
+          if (request_last[3 * NE + n] & ~grant_last[3 * NE + n] & (br_addr[n * 11 +: 11] != payload_last[33 * NE + n * 11 +: 11])) begin
+            $display("MODEL ERROR: engine %0d changed its bank address while asking", n);
+            errors = errors + 1;
+          end
+          if (request_last[2 * NE + n] & ~grant_last[2 * NE + n] & (fb_addr[n * 6 +: 6] != payload_last[27 * NE + n * 6 +: 6])) begin
+            $display("MODEL ERROR: engine %0d changed its fill buffer address while asking", n);
+            errors = errors + 1;
+          end
+          if (request_last[NE + n] & ~grant_last[NE + n] & ({fl_lane[n * 2 +: 2], fl_slot[n * 16 +: 16], fl_buf[n * 2 +: 2]}
+              != {payload_last[25 * NE + n * 2 +: 2], payload_last[9 * NE + n * 16 +: 16], payload_last[7 * NE + n * 2 +: 2]})) begin
+            $display("MODEL ERROR: engine %0d changed its fill request while asking", n);
+            errors = errors + 1;
+          end
+          if (request_last[n] & ~grant_last[n] & (eng_free_seg[n * 7 +: 7] != payload_last[n * 7 +: 7])) begin
+            $display("MODEL ERROR: engine %0d changed its free segment while asking", n);
+            errors = errors + 1;
+          end
+        end
+      end
+    end
+    request_last <= request_now;
+    grant_last <= grant_now;
+    payload_last <= payload_now;
+  end
+
 endmodule
