@@ -447,16 +447,18 @@ module sbuf_tb;
             return lanes[lane].queue.size() == 0 && !ingress_valid[lane];
         endfunction
 
+        // Numbers are freed in running order, and a ROW_START waits in its packer until its number is free.
+        // The element count alone therefore settles a row only once every row up to the older one of its
+        // number has been read for a while.
         function bit settled(row_model row);
             realtime since;
+            realtime freed;
             row_model older;
             if (row == null) begin
                 return 1'b1;
             end
-            if (model.lane_accepted[row.lane] - row.start_count >= SETTLE_ELEMENTS) begin
-                return 1'b1;
-            end
             since = row.start_time;
+            freed = 0.0;
             older = null;
             foreach (model.all_rows[i]) begin
                 if (model.all_rows[i].number == row.number && model.all_rows[i].serial < row.serial) begin
@@ -465,16 +467,21 @@ module sbuf_tb;
             end
             if (older != null) begin
                 foreach (model.all_rows[i]) begin
-                    if (model.all_rows[i].lane == older.lane && model.all_rows[i].serial <= older.serial
-                        && !model.all_rows[i].gone) begin
+                    if (model.all_rows[i].serial <= older.serial && !model.all_rows[i].gone) begin
                         if (!model.all_rows[i].resolved) begin
                             return 1'b0;
                         end
                         if (model.all_rows[i].resolve_time > since) begin
                             since = model.all_rows[i].resolve_time;
                         end
+                        if (model.all_rows[i].resolve_time > freed) begin
+                            freed = model.all_rows[i].resolve_time;
+                        end
                     end
                 end
+            end
+            if (model.lane_accepted[row.lane] - row.start_count >= SETTLE_ELEMENTS && $realtime - freed > 1000.0) begin
+                return 1'b1;
             end
             return lanes[row.lane].queue.size() == 0 && $realtime - since > 1000.0
                    && $realtime - lanes[row.lane].last_accept > 200.0;
@@ -1338,6 +1345,131 @@ module sbuf_tb;
                                    p, ports[p].outstanding.size()));
                 end
                 ports[p].hold = 1'b0;
+            end
+            wait_ports(40);
+
+            note("collide: pairs of ports ask for one row while rows are written and evicted");
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_2080);
+            reg_write(REG_CTRL, 32'h1);
+            foreach (ports[k]) begin
+                ports[k].ready_percent = 80;
+            end
+            collide_pairs("ports 1 and 3 on one edge, port 0 stalled", '{0}, '{1}, 3, 0, 24);
+            collide_pairs("ports 1 and 2 on one edge, ports 0 and 3 stalled", '{0, 3}, '{1}, 2, 0, 24);
+            collide_pairs("port 1 an edge after port 0, 2 or 3", '{}, '{0, 2, 3}, 1, 1, 40);
+            wait_lanes(40);
+            wait_ports(40);
+        endtask
+
+        // Two idle ports ask for one row, many times over, while bursts of short rows keep the row index busy
+        // with writes that hold off the first take for a cycle or two. That is when a second take for the
+        // row would reach the row index. Stalled ports keep the lower engines busy, so that each pair lands
+        // on the engines asked for.
+        task collide_pairs(string label, int stalled[$], int firsts[$], int second, int spacing, int count);
+            row_model row;
+            row_model blocker;
+            int p;
+            int pairs;
+            int first;
+            bit unread;
+            realtime start;
+
+            // Long rows for the stalled ports come first. Every later number stays in use until they are
+            // read, so each set of pairs stays well inside the 256 numbers.
+            note($sformatf("collide: %s", label));
+            start = $realtime;
+            first = serial_next;
+            foreach (stalled[k]) begin
+                void'(push_row(k, 24, STYLE_WORKLOAD));
+            end
+            foreach (stalled[k]) begin
+                blocker = null;
+                while (blocker == null && $realtime - start < 10000.0) begin
+                    foreach (model.all_rows[i]) begin
+                        if (blocker == null && model.all_rows[i].serial >= first && eligible(model.all_rows[i])) begin
+                            blocker = model.all_rows[i];
+                        end
+                    end
+                    wait_sb(16);
+                end
+                if (blocker == null) begin
+                    fail("collide: no long row to stall a port on");
+                    return;
+                end
+                ports[stalled[k]].hold = 1'b1;
+                queue_request(stalled[k], blocker, 0, 0);
+                wait_sb(60);
+            end
+
+            pairs = 0;
+            while (pairs < count) begin
+                if ($realtime - start > 40000.0) begin
+                    fail($sformatf("collide: %0d of %0d pairs within 40 us", pairs, count));
+                    break;
+                end
+
+                // push a burst of short rows
+                first = serial_next;
+                for (int i = 0; i < 64; i++) begin
+                    void'(push_row(i % 4, $urandom_range(1, 0), STYLE_WORKLOAD, $urandom_range(3, 0)));
+                end
+
+                // pair up while the burst is written
+                while (pairs < count && !(lane_idle(0) && lane_idle(1) && lane_idle(2) && lane_idle(3))) begin
+                    p = firsts[$urandom_range(firsts.size() - 1, 0)];
+                    row = null;
+                    foreach (model.all_rows[i]) begin
+                        if (row == null && model.all_rows[i].serial >= first && eligible(model.all_rows[i])) begin
+                            row = model.all_rows[i];
+                        end
+                    end
+                    if (row == null || pending(p) != 0 || pending(second) != 0) begin
+                        wait_sb(2);
+                        continue;
+                    end
+
+                    // queue away from the clock edges, so each request is presented at the next clk_rec edge
+                    wait_sb($urandom_range(3, 0));
+                    #0.1;
+                    queue_request(p, row, 0, 0);
+                    repeat (spacing) begin
+                        @(posedge clk_rec);
+                        #0.1;
+                    end
+                    queue_request(second, row, 0, 0);
+                    pairs++;
+                end
+
+                // read the rest of the burst on the ports that are not stalled
+                unread = 1'b1;
+                while (unread && $realtime - start < 40000.0) begin
+                    unread = 1'b0;
+                    foreach (model.all_rows[i]) begin
+                        if (model.all_rows[i].serial >= first && !model.all_rows[i].resolved) begin
+                            unread = 1'b1;
+                        end
+                    end
+                    for (int k = 0; k < 4; k++) begin
+                        if (ports[k].hold || pending(k) != 0) begin
+                            continue;
+                        end
+                        foreach (model.all_rows[i]) begin
+                            if (pending(k) == 0 && model.all_rows[i].serial >= first && eligible(model.all_rows[i])) begin
+                                queue_request(k, model.all_rows[i], 0, 0);
+                            end
+                        end
+                    end
+                    wait_sb(8);
+                end
+                if (unread) begin
+                    fail("collide: rows of a burst still unread after 40 us");
+                    break;
+                end
+            end
+            note($sformatf("collide: %0d pairs", pairs));
+            foreach (stalled[k]) begin
+                ports[stalled[k]].hold = 1'b0;
             end
             wait_ports(40);
         endtask
