@@ -65,7 +65,10 @@ set mesh_width 1.6
 set mesh_pitch 10.8
 
 # Placement
+# CI places without timing (PLACE_TIMING_DRIVEN=0), because timing-driven placement of the full netlist takes about
+# 40 minutes against 4 without it. CI judges the floorplan, scan and constraints there, not slack.
 set place_density 0.65
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 set cell_derate 0.05
 set macro_derate 0.10
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/sbuf_flow.sdc"}]
@@ -76,3 +79,15 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1
 set sync_first_stage {*.meta$_*}
 set loop_from {*u_engine*pos*}
+
+# Clock tree
+# Build the trees from SLVT buffers and large leaf clusters, because LVT trees of this size reach 450 ps at SS
+set clock_vt SL
+set cts_root_buffer BUFx24_ASAP7_75t_$clock_vt
+set cts_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt BUFx24_ASAP7_75t_$clock_vt]
+set cts_options {-sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60
+  -macro_clustering_size 40 -macro_clustering_max_diameter 120 -distance_between_buffers 100 -dont_use_dummy_load}
+set sram_clock_buffer BUFx4_ASAP7_75t_$clock_vt
+set rec_match_buffer BUFx4_ASAP7_75t_$clock_vt
+set rec_match_tolerance 10.0
+set setup_repair_options {-repair_tns 0 -max_iterations 10}

@@ -1,10 +1,10 @@
 # sbuf timing ECO on the routed design
 
 set checkpoint 7_route.odb
-source flow/load.tcl
 set ::clock_tree_built 1
-read_sdc $flow_sdc
-set block [ord::get_db_block]
+source flow/load.tcl
+set reports $build_dir/reports
+file mkdir $reports
 
 # Extract the routed wires and time both corners with them
 define_process_corner -ext_model_index 0 X
@@ -13,26 +13,82 @@ write_spef $build_dir/7_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/7_route.spef
 }
-report_worst_slack -max
-report_worst_slack -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: routed worst setup slack %.1f ps, hold slack %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
 
-# Repair with fillers out of the way, remembering which nets the edits touch
+# Keep the routed database as it is when nothing fails, since extraction has dropped the router's patches here
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  file copy -force $build_dir/7_route.odb $build_dir/8_eco.odb
+  puts "eco: no violation, 7_route.odb kept as 8_eco.odb"
+  exit
+}
+
+# Remember where every cell stands and what it is, to find the nets that the repair touches
 remove_fillers
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [llength [$net getITerms]]
+}
+
+# Repair, rerouting only the nets that the edits touch
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 {*}$setup_repair_options
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement
+
+# Drop the old wires of every net on a new, moved or resized cell or with other pins, since the router keeps
+# the wires it finds
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists pins_before($name)] || $pins_before($name) != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
+report_worst_slack -max
+report_worst_slack -min
 
 # Route the changed nets and fill again
-detailed_route -output_drc $build_dir/eco_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter 64 -verbose 1
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
-  DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt DECAPx4_ASAP7_75t_$primary_vt \
-  DECAPx6_ASAP7_75t_$primary_vt DECAPx10_ASAP7_75t_$primary_vt]
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+set fillers {}
+foreach vt $vt_flavors {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${filler}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $build_dir/8_eco.odb

@@ -3,6 +3,7 @@
 export BUILD_DIR ?= build/sbuf
 export RTL_LIST ?= rtl/files.f
 export FLOW_SDC ?= constraints/sbuf_flow.sdc
+export PLACE_TIMING_DRIVEN ?= 1
 export NUM_ENGINES
 export THREADS
 export TMPDIR ?= /tmp
@@ -56,7 +57,7 @@ finish: eco
 flow-to-place: scan
 
 # Draw the placed design
-picture: scan
+picture:
 	$(OPENROAD) flow/picture.tcl
 	klayout -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd out=$(BUILD_DIR)/sbuf_placed.png -r flow/picture.py
 

@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Space the stacked cuts from M5 to M8, since pdngen's default arrays break the V6 spacing rule
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Space the stacked cuts from M5 to M8, since pdngen's default arrays break the V6 spacing rule. Keep each stack
+# to two rows of cuts, because its M6 pad otherwise spans the whole M8 strap and closes that band of M6 tracks,
+# the only horizontal layer over the macro row.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tie each macro's M4 supply pins to the M5 straps that cross it

@@ -3,8 +3,12 @@
 set checkpoint 3_pdn.odb
 source flow/load.tcl
 
-# Place globally with timing and routability
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# Place globally for routability, and for timing unless the run is a quick one
+set place_options {}
+if {$place_timing_driven} {
+  lappend place_options -timing_driven
+}
+global_placement {*}$place_options -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,13 +1,13 @@
 # sbuf routing
 
 set checkpoint 6_cts.odb
-source flow/load.tcl
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+source flow/load.tcl
+set reports $build_dir/reports
+file mkdir $reports
 
-# Route globally on M2 to M7
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-global_route -congestion_iterations 100 -verbose
+# Route globally on M2 to M7, stopping on any overflow so that detailed routing starts only from a clean plan
+global_route -congestion_iterations 40 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -15,23 +15,26 @@ report_worst_slack -min
 # Repair what the global routes show, rerouting only the nets that the edits touch
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 {*}$setup_repair_options
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
   puts "route: hold repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_iterations 100
+global_route -end_incremental -congestion_iterations 40 -congestion_report_file $reports/congestion_repair.rpt
 
 # Route in detail
-detailed_route -output_drc $build_dir/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
 
 # Fill empty sites
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
-  DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt DECAPx4_ASAP7_75t_$primary_vt \
-  DECAPx6_ASAP7_75t_$primary_vt DECAPx10_ASAP7_75t_$primary_vt]
+set fillers {}
+foreach vt $vt_flavors {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${filler}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $build_dir/7_route.odb

@@ -43,26 +43,26 @@ proc clock_domain {net} {
   return $domain
 }
 
-# Remove a driver that no longer drives anything, and the ties behind it
+# Remove a driver that no longer drives anything, the ties behind it and the nets left empty
 proc remove_if_unused {inst} {
-  set inputs {}
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || $net eq "" || [$iterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        return
-      }
-    } else {
-      lappend inputs $net
+    if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return
     }
+    lappend nets $net
   }
   odb::dbInst_destroy $inst
-  foreach net $inputs {
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      remove_if_unused [[lindex [$net getITerms] 0] getInst]
+  foreach net $nets {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    } elseif {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $iterms 0] isOutputSignal]} {
+      remove_if_unused [[lindex $iterms 0] getInst]
     }
   }
 }
@@ -226,7 +226,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr position
   }
 
-  # Drive scan_out through a buffer, in place of the constant from the RTL
+  # Gate scan_out with scan_en in place of the RTL's constant, so it stays low in functional mode
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set tie [driver_of $out_net]
   if {$tie ne ""} {
@@ -234,11 +234,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $tie disconnect
     remove_if_unused $tie_inst
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$primary_vt] "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$primary_vt] "scan_out_gate_$chain"]
+  $gate setLocation {*}[$inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
   puts "scan: chain $chain has [llength $members] flops, ends on [$inst getName]"
 }
 close $chain_file
@@ -261,6 +262,19 @@ foreach iterm [$scan_enable getITerms] {
 buffer_tree $scan_enable $enable_pins
 puts "scan: scan enable drives [llength $enable_pins] pins through $tree_count buffers"
 global_connect
+
+# Stop on any cell whose supply pins are left unconnected
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "scan: $floating supply pins are unconnected"
+}
 
 # Buffer the scan enable and legalize the larger flops
 estimate_parasitics -placement

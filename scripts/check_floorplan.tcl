@@ -241,7 +241,7 @@ proc next_in_chain {net} {
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) || \
-        ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+        ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
       return $iterm
     }
   }
@@ -257,7 +257,17 @@ proc next_in_chain {net} {
   return ""
 }
 
+# Trace a net back through clock gates and buffers to its port, remembering each net's answer
 proc clock_root {net} {
+  global root_of_net
+  set name [$net getName]
+  if {![info exists root_of_net($name)]} {
+    set root_of_net($name) [trace_root $net]
+  }
+  return $root_of_net($name)
+}
+
+proc trace_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -282,6 +292,27 @@ proc clock_root {net} {
   return none
 }
 
+# Follow a net forward through buffers to the port it drives
+proc port_ahead {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return none
+    }
+    set net $next
+  }
+  return none
+}
+
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -296,15 +327,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last_domain ""
   set unlocked 0
   set ended 0
+  set gated 0
   while {1} {
     set iterm [next_in_chain $net]
     if {$iterm eq ""} {
       break
     }
     set inst [$iterm getInst]
-    if {[string match scan_out_buffer_* [$inst getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      set ended [expr {[llength [$out getBTerms]] && [[lindex [$out getBTerms] 0] getName] eq "scan_out\[$chain\]"}]
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      set ended [expr {[port_ahead [[$inst findITerm Y] getNet]] eq "scan_out\[$chain\]"}]
+      set gated [expr {[clock_root [[$inst findITerm B] getNet]] eq "scan_en"}]
       break
     }
     if {[string match scan_lockup_* [$inst getName]]} {
@@ -324,8 +356,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $flops
   incr chained $flops
   set sync_end [expr {$last ne "" && [string match $sync_first_stage [$last getName]]}]
-  verdict scan/chain$chain [expr {$ended && $flops > 0 && $unlocked == 0 && !$sync_end}] \
-    "$flops flops to scan_out\[$chain\] ([expr {$ended ? "reached" : "not reached"}]), $unlocked clock changes without a lockup, ends on a first synchronizer stage: $sync_end"
+  verdict scan/chain$chain [expr {$ended && $gated && $flops > 0 && $unlocked == 0 && !$sync_end}] \
+    "$flops flops to scan_out\[$chain\] ([expr {$ended ? "reached" : "not reached"}], [expr {$gated ? "gated" : "not gated"}] by scan_en), $unlocked clock changes without a lockup, ends on a first synchronizer stage: $sync_end"
 }
 set scan_flops 0
 set plain_flops 0
