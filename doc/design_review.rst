@@ -121,8 +121,9 @@ run is marked "not yet run" until that run is recorded in ``runs/``.
        among sums formed before the count is known, the value is extracted
        beside the loop, and the window holds three words with the advance a
        cycle later.
-     - synthesis of the engine alone at SS, placed timing of the loop not
-       yet run
+     - synthesis of the engine alone at SS, and placed timing of the loop
+       in runs 01, 02 and 04 (-12.1 ps at SS in run 02, before the
+       register-to-register paths between units were fixed)
    * - R11
      - The 20 um pin gap could not sit at the centre of the south edge with
        four macros to the west and six to the east, because x = 124 um fell
@@ -130,8 +131,8 @@ run is marked "not yet run" until that run is recorded in ``runs/``.
      - serious
      - Five macros on each side of a centred 10 um gap, with the fill
        buffers at the east end.
-     - CI floorplan check (pin sides, gap centre, macro orientation), not
-       yet run
+     - CI floorplan check (pin sides, gap centre, macro orientation),
+       passing in run 03
    * - R12
      - The limit of 100,000 cells lets the size check pass at up to 150,000
        cells against a planned 50,000.
@@ -139,13 +140,14 @@ run is marked "not yet run" until that run is recorded in ``runs/``.
      - The limit is a ceiling, since synthesis settings alone move the count
        by half. The planned size is met through NUM_ENGINES and reported from
        the project's own count.
-     - first synthesis cell count per unit, not yet run
+     - cell count per unit in runs 01 to 04: 91,691 cells at NUM_ENGINES = 4
+       in run 04, so the planned size is missed and stands as an open item
    * - R13
      - The ingress FIFO estimate of 2,400 cells was below its own 2,560
        storage flip-flops, which moved the sizing rule to 3 engines.
      - minor
      - Estimate corrected to 4,000 cells.
-     - first synthesis cell count per unit, not yet run
+     - cell count per unit in run 04: 7,552 cells for the four FIFOs
    * - R14
      - After rst_sb_n alone, the ingress write side left reset 240 ns before
        the row-index sweep ended, so each lane accepted 16 elements.

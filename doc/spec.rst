@@ -755,8 +755,12 @@ edge   stage
 10     MODE_LO presented by the port's response registers
 =====  ================================================================
 
-The first bank read is requested from the loaded entry, not from the row
-index's answer, which keeps the bank request off the row-index read path. In
+Every request from an engine to the store side leaves the engine from a
+flip-flop. For a row whose first segment is on chip, the take answer sets the
+engine's bank request flip-flop directly, so the first bank read is granted
+one cycle after the answer and the path from the row-index read stops at that
+flip-flop. The dispatcher's start pulse goes straight into the engine's take
+request flip-flop. In
 the cycle after edge 9 the element passes from the engine's output queue to
 the port. The port's response registers take an element that is written to
 the port buffer in the clk_sb cycle ending at a clk_rec edge straight from

@@ -42,3 +42,25 @@ means the run did not reach the stage that gives the figure.
      - 92,013
      - 28,042
      - r02_reworked_store.rst
+   * - 03
+     - 4abcfec
+     - clock tree (stopped in repair); global-route trial
+     - -729.4
+     - -559,311.9
+     - \-
+     - about 13,800 after 3 iterations (trial)
+     - \-
+     - 91,691
+     - 29,841
+     - r03_first_tree_and_route_trial.rst
+   * - 04
+     - ef9e8e0
+     - scan-stitched placement
+     - -217.7
+     - -128,987.8
+     - -18.30
+     - \-
+     - \-
+     - 91,691
+     - 27,949
+     - r04_registered_engine_requests.rst

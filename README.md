@@ -9,7 +9,7 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r01_placed.png" width="420" alt="placed sbuf, run 01">
+<img src="runs/r03_placed.png" width="420" alt="placed sbuf, run 03">
 
 The design is **not signed off**. The RTL passes its self-checking bench, the
 flow reaches scan-stitched placement, and routing, the clock tree and the whole
@@ -17,7 +17,41 @@ sign-off run are open. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named, on the commit given there; `runs/runs.rst`
+lists every run. "Not measured" means no run has produced the figure yet.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 | bench run workload, CI check on 8472609 |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | bench run workload, CI check on 8472609 |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | bench run latency, CI check on 8472609 |
+| mutants caught | 85% of 30, 70% of 20 in control | MUTANTS_FIGURE | CI check on 8472609 |
+| RTL coverage | 90% of lines and of branches | 99.77% lines, 98.97% branches | `signoff --only coverage` on ef9e8e0 |
+| synthesized cells | about 50,000 planned, 100,000 ceiling | 91,691 with NUM_ENGINES = 4 (missed, see below) | run 04 |
+| floorplan | 54% utilization, 1.4:1, pins and macros as planned | 53.3%, 1.400, every item of the check passes | run 03 |
+| scan | 16 chains within one flop | 16 chains of 1,197 to 1,198 flops, 3 lockup latches | run 03 |
+| placed setup at SS, func | within about 5% of the period | clk_sb -217.7 ps (missed) | run 04 |
+| setup and hold after routing, every mode and corner | no negative slack | not measured, no routed database | |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 423.4 ps before repair (trial) | run 03 |
+| skew in each domain | 80 ps | not measured on a routed database | |
+| hold cells | 10% of standard-cell area | not measured | |
+| SLVT share | 32% of cells | not measured | |
+| static IR drop | 3% per rail | not measured | |
+| model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
+
+The cell count misses the plan's 50,000 at the smallest legal engine count, so
+`NUM_ENGINES` stays at 4. In run 04 the four engines take 22,600 cells, the
+four packers 16,876, the spill and fill engine 10,867, the bank array 10,016,
+the row index 8,800, the four ingress FIFOs 7,552, the segment allocator 6,475,
+the four refill ports 5,396 and the dispatcher 2,186. The design is at 92% of
+the 100,000-cell ceiling.
+
+What is closed: the RTL at full size passes all twelve bench runs, its
+mutants, the Murphi models, the floorplan and scan check and the early
+sign-off run on the placed database. What is open: setup between units,
+the clock tree's insertion delay, routing (global-route overflow where the
+bank buses cross the macro row), and the whole sign-off run. The RTL is not
+frozen yet.
 
 ## Using the repository
 
