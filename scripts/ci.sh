@@ -48,7 +48,7 @@ fi
 # Collect the function checks
 wait $function_pid
 record "function checks" $? "$out/function.log"
-grep -E "^(SIGNOFF|  (lock|design|bench|mutants))" "$out/function.log" || true
+grep -E "^(SIGNOFF|PASS|FAIL|N/A) " "$out/function.log" || true
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

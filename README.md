@@ -25,7 +25,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 | bench run workload, CI check on 8472609 |
 | refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | bench run workload, CI check on 8472609 |
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | bench run latency, CI check on 8472609 |
-| mutants caught | 85% of 30, 70% of 20 in control | MUTANTS_FIGURE | CI check on 8472609 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | CI check on 8472609 |
 | RTL coverage | 90% of lines and of branches | 99.77% lines, 98.97% branches | `signoff --only coverage` on ef9e8e0 |
 | synthesized cells | about 50,000 planned, 100,000 ceiling | 91,691 with NUM_ENGINES = 4 (missed, see below) | run 04 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 53.3%, 1.400, every item of the check passes | run 03 |
@@ -52,6 +52,22 @@ sign-off run on the placed database. What is open: setup between units,
 the clock tree's insertion delay, routing (global-route overflow where the
 bank buses cross the macro row), and the whole sign-off run. The RTL is not
 frozen yet.
+
+## Known weaknesses
+
+- Mutant survivors in the CI draw: 10 (a bank's `ce_in` stuck at 1), 14 (the
+  row-index wrapper's `ce_q` reset value), 17 (a packer's `push_seg_q` hold
+  value) and 28 (an engine's `win_count[2]`), which from a reading of the RTL
+  change no output (not proved), and control survivors 90, 93 and 104, which
+  have not been examined.
+  The draw over all modules is caught at 26 of 30, exactly at its bar.
+- The eviction guard for a done issued right behind an eviction of the same
+  row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
+- `refillN_rsp_ready` is the one input without an edge register.
+- Ring reclaim advances in row-number order, so a row number that is never
+  started stalls it (an integration rule in `doc/integration.rst`).
+- With every engine reading filled data at 33-bit codes, the fill buffers need
+  2.06 accesses per cycle against 2, about 3% below full rate.
 
 ## Using the repository
 
