@@ -31,3 +31,6 @@ signoff:
 
 clean:
 	rm -rf build/sbuf build/signoff build/ci
+
+# Own checks: scan shift and four-state simulation
+-include flow/checks.mk

@@ -152,7 +152,7 @@ module sbuf_refill_port (
     end else if (load) begin
       rd_ptr <= rd_ptr + {3'd0, take0} + {3'd0, take1};
       rsp_valid <= {take1, take0};
-      rsp_last <= take1 ? entry1[40] : entry0[40];
+      rsp_last <= take0 & (take1 ? entry1[40] : entry0[40]);
     end
   end
 

@@ -1,0 +1,51 @@
+# sbuf scan and four-state checks
+
+CHECKS_DIR ?= build/checks
+DB ?= $(or $(BUILD_DIR),build/sbuf)/5_scan.odb
+CHAINS ?= $(dir $(DB))scan_chains.txt
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+# Shift patterns through every scan chain of the stitched netlist
+scan-shift:
+	DB=$(DB) CHAINS=$(CHAINS) OUT=$(CHECKS_DIR)/scan_shift bash scripts/scan_shift.sh
+
+# Show that the shift fails on chains 4 and 11 once their scan inputs are swapped
+scan-shift-bad:
+	@bad=$(CHECKS_DIR)/scan_shift_bad; rm -rf $$bad; mkdir -p $$bad; \
+	echo "scan-shift-bad: swapping the scan inputs of chains 4 and 11 in a copy of $(DB)"; \
+	if ! DB=$(DB) CHAINS=$(CHAINS) SWAPPED=$$bad/5_scan_swapped.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/scan_swap.tcl > $$bad/swap.log 2>&1; then \
+	  tail -n 3 $$bad/swap.log; echo "scan-shift-bad: FAIL, the swapped database was not written"; exit 1; \
+	fi; \
+	DB=$$bad/5_scan_swapped.odb CHAINS=$(CHAINS) OUT=$$bad/run bash scripts/scan_shift.sh > $$bad/run.log 2>&1; \
+	status=$$?; grep -E "chain (4|11) |FAIL" $$bad/run.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "scan-shift-bad: FAIL, the shift passed a netlist with swapped chains"; exit 1; \
+	fi; \
+	if ! grep -q "chain 4 FAIL" $$bad/run.log || ! grep -q "chain 11 FAIL" $$bad/run.log || \
+	  [ $$(grep -c "chain [0-9]* PASS" $$bad/run.log) -ne 14 ]; then \
+	  echo "scan-shift-bad: FAIL, the shift did not fail on exactly chains 4 and 11, see $$bad/run.log"; exit 1; \
+	fi; \
+	echo "scan-shift-bad: the shift failed chains 4 and 11 and passed the other 14, as it must"
+
+# Check that no control output is unknown after reset, in a four-state simulation of the RTL
+four-state:
+	OUT=$(CHECKS_DIR)/four_state bash scripts/four_state.sh
+
+# Show that the check fails once the refill port's rsp_valid register has no reset
+four-state-bad:
+	@bad=$(CHECKS_DIR)/four_state_bad; rm -rf $$bad; mkdir -p $$bad; cp -r rtl $$bad/rtl; \
+	echo "four-state-bad: applying tests/cases/four_state_unreset.patch to a copy of rtl"; \
+	if ! patch -s -p1 -d $$bad < tests/cases/four_state_unreset.patch; then \
+	  echo "four-state-bad: FAIL, the patch no longer applies to rtl"; exit 1; \
+	fi; \
+	RTL_DIR=$$bad/rtl OUT=$$bad/run bash scripts/four_state.sh > $$bad/run.log 2>&1; \
+	status=$$?; grep -E "rsp_valid|FAIL" $$bad/run.log | head -n 8; \
+	if [ $$status -eq 0 ]; then \
+	  echo "four-state-bad: FAIL, the check passed an unreset rsp_valid"; exit 1; \
+	fi; \
+	if ! grep -q "rsp_valid is" $$bad/run.log; then \
+	  echo "four-state-bad: FAIL, the check failed for another reason, see $$bad/run.log"; exit 1; \
+	fi; \
+	echo "four-state-bad: the check found the unknown rsp_valid, as it must"
