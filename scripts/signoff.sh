@@ -42,6 +42,19 @@ else
 fi
 grep -E "^(clock_tree|cell_mix): (PASS|FAIL) " build/timing/*.log 2>/dev/null | sed 's/^[^:]*://' | sort -u | tee -a "$log"
 
+# Shift every chain of the final database and run the four-state check
+echo "signoff: scan shift and four-state simulation"
+if make scan-shift DB=build/sbuf/sbuf_final.odb >> "$log" 2>&1; then
+  record scan_shift PASS
+else
+  record scan_shift FAIL
+fi
+if make four-state >> "$log" 2>&1; then
+  record four_state PASS
+else
+  record four_state FAIL
+fi
+
 # Sum up
 failed=0
 for result in "${results[@]}"; do

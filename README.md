@@ -38,6 +38,8 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | SLVT share | 32% of cells | not measured | |
 | static IR drop | 3% per rail | not measured | |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains pass | `make scan-shift` on the database of run 04 |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state` on 35dbc4c |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines take 22,600 cells, the
@@ -47,8 +49,8 @@ the four refill ports 5,396 and the dispatcher 2,186. The design is at 92% of
 the 100,000-cell ceiling.
 
 What is closed: the RTL at full size passes all twelve bench runs, its
-mutants, the Murphi models, the floorplan and scan check and the early
-sign-off run on the placed database. What is open: setup between units,
+mutants, the Murphi models, the floorplan and scan check, the early
+sign-off run on the placed database, the scan shift and the four-state run. What is open: setup between units,
 the clock tree's insertion delay, routing (global-route overflow where the
 bank buses cross the macro row), and the whole sign-off run. The RTL is not
 frozen yet.
@@ -88,6 +90,9 @@ sign-off run on the placed database, and the floorplan and scan check
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
 | `make check-floorplan-bad` | shows the floorplan check failing on a bad floorplan |
+| `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
+| `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
+| `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
