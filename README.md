@@ -22,10 +22,10 @@ lists every run. "Not measured" means no run has produced the figure yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 | bench run workload, CI check on 8472609 |
-| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | bench run workload, CI check on 8472609 |
-| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | bench run latency, CI check on 8472609 |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | CI check on 8472609 |
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 | bench run workload, CI check on 35dbc4c |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | bench run workload, CI check on 35dbc4c |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | bench run latency, CI check on 35dbc4c |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | CI check on 35dbc4c |
 | RTL coverage | 90% of lines and of branches | 99.77% lines, 98.97% branches | `signoff --only coverage` on ef9e8e0 |
 | synthesized cells | about 50,000 planned, 100,000 ceiling | 91,691 with NUM_ENGINES = 4 (missed, see below) | run 04 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 53.3%, 1.400, every item of the check passes | run 03 |
@@ -57,12 +57,11 @@ frozen yet.
 
 ## Known weaknesses
 
-- Mutant survivors in the CI draw: 10 (a bank's `ce_in` stuck at 1), 14 (the
-  row-index wrapper's `ce_q` reset value), 17 (a packer's `push_seg_q` hold
-  value) and 28 (an engine's `win_count[2]`), which from a reading of the RTL
-  change no output (not proved), and control survivors 90, 93 and 104, which
-  have not been examined.
-  The draw over all modules is caught at 26 of 30, exactly at its bar.
+- Mutant survivors in the CI draw: 14 (the row-index wrapper's `ce_q` reset
+  value), 17 (a packer's `push_seg_q` hold value) and 28 (an engine's
+  `win_count[2]`), which from a reading of the RTL change no output (not
+  proved), and control survivors 90, 93 and 104, which have not been examined.
+  The draw over all modules is caught at 27 of 30, one above its bar.
 - The eviction guard for a done issued right behind an eviction of the same
   row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
 - `refillN_rsp_ready` is the one input without an edge register.
