@@ -677,6 +677,13 @@ joins one round robin of every such requester, which is served ahead of the
 classes. An engine's window holds up to two words ahead of its position,
 which covers the wait behind a conflict.
 
+Every bank request comes from flip-flops of its unit through one gate at
+most. A packer raises its write request again only in the second cycle after
+a grant, so it writes at most one word every two cycles, about twice its
+worst case of 33/128 words per cycle. The DRAM writer's read credit for the
+next cycle is worked out for both outcomes of its grant, so it can read one
+word per cycle.
+
 Fill-buffer bandwidth
 ---------------------
 

@@ -393,6 +393,8 @@ module sbuf_packer (
     end
   endgenerate
 
+  wire [2:0] queue_count_popped = q_push ? queue_count : queue_count - 3'd1;
+
   always @(posedge clk) begin
     if (rst) begin
       q_write_ptr <= 2'd0;
@@ -401,7 +403,7 @@ module sbuf_packer (
       if (q_push) begin
         q_write_ptr <= q_write_ptr + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, q_push} - {2'd0, q_pop};
+      queue_count <= q_pop ? queue_count_popped : queue_count + {2'd0, q_push};
     end
   end
 
@@ -426,9 +428,32 @@ module sbuf_packer (
   end
 
   wire                  head_valid = queue_count != 3'd0;
-  wire [1:0]            head_kind = head_entry[152:151];
-  wire [22:0]           head_meta = head_entry[150:128];
+  wire [21:0]           head_meta = head_entry[149:128];
   wire [127:0]          head_word = head_entry[127:0];
+
+  // Keep the head's kind and word flag in flops of their own
+  // The bank write request is decoded from them. The next head is the pushed entry when the queue is empty after
+  // this cycle's pop, else the entry after the head on a pop. Both outcomes are formed beside the grant, which
+  // comes late from the bank arbiter and only picks one.
+  reg  [1:0]            head_kind;
+  reg                   head_has_end_word;
+  reg  [2:0]            next_info;
+  wire [QUEUE_DEPTH-1:0] next_hot = {q_read_hot[QUEUE_DEPTH-2:0], q_read_hot[QUEUE_DEPTH-1]};
+  wire [2:0]            push_info = {push_kind, push_meta[22]};
+  wire [2:0]            info_popped = (q_push && queue_count == 3'd1) ? push_info : next_info;
+  wire [2:0]            info_kept = (q_push && queue_count == 3'd0) ? push_info : {head_kind, head_has_end_word};
+
+  always @* begin : read_next_info
+    integer index;
+    next_info = 3'd0;
+    for (index = 0; index < QUEUE_DEPTH; index = index + 1) begin
+      next_info = next_info | ({3{next_hot[index]}} & q_entries[index*ENTRY_BITS+150 +: 3]);
+    end
+  end
+
+  always @(posedge clk) begin
+    {head_kind, head_has_end_word} <= q_pop ? info_popped : info_kept;
+  end
 
   // Writer
   reg  [1:0]  w_state;
@@ -441,19 +466,35 @@ module sbuf_packer (
   reg  [7:0]  row_q;
   reg         open_q;
   reg  [11:0] commit_q;
+  reg  [11:0] commit_up;
   reg         push_q;
   reg  [6:0]  push_seg_q;
 
   wire at_head = w_state == W_HEAD && head_valid;
   wire head_start = at_head && head_kind == Q_START;
   wire head_end = at_head && head_kind == Q_END;
-  wire head_has_word = at_head && (head_kind == Q_WORD || (head_kind == Q_END && head_meta[22] && !end_word_done));
+  wire head_has_word = at_head && (head_kind == Q_WORD || (head_kind == Q_END && head_has_end_word && !end_word_done));
   wire need_seg = word_index == 4'd0 && !seg_fresh;
   wire head_pad = head_end && !head_has_word && word_index != 4'd0;
   wire head_close = head_end && !head_has_word && word_index == 4'd0;
   wire write_word = head_has_word && !need_seg;
   wire write_any = write_word || head_pad;
-  wire write_done = write_any && bw_gnt;
+
+  // Request bank writes from a flop
+  // The flop is set from this cycle's want and cleared in the cycle after a grant, so a word is never written
+  // twice, and a packer writes at most every other cycle, twice its highest word rate. A want that waits stays
+  // true, because the writer's state moves only on a grant while the head holds a word.
+  reg  bw_req_q;
+  wire write_done = bw_req_q && bw_gnt;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bw_req_q <= 1'b0;
+    end else begin
+      bw_req_q <= write_any && !write_done;
+    end
+  end
+
   wire segop = w_state == W_SEGOP;
 
   assign q_pop = ((head_start || head_close) && ri_gnt) || (write_done && head_kind == Q_WORD);
@@ -467,6 +508,7 @@ module sbuf_packer (
       tail_valid <= 1'b0;
       open_q <= 1'b0;
       commit_q <= 12'd0;
+      commit_up <= 12'd1;
       push_q <= 1'b0;
     end else begin
       push_q <= write_done && word_index == 4'd15;
@@ -492,12 +534,15 @@ module sbuf_packer (
       if (head_start && ri_gnt) begin
         open_q <= 1'b1;
         commit_q <= 12'd0;
+        commit_up <= 12'd1;
         tail_valid <= 1'b0;
         word_index <= 4'd0;
       end
       // Count only whole words of the open row; the closing words become readable through the row length
+      // Step the +1 copy from the count, so the grant only enables the flops
       if (write_done && head_kind != Q_END) begin
-        commit_q <= commit_q + 12'd1;
+        commit_q <= commit_up;
+        commit_up <= commit_q + 12'd2;
       end
       if (write_done) begin
         word_index <= word_index + 4'd1;
@@ -534,7 +579,7 @@ module sbuf_packer (
   assign alloc_prev_seg = tail_seg;
 
   // Bank write request
-  assign bw_req = write_any;
+  assign bw_req = bw_req_q;
   assign bw_addr = {tail_seg, word_index};
   assign bw_data = head_pad ? 128'd0 : head_word;
 

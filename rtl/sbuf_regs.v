@@ -131,13 +131,24 @@ module sbuf_regs (
   end
 
   // Count delivered rows
+  // The rows of a cycle are summed into a register and added a cycle later, to keep the port phase logic off
+  // the 32-bit add.
   reg  [31:0] rows_q;
+  reg  [2:0]  rows_new;
   wire [2:0]  rows_now = {2'd0, row_served[0]} + {2'd0, row_served[1]} + {2'd0, row_served[2]} + {2'd0, row_served[3]};
   wire        rows_clk;
 
+  always @(posedge clk) begin
+    if (rst) begin
+      rows_new <= 3'd0;
+    end else begin
+      rows_new <= rows_now;
+    end
+  end
+
   sbuf_clock_gate u_rows_gate (
     .clk(clk),
-    .enable(rst || row_served != 4'd0),
+    .enable(rst || rows_new != 3'd0),
     .scan_en(scan_en),
     .gclk(rows_clk)
   );
@@ -146,7 +157,7 @@ module sbuf_regs (
     if (rst) begin
       rows_q <= 32'd0;
     end else begin
-      rows_q <= rows_q + {29'd0, rows_now};
+      rows_q <= rows_q + {29'd0, rows_new};
     end
   end
 

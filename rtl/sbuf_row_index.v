@@ -372,8 +372,8 @@ module sbuf_row_index #(
     issue = grant_engine || grant_packer || grant_bad || grant_reclaim || grant_evict;
   end
 
-  // One read port of the row flops serves start checks, reclaim and the eviction scan in turn. Each result is
-  // used in the next cycle only, except a reclaim, whose row cannot change until the reclaim is granted.
+  // Start checks, reclaim and the eviction scan take the row probe in turn. Each result is used in the next
+  // cycle only, except a reclaim, whose row cannot change until the reclaim is granted.
   localparam [1:0] PROBE_START   = 2'd0;
   localparam [1:0] PROBE_RECLAIM = 2'd1;
   localparam [1:0] PROBE_SCAN    = 2'd2;
@@ -443,14 +443,14 @@ module sbuf_row_index #(
   wire       probe_start = probe_found && probe_client == PROBE_START;
   wire       probe_reclaim = probe_found && probe_client == PROBE_RECLAIM;
   wire       probe_scan = probe_found && probe_client == PROBE_SCAN;
-  wire [7:0] probe_row = probe_start ? start_row : (probe_reclaim ? oldest_q : scan_row);
-  wire [2:0] probe_flags = row_flags(state_bits, onchip_bits, probe_row);
-  wire [1:0] probe_state = probe_flags[1:0];
-  wire       probe_onchip = probe_flags[2];
-  wire       probe_held = row_is_held(held_valid, held_row, probe_row);
+  // Read each client's row beside the pick, which then only gates the result
+  wire [1:0] start_state = state_of(state_bits, start_row);
+  wire [1:0] oldest_state = state_of(state_bits, oldest_q);
+  wire [2:0] scan_flags = row_flags(state_bits, onchip_bits, scan_row);
+  wire       scan_held = row_is_held(held_valid, held_row, scan_row);
 
   // Check a cycle ahead that a start finds its row free, counting the update in flight and a start issued now
-  wire       start_row_free = (update_state_we && update_row == start_row) ? update_state == ROW_FREE : probe_state == ROW_FREE;
+  wire       start_row_free = (update_state_we && update_row == start_row) ? update_state == ROW_FREE : start_state == ROW_FREE;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -634,11 +634,14 @@ module sbuf_row_index #(
   end
 
   // Bypass of the write that reaches the macro after this read
-  reg        bypass_valid;
-  reg [7:0]  bypass_row;
+  // The row match is made a cycle early, between the write in the modify stage and the read behind it, so the
+  // entry select leaves a flop. An inverted copy drives the upper half, which halves the select fanout, and being
+  // inverted it is not merged with the first in synthesis.
+  reg        bypass_hit;
+  reg        bypass_miss;
   reg [63:0] bypass_entry;
   wire [63:0] sram_rdata;
-  wire [63:0] entry = (bypass_valid && bypass_row == p2_row) ? bypass_entry : sram_rdata;
+  wire [63:0] entry = {bypass_miss ? sram_rdata[63:32] : bypass_entry[63:32], bypass_hit ? bypass_entry[31:0] : sram_rdata[31:0]};
 
   // Current fields
   wire [7:0]  entry_nseg = entry[NSEG_LSB +: 8];
@@ -772,11 +775,12 @@ module sbuf_row_index #(
 
   always @(posedge clk) begin
     if (rst) begin
-      bypass_valid <= 1'b0;
+      bypass_hit <= 1'b0;
+      bypass_miss <= 1'b1;
     end else begin
-      bypass_valid <= p2_write;
+      bypass_hit <= p2_write && p2_row == p1_row;
+      bypass_miss <= !(p2_write && p2_row == p1_row);
     end
-    bypass_row <= p2_row;
     bypass_entry <= entry_new;
   end
 
@@ -805,14 +809,14 @@ module sbuf_row_index #(
         scan_row <= (scan_row == oldest_q || !scan_in_window) ? newest_q : scan_row - 8'd1;
       end
     end
-    scan_candidate <= (probe_state == ROW_OPEN || probe_state == ROW_CLOSED) && !probe_held && probe_onchip;
+    scan_candidate <= (scan_flags[1:0] == ROW_OPEN || scan_flags[1:0] == ROW_CLOSED) && !scan_held && scan_flags[2];
   end
 
   // Reclaim the oldest row once consumed
   always @(posedge clk) begin
     if (rst || grant_reclaim) begin
       reclaim_req <= 1'b0;
-    end else if (probe_reclaim && probe_state == ROW_CONSUMED) begin
+    end else if (probe_reclaim && oldest_state == ROW_CONSUMED) begin
       reclaim_req <= 1'b1;
     end
   end

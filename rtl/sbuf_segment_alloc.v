@@ -358,11 +358,22 @@ module sbuf_segment_alloc #(
     end
   end
 
+  // Compare every lane's tail with each engine's address beside the grant, which then only selects
   genvar port;
   generate
     for (port = 0; port < NUM_ENGINES; port = port + 1) begin : g_link_copy
+      reg write_here;
+
+      always @* begin : match_lanes
+        integer lane;
+        write_here = 1'b0;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          write_here = write_here | (grant[lane] && alloc_prev_valid[lane] && alloc_prev_seg[lane*7 +: 7] == link_rd_seg[port*7 +: 7]);
+        end
+      end
+
       always @(posedge clk) begin
-        if (link_write && grant_prev == link_rd_seg[port*7 +: 7]) begin
+        if (write_here) begin
           copy_next[port*7 +: 7] <= candidate_seg;
         end else if ({29'd0, refresh_engine} == port) begin
           copy_next[port*7 +: 7] <= refresh_link;

@@ -113,11 +113,14 @@ module sbuf_spill_fill #(
     end
   endfunction
 
+  // Register the region offset ahead of the base add. Every stage settles within three cycles of a
+  // configuration write, far less than the time between two ring accesses.
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_lane_base
-      wire [17:0] lane_offset = {16'd0, index[1:0]} << cfg_ring_size;
+      reg [17:0] lane_offset;
 
       always @(posedge clk) begin
+        lane_offset <= {16'd0, index[1:0]} << cfg_ring_size;
         lane_base[index] <= cfg_ring_base + {14'd0, lane_offset};
         lane_base_up[index] <= lane_base[index][31:16] + 16'd1;
       end
@@ -368,11 +371,15 @@ module sbuf_spill_fill #(
   end
 
   // Bank reads with credit for the word buffer and the W slice
+  // The credit, fewer than five words held, is worked out for the next cycle from the next half and W slice
+  // states, once for an issue and once without, and the grant picks one at the flop. The request then leaves
+  // from two flops.
   reg  [1:0] words_in_flight;
   reg        half_valid;
-  wire [1:0] w_count;
-  wire [3:0] words_held = {2'd0, words_in_flight} + {3'd0, half_valid} + {1'b0, w_count, 1'b0};
-  wire       read_credit = words_held < 4'd5;
+  reg        read_credit;
+  wire       half_next;
+  wire [1:0] w_count_next;
+  wire [3:0] words_kept = {2'd0, words_in_flight} - {3'd0, sr_rvalid} + {3'd0, half_next} + {1'b0, w_count_next, 1'b0};
 
   assign sr_req = reading && read_credit;
   assign sr_addr = {read_seg, read_word};
@@ -397,6 +404,14 @@ module sbuf_spill_fill #(
         end
       end
       words_in_flight <= words_in_flight + {1'b0, read_issued} - {1'b0, sr_rvalid};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_credit <= 1'b1;
+    end else begin
+      read_credit <= read_issued ? words_kept < 4'd4 : words_kept < 4'd5;
     end
   end
 
@@ -477,7 +492,12 @@ module sbuf_spill_fill #(
   wire         w_main_clk;
   wire         w_skid_clk;
 
-  assign w_count = {1'b0, w_valid_q} + {1'b0, w_skid_valid};
+  // Next W slice occupancy, for the read credit
+  wire w_valid_next = w_move ? (w_skid_valid || beat_push) : w_valid_q;
+  wire w_skid_next = w_move ? (w_skid_valid && beat_push) : (w_skid_valid || beat_push);
+
+  assign w_count_next = {1'b0, w_valid_next} + {1'b0, w_skid_next};
+  assign half_next = sr_rvalid ? !half_valid : half_valid;
 
   // Keep the skid state in both polarities, in flops of their own, so the data select maps to one gate a bit
   reg w_skid_empty;
@@ -543,9 +563,12 @@ module sbuf_spill_fill #(
   wire [1:0] b_head = b_resp[b_read_ptr];
   wire       b_ok = b_head == RESP_OKAY;
 
-  // An error response waits until the row index has taken the bad row
+  // An error response waits until the row index has taken the bad row, and leaves in the cycle after that grant
+  // The grant comes late from the row-index arbiter, so it is registered before it pops the response and frees
+  // the segment in the allocator.
   reg        error_wait;
-  wire       b_pop = b_head_valid && (b_ok || (error_wait && wr_err_gnt));
+  reg        error_taken;
+  wire       b_pop = b_head_valid && (b_ok || error_taken);
   wire [1:0] b_count_next = b_count + {1'b0, b_capture} - {1'b0, b_pop};
 
   always @(posedge clk) begin
@@ -555,7 +578,9 @@ module sbuf_spill_fill #(
       b_read_ptr <= 1'b0;
       b_count <= 2'd0;
       error_wait <= 1'b0;
+      error_taken <= 1'b0;
     end else begin
+      error_taken <= error_wait && wr_err_gnt;
       b_ready_q <= b_count_next != 2'd2;
       b_count <= b_count_next;
       if (b_capture) begin
@@ -624,7 +649,7 @@ module sbuf_spill_fill #(
   assign wr_done_seg = track_head[6:0];
   assign wr_done_lane = track_head[8:7];
   assign wr_done_ok = b_ok;
-  assign wr_err_req = error_wait;
+  assign wr_err_req = error_wait && !error_taken;
   assign wr_err_row = track_head[32:25];
   assign wr_err_slot = track_head[24:9];
   assign axi_write_error = b_pop && !b_ok;
@@ -656,23 +681,26 @@ module sbuf_spill_fill #(
     end
   end
 
+  // Pick the first request at or above the pointer, else the first one
+  reg  [NUM_ENGINES-1:0] fill_upper;
+  reg  [NUM_ENGINES-1:0] fill_pool;
+
   always @* begin : pick_fill
-    integer step;
-    integer engine_try;
+    integer engine;
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      fill_upper[engine] = fill_req_q[engine] && engine >= fill_pointer;
+    end
+    fill_pool = (fill_upper != {NUM_ENGINES{1'b0}}) ? fill_upper : fill_req_q;
     fill_found = 1'b0;
     fill_live = 1'b0;
     fill_pick = 3'd0;
     fill_next = fill_pointer;
-    for (step = 0; step < NUM_ENGINES; step = step + 1) begin
-      engine_try = {29'd0, fill_pointer} + step;
-      if (engine_try >= NUM_ENGINES) begin
-        engine_try = engine_try - NUM_ENGINES;
-      end
-      if (!fill_found && fill_req_q[engine_try]) begin
+    for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+      if (!fill_found && fill_pool[engine]) begin
         fill_found = 1'b1;
-        fill_live = fl_req[engine_try];
-        fill_pick = engine_try[2:0];
-        fill_next = (engine_try == NUM_ENGINES - 1) ? 3'd0 : engine_try[2:0] + 3'd1;
+        fill_live = fl_req[engine];
+        fill_pick = engine[2:0];
+        fill_next = (engine == NUM_ENGINES - 1) ? 3'd0 : engine[2:0] + 3'd1;
       end
     end
   end
@@ -856,35 +884,43 @@ module sbuf_spill_fill #(
   assign axi_read_error = read_error_q;
 
   // Fill buffer reads, except in a cycle whose beat write takes both buffers
+  // Each buffer picks the first requester at or above its pointer, else the first one, and the table access or
+  // beat write blocks the pick only at its end, because those come later than the engine requests.
   reg  [2:0]             fb_pointer [0:1];
   reg  [NUM_ENGINES-1:0] fb_grant;
   reg  [7:0]             fb_read_addr [0:1];
   reg  [1:0]             fb_read;
-  reg                    fb_found;
   reg  [2:0]             fb_next [0:1];
+  reg  [NUM_ENGINES-1:0] fb_request;
+  reg  [NUM_ENGINES-1:0] fb_upper;
+  reg  [NUM_ENGINES-1:0] fb_pool;
+  reg  [NUM_ENGINES-1:0] fb_pick;
+  reg                    fb_seen;
 
   always @* begin : pick_fill_read
     integer buffer;
-    integer step;
-    integer engine_try;
+    integer engine;
     fb_grant = {NUM_ENGINES{1'b0}};
     for (buffer = 0; buffer < 2; buffer = buffer + 1) begin
-      fb_read[buffer] = 1'b0;
+      for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+        fb_request[engine] = fb_req[engine] && fb_addr[engine*6] == buffer[0];
+        fb_upper[engine] = fb_request[engine] && engine >= fb_pointer[buffer];
+      end
+      fb_pool = (fb_upper != {NUM_ENGINES{1'b0}}) ? fb_upper : fb_request;
+      fb_seen = 1'b0;
       fb_read_addr[buffer] = 8'd0;
       fb_next[buffer] = fb_pointer[buffer];
-      fb_found = 1'b0;
-      for (step = 0; step < NUM_ENGINES; step = step + 1) begin
-        engine_try = {29'd0, fb_pointer[buffer]} + step;
-        if (engine_try >= NUM_ENGINES) begin
-          engine_try = engine_try - NUM_ENGINES;
+      for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin
+        fb_pick[engine] = fb_pool[engine] && !fb_seen;
+        fb_seen = fb_seen || fb_pool[engine];
+        if (fb_pick[engine]) begin
+          fb_read_addr[buffer] = {engine[2:0], fb_addr[engine*6+1 +: 5]};
+          fb_next[buffer] = (engine == NUM_ENGINES - 1) ? 3'd0 : engine[2:0] + 3'd1;
         end
-        if (!r_pop && !table_buffer[buffer] && !fb_found && fb_req[engine_try] && fb_addr[engine_try*6] == buffer[0]) begin
-          fb_found = 1'b1;
-          fb_grant[engine_try] = 1'b1;
-          fb_read[buffer] = 1'b1;
-          fb_read_addr[buffer] = {engine_try[2:0], fb_addr[engine_try*6+1 +: 5]};
-          fb_next[buffer] = (engine_try == NUM_ENGINES - 1) ? 3'd0 : engine_try[2:0] + 3'd1;
-        end
+      end
+      fb_read[buffer] = fb_seen && !r_pop && !table_buffer[buffer];
+      if (fb_read[buffer]) begin
+        fb_grant = fb_grant | fb_pick;
       end
     end
   end

@@ -113,7 +113,8 @@ module sbuf_unpack_engine (
   reg [7:0]   head_seq;
   reg [7:0]   nseg;
   reg [18:0]  length_bits;
-  reg [12:0]  nwords;
+  reg [11:0]  nwords_whole;
+  reg         nwords_part;
   reg         closed;
 
   // Lane progress
@@ -122,6 +123,7 @@ module sbuf_unpack_engine (
 
   // Fetch walk
   reg [12:0]  fetch_word;
+  reg [12:0]  fetch_word_up;
   reg         seg_ready;
   reg         seg_ring;
   reg [6:0]   cur_seg;
@@ -129,6 +131,7 @@ module sbuf_unpack_engine (
   reg         free_pending;
   reg [6:0]   free_seg;
   reg [8:0]   fill_next;
+  reg [8:0]   fill_next_up;
   reg [15:0]  fill_slot;
   reg [3:0]   fill_busy;
   reg [1:0]   inflight;
@@ -186,9 +189,19 @@ module sbuf_unpack_engine (
     end
   end
 
+  // Compare a word count against the closed row's word count
+  // The count is kept as whole words and a flag for a part word, so no adder sits behind the row-index answer.
+  function automatic below_words;
+    input [12:0] count;
+    input [11:0] whole;
+    input        part;
+    begin
+      below_words = (count < {1'b0, whole}) | (part & (count == {1'b0, whole}));
+    end
+  endfunction
+
   // Words that may be read
-  wire [12:0] word_limit = closed ? nwords : {1'b0, commit_q};
-  wire        word_available = (fetch_word < word_limit);
+  wire        word_available = closed ? below_words(fetch_word, nwords_whole, nwords_part) : (fetch_word < {1'b0, commit_q});
   wire [8:0]  seg_index = fetch_word[12:4];
   wire [8:0]  ring_limit = {1'b0, (head_valid ? head_seq : nseg)};
   wire        seg_in_ring = (seg_index < ring_limit);
@@ -208,7 +221,8 @@ module sbuf_unpack_engine (
       flags <= ri_flags;
       nseg <= ri_nseg;
       length_bits <= ri_length_bits;
-      nwords <= ri_length_bits[18:7] + {12'd0, |ri_length_bits[6:0]};
+      nwords_whole <= ri_length_bits[18:7];
+      nwords_part <= |ri_length_bits[6:0];
     end
     if (take_load | (refresh_load & ~head_valid)) begin
       head_seg <= ri_head_seg;
@@ -258,7 +272,8 @@ module sbuf_unpack_engine (
 
   // Request fills ahead of the walk
   wire [12:0] fill_first_word = {fill_next, 4'd0};
-  wire        fl_want = (fill_next < ring_limit) & ~fill_busy[fill_next[1:0]] & (fill_first_word < word_limit);
+  wire        fill_in_row = closed ? below_words(fill_first_word, nwords_whole, nwords_part) : (fill_first_word < {1'b0, commit_q});
+  wire        fl_want = (fill_next < ring_limit) & ~fill_busy[fill_next[1:0]] & fill_in_row;
   assign fl_lane = lane;
   assign fl_slot = fill_slot;
   assign fl_buf = fill_next[1:0];
@@ -309,24 +324,31 @@ module sbuf_unpack_engine (
   always @(posedge clk) begin
     if (rst) begin
       fetch_word <= 13'd0;
+      fetch_word_up <= 13'd1;
       seg_ready <= 1'b0;
       seg_ring <= 1'b0;
       onchip_hold <= 1'b0;
       free_pending <= 1'b0;
       fill_next <= 9'd0;
+      fill_next_up <= 9'd1;
       fill_busy <= 4'd0;
       inflight <= 2'd0;
     end else begin
       if (take_load) begin
         fetch_word <= 13'd0;
+        fetch_word_up <= 13'd1;
         fill_next <= 9'd0;
+        fill_next_up <= 9'd1;
         fill_slot <= ri_first_slot;
         seg_ready <= ri_head_valid & (ri_head_seq == 8'd0);
         seg_ring <= 1'b0;
         onchip_hold <= ri_head_valid & (ri_head_seq == 8'd0);
       end else begin
+        // Take each count from its +1 copy, and step the copy from the count itself. The grant then only
+        // enables the flops, because synthesis would fold the enable of x <= x + 1 into its carry chain.
         if (fetch_gnt) begin
-          fetch_word <= fetch_word + 13'd1;
+          fetch_word <= fetch_word_up;
+          fetch_word_up <= fetch_word + 13'd2;
         end
         if (fetch_gnt & seg_last_word) begin
           seg_ready <= 1'b0;
@@ -344,7 +366,8 @@ module sbuf_unpack_engine (
           onchip_hold <= 1'b0;
         end
         if (fill_gnt) begin
-          fill_next <= fill_next + 9'd1;
+          fill_next <= fill_next_up;
+          fill_next_up <= fill_next + 9'd2;
           fill_slot <= fill_slot + 16'd1;
         end
       end
@@ -378,7 +401,7 @@ module sbuf_unpack_engine (
   // Returned words
   wire         word_valid = br_rvalid | fb_rvalid;
   wire [127:0] word_data = br_rvalid ? br_rdata : fb_rdata;
-  wire         fetch_complete = closed & (fetch_word >= nwords) & (inflight == 2'd0) & ~word_valid;
+  wire         fetch_complete = closed & ~below_words(fetch_word, nwords_whole, nwords_part) & (inflight == 2'd0) & ~word_valid;
 
   // Window shift and fill
   // Reads are asked for only while the window has room for them, so a returned word always finds a slot.
@@ -517,7 +540,7 @@ module sbuf_unpack_engine (
   // A row ends where a mode record would start at its length.
   wire [18:0] length_done = {word_base[11:0], 7'd0} + {11'd0, pos_aux};
   wire        at_end = expect_mode & closed & (length_done == length_bits);
-  wire        overrun = closed & (word_base >= nwords);
+  wire        overrun = closed & ~below_words(word_base, nwords_whole, nwords_part);
   wire        row_end = at_end | overrun;
   wire        bits_ready = (win_count >= 3'd2) | ((win_count == 3'd1) & (pos_aux[7:6] == 2'b00));
   wire [3:0]  out_need = {1'b0, out_count} + {2'd0, s1_count} + (expect_mode ? 4'd2 : 4'd1);

@@ -123,6 +123,15 @@ module tb_engine;
     eo_ready <= ($unsigned($random(seed)) % 100) < ready_percent;
   end
 
+  // Check the +1 copies of the word and fill counters on every cycle
+  always @(negedge clk) begin
+    if (!rst && (dut.fetch_word_up !== dut.fetch_word + 13'd1 || dut.fill_next_up !== dut.fill_next + 9'd1)) begin
+      $display("FAIL: word %0d with copy %0d, fill %0d with copy %0d", dut.fetch_word, dut.fetch_word_up,
+               dut.fill_next, dut.fill_next_up);
+      errors = errors + 1;
+    end
+  end
+
   // Check every element against the row's expected list
   reg [40:0] expected;
   always @(posedge clk) begin

@@ -71,6 +71,14 @@ module index_tb;
   );
 
   integer errors = 0;
+
+  // Check the two copies of the bypass select on every cycle
+  always @(negedge clk) begin
+    if (!rst && dut.bypass_hit === dut.bypass_miss) begin
+      $display("FAIL: bypass select copies %b and %b", dut.bypass_hit, dut.bypass_miss);
+      errors = errors + 1;
+    end
+  end
   integer k;
 
   task expect(input integer got, input integer want, input [8*40-1:0] what);

@@ -236,6 +236,32 @@ module packer_tb;
     end
   end
 
+  // Load two engine read ports with random reads while rows are written, so packer writes wait at the banks
+  reg     contend = 1'b0;
+  integer contend_seed = 11;
+
+  always @(posedge clk) begin
+    if (contend) begin
+      br_req[2:1] <= $random(contend_seed);
+      br_addr[32:11] <= $random(contend_seed);
+    end else begin
+      br_req[2:1] <= 2'd0;
+    end
+  end
+
+  // Check the head flags and the count copy, which are kept beside the queue, on every cycle
+  always @(negedge clk) begin
+    if (!rst && dut.queue_count != 3'd0 && {dut.head_kind, dut.head_has_end_word} !== dut.head_entry[152:150]) begin
+      $display("FAIL: head flags %b, head entry kind and flag %b", {dut.head_kind, dut.head_has_end_word},
+               dut.head_entry[152:150]);
+      errors = errors + 1;
+    end
+    if (!rst && dut.commit_up !== dut.commit_q + 12'd1) begin
+      $display("FAIL: committed count %0d with copy %0d", dut.commit_q, dut.commit_up);
+      errors = errors + 1;
+    end
+  end
+
   // Record what the packer tells the row index
   integer     seen_rows = 0;
   integer     seen_segments [0:MAX_ROWS-1];
@@ -396,6 +422,7 @@ module packer_tb;
     rst <= 1'b0;
     @(posedge clk);
 
+    contend <= 1'b1;
     $display("packer_tb: row past 255 segments");
     send(8'h05, 32'h0000_0c0a);
     skip_data[rows_expected - 1] = 1'b1;
@@ -477,6 +504,8 @@ module packer_tb;
       errors = errors + 1;
     end
 
+    contend <= 1'b0;
+    repeat (4) @(posedge clk);
     $display("packer_tb: reading back %0d rows", rows_expected);
     check_rows;
     if (pushes != segments_given) begin

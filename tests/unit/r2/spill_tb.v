@@ -109,6 +109,17 @@ module spill_tb;
   reg [10:0] addr_1;
   reg random_grant = 1'b0;
   always @(*) sr_gnt = sr_req && random_grant;
+
+  // Check the read credit, which is worked out a cycle ahead, against the words held now
+  wire [3:0] words_held = {2'd0, dut.words_in_flight} + {3'd0, dut.half_valid} + {2'd0, dut.w_valid_q, 1'b0}
+                        + {2'd0, dut.w_skid_valid, 1'b0};
+
+  always @(negedge clk) begin
+    if (!rst && dut.read_credit !== (words_held < 4'd5)) begin
+      $display("FAIL: read credit %b with %0d words held", dut.read_credit, words_held);
+      errors = errors + 1;
+    end
+  end
   always @(posedge clk) begin
     random_grant <= ($random(seed) & 3) != 0;
     read_1 <= sr_req && sr_gnt;
