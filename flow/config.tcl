@@ -54,6 +54,10 @@ set pins_south {clk_* rst_* ring_* scan_* test_mode}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# Global-route capacity held back per layer. M2 and M3 keep more for pin access. Above M4 a tenth is enough,
+# since the bank buses cross the macro row on M6, the only horizontal layer over the macros.
+set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set supply_layers {M8 M9}
 
 # Power grid
@@ -69,6 +73,7 @@ set mesh_pitch 10.8
 # 40 minutes against 4 without it. CI judges the floorplan, scan and constraints there, not slack.
 set place_density 0.65
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+set place_repair_timing $place_timing_driven
 set cell_derate 0.05
 set macro_derate 0.10
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/sbuf_flow.sdc"}]

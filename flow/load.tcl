@@ -28,5 +28,7 @@ set_timing_derate -cell_delay -late [expr {1.0 + $macro_derate}] [get_lib_cells 
 # Estimate wires and keep signals on M2 to M7
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use [get_lib_cells $dont_use]

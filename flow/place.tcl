@@ -14,6 +14,11 @@ global_placement {*}$place_options -routability_driven -density $place_density -
 estimate_parasitics -placement
 repair_design
 
+# Repair setup with ideal clocks, since what the RTL leaves is tens of picoseconds on a few cones
+if {$place_repair_timing} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 20
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

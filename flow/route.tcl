@@ -23,8 +23,14 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations 40 -congestion_report_file $reports/congestion_repair.rpt
 
-# Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Add diodes where the global routes break the antenna rules
+repair_antennas -iterations 5 -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+# Route in detail on the signal layers only
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $reports/antenna.rpt
 
 # Fill empty sites

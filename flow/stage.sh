@@ -16,7 +16,11 @@ build=${BUILD_DIR:-build/sbuf}
 mkdir -p "$build/logs"
 
 # Hash every input file and the settings that reach the tools
-hash=$( { sha256sum "$@"; echo "NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_SDC:-} PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}"; } | sha256sum | cut -d' ' -f1)
+settings="NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_SDC:-}"
+if [ "$name" = place ]; then
+  settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}"
+fi
+hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "== $name: inputs unchanged, $output kept"

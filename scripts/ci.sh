@@ -22,8 +22,8 @@ record() {
 }
 
 # Start bench and mutants beside the flow
-echo "== function checks (lock, design, bench, mutants) in the background"
-signoff run signoff/sbuf.toml -j 6 --only lock,design,bench,mutants --out "$out/function" > "$out/function.log" 2>&1 &
+echo "== function checks (lock, design, bench, coverage, mutants) in the background"
+signoff run signoff/sbuf.toml -j 6 --only lock,design,bench,coverage,mutants --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
 
 # Run the flow through global placement
