@@ -58,6 +58,7 @@ set min_clock_layer M4
 # Global-route capacity held back per layer. M2 and M3 keep more for pin access. Above M4 a tenth is enough,
 # since the bank buses cross the macro row on M6, the only horizontal layer over the macros.
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set route_iterations 40
 set supply_layers {M8 M9}
 
 # Power grid

@@ -82,6 +82,12 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
+# Share the spare width of the row among the channels by the pin edges that face them, two for an inner channel
+# and one for an end channel, since the bank buses leave the row through them
+set row_spare [expr {$core_width - $row_minimum}]
+set inner_channel [expr {2 * $site_width * floor(($channel_width + 2.0 * $row_spare / 10.0) / (2 * $site_width))}]
+puts [format "floorplan: inner channels %.3f um wide, end channels take the rest" $inner_channel]
+
 # Place the macro row outwards from the pin gap
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
@@ -101,14 +107,14 @@ foreach name [lreverse $macro_west_order] {
   set x [expr {$x - $macro_width}]
   place_macro -macro_name [[find_macro $name] getName] -location [list $x $core_ly] -orientation $orientation
   if {$orientation eq "R0"} {
-    lappend channels [list [expr {$x - $channel_width}] $x]
-    set x [expr {$x - $channel_width}]
+    lappend channels [list [expr {$x - $inner_channel}] $x]
+    set x [expr {$x - $inner_channel}]
     set orientation MY
   } else {
     set orientation R0
   }
 }
-set west_end $x
+set west_end [expr {[lindex $channels end 1] - $channel_width}]
 
 # Place east of the gap, mirrored
 set x $gap_ux
@@ -117,14 +123,14 @@ foreach name $macro_east_order {
   place_macro -macro_name [[find_macro $name] getName] -location [list $x $core_ly] -orientation $orientation
   set x [expr {$x + $macro_width}]
   if {$orientation eq "MY"} {
-    lappend channels [list $x [expr {$x + $channel_width}]]
-    set x [expr {$x + $channel_width}]
+    lappend channels [list $x [expr {$x + $inner_channel}]]
+    set x [expr {$x + $inner_channel}]
     set orientation R0
   } else {
     set orientation MY
   }
 }
-set east_end $x
+set east_end [expr {[lindex $channels end 0] + $channel_width}]
 if {$west_end < $core_lx || $east_end > $core_ux} {
   error "floorplan: macro row from $west_end to $east_end leaves the core"
 }

@@ -6,6 +6,7 @@ export FLOW_SDC ?= constraints/sbuf_flow.sdc
 export PLACE_TIMING_DRIVEN ?= 1
 export NUM_ENGINES
 export THREADS
+export ROUTE_TRIAL
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit

@@ -6,8 +6,14 @@ source flow/load.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Route globally on M2 to M7, stopping on any overflow so that detailed routing starts only from a clean plan
-global_route -congestion_iterations 40 -congestion_report_file $reports/congestion.rpt -verbose
+# Route globally on M2 to M7, stopping on any overflow so that detailed routing starts only from a clean plan.
+# A trial run (ROUTE_TRIAL=1) goes on with what overflow is left, to reach the later stages however dirty.
+set route_options {}
+if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)} {
+  set route_options {-allow_congestion}
+  set route_iterations 10
+}
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -21,7 +27,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]}
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_iterations 40 -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_repair.rpt {*}$route_options
 
 # Add diodes where the global routes break the antenna rules
 repair_antennas -iterations 5 -ratio_margin 10

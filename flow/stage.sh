@@ -17,9 +17,10 @@ mkdir -p "$build/logs"
 
 # Hash every input file and the settings that reach the tools
 settings="NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_SDC:-}"
-if [ "$name" = place ]; then
-  settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}"
-fi
+case "$name" in
+  place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
+  route) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
+esac
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
