@@ -230,3 +230,71 @@ run is marked "not yet run" until that run is recorded in ``runs/``.
      - The packer completes the codes already accepted, appends EOB, flushes
        the accumulator and closes the row as truncated (ROW_END value bit 0).
      - bench run reset_ed
+
+Surviving mutants
+=================
+
+The mutant check leaves the changes below uncaught by every bench run. For
+each one, a reading of the RTL shows that no input sequence allowed by *Ports
+and registers* changes an output, except for the last one, which moves only
+the timing of the eviction scan. These are arguments, not formal proofs.
+Mutants are named by the change that the check prints.
+
+``u_banks.g_bank[5].u_bank.ce_q stuck at 1 at pin ce_in``
+   The bank macro then also reads in every idle cycle. A write is only ever
+   asked for together with the enable, so no write changes. Engines and the
+   spill engine take a bank word only in the cycle that br_rvalid marks,
+   and that word comes from a granted read whose enable was set anyway.
+
+``bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_index.u_index.ce_q``
+   The row-index macro then reads during reset and on the first edge after
+   it. The sweep that follows writes every entry for 256 cycles, and no
+   client reaches the index before the sweep ends, so the word read in
+   reset is never used.
+
+``u_packer3.push_seg_q[1] stuck at 1 in 'push_seg_q <= tail_seg;'``
+   The fault sits on the hold input of the register, so bit 1 is set only
+   in cycles without a bank-write grant. sp_push is high only in the cycle
+   after the grant of a segment's last word, and that grant has just loaded
+   push_seg_q from tail_seg. The spill engine reads sp_seg only with
+   sp_push, so every queue link gets the right segment.
+
+``g_engine[3].u_engine.win_count[2] stuck at 0 in 'win_count >= 3'd2'``
+   An engine asks for a word only while the window count plus the reads in
+   flight is below 3, and its request flop clears in the cycle after the
+   grant, so at most one read is ever not yet counted. Zero words are added
+   only after the last read has returned. The window count therefore never
+   exceeds 3 after reset, and bit 2 is always 0.
+
+``u_packer2.tail_valid stuck at 0 in 'if (ri_gnt) begin'``
+   This clears tail_valid while the packer waits in W_SEGOP, and the grant
+   that ends the wait sets it again exactly as before. The allocator reads
+   alloc_prev_valid only for a lane that it grants, and it grants only a
+   lane in W_ALLOC, so the changed value is never read.
+
+``g_engine[1].u_engine.run_next stuck at 1 in 'run_next & fb_want'``
+   fb_want needs seg_ready and a word left to fetch. A row ends only when
+   the decode position has reached the row length or passed its last word,
+   and by then every word of the closed row has been fetched. seg_ready is
+   0 after reset, and a take reloads both in the edge that enters RUN, so
+   fb_want is never high outside RUN or in the cycle of the row end.
+
+``bit 2 of the value after 'fill_pointer <= 3'd0;' inverted``
+   The fill pointer then starts at 4. With four engines no request sits at
+   or above 4, so the arbiter falls back to the lowest request, which is
+   also the pick of pointer 0. Note that this holds for NUM_ENGINES = 4
+   only, and with 5 or 6 engines the first fill grant would change.
+
+``'!sweeping' stuck at 1 in '!sweeping && !p2_may_write'``
+   The index would then issue ops during the sweep after rst_sb_n, but no
+   client asks for one then. Refill and ingress ready stay low until the
+   sweep has ended, and reclaim, eviction and write errors need a live row
+   or a burst, which the reset removed. Only a write response with no burst
+   outstanding could raise a request, and AXI does not allow it.
+
+``u_index.scan_held stuck at 0``
+   The scan then takes held rows as candidates. The modify stage checks the
+   held bit again and leaves the entry unchanged, so no held row loses a
+   segment, but the scan spends one index op on each held row instead of
+   stepping on. This moves only the timing of later evictions and ring
+   reads, which no bench run checks to the cycle, so the mutant survives.

@@ -247,6 +247,7 @@ module sbuf_tb;
     logic want_rst_rec_n = 1'b0;
     logic want_rst_ed_n = 1'b0;
     logic want_rst_ring_n = 1'b0;
+    logic want_test_mode = 1'b0;
 
     // DRAM behind the AXI port
     typedef struct {
@@ -1078,6 +1079,35 @@ module sbuf_tb;
             lanes[0].gap_percent = 0;
             wait_lanes(60);
             drain_rows(60);
+
+            // repeat the lane reset in test mode, where rst_ed_n drives both FIFO resets without the synchronizers
+            start_reset_traffic(16);
+            wait_sb(200);
+            @(posedge clk_ed);
+            #0.2;
+            note("test_mode raised");
+            want_test_mode = 1'b1;
+            repeat (2) @(posedge clk_ed);
+            #0.4;
+            set_reset("rst_ed_n", 1'b0);
+            foreach (lanes[l]) begin
+                model.lane_flush(l, FIFO_WINDOW);
+            end
+            repeat (8) @(posedge clk_ed);
+            #0.3;
+            set_reset("rst_ed_n", 1'b1);
+            foreach (lanes[l]) begin
+                lanes[l].release_pending = 1'b1;
+                lanes[l].release_edges = 0;
+            end
+
+            // Leave test mode only once both synchronizers have let go, so no reset pulse follows
+            repeat (6) @(posedge clk_ed);
+            #0.2;
+            note("test_mode lowered");
+            want_test_mode = 1'b0;
+            wait_lanes(60);
+            drain_rows(60);
         endtask
 
         task run_reset_sb();
@@ -1823,8 +1853,8 @@ module sbuf_tb;
         end
     end
 
-    // Move the reset pins from this module every 0.1 ns. The simulator does not wake logic that depends on a
-    // variable written from a class method, so the bench procedures only ask for a new level.
+    // Move the reset pins and test_mode from this module every 0.1 ns. The simulator does not wake logic that
+    // depends on a variable written from a class method, so the bench procedures only ask for a new level.
 
     initial begin
         forever begin
@@ -1840,6 +1870,9 @@ module sbuf_tb;
             end
             if (rst_ring_n != want_rst_ring_n) begin
                 rst_ring_n = want_rst_ring_n;
+            end
+            if (test_mode != want_test_mode) begin
+                test_mode = want_test_mode;
             end
         end
     end
