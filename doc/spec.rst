@@ -562,33 +562,41 @@ Macro row
 The ten tall macros stand in one row along the south edge, five on each side
 of a 10 um gap at the centre. Every macro has its pins on M4 along its west
 edge, so it is placed upright (R0 or MY) and never rotated, and every pin
-edge faces a 10 um channel that holds the input registers, the hold buffers
-and the first read-mux stage.
+edge faces a channel at least 10 um wide that holds the input registers, the
+hold buffers and the first read-mux stage.
+
+The row needs 10 x 16.72 + 6 x 10 + 10 = 237.2 um. The core of the first
+placement is 280.6 um wide, and the remaining 43.4 um is shared among the
+channels by the pin edges that face them: two for an inner channel and one
+for an end channel. Each inner channel carries the buses of two banks, about
+530 nets that leave the row northwards on M3, M5 and M7. A 10 um channel has
+about 520 vertical tracks after the global router's reserve, so the buses
+spilled over the macros, where M6 is the only horizontal layer (run 06).
+The positions below are those of the 280.6 um core.
 
 =========================  ========  ===========  ===========
-from the west edge         width     x (um)       orientation
+from the core's west edge  width     x (um)       orientation
 =========================  ========  ===========  ===========
-end channel                15.47     0.00
-B0                         16.72     15.47        R0
-B1                         16.72     32.19        MY
-channel                    10.00     48.91
-B2                         16.72     58.91        R0
-B3                         16.72     75.63        MY
-channel                    10.00     92.35
-B4                         16.72     102.35       R0
-gap                        10.00     119.07
-B5                         16.72     129.07       MY
-channel                    10.00     145.79
-B6                         16.72     155.79       R0
-B7                         16.72     172.51       MY
-channel                    10.00     189.23
-F0                         16.72     199.23       R0
-F1                         16.72     215.95       MY
-end channel                15.46     232.67
+end channel                14.54     0.00
+B0                         16.72     14.54        R0
+B1                         16.72     31.26        MY
+channel                    18.58     47.98
+B2                         16.72     66.56        R0
+B3                         16.72     83.28        MY
+channel                    18.58     100.00
+B4                         16.72     118.57       R0
+gap                        10.00     135.29
+B5                         16.72     145.29       MY
+channel                    18.58     162.01
+B6                         16.72     180.59       R0
+B7                         16.72     197.31       MY
+channel                    18.58     214.03
+F0                         16.72     232.60       R0
+F1                         16.72     249.32       MY
+end channel                14.54     266.04
 =========================  ========  ===========  ===========
 
-The row needs 10 x 16.72 + 6 x 10 + 10 = 237.2 um, and the remaining 10.9 um
-of the 248.1 um width widens the two end channels. The fill buffers sit at
+The fill buffers sit at
 the east end, nearest the engines. The row index stands in the logic region
 north of the B3 and B4 channel, its pins facing west, and stays clear of the
 gap's mouth where the clock roots are (R18). The flow finds every macro by

@@ -4,6 +4,32 @@ set checkpoint 5_scan.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set db [ord::get_db]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move each lockup latch beside the flop that feeds it, through any buffers on the way
+# The scan stage puts a latch on the next flop of its chain, which can be across the die from the domain whose clock
+# the latch takes. There it became the latest sink of its clock, up to 140 ps behind the rest.
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set feed [driver_of [[$latch findITerm D] getNet]]
+  while {$feed ne "" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+    set feed [driver_of [[[$feed getInst] findITerm A] getNet]]
+  }
+  if {$feed ne ""} {
+    $latch setLocation {*}[[$feed getInst] getLocation]
+  }
+}
 
 # Take the SRAM clock pins off their nets, so the builder makes no separate macro tree
 set sram_clocks {}
@@ -20,6 +46,37 @@ set_wire_rc -clock -layer M5
 
 # Build the trees
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options -repair_clock_nets
+
+# Drive each clock from a root buffer just above its port
+# The port's modelled driver is a BUFx4, which took 60 to 80 ps at SS to drive the trunk on its own.
+foreach clock {clk_sb clk_rec clk_ed clk_ring} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + $root_buffer_rise}]]
+  insert_buffer -buffer_cell $cts_root_buffer -net $clock -location $location -buffer_name ${clock}_root -net_name ${clock}_root
+}
+
+# Take out the builder's delay buffers
+# The builder pads whole branches to its own estimate of the latest one, which left the padded branches up to 30 ps
+# after every unpadded one. Each buffer's loads go back on its input net, and the branches are padded again below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: removed $removed delay buffers of the builder"
 
 # Time against the built tree
 set ::clock_tree_built 1
@@ -43,66 +100,133 @@ proc leaf_arrivals {clock} {
   return $means
 }
 
-# Delay the early leaf nets of each clock towards its late ones with buffers ahead of them, because the builder
-# leaves gated and free branches up to 80 ps apart. The latest 2% of leaf nets set the target, so a few far
-# registers do not raise the whole tree.
+# List the clock cells from a net up to the port, root first
+proc drivers_above {net} {
+  set chain {}
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 $inst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
+# Pad each clock from the top down into a window below its latest leaf net
+# A branch whose leaf nets all sit early gets buffers on the output of its highest cell, so a whole register tree
+# moves with a few buffers. The step is taken long, so a branch is never pushed past the latest leaf.
+# A last round then pads single leaf nets from their timed arrivals.
 set balance_buffer BUFx12_ASAP7_75t_$clock_vt
-set balance_step 22.0
 foreach clock {clk_sb clk_ed clk_rec clk_ring} {
   set means [leaf_arrivals $clock]
   set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
-  puts [format "cts: %s leaf nets from %.1f to %.1f ps at SS, target %.1f ps" $clock [lindex $sorted 0] [lindex $sorted end] $target]
-  for {set round 0} {$round < 2} {incr round} {
-    set added 0
-    dict for {net mean} $means {
-      set count [expr {int(($target - $mean) / $balance_step + 0.3)}]
-      for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance
-        incr added
-      }
-    }
-    estimate_parasitics -placement
-    set means [leaf_arrivals $clock]
-    set sorted [lsort -real [dict values $means]]
-    puts [format "cts: %s round %d, %d buffers, leaf nets from %.1f to %.1f ps" $clock $round $added [lindex $sorted 0] [lindex $sorted end]]
-    if {!$added} {
-      break
+  set latest [lindex $sorted end]
+  set earliest [expr {$latest - $balance_window}]
+  puts [format "cts: %s leaf nets from %.1f to %.1f ps at SS, window from %.1f ps" $clock [lindex $sorted 0] $latest $earliest]
+
+  # Group the leaf nets under every cell above them
+  set below {}
+  set depth {}
+  dict for {name mean} $means {
+    set level 0
+    foreach inst [drivers_above [sta::sta_to_db_net [get_nets $name]]] {
+      dict lappend below $inst $name
+      dict set depth $inst $level
+      incr level
     }
   }
+
+  # Shift branches, highest first
+  set added 0
+  set order [lsort -integer -index 0 [lmap inst [dict keys $below] {list [dict get $depth $inst] $inst}]]
+  foreach item $order {
+    set inst [lindex $item 1]
+    set names [dict get $below $inst]
+    set low [tcl::mathfunc::min {*}[lmap name $names {dict get $means $name}]]
+    set high [tcl::mathfunc::max {*}[lmap name $names {dict get $means $name}]]
+    set count [expr {int(min($earliest - $low, $latest - $high) / $balance_step_long)}]
+    if {$count < 1} {
+      continue
+    }
+    set net [string map {\\ {}} [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getName]]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance
+    }
+    incr added $count
+    foreach name $names {
+      dict set means $name [expr {[dict get $means $name] + $count * $balance_step}]
+    }
+  }
+  estimate_parasitics -placement
+
+  # Pad the leaf nets still early
+  set means [leaf_arrivals $clock]
+  set leaf_added 0
+  dict for {net mean} $means {
+    set count [expr {int(ceil(($earliest - $mean) / $balance_step))}]
+    if {$mean + $count * $balance_step > $latest + 0.5 * $balance_step} {
+      incr count -1
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance
+      incr leaf_added
+    }
+  }
+  estimate_parasitics -placement
+  set sorted [lsort -real [dict values [leaf_arrivals $clock]]]
+  puts [format "cts: %s padded with %d buffers on branches and %d on leaf nets, leaf nets now from %.1f to %.1f ps" \
+    $clock $added $leaf_added [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# Hang each SRAM on the net that feeds the leaf buffer of its input registers, through a buffer of its own beside
-# the clock pin, so the SRAM is clocked a little before those registers, which eases its 50 ps input hold
+# Find the mean late arrival of a list of clock pins
+proc mean_of_pins {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Hang each SRAM on the clk_sb tree through a buffer of its own beside the clock pin
+# The feed is one of the nets from the leaf of the SRAM's input registers up to the root. The first pick comes
+# nearest to the registers' mean less the planned lead and the buffer's delay. The buffer is made in the database,
+# because the resizer refuses to insert a buffer on a net that changed after the last estimate.
 set sram_count 0
+set sram_feeds {}
 foreach {inst old_net} $sram_clocks {
   set wrapper [string range [string map {\\ {}} [$inst getName]] 0 end-[string length u_macro]]
-  set leaf ""
-  foreach candidate [$block getInsts] {
-    if {[string first ${wrapper}addr_q [string map {\\ {}} [$candidate getName]]] == 0} {
-      set leaf [[$candidate findITerm CLK] getNet]
+  set registers [get_pins -quiet [list ${wrapper}addr_q*/CLK ${wrapper}wdata_q*/CLK ${wrapper}ce_q*/CLK ${wrapper}we_q*/CLK]]
+  if {![llength $registers]} {
+    error "cts: no input register found for [$inst getName]"
+  }
+  set register_mean [mean_of_pins $registers]
+  set leaf [sta::sta_to_db_net [get_nets -of_objects [lindex $registers 0]]]
+
+  # List the candidate nets from the leaf upwards, with their arrivals
+  set candidates {}
+  foreach cell [lreverse [drivers_above $leaf]] {
+    set output [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]]
+    lappend candidates [$output getNet]
+  }
+  set want [expr {$register_mean - $sram_lead - $sram_buffer_delay}]
+  set choice 0
+  set best ""
+  for {set k 0} {$k < [llength $candidates]} {incr k} {
+    set driver [driver_of [lindex $candidates $k]]
+    set arrival [get_property [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {$best eq "" || abs($arrival - $want) < $best} {
+      set best [expr {abs($arrival - $want)}]
+      set choice $k
+    }
+    if {$arrival < $want} {
       break
     }
   }
-  if {$leaf eq ""} {
-    error "cts: no input register found for [$inst getName]"
-  }
-  set feed $leaf
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  [$inst findITerm clk] connect $feed
-  puts "cts: [$inst getName] clocked from [$feed getName]"
-}
 
-# Give each SRAM a buffer of its own beside its clock pin. The edits are made in the database, because the
-# resizer refuses to insert a buffer on a net that changed after the last estimate.
-set db [ord::get_db]
-foreach {inst old_net} $sram_clocks {
+  # Place the buffer beside the pin
   set pin [$inst findITerm clk]
-  set feed [$pin getNet]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -112,14 +236,47 @@ foreach {inst old_net} $sram_clocks {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clock_$sram_count]
   $net setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [lindex $candidates $choice]
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  lappend sram_feeds [list $inst $buffer $registers $register_mean $candidates $choice]
   incr sram_count
 }
 global_connect
+
+# Move each late SRAM feed up its list until the pin leads its registers by at least the planned amount less the
+# tolerance. The wire from the feed to the buffer beside the pin costs 40 to 90 ps on the far branches, which no
+# estimate made before timing caught. A feed is never moved down again, since one level is about 50 ps and an
+# early SRAM clock only eases the input hold.
+for {set round 0} {$round < $sram_rounds} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set updated {}
+  foreach feed $sram_feeds {
+    lassign $feed inst buffer registers register_mean candidates choice
+    set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+    set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+    if {$lead < $sram_lead - $sram_lead_tolerance && $choice + 1 < [llength $candidates]} {
+      incr choice
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $candidates $choice]
+      incr moved
+    }
+    lappend updated [list $inst $buffer $registers $register_mean $candidates $choice]
+  }
+  set sram_feeds $updated
+  puts "cts: SRAM feed round $round, $moved feeds moved"
+  if {!$moved} {
+    break
+  }
+}
 estimate_parasitics -placement
+foreach feed $sram_feeds {
+  lassign $feed inst buffer registers register_mean candidates choice
+  set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+  puts [format "cts: %s clocked from %s, %.1f ps at SS, its input registers %.1f ps" [$inst getName] \
+    [[lindex $candidates $choice] getName] [get_property $pin arrival_max_rise] $register_mean]
+}
 
 # Delay clk_rec at its root until its mean late arrival at SS is that of clk_sb, since the two are timed together.
 # One buffer is added first to learn its delay, then all but the last few in one go, then one at a time.
@@ -128,7 +285,7 @@ proc mean_arrival {clock} {
   set count 0
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+    if {[string match ICG* $cell] || [string match fakeram* $cell] || [string match DLL* $cell]} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -204,8 +361,9 @@ report_clock_latency -include_internal_latency -scenes FF
 repair_design
 repair_timing -setup -setup_margin 10 {*}$setup_repair_options
 
-# Cap hold buffers at the specification's 10% of cell area, and go on with what is left so the miss is reported
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+# Cap hold buffers by count, which at their size stays under the specification's 10% of cell area, and go on with
+# what is left so the miss is reported
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
   puts "cts: hold repair stopped: $message"
 }
 detailed_placement

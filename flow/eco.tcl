@@ -39,7 +39,7 @@ foreach net [$block getNets] {
 # Repair, rerouting only the nets that the edits touch
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement

@@ -22,7 +22,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
   puts "route: hold repair stopped: $message"
 }
 detailed_placement
