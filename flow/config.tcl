@@ -58,7 +58,6 @@ set min_clock_layer M4
 # Global-route capacity held back per layer. M2 and M3 keep more for pin access. Above M4 a tenth is enough,
 # since the bank buses cross the macro row on M6, the only horizontal layer over the macros.
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-set route_iterations 40
 set supply_layers {M8 M9}
 
 # Power grid
@@ -85,33 +84,3 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1
 set sync_first_stage {*.meta$_*}
 set loop_from {*u_engine*pos*}
-
-# Clock tree
-# Build the trees from SLVT buffers. Clock gates get small clusters of their own, so the gated branches are not held
-# back by long leaf wires, and large clusters serve the registers.
-set clock_vt SL
-set cts_root_buffer BUFx24_ASAP7_75t_$clock_vt
-set cts_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt BUFx24_ASAP7_75t_$clock_vt]
-set cts_options {-sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60
-  -macro_clustering_size 12 -macro_clustering_max_diameter 50 -distance_between_buffers 100 -dont_use_dummy_load}
-set root_buffer_rise 3.0
-
-# Clock tree: balancing, each leaf net within 40 ps of the latest, in steps of one BUFx12 (about 22 ps at SS)
-set balance_window 40.0
-set balance_step 22.0
-set balance_step_long 28.0
-
-# Clock tree: SRAMs lead their input registers by 25 ps at SS
-set sram_clock_buffer BUFx12_ASAP7_75t_$clock_vt
-set sram_lead 25.0
-set sram_lead_tolerance 15.0
-set sram_buffer_delay 15.0
-set sram_rounds 6
-
-# Clock tree: clk_rec matched to clk_sb at its root
-set rec_match_buffer BUFx4_ASAP7_75t_$clock_vt
-set rec_match_tolerance 10.0
-set setup_repair_options {-repair_tns 100 -max_iterations 20}
-
-# Repair: hold buffers at most 18% of the instances, about 9% of cell area at their size
-set hold_buffer_percent 18

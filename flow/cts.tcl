@@ -2,6 +2,7 @@
 
 set checkpoint 5_scan.odb
 source flow/load.tcl
+source flow/config_route.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]

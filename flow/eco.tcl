@@ -3,6 +3,7 @@
 set checkpoint 7_route.odb
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/config_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 

@@ -2,6 +2,7 @@
 
 set checkpoint 8_eco.odb
 source flow/load.tcl
+source flow/config_route.tcl
 
 # Write the layout, the netlist and the abstract
 write_db $build_dir/sbuf_final.odb

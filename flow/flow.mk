@@ -13,6 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAGE := flow/stage.sh
 COMMON := flow/config.tcl flow/kit.tcl
 TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
+LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
 .PHONY: synth floorplan pdn place scan cts route eco finish flow-to-place picture check-floorplan check-floorplan-bad
@@ -40,19 +41,19 @@ scan: place
 
 cts: scan
 	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb -- $(OPENROAD) flow/cts.tcl -- \
-	  flow/cts.tcl $(TIMED) $(BUILD_DIR)/5_scan.odb
+	  flow/cts.tcl $(LATE) $(BUILD_DIR)/5_scan.odb
 
 route: cts
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
-	  flow/route.tcl $(TIMED) $(BUILD_DIR)/6_cts.odb
+	  flow/route.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
 
 eco: route
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \
-	  flow/eco.tcl $(TIMED) $(BUILD_DIR)/7_route.odb
+	  flow/eco.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 
 finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(TIMED) $(BUILD_DIR)/8_eco.odb
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/8_eco.odb
 
 # Placement with scan chains stitched, as CI runs it
 flow-to-place: scan
