@@ -16,7 +16,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts route eco finish flow-to-place picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt route eco finish flow-to-place picture check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -43,9 +43,13 @@ cts: scan
 	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb -- $(OPENROAD) flow/cts.tcl -- \
 	  flow/cts.tcl $(LATE) $(BUILD_DIR)/5_scan.odb
 
-route: cts
+grt: cts
+	@$(STAGE) grt $(BUILD_DIR)/7_1_grt.odb -- $(OPENROAD) flow/grt.tcl -- \
+	  flow/grt.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
+
+route: grt
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
-	  flow/route.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
+	  flow/route.tcl $(LATE) $(BUILD_DIR)/7_1_grt.odb
 
 eco: route
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \

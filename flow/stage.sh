@@ -19,7 +19,7 @@ mkdir -p "$build/logs"
 settings="NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_SDC:-}"
 case "$name" in
   place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
-  route) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
+  grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
 esac
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha
