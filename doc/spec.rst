@@ -895,7 +895,8 @@ spill           RING_SIZE 6, so the lane regions wrap, 320 rows so that row
 large_row       RING_SIZE 8, one row larger than the on-chip store, read from the
                 ring once closed, while the other lanes' rows are read as they
                 close
-reset_ed        rst_ed_n alone in mid-traffic, then a transfer in the first cycle
+reset_ed        rst_ed_n alone in mid-traffic, then a transfer in the first cycle,
+                then the same with test_mode high
 reset_sb        rst_sb_n alone in mid-traffic, then a transfer in the first cycle
 reset_rec       rst_rec_n alone in mid-traffic, then a request in the first cycle
 reset_ring      rst_ring_n alone in mid-traffic, then a frame in the first cycle
