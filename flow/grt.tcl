@@ -10,7 +10,7 @@ file mkdir $reports
 # Route globally on M2 to M7, stopping on any overflow so that detailed routing starts only from a clean plan.
 # A trial run (ROUTE_TRIAL=1) goes on with what overflow is left, to reach the later stages however dirty.
 set route_options {}
-if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)} {
+if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL) eq "1"} {
   set route_options {-allow_congestion}
   set route_iterations 10
 }

@@ -64,3 +64,25 @@ means the run did not reach the stage that gives the figure.
      - 91,691
      - 27,949
      - r04_registered_engine_requests.rst
+   * - 05
+     - 416206c
+     - scan-stitched placement
+     - -78.0
+     - -2,734.2
+     - \-
+     - \-
+     - \-
+     - 92,272
+     - 29,593
+     - r05_retimed_cones.rst
+   * - 06
+     - 953d419
+     - clock tree; global-route trials
+     - -719.9
+     - -540,694.7
+     - -62.2 (after tree)
+     - 1 (trial, before tree), 29 (after tree, 10 iterations)
+     - \-
+     - 91,699
+     - 31,849
+     - r06_route_trials.rst
