@@ -873,6 +873,15 @@ The RTL ties scan_out to 0. In the layout each scan_out is driven by an AND2
 of its chain's last flip-flop and scan_en, so it stays at 0 in the
 functional mode, as in the RTL.
 
+In ``func`` the paths into the SI pins of the scan flip-flops are false.
+Every SE pin is driven from scan_en through buffers only, so with scan_en at
+0 no flip-flop captures its SI. The timer does not see this, because the
+kit's Liberty gives the SI setup and hold checks no condition on SE. The
+gate-level bench on the final netlist, run by the sign-off command with
+scan_en at 0, fails if any flip-flop takes SI in place of D, and
+``make scan-shift`` shows every chain shifting with scan_en at 1. The chains
+are timed in ``shift``.
+
 Verification
 ============
 
