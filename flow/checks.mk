@@ -49,3 +49,47 @@ four-state-bad:
 	  echo "four-state-bad: FAIL, the check failed for another reason, see $$bad/run.log"; exit 1; \
 	fi; \
 	echo "four-state-bad: the check found the unknown rsp_valid, as it must"
+
+# Routed inputs of the timing-target case
+# DB keeps the scan database as its own default, so the routed one is taken unless DB is set.
+TIMING_DB = $(if $(filter file,$(origin DB)),$(or $(BUILD_DIR),build/sbuf)/sbuf_final.odb,$(DB))
+SPEF ?= build/signoff/sbuf/parasitics/SS.spef
+
+.PHONY: timing-targets-bad
+
+# Show clock_tree.tcl and cell_mix.tcl failing on a copy whose masters are changed, so the original SPEF still fits
+timing-targets-bad:
+	@bad=$(CHECKS_DIR)/timing_targets_bad; rm -rf $$bad; mkdir -p $$bad; \
+	for input in $(TIMING_DB) $(SPEF); do \
+	  if [ ! -f $$input ]; then echo "timing-targets-bad: FAIL, missing input $$input"; exit 1; fi; \
+	done; \
+	echo "timing-targets-bad: weakening a clk_sb branch, growing hold buffers and moving logic to SLVT in a copy of $(TIMING_DB)"; \
+	if ! DB=$(TIMING_DB) BAD=$$bad/timing_bad.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/timing_bad.tcl > $$bad/break.log 2>&1; then \
+	  tail -n 3 $$bad/break.log; echo "timing-targets-bad: FAIL, the broken database was not written"; exit 1; \
+	fi; \
+	grep -E "^timing bad: ([0-9]|clk_sb)" $$bad/break.log; \
+	echo "timing-targets-bad: running clock_tree.tcl at SS with $(SPEF)"; \
+	DB=$$bad/timing_bad.odb SPEF=$(SPEF) CORNER=SS \
+	  openroad -no_splash -threads 1 -exit scripts/clock_tree.tcl > $$bad/clock_tree.log 2>&1; \
+	clock_status=$$?; grep -E "clk_sb|FAIL,|PASS at" $$bad/clock_tree.log; \
+	echo "timing-targets-bad: running cell_mix.tcl"; \
+	DB=$$bad/timing_bad.odb openroad -no_splash -threads 1 -exit scripts/cell_mix.tcl > $$bad/cell_mix.log 2>&1; \
+	mix_status=$$?; grep -E "^cell_mix: (FAIL|PASS)" $$bad/cell_mix.log; \
+	if [ $$clock_status -eq 0 ]; then \
+	  echo "timing-targets-bad: FAIL, clock_tree.tcl passed a broken clk_sb tree"; exit 1; \
+	fi; \
+	if [ $$mix_status -eq 0 ]; then \
+	  echo "timing-targets-bad: FAIL, cell_mix.tcl passed the broken cell mix"; exit 1; \
+	fi; \
+	missing=0; \
+	for item in "clock_tree: FAIL insertion delay clk_sb at SS" "clock_tree: FAIL skew clk_sb at SS"; do \
+	  grep -q "^$$item " $$bad/clock_tree.log || { echo "timing-targets-bad: no line \"$$item\""; missing=1; }; \
+	done; \
+	for item in "cell_mix: FAIL hold-cell area" "cell_mix: FAIL SLVT share"; do \
+	  grep -q "^$$item " $$bad/cell_mix.log || { echo "timing-targets-bad: no line \"$$item\""; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then \
+	  echo "timing-targets-bad: FAIL, the scripts failed for another reason, see $$bad"; exit 1; \
+	fi; \
+	echo "timing-targets-bad: clock_tree.tcl failed insertion and skew of clk_sb, cell_mix.tcl failed hold-cell area and SLVT share, as they must"

@@ -30,12 +30,14 @@ foreach lib [concat [kit_liberty $corner] $macro_libs] {
 read_db $::env(DB)
 read_spef $::env(SPEF)
 
-# Refuse parasitics that leave nets of this layout out
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-  puts "hold_report: FAIL, $::env(SPEF) does not annotate this layout: [string trim $annotation]"
+# Refuse parasitics that leave loaded nets of this layout out
+source scripts/annotation.tcl
+if {[catch {unannotated_loaded_drivers} missing]} {
+  puts "hold_report: FAIL, cannot read the annotation of $::env(SPEF): $missing"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "hold_report: FAIL, $::env(SPEF) does not annotate [llength $missing] loaded nets of this layout, [lrange $missing 0 4]"
   exit 1
 }
 
