@@ -25,12 +25,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_design.rpt {*}$route_options
 
-# Repair setup, then hold at both corners, then reroute what legalising moved
+# Repair setup, then reroute what legalising moved. Hold is repaired after the tree and again on the routed
+# design, because here every hold buffer reroutes the whole grid to update its parasitics (2,487 endpoints had
+# not finished in 30 minutes).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "route: hold repair stopped: $message"
-}
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
