@@ -25,7 +25,7 @@ fi
 
 # Run the sign-off command
 echo "signoff: signoff run signoff/sbuf.toml"
-signoff run signoff/sbuf.toml > build/signoff.sbuf.log 2>&1
+signoff run signoff/sbuf.toml -j 6 > build/signoff.sbuf.log 2>&1
 verdict=$(grep -E "^SIGNOFF " build/signoff.sbuf.log | tail -n 1)
 echo "$verdict" | tee -a "$log"
 case "$verdict" in

@@ -3,6 +3,9 @@
 include = "signoff/sbuf.limits.toml"
 design = "design.json"
 
+# Scale the tools' time-outs for 92,000 cells and 11 macros, flat
+patience = 3
+
 # clk_rec is divided from the clk_sb source at the top, with rising edges aligned
 related_clocks = [["clk_sb", "clk_rec"]]
 
