@@ -31,6 +31,5 @@ set rec_match_tolerance 10.0
 set setup_repair_options {-repair_tns 100 -max_iterations 20}
 set hold_buffer_percent 18
 
-# Routing, with the hold margin that repair on placement parasitics keeps for the routes
+# Routing
 set route_iterations 40
-set route_hold_margin 50

@@ -25,17 +25,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_design.rpt {*}$route_options
 
-# Repair setup on the global routes
+# Repair setup on the global routes, then reroute what legalising moved
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
 
-# Repair hold on placement parasitics with a margin for what the routes add, then reroute what legalising moved.
-# On global-route parasitics every hold buffer reroutes the whole grid (2,487 endpoints had not finished in 30
-# minutes), and the worst hold there was 51 ps below its placement figure.
-estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "route: hold repair stopped: $message"
-}
+# Leave hold to the tree's repair and to the routed design. On global-route parasitics every hold buffer
+# reroutes the whole grid (2,487 endpoints had not finished in 30 minutes), and on placement parasitics with a
+# 50 ps margin for the routes the repair took 20,589 buffers, 4.8% more area, and legalising them then crashed
+# the incremental router.
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
