@@ -54,7 +54,7 @@ foreach clock {clk_sb clk_rec clk_ed clk_ring} {
   set port [$block findBTerm $clock]
   set box [$port getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + $root_buffer_rise}]]
-  insert_buffer -buffer_cell $cts_root_buffer -net $clock -location $location -buffer_name ${clock}_root -net_name ${clock}_root
+  insert_buffer -buffer_cell $cts_root_buffer -net $clock -location $location -buffer_name ${clock}_root -net_name ${clock}_root_net
 }
 
 # Take out the builder's delay buffers
@@ -153,7 +153,7 @@ foreach clock {clk_sb clk_ed clk_rec clk_ring} {
     }
     set net [string map {\\ {}} [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getName]]
     for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance
+      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance_net
     }
     incr added $count
     foreach name $names {
@@ -171,7 +171,7 @@ foreach clock {clk_sb clk_ed clk_rec clk_ring} {
       incr count -1
     }
     for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance
+      insert_buffer -buffer_cell $balance_buffer -net $net -buffer_name clock_balance -net_name clock_balance_net
       incr leaf_added
     }
   }
@@ -302,7 +302,7 @@ proc add_rec_buffers {count} {
   global rec_port rec_location rec_match_buffer match_buffers
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell $rec_match_buffer -net [[$rec_port getNet] getName] -location $rec_location \
-      -buffer_name clk_rec_match -net_name clk_rec_match
+      -buffer_name clk_rec_match -net_name clk_rec_match_net
     lappend match_buffers [[[lindex [[$rec_port getNet] getITerms] 0] getInst] getName]
   }
   estimate_parasitics -placement
