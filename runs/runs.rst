@@ -86,3 +86,14 @@ means the run did not reach the stage that gives the figure.
      - 91,699
      - 31,849
      - r06_route_trials.rst
+   * - 07
+     - 416206c
+     - global route (detailed routing running)
+     - -18.5 (placed); -169.2 (global route, a scan path)
+     - -133.0 (placed)
+     - +3.05 (after tree, placement parasitics)
+     - 0
+     - \-
+     - 92,272
+     - 31,497 (after tree)
+     - r07_full_pass.rst

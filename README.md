@@ -9,11 +9,13 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r03_placed.png" width="420" alt="placed sbuf, run 03">
+<img src="runs/r07_placed.png" width="420" alt="placed sbuf, run 07">
 
-The design is **not signed off**. The RTL passes its self-checking bench, the
-flow reaches scan-stitched placement, and routing, the clock tree and the whole
-sign-off run are open. Every open item stands in `signoff/pending`.
+The design is **not signed off**. The RTL passes its self-checking bench and
+is frozen, placed timing is within 2% of the clk_sb period, and run 07 takes
+the design through the clock tree to a global route without overflow.
+Detailed routing, the GDS and the whole sign-off run are open, and every open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,46 +24,59 @@ lists every run. "Not measured" means no run has produced the figure yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 | bench run workload, CI check on 35dbc4c |
-| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | bench run workload, CI check on 35dbc4c |
-| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | bench run latency, CI check on 35dbc4c |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | CI check on 35dbc4c |
-| RTL coverage | 90% of lines and of branches | 99.77% lines, 98.97% branches | `signoff --only coverage` on ef9e8e0 |
-| synthesized cells | about 50,000 planned, 100,000 ceiling | 91,691 with NUM_ENGINES = 4 (missed, see below) | run 04 |
-| floorplan | 54% utilization, 1.4:1, pins and macros as planned | 53.3%, 1.400, every item of the check passes | run 03 |
-| scan | 16 chains within one flop | 16 chains of 1,197 to 1,198 flops, 3 lockup latches | run 03 |
-| placed setup at SS, func | within about 5% of the period | clk_sb -217.7 ps (missed) | run 04 |
-| setup and hold after routing, every mode and corner | no negative slack | not measured, no routed database | |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 423.4 ps before repair (trial) | run 03 |
-| skew in each domain | 80 ps | not measured on a routed database | |
-| hold cells | 10% of standard-cell area | not measured | |
-| SLVT share | 32% of cells | not measured | |
-| static IR drop | 3% per rail | not measured | |
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9986 at worst over seeds 1 to 4 with random initial state) | CI dry run on 7a703b0; seeds in run 05 |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | CI dry run on 7a703b0 |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | CI dry run on 7a703b0 |
+| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, missed by one), 80% (16 of 20) | CI dry run on 7a703b0 |
+| RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | CI dry run on 7a703b0 |
+| synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 (missed, see below) | run 07 |
+| floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
+| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 07 |
+| placed setup at SS, func | within about 5% of the period | clk_sb -18.5 ps (2.0%), other clocks met | run 07 |
+| global-route overflow | none | 0 | run 07 |
+| setup and hold after routing, every mode and corner | no negative slack | not measured, detailed routing of run 07 did not finish | run 07 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 380.0 ps and clk_rec 397.7 ps at most, means 41.4 ps apart, on placement parasitics after the tree (missed) | run 07 |
+| skew in each domain | 80 ps | clk_sb 73.1 ps on placement parasitics after the tree; not measured on a routed database | run 07 |
+| hold cells | 10% of standard-cell area | 4.75% after the tree, placement parasitics | run 07 |
+| SLVT share | 32% of cells | 3.64% after the tree | run 07 |
+| static IR drop | 3% per rail | not measured | run 07 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains pass | `make scan-shift` on the database of run 04 |
-| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state` on 35dbc4c |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains on the database of run 04; on run 07's tree database the netlist did not compile (clock buffers and their nets shared names, fixed in the flow since) | `make scan-shift` |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 6b20bad | `make four-state` |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
-`NUM_ENGINES` stays at 4. In run 04 the four engines take 22,600 cells, the
+`NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
 four packers 16,876, the spill and fill engine 10,867, the bank array 10,016,
 the row index 8,800, the four ingress FIFOs 7,552, the segment allocator 6,475,
-the four refill ports 5,396 and the dispatcher 2,186. The design is at 92% of
-the 100,000-cell ceiling.
+the four refill ports 5,396 and the dispatcher 2,186. The retiming of run 05
+added 581 cells, and the design is at 92% of the 100,000-cell ceiling.
 
-What is closed: the RTL at full size passes all twelve bench runs, its
-mutants, the Murphi models, the floorplan and scan check, the early
-sign-off run on the placed database, the scan shift and the four-state run. What is open: setup between units,
-the clock tree's insertion delay, routing (global-route overflow where the
-bank buses cross the macro row), and the whole sign-off run. The RTL is not
-frozen yet.
+What is closed: the RTL at full size passes all twelve bench runs and
+reaches 99.78% of lines and 99.24% of branches, the Murphi models pass, the
+placed design meets the floorplan and scan targets and its setup is within 2%
+of the clk_sb period, the global route has no overflow, and the scan shift,
+four-state and timing-target scripts are each seen failing on a bad input.
+What is open: the mutant draw (one short of its bar, see Known weaknesses),
+the clock tree's insertion delay, hold repair after routing, detailed
+routing, the GDS and the whole sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at 416206c. A later change to `rtl/` needs a reason from a
+report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- Mutant survivors in the CI draw: 14 (the row-index wrapper's `ce_q` reset
-  value), 17 (a packer's `push_seg_q` hold value) and 28 (an engine's
-  `win_count[2]`), which from a reading of the RTL change no output (not
-  proved), and control survivors 90, 93 and 104, which have not been examined.
-  The draw over all modules is caught at 27 of 30, one above its bar.
+- Five mutants of the sign-off draw survive: a bank's chip enable stuck at 1
+  and the row index's chip enable reset value (idle reads only), a packer's
+  `push_seg_q` hold input, an engine's `win_count[2]` (the count never passes
+  3), and a packer's `tail_valid` in the segment-operation wait. The design
+  review gives the argument for each (Surviving mutants). None is proved, and
+  the draw misses its bar by one. The check is meant to set aside the first
+  two, which change only an SRAM's pins while idle, so its pending row starts
+  with `tool:`. No own check stands in for that analysis. Control survivors 93, 99 and 106 are argued
+  equivalent there too, and 108 (a held row costs the eviction scan a cycle)
+  is a timing-only change that only a cycle-exact check would catch.
 - The eviction guard for a done issued right behind an eviction of the same
   row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
 - `refillN_rsp_ready` is the one input without an edge register.
@@ -69,6 +84,9 @@ frozen yet.
   started stalls it (an integration rule in `doc/integration.rst`).
 - With every engine reading filled data at 33-bit codes, the fill buffers need
   2.06 accesses per cycle against 2, about 3% below full rate.
+- A packer writes a bank word at most every other cycle since run 05. Its
+  worst case needs 0.26 words a cycle, and the ingress rate fell from 4.0 to
+  3.9986 on one seed.
 
 ## Using the repository
 
@@ -76,7 +94,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/sbuf.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage,mutants`, the flow
 through synthesis, floorplan, power grid, placement and scan stitching, the early
 sign-off run on the placed database, and the floorplan and scan check
 (`scripts/check_floorplan.tcl`). It ends with a line `N passed, N failed`.
@@ -92,7 +110,7 @@ sign-off run on the placed database, and the floorplan and scan check
 | `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
 | `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
-| `make timing-targets-bad` | shows `scripts/clock_tree.tcl` and `scripts/cell_mix.tcl` failing on a copy of the routed database with a weakened clk_sb branch, enlarged hold buffers and logic moved to SLVT (`DB=` and `SPEF=` pick the database and its SS parasitics) |
+| `make timing-targets-bad` | shows `scripts/clock_tree.tcl` and `scripts/cell_mix.tcl` failing on a copy of the routed database with a weakened clk_sb branch, enlarged hold buffers and logic moved to 3.64% after the tree (`DB=` and `SPEF=` pick the database and its SS parasitics) |
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
