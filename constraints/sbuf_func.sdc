@@ -26,11 +26,6 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en, so it needs no budget here either.
 set_case_analysis 0 [get_ports scan_in]
 
-# Leave the scan inputs of the flip-flops untimed. With scan_en at 0 every SE pin is 0, so no SI is captured, but
-# Liberty gives the SI checks no condition on SE, and the timer would time every chain, lockup latches between
-# domains included, at the functional periods.
-set_false_path -to [get_pins */SI]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

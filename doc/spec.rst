@@ -873,14 +873,13 @@ The RTL ties scan_out to 0. In the layout each scan_out is driven by an AND2
 of its chain's last flip-flop and scan_en, so it stays at 0 in the
 functional mode, as in the RTL.
 
-In ``func`` the paths into the SI pins of the scan flip-flops are false.
-Every SE pin is driven from scan_en through buffers only, so with scan_en at
-0 no flip-flop captures its SI. The timer does not see this, because the
-kit's Liberty gives the SI setup and hold checks no condition on SE. The
-gate-level bench on the final netlist, run by the sign-off command with
-scan_en at 0, fails if any flip-flop takes SI in place of D, and
-``make scan-shift`` shows every chain shifting with scan_en at 1. The chains
-are timed in ``shift``.
+In ``func`` the timer still times the paths into the SI pins of the scan
+flip-flops, because the kit's Liberty gives the SI setup and hold checks no
+condition on SE, although no flip-flop captures SI with scan_en at 0. A chain
+that passes from clk_rec to clk_ed through a lockup latch then has 312 ps
+between the clk_rec fall and the clk_ed rise (run 07). A false path into SI
+leaves the crossings through lockup latches without a bound, which sign-off
+refuses, so these paths are open.
 
 Verification
 ============

@@ -104,8 +104,14 @@ scan path from a clk_rec lockup latch into a clk_ed flip-flop (-261.3 ps,
 312 ps between the clk_rec fall and the clk_ed rise, with 185.8 ps of wire)
 and clock-gate enables of the allocator's link table (-87.3 ps), whose ICGs
 are clocked about 240 ps ahead of the registers. Sign-off's ``func`` mode
-times the first too, because Liberty gives the SI checks no condition on SE,
-so the paths into SI are now false in ``func`` (see the specification, Test).
+times the first too, because Liberty gives the SI checks no condition on SE.
+A false path into every SI pin was tried (81aabe3) and withdrawn, because the
+early sign-off run then found the three lockup-latch crossings without a
+bound::
+
+   FAIL  constrained  18 of 19 items passed, 236 s
+     fail crossings/func: clk_sb to clk_rec: no bound on the paths to u_port3.rec_toggle$_SDFF_PP0_/SI;
+     clk_rec to clk_ed: no bound on the paths to u_fifo0.edge_data[0]$_DFF_P_/SI; clk_ed to clk_ring: ...
 
 Global route
 ============
