@@ -81,8 +81,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Route the changed nets and fill again
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt
 set fillers {}
 foreach vt $vt_flavors {

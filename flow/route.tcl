@@ -7,14 +7,16 @@ source flow/config_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Route in detail on the signal layers only
-set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+# Route in detail on the signal layers that load.tcl sets
+set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Repair the antenna violations that the detailed routes show, and route the changed nets again
+# Repair the antenna violations that the detailed routes show, and route the changed nets again, while the
+# repair changes something
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
-  repair_antennas
+  if {![repair_antennas]} {
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/antenna.rpt
