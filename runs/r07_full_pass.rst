@@ -6,8 +6,8 @@ This run took the RTL of 416206c through timing-driven placement with setup
 repair, the channel widths of run 06, the reworked clock-tree stage and the
 global-route stage. It ran with the flow of da3714a up to scan and of 5f35d34
 for the clock tree. The global-route stage was rerun three times as its
-repair order changed (d0c364b, be1acfe, 6b20bad), and detailed routing had not
-finished when this record was written.
+repair order changed (d0c364b, be1acfe, 6b20bad), and detailed routing did
+not finish.
 
 Stages
 ======
@@ -45,8 +45,12 @@ Stages
      - 31,497 um2, 56%; see below
    * - global route, three attempts
      - 12 to 14
-     - 9 minutes for the routes each time
+     - 9 minutes for the routes each time, 29 minutes for the stage
      - overflow 0 after 10 iterations, 24.1% of the resources used
+   * - detailed route
+     - 14
+     - not finished
+     - pin access passed
 
 Placement
 =========
@@ -133,9 +137,20 @@ The stage then failed twice in its repairs:
   incremental router (signal 11 in ``GlobalRouter::addDirtyNet``).
 
 The stage now repairs only slew, capacitance and setup, and leaves hold to the
-tree's repair and the routed design. Setup repair on the global routes left
-144 failing endpoints and a worst path of -169.2 ps, the lockup-latch scan
-path above.
+tree's repair and the routed design. On the third attempt (6b20bad, 29
+minutes) repair_design fixed 242 slew violations with 510 buffers, and setup
+repair on the global routes left 144 failing endpoints, TNS -1,612.6 ps and a
+worst path of -169.2 ps, the lockup-latch scan path above. Hold on the global
+routes was -51.5 ps at worst.
+
+Detailed routing stopped at once on its first start::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now takes its layers from ``set_routing_layers`` (d46bdc8), and a
+trial on ``7_1_grt.odb`` with 14 threads passed pin access. It did not finish
+in this session. The clock-tree stage has changed since (b0defe9, buffer and
+net names), so the next pass starts again from the tree.
 
 What is open
 ============

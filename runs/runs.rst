@@ -88,7 +88,7 @@ means the run did not reach the stage that gives the figure.
      - r06_route_trials.rst
    * - 07
      - 416206c
-     - global route (detailed routing running)
+     - global route; detailed routing started, not finished
      - -18.5 (placed); -169.2 (global route, a scan path)
      - -133.0 (placed)
      - +3.05 (after tree, placement parasitics)
