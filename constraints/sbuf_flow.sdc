@@ -99,3 +99,13 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ed] -to [get_clo
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_ed]
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_sb]
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clocks clk_ring]
+
+# The other pairs of asynchronous clocks share no functional path; only the scan chains cross between them,
+# through a lockup latch at each change of domain. Bound them the same way, so that those crossings are not
+# timed against the nearest pair of unrelated edges (312.5 ps from a clk_rec fall to a clk_ed rise).
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_rec] -to [get_clocks clk_ed]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ed] -to [get_clocks clk_rec]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_rec] -to [get_clocks clk_ring]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rec]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ed] -to [get_clocks clk_ring]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_ed]
