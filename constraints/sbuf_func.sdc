@@ -105,19 +105,11 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_sb] -to [get_clo
 set_false_path -hold -from [get_clocks clk_sb] -to [get_clocks clk_ring]
 
 # Scan chain crossings
-# The other pairs of asynchronous clocks share no functional path; only the scan chains cross between them,
-# through a lockup latch at each change of domain, into a scan flop's SI. With scan_en held low here the flop
-# takes D, so these paths carry no data in this mode, and the shift mode times them for setup and hold with the
-# four clocks from one source. Bound them to one clk_sb period and drop hold, as for the functional crossings.
+# The chains pass from clk_rec to clk_ed and from clk_ed to clk_ring through lockup latches, which are the only
+# paths between these clocks. With scan_en held low here each flop takes D, so the paths into SI carry no data in
+# this mode, and shift times them for setup and hold with the four clocks from one source. Bound them to one
+# clk_sb period and drop hold, as for the functional crossings.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_rec] -to [get_clocks clk_ed]
 set_false_path -hold -from [get_clocks clk_rec] -to [get_clocks clk_ed]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ed] -to [get_clocks clk_rec]
-set_false_path -hold -from [get_clocks clk_ed] -to [get_clocks clk_rec]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_rec] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_rec] -to [get_clocks clk_ring]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rec]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rec]
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ed] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ed] -to [get_clocks clk_ring]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_ed]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_ed]
