@@ -81,7 +81,20 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Route the changed nets and fill again
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Route
+# every signal net again from the global routes then.
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed routing stopped: $message"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: routing every signal net again"
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 set fillers {}
 foreach vt $vt_flavors {
