@@ -875,11 +875,15 @@ functional mode, as in the RTL.
 
 In ``func`` the timer still times the paths into the SI pins of the scan
 flip-flops, because the kit's Liberty gives the SI setup and hold checks no
-condition on SE, although no flip-flop captures SI with scan_en at 0. A chain
-that passes from clk_rec to clk_ed through a lockup latch then has 312 ps
-between the clk_rec fall and the clk_ed rise (run 07). A false path into SI
-leaves the crossings through lockup latches without a bound, which sign-off
-refuses, so these paths are open.
+condition on SE, although no flip-flop captures SI with scan_en at 0. Paths
+inside one clock and across the related clk_sb and clk_rec are timed as they
+stand. The chains also pass from clk_rec to clk_ed and from clk_ed to
+clk_ring through lockup latches, and these are the only paths between those
+clocks. Timed against the nearest unrelated edges they would have 312 ps
+(a clk_rec fall to a clk_ed rise), so both the flow and ``func`` bound them
+to one clk_sb period, like the functional crossings, and ``func`` drops their
+hold check. ``shift`` times them for setup and hold with the four clocks
+from one source.
 
 Verification
 ============

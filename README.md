@@ -77,11 +77,6 @@ report, a review finding or a failing test, named in its commit message.
   with `tool:`. No own check stands in for that analysis. Control survivors 93, 99 and 106 are argued
   equivalent there too, and 108 (a held row costs the eviction scan a cycle)
   is a timing-only change that only a cycle-exact check would catch.
-- Sign-off's `func` mode times the scan paths into SI, since the kit's
-  Liberty gives SI no condition on SE. The chain that passes from clk_rec to
-  clk_ed through a lockup latch missed setup by 261 ps after the tree of run
-  07, and a false path into SI left the lockup-latch crossings without a
-  bound, so the paths stand open (specification, Test).
 - The eviction guard for a done issued right behind an eviction of the same
   row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
 - `refillN_rsp_ready` is the one input without an edge register.
