@@ -238,19 +238,9 @@ The mutant check leaves the changes below uncaught by every bench run. For
 each one, a reading of the RTL shows that no input sequence allowed by *Ports
 and registers* changes an output, except for the last one, which moves only
 the timing of the eviction scan. These are arguments, not formal proofs.
-Mutants are named by the change that the check prints.
-
-``u_banks.g_bank[5].u_bank.ce_q stuck at 1 at pin ce_in``
-   The bank macro then also reads in every idle cycle. A write is only ever
-   asked for together with the enable, so no write changes. Engines and the
-   spill engine take a bank word only in the cycle that br_rvalid marks,
-   and that word comes from a granted read whose enable was set anyway.
-
-``bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_index.u_index.ce_q``
-   The row-index macro then reads during reset and on the first edge after
-   it. The sweep that follows writes every entry for 256 cycles, and no
-   client reaches the index before the sweep ends, so the word read in
-   reset is never used.
+Mutants are named by the change that the check prints. A chip enable that is
+high in reset or while the block is idle is caught by the testbench, which
+watches every macro's enable (*sbuf specification*, section Idle SRAMs).
 
 ``u_packer3.push_seg_q[1] stuck at 1 in 'push_seg_q <= tail_seg;'``
    The fault sits on the hold input of the register, so bit 1 is set only

@@ -634,6 +634,30 @@ and static IR drop. The macros draw 4 mW each
 The budget is 2.5% per rail at TT against the 3% limit. The standard-cell
 power comes from the activity of the workload run.
 
+Idle SRAMs
+----------
+
+A macro draws access power in every cycle in which its chip enable is high
+at the clock edge, so the enables must stay low when there is nothing to do.
+No macro is enabled at a clk_sb edge that follows an edge with rst_sb_n
+low, until rst_sb_n rises again.
+
+The block is idle while every reset pin is high, no ingress lane holds
+valid, every accepted refill request has been answered to its last beat and
+no other is presented, the AXI port has no valid raised and no burst
+unanswered, and FREE_SEGS is at or above the low watermark. Once the block
+has been idle for 576 clk_sb cycles, no macro is enabled for as long as it
+stays idle.
+
+Two background tasks set these terms. Eviction reads a row-index entry every
+other cycle while the free count is below the low watermark, even when it
+can free nothing (a head written with an error response, or only the tail of
+an open row on chip). Reclaim passes one CONSUMED row every two cycles, so a
+backlog of 256 rows ends within 512 cycles. The 576 cycles also cover the
+sweep after rst_sb_n. Note that an engine abandoned by rst_rec_n reads its
+row to the end without output (section Resets), and the block is not idle
+before that read ends, although the ports do not show it.
+
 Clock tree
 ----------
 

@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// SRAM enables, counted by the macro models at every clock edge
+package sbuf_sram_probe;
+    longint unsigned enables = 0;
+    string           last_macro = "";
+endpackage
+
 module sbuf_tb;
 
     import sbuf_model_pkg::*;
@@ -10,6 +16,8 @@ module sbuf_tb;
     localparam int FIFO_WINDOW = 24;
     localparam int SETTLE_ELEMENTS = 32;
     localparam int SWEEP_CYCLES = 256;
+    localparam int IDLE_CYCLES = 576;
+    localparam int IDLE_WATCH = 48;
 
     // register addresses
     localparam bit [7:0] REG_ID          = 8'h00;
@@ -223,6 +231,14 @@ module sbuf_tb;
     int      rows_per_frame = 68;
     realtime sb_release_time = 0.0;
     bit      sb_release_seen = 1'b0;
+
+    // SRAM enables in reset and while idle
+    int              sb_reset_edges = 0;
+    int              reset_judged_edge = 3;
+    longint unsigned enables_seen = 0;
+    int              quiet_cycles = 0;
+    bit              idle_watch = 1'b0;
+    int              idle_judged = 0;
 
     // latency and rate figures
     int      latency_max = 0;
@@ -889,6 +905,7 @@ module sbuf_tb;
             wait_lanes(40);
             wait_sb(200);
             wait_axi_idle(100);
+            idle_window("with resident rows");
             measure_latency = 1'b1;
             foreach (serials[i]) begin
                 request_and_wait(i % 4, row_of(serials[i]));
@@ -1774,6 +1791,56 @@ module sbuf_tb;
             wait_ports(40);
         endtask
 
+        // Nothing at the ports that can keep an SRAM busy
+        function bit block_quiet();
+            if (!(rst_sb_n && rst_rec_n && rst_ed_n && rst_ring_n)) begin
+                return 1'b0;
+            end
+            for (int i = 0; i < 4; i++) begin
+                if (!lane_idle(i) || pending(i) != 0 || req_valid[i]) begin
+                    return 1'b0;
+                end
+            end
+            return !(axi_awvalid || axi_wvalid || axi_arvalid || axi_rvalid || axi_bvalid) && aw_queue.size() == 0
+                   && w_beats.size() == 0 && w_bursts.size() == 0 && b_queue.size() == 0 && r_queue.size() == 0;
+        endfunction
+
+        // Watch the SRAM enables once the ports have been quiet for IDLE_CYCLES, which covers a reclaim of 256
+        // rows at two cycles each. Eviction reads the row index while FREE_SEGS is below the low watermark,
+        // even when it can free nothing, so the window is only opened above it.
+        task idle_window(string where);
+            bit [31:0] free_segments;
+            bit [31:0] watermark;
+            realtime start;
+            if (error_count != 0) begin
+                return;
+            end
+            if (sbuf_sram_probe::enables == 0) begin
+                fail($sformatf("idle %s: the SRAM models have counted no enable, so the checks cannot judge", where));
+                return;
+            end
+            reg_read(REG_FREE_SEGS, free_segments);
+            reg_read(REG_WATERMARK, watermark);
+            if (free_segments < watermark[7:0]) begin
+                fail($sformatf("idle %s: FREE_SEGS %0d below the low watermark %0d", where, free_segments,
+                               watermark[7:0]));
+                return;
+            end
+            note($sformatf("idle %s: FREE_SEGS %0d, waiting for %0d quiet cycles", where, free_segments, IDLE_CYCLES));
+            idle_judged = 0;
+            idle_watch = 1'b1;
+            start = $realtime;
+            while (idle_judged < IDLE_WATCH) begin
+                @(posedge clk_sb);
+                if ($realtime - start > 20000.0) begin
+                    fail($sformatf("idle %s: the ports never went quiet", where));
+                    break;
+                end
+            end
+            idle_watch = 1'b0;
+            note($sformatf("idle %s: no SRAM enabled in %0d cycles", where, idle_judged));
+        endtask
+
         // Registers once every row is read: no segment is lost and every row is counted
         task final_checks();
             if (error_count != 0) begin
@@ -1851,6 +1918,39 @@ module sbuf_tb;
                                  lanes[0].accepted, lanes[1].accepted, lanes[2].accepted, lanes[3].accepted,
                                  ports[0].rows, ports[1].rows, ports[2].rows, ports[3].rows, axi_writes, axi_reads));
         end
+    end
+
+    // Check SRAM enables in reset and while idle. The wrapper registers take rst_sb at the first clk_sb edge
+    // with rst_sb_n low, so the macro pins are judged from the second edge on. The power-on reset is judged
+    // from the third, because rst_sb_n is low from time zero and the simulated synchronizer clears only at
+    // its first clock edge.
+    always @(posedge clk_sb) begin
+        if (!rst_sb_n) begin
+            sb_reset_edges = sb_reset_edges + 1;
+        end else begin
+            if (sb_reset_edges != 0) begin
+                steps.note($sformatf("reset: SRAM enables judged at %0d clk_sb edges with rst_sb_n low",
+                                     sb_reset_edges - reset_judged_edge + 1));
+            end
+            sb_reset_edges = 0;
+            reset_judged_edge = 2;
+        end
+    end
+
+    always @(negedge clk_sb) begin
+        longint unsigned enabled;
+        enabled = sbuf_sram_probe::enables - enables_seen;
+        enables_seen = sbuf_sram_probe::enables;
+        if (sb_reset_edges >= reset_judged_edge && enabled != 0) begin
+            steps.fail($sformatf("%s enabled while rst_sb_n is asserted", sbuf_sram_probe::last_macro));
+        end
+        if (idle_watch && quiet_cycles >= IDLE_CYCLES) begin
+            idle_judged++;
+            if (enabled != 0) begin
+                steps.fail($sformatf("%s enabled after %0d quiet cycles", sbuf_sram_probe::last_macro, quiet_cycles));
+            end
+        end
+        quiet_cycles = steps.block_quiet() ? quiet_cycles + 1 : 0;
     end
 
     // Move the reset pins and test_mode from this module every 0.1 ns. The simulator does not wake logic that
@@ -2474,6 +2574,7 @@ module sbuf_tb;
         endcase
         steps.wait_ports(20);
         steps.final_checks();
+        steps.idle_window("at the end");
         steps.finish_run();
     end
 

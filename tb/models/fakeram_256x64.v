@@ -24,4 +24,14 @@ module fakeram_256x64 (
         end
     end
 
+    // Count enabled edges for the bench's reset and idle checks
+    string name;
+    initial name = $sformatf("%m");
+    always @(posedge clk) begin
+        if (ce_in) begin
+            sbuf_sram_probe::enables++;
+            sbuf_sram_probe::last_macro = name;
+        end
+    end
+
 endmodule
