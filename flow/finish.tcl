@@ -1,6 +1,6 @@
 # sbuf hand-off views
 
-set checkpoint 8_eco.odb
+set checkpoint [expr {[info exists ::env(ECO)] && $::env(ECO) eq "0" ? "7_route.odb" : "8_eco.odb"}]
 source flow/load.tcl
 source flow/config_route.tcl
 

@@ -7,6 +7,7 @@ export PLACE_TIMING_DRIVEN ?= 1
 export NUM_ENGINES
 export THREADS
 export ROUTE_TRIAL
+export ECO ?= 1
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -55,9 +56,16 @@ eco: route
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \
 	  flow/eco.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 
+# ECO=0 streams the routed database without the ECO stage
+ifeq ($(ECO),0)
+finish: route
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
+else
 finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/8_eco.odb
+endif
 
 # Placement with scan chains stitched, as CI runs it
 flow-to-place: scan

@@ -67,16 +67,19 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- Five mutants of the sign-off draw survive: a bank's chip enable stuck at 1
-  and the row index's chip enable reset value (idle reads only), a packer's
-  `push_seg_q` hold input, an engine's `win_count[2]` (the count never passes
-  3), and a packer's `tail_valid` in the segment-operation wait. The design
-  review gives the argument for each (Surviving mutants). None is proved, and
-  the draw misses its bar by one. The check is meant to set aside the first
-  two, which change only an SRAM's pins while idle, so its pending row starts
-  with `tool:`. No own check stands in for that analysis. Control survivors 93, 99 and 106 are argued
-  equivalent there too, and 108 (a held row costs the eviction scan a cycle)
-  is a timing-only change that only a cycle-exact check would catch.
+- Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
+  input, an engine's `win_count[2]` (the count never passes 3) and a
+  packer's `tail_valid` in the segment-operation wait. The design review
+  argues each equivalent (Surviving mutants), and none is proved. A fault in
+  the segment allocator (`sbuf_segment_alloc.v` line 250) is caught or not
+  depending on the random initial state, so a bench change can move the draw
+  between 26 and 27 against a bar of 26. Control survivors 93, 99 and 106
+  are argued equivalent there too, and 108 (a held row costs the eviction
+  scan a cycle) is a timing-only change that only a cycle-exact check would
+  catch.
+- Eviction reads a row-index entry every other cycle while the free count is
+  below the low watermark, even when it can free nothing, so the index macro
+  draws access power in that state (specification, Idle SRAMs).
 - The eviction guard for a done issued right behind an eviction of the same
   row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
 - `refillN_rsp_ready` is the one input without an edge register.
@@ -102,7 +105,7 @@ sign-off run on the placed database, and the floorplan and scan check
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO, fill, stream) |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO, fill, stream); `ECO=0` streams the routed database without the ECO stage |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
