@@ -7,6 +7,7 @@ export PLACE_TIMING_DRIVEN ?= 1
 export NUM_ENGINES
 export THREADS
 export ROUTE_TRIAL
+export ROUTE_PASSES
 export ECO ?= 1
 export TMPDIR ?= /tmp
 
