@@ -97,3 +97,14 @@ means the run did not reach the stage that gives the figure.
      - 92,272
      - 31,497 (after tree)
      - r07_full_pass.rst
+   * - 08
+     - 416206c
+     - detailed routing, first pass done, not finished
+     - -28.7 (global route)
+     - -464.6 (global route)
+     - -71.8 (global route)
+     - 0
+     - 46,979 after the first pass
+     - 106,586 (global route)
+     - 31,498 (after tree)
+     - r08_detailed_route.rst

@@ -12,10 +12,11 @@ block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 <img src="runs/r07_placed.png" width="420" alt="placed sbuf, run 07">
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen, placed timing is within 2% of the clk_sb period, and run 07 takes
-the design through the clock tree to a global route without overflow.
-Detailed routing, the GDS and the whole sign-off run are open, and every open
-item stands in `signoff/pending`.
+is frozen, placed timing is within 2% of the clk_sb period, and run 08 takes
+the design through the clock tree and a global route without overflow into
+detailed routing, whose first pass ended with 46,979 violations. The routed
+database, the GDS and the whole sign-off run are open, and every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,22 +25,24 @@ lists every run. "Not measured" means no run has produced the figure yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9986 at worst over seeds 1 to 4 with random initial state) | CI dry run on 7a703b0; seeds in run 05 |
-| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | CI dry run on 7a703b0 |
-| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | CI dry run on 7a703b0 |
-| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, missed by one), 80% (16 of 20) | CI dry run on 7a703b0 |
-| RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | CI dry run on 7a703b0 |
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9986 at worst over seeds 1 to 4 with random initial state) | function checks on f3a28ce; seeds in run 05 |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | function checks on f3a28ce |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | function checks on f3a28ce |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
+| RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
 | synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 (missed, see below) | run 07 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 07 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -18.5 ps (2.0%), other clocks met | run 07 |
-| global-route overflow | none | 0 | run 07 |
-| setup and hold after routing, every mode and corner | no negative slack | not measured, detailed routing of run 07 did not finish | run 07 |
+| global-route overflow | none | 0 (24.34% of the resources) | run 08 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -28.7 ps, hold -71.8 ps, on global-route parasitics | run 08 |
+| detailed routing | no violation | 46,979 violations after the first pass, not finished | run 08 |
+| setup and hold after routing, every mode and corner | no negative slack | not measured, detailed routing of run 08 did not finish | run 08 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 380.0 ps and clk_rec 397.7 ps at most, means 41.4 ps apart, on placement parasitics after the tree (missed) | run 07 |
 | skew in each domain | 80 ps | clk_sb 73.1 ps on placement parasitics after the tree; not measured on a routed database | run 07 |
-| hold cells | 10% of standard-cell area | 4.75% after the tree, placement parasitics | run 07 |
-| SLVT share | 32% of cells | 3.64% after the tree | run 07 |
-| static IR drop | 3% per rail | not measured | run 07 |
+| hold cells | 10% of standard-cell area | 4.72% after the tree and global route, before hold repair on the routes | run 08 |
+| SLVT share | 32% of cells | 4.49% after the tree and global route | run 08 |
+| static IR drop | 3% per rail | not measured | run 08 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains on the database of run 04; on run 07's tree database the netlist did not compile (clock buffers and their nets shared names, fixed in the flow since) | `make scan-shift` |
 | four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 6b20bad | `make four-state` |
@@ -51,14 +54,14 @@ the row index 8,800, the four ingress FIFOs 7,552, the segment allocator 6,475,
 the four refill ports 5,396 and the dispatcher 2,186. The retiming of run 05
 added 581 cells, and the design is at 92% of the 100,000-cell ceiling.
 
-What is closed: the RTL at full size passes all twelve bench runs and
-reaches 99.78% of lines and 99.24% of branches, the Murphi models pass, the
-placed design meets the floorplan and scan targets and its setup is within 2%
-of the clk_sb period, the global route has no overflow, and the scan shift,
-four-state and timing-target scripts are each seen failing on a bad input.
-What is open: the mutant draw (one short of its bar, see Known weaknesses),
-the clock tree's insertion delay, hold repair after routing, detailed
-routing, the GDS and the whole sign-off run.
+What is closed: the RTL at full size passes all twelve bench runs, reaches
+99.78% of lines and 99.24% of branches and catches 27 of 30 mutants, the
+Murphi models pass, the placed design meets the floorplan and scan targets
+and its setup is within 2% of the clk_sb period, the global route has no
+overflow, and the scan shift, four-state and timing-target scripts are each
+seen failing on a bad input. What is open: the clock tree's insertion delay,
+hold repair after routing, a clean detailed route, the GDS and the whole
+sign-off run.
 
 ## RTL freeze
 
