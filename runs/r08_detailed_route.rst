@@ -68,9 +68,9 @@ mutants, and the draw passes::
    figures: lines_percent 99.78, branches_percent 99.24, mutants_percent 90.0, control_mutants_percent 80.0
 
 The survivors are the three that the design review argues equivalent, and
-control mutants 93, 99, 106 and 108. The gate-level runs pass on the
-synthesized netlist (12 of 13 items; the thirteenth needs the final
-netlist).
+control mutants 93, 99, 106 and 108. A separate run of the same bench
+passes the gate-level runs on run 08's synthesized netlist (12 of 13 items,
+the thirteenth needs the final netlist).
 
 Clock tree
 ==========
