@@ -18,7 +18,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt route eco finish flow-to-place picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt route eco finish flow-to-place picture picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -75,6 +75,10 @@ flow-to-place: scan
 picture:
 	$(OPENROAD) flow/picture.tcl
 	klayout -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd out=$(BUILD_DIR)/sbuf_placed.png -r flow/picture.py
+
+# Draw the routed layout from the GDS
+picture-routed:
+	klayout -zz -rd gds=$(BUILD_DIR)/sbuf.gds -rd out=$(BUILD_DIR)/sbuf_routed.png -r flow/picture_routed.py
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
