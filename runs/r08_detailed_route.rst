@@ -83,6 +83,15 @@ repair after the tree found 761 failing endpoints and left -104.2 ps at
 port, with TNS -3,165 ps. Hold repair found 6,420 endpoints and inserted
 10,766 buffers (2.6% more area) to reach +3.05 ps on placement parasitics.
 
+The scan-shift simulation now compiles on the tree's netlist and passes on
+the global-route database (``make scan-shift``, 3 minutes 51 s), once its
+latch models cover the DLLx2 and DLLx3 that setup repair sized two lockup
+latches to::
+
+   scan shift: chain 13 PASS, 1206 flops, 2 lockup latches, not inverting, 1270 bits
+   scan shift: chain 15 PASS, 1205 flops, 1 lockup latches, inverting, 1270 bits
+   scan shift: PASS, 19294 flops and 3 lockup latches in 16 chains
+
 Global route
 ============
 

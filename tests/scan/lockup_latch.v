@@ -42,3 +42,87 @@ module DLLx1_ASAP7_75t_SL (
   end
 
 endmodule
+
+module DLLx2_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx2_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx2_ASAP7_75t_SL (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx3_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx3_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx3_ASAP7_75t_SL (
+  input  wire CLK,
+  input  wire D,
+  output reg  Q
+);
+
+  always @(*) begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule

@@ -44,7 +44,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | SLVT share | 32% of cells | 4.49% after the tree and global route | run 08 |
 | static IR drop | 3% per rail | not measured | run 08 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains on the database of run 04; on run 07's tree database the netlist did not compile (clock buffers and their nets shared names, fixed in the flow since) | `make scan-shift` |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the global-route database of run 08 | `make scan-shift`, run 08 |
 | four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 6b20bad | `make four-state` |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
