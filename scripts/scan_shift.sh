@@ -70,10 +70,18 @@ modelled=$(grep -c "^module" "$out/cells.v")
 wanted=$(echo "$masters" | wc -w)
 [ "$modelled" -eq "$wanted" ] || fail "$modelled cell models for $wanted masters, see $out/models.log"
 
+# Give every lockup-latch size in use the latch model, since setup repair may resize them
+: > "$out/latches.v"
+for latch in $(grep -E '^DLL' "$out/masters.txt"); do
+  printf 'module %s (input wire CLK, input wire D, output wire Q);\n  lockup_latch_model latch (.CLK(CLK), .D(D), .Q(Q));\nendmodule\n' \
+    "$latch" >> "$out/latches.v"
+done
+echo "scan shift: $(grep -c '^module' "$out/latches.v") lockup-latch cells"
+
 # Compile and run
 # Verilator is the default, because Icarus needs about eight minutes for this shift. Set SIM=icarus to tell
 # unknowns apart from zeros.
-sources="tests/scan/scan_shift_tb.v $out/netlist.v $out/cells.v tests/scan/lockup_latch.v tests/models/ICGx4_ASAP7_75t_L.v
+sources="tests/scan/scan_shift_tb.v $out/netlist.v $out/cells.v $out/latches.v tests/scan/lockup_latch.v tests/models/ICGx4_ASAP7_75t_L.v
   tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
 case "$simulator" in
   verilator)
