@@ -8,7 +8,8 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Route in detail on the signal layers that load.tcl sets
-# ROUTE_PASSES stops the router early, so that a trial reaches the GDS and sign-off however dirty.
+# ROUTE_PASSES stops the router after the pass of that number, counted from 0, so that a trial reaches the GDS
+# and sign-off however dirty.
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_passes -verbose 1]
 detailed_route {*}$route_args

@@ -33,6 +33,10 @@ Stages
      - 8
      - 95 minutes for the first pass, stopped in the second
      - 46,979 violations after the first pass, peak memory 41.0 GB
+   * - detailed route, trial
+     - 12
+     - 8 minutes for pin access, 60 for the first pass, stopped in the second
+     - 46,979 violations after the first pass, peak memory 42.2 GB
 
 Scan crossings
 ==============
@@ -149,8 +153,16 @@ violations, two thirds of them on M2::
    [INFO DRT-0267] cpu time = 12:18:22, elapsed time = 01:35:06, memory = 38986.23 (MB), peak = 41001.25 (MB)
 
 The routed wire was 1,101 mm (M2 190 mm, M3 323, M4 202, M5 149, M6 182,
-M7 55) with 1.35 million vias. The second pass ran at about 10% in five
-minutes, and the session ended before it finished.
+M7 55) with 1.35 million vias. The second pass reached 10% after 15
+minutes, so a full route would have taken several more hours, and it was
+stopped.
+
+A trial with ``ROUTE_PASSES=1`` on 12 threads was then meant to reach a
+dirty GDS and the whole sign-off run. Pin access took 8 minutes and the
+first pass 60 minutes, with the same 46,979 violations as on 8 threads.
+The router counts passes from 0, so the trial went on into a second pass,
+which reached 10% after 10 minutes, and it was stopped there. The GDS and
+the sign-off run were therefore not reached in this run.
 
 What is open
 ============
