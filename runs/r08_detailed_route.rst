@@ -164,6 +164,41 @@ The router counts passes from 0, so the trial went on into a second pass,
 which reached 10% after 10 minutes, and it was stopped there. The GDS and
 the sign-off run were therefore not reached in this run.
 
+Layer trial
+===========
+
+A global route of the tree's database with more capacity held back on the
+lower layers (M2 0.55, M3 0.45, M4 0.3, M5 and M6 0.15, M7 0.1, against
+0.3, 0.3, 0.2 and 0.1) also ended without overflow, in 13 minutes on one
+thread. It moved wire off M2 and M3 for 3% more wire in total:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand, run 08
+     - demand, trial
+   * - M2
+     - 377,641
+     - 267,736
+   * - M3
+     - 535,069
+     - 451,752
+   * - M4
+     - 306,216
+     - 367,526
+   * - M5
+     - 274,962
+     - 359,311
+   * - M6
+     - 318,025
+     - 370,390
+   * - M7
+     - 95,235
+     - 159,249
+
+Whether that lowers the detailed router's M2 violations was not measured.
+
 What is open
 ============
 
