@@ -45,7 +45,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | static IR drop | 3% per rail | not measured | run 08 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the global-route database of run 08 | `make scan-shift`, run 08 |
-| four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 6b20bad | `make four-state` |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 83efadf | `make four-state` |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
