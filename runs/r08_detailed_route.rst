@@ -198,6 +198,7 @@ thread. It moved wire off M2 and M3 for 3% more wire in total:
      - 159,249
 
 Whether that lowers the detailed router's M2 violations was not measured.
+The global-route stage takes these figures from the next run on.
 
 What is open
 ============
