@@ -9,7 +9,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top = layout.top_cell()
 
 # Replace each cell's abstract with its layout from the kit
