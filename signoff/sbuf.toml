@@ -43,6 +43,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_awlen", "axi_arlen"]
+reason = "every burst is 8 beats of 32 bytes (AxLEN = 7) aligned to 256 bytes, so the low eight address bits are 0 and the lengths are fixed (Ports and registers, AXI master; Integration notes, AXI tie-offs)"
+
 # Ingress FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
