@@ -108,3 +108,14 @@ means the run did not reach the stage that gives the figure.
      - 106,586 (global route)
      - 31,498 (after tree)
      - r08_detailed_route.rst
+   * - 09
+     - 416206c
+     - GDS after one detailed-routing pass, whole sign-off run
+     - -65.0 (routed)
+     - -1,260 (routed)
+     - -90.1 (routed, FF)
+     - 0
+     - 749 (38,083 router violations after one pass)
+     - 106,779 (routed)
+     - 16,646.8 (standard cells only)
+     - r09_first_gds.rst

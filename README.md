@@ -9,14 +9,16 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r07_placed.png" width="420" alt="placed sbuf, run 07">
+<img src="runs/r09_routed.png" width="420" alt="routed sbuf, run 09">
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen, placed timing is within 2% of the clk_sb period, and run 08 takes
-the design through the clock tree and a global route without overflow into
-detailed routing, whose first pass ended with 46,979 violations. The routed
-database, the GDS and the whole sign-off run are open, and every open item
-stands in `signoff/pending`.
+is frozen. Run 09 took the design to a GDS with one pass of the detailed
+router (38,083 router violations left) and no ECO stage, and the whole
+sign-off run on it reported every check in both modes at every corner. The
+gate-level bench, equivalence with the synthesized netlist, crossings, power
+and the grid pass; routing, DRC, LVS, slack, clock and signal slew, IR drop
+and the comparison with the RTL are open, and every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -30,22 +32,24 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | function checks on f3a28ce |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
 | RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
-| synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 (missed, see below) | run 07 |
+| synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 (missed, see below); the sign-off command counts 93,206, or 83,823 without buffers and ties | run 07, run 09 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 07 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -18.5 ps (2.0%), other clocks met | run 07 |
-| global-route overflow | none | 0 (24.34% of the resources) | run 08 |
-| setup and hold after global routing, SS and FF | no negative slack | setup -28.7 ps, hold -71.8 ps, on global-route parasitics | run 08 |
-| detailed routing | no violation | 46,979 violations after the first pass, not finished | run 08 |
-| setup and hold after routing, every mode and corner | no negative slack | not measured, detailed routing of run 08 did not finish | run 08 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 380.0 ps and clk_rec 397.7 ps at most, means 41.4 ps apart, on placement parasitics after the tree (missed) | run 07 |
-| skew in each domain | 80 ps | clk_sb 73.1 ps on placement parasitics after the tree; not measured on a routed database | run 07 |
-| hold cells | 10% of standard-cell area | 4.72% after the tree and global route, before hold repair on the routes | run 08 |
-| SLVT share | 32% of cells | 4.49% after the tree and global route | run 08 |
-| static IR drop | 3% per rail | not measured | run 08 |
+| global-route overflow | none | 0 (29.30% of the resources, with more of M2 to M4 held back) | run 09 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -45.0 ps, hold -67.9 ps, on global-route parasitics | run 09 |
+| detailed routing | no violation | 38,083 router violations after one pass (24,051 in the sign-off check, 749 DRC errors, 1,496 LVS shorts), routing stopped there | run 09 |
+| setup and hold after routing, every mode and corner | no negative slack | setup -65.0 ps at SS in func, met at TT and FF and in shift; hold -46.6 ps at SS, -75.0 at TT, -90.1 at FF in both modes; no ECO stage yet | run 09 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 470.2 ps and clk_rec 412.4 ps at most (missed), means 13.5 ps apart (met), on the routed database | run 09 |
+| skew in each domain | 80 ps | clk_sb 129.2 ps at SS (missed); clk_rec 49.5, clk_ed 62.5, clk_ring 25.2 ps | run 09 |
+| hold cells | 10% of standard-cell area | 4.71% (784.8 of 16,646.8 um2, 10,766 cells) on the routed database, before hold repair on the routes | run 09 |
+| SLVT share | 32% of cells | 4.42% on the routed database | run 09 |
+| static IR drop | 3% per rail | VDD 3.12%, VSS 5.49% (missed) | run 09 |
+| power | no limit | 117 mW at TT on the workload run | run 09 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the global-route database of run 08 | `make scan-shift`, run 08 |
-| four-state simulation | no control output unknown after reset | PASS (20,624 checks) on 83efadf | `make four-state` |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 09 |
+| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 09 |
+| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs from four start states | sign-off run, run 09 |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
@@ -56,12 +60,16 @@ added 581 cells, and the design is at 92% of the 100,000-cell ceiling.
 
 What is closed: the RTL at full size passes all twelve bench runs, reaches
 99.78% of lines and 99.24% of branches and catches 27 of 30 mutants, the
-Murphi models pass, the placed design meets the floorplan and scan targets
-and its setup is within 2% of the clk_sb period, the global route has no
-overflow, and the scan shift, four-state and timing-target scripts are each
-seen failing on a bad input. What is open: the clock tree's insertion delay,
-hold repair after routing, a clean detailed route, the GDS and the whole
-sign-off run.
+Murphi models pass, the placed design meets the floorplan and scan targets,
+the global route has no overflow, the GDS streams, and the whole sign-off
+run passes the gate-level bench, equivalence, crossings, placement, macros,
+grid, power, corners and parasitics. The scan shift, four-state and
+timing-target scripts each pass on the final database where their targets
+are met and are seen failing on a bad input. What is open: a clean detailed
+route and the ECO stage, hold and the last setup paths on the routes, the
+clock tree's insertion delay and clk_sb skew, IR drop, port buffers, and
+the `rtl` check's difference in the unpack engines' element queues (see
+Known weaknesses).
 
 ## RTL freeze
 
@@ -69,6 +77,13 @@ The RTL is frozen at 416206c. A later change to `rtl/` needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
+
+- The sign-off command's `rtl` check finds 548 registers of the final
+  netlist whose next state differs from the RTL (bits 0 to 33 of `out0` to
+  `out3` in every unpack engine) and 219 it cannot decide, while `equiv`
+  proves the final netlist equal to the synthesized one and the bench passes
+  on both. The difference arises in synthesis, and its cause is not yet
+  known (run 09).
 
 - Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
   input, an engine's `win_count[2]` (the count never passes 3) and a
