@@ -82,8 +82,10 @@ report_worst_slack -min
 
 # Route the changed nets and fill again
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Route
-# every signal net again from the global routes then.
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# every signal net again from the global routes then. ECO_PASSES stops the router after the pass of that number,
+# counted from 0, for a trial on a route that still has violations.
+set route_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 64}]
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_passes -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed routing stopped: $message"
   foreach net [$block getNets] {

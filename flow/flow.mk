@@ -8,6 +8,7 @@ export NUM_ENGINES
 export THREADS
 export ROUTE_TRIAL
 export ROUTE_PASSES
+export ECO_PASSES
 export ECO ?= 1
 export TMPDIR ?= /tmp
 

@@ -21,6 +21,7 @@ case "$name" in
   place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
   grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
   route) settings="$settings ROUTE_PASSES=${ROUTE_PASSES:-64}" ;;
+  eco) settings="$settings ECO_PASSES=${ECO_PASSES:-64}" ;;
 esac
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha

@@ -135,7 +135,10 @@ sign-off run on the placed database, and the floorplan and scan check
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
-`NUM_ENGINES` (4 to 6) sizes the engine pool.
+`NUM_ENGINES` (4 to 6) sizes the engine pool. `ROUTE_PASSES` and `ECO_PASSES` stop the detailed
+router after the pass of that number, counted from 0, in the route and ECO
+stages, so that a trial reaches the GDS however dirty (run 09 used
+`ROUTE_PASSES=0 ECO=0`).
 
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
