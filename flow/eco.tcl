@@ -37,10 +37,6 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
 }
 
-# Route globally again before the repair. The guides in the routed database can miss pins that legalising
-# moved after the last global route, and the resizer then stops on a net it cannot build (RSZ-0074, run 10).
-global_route -congestion_iterations $route_iterations -allow_congestion
-
 # Repair, rerouting only the nets that the edits touch
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
