@@ -171,8 +171,24 @@ clk_sb skew (129.2 ps at SS, limit 80) miss. The latest clk_sb sinks sit on
 the same leaf net of bank 3 as in run 08, whose route runs below the clock
 layers. The clk_sb to clk_rec match (13.5 ps) now meets its limit.
 
+ECO stage
+=========
+
+The ECO stage ran for the first time on this routed database
+(``ECO_PASSES=0``). Extraction gave the same worst slacks as the sign-off
+run (setup -65.0 ps, hold -90.1 ps), and setup repair then stopped on its
+first move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place10710/Y' and net
+   'net10710' at grid (142785, 113145): found route to 1 pins, expected 15
+
+A second try with a fresh global route before the repair stopped the same
+way, so stale guides are not the cause, and that change was reverted. The
+stage's repair on the routes is therefore open, and ``make signoff``, which
+runs it, stops there on this database.
+
 Not run
 =======
 
-The ECO stage and the detailed router's later passes, and with them hold
-repair on the routes, were not run.
+The detailed router's later passes, and with them hold repair on the
+routes, were not run.

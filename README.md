@@ -78,6 +78,11 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
+- The ECO stage stops in its setup repair on run 09's routed database
+  (RSZ-0074, a placement buffer's net with a global route to 1 of its 15
+  pins), also after a fresh global route, so `make signoff` stops there
+  until the cause is found. `ECO=0` streams the routed database instead.
+
 - The sign-off command's `rtl` check finds 548 registers of the final
   netlist whose next state differs from the RTL (bits 0 to 33 of `out0` to
   `out3` in every unpack engine) and 219 it cannot decide, while `equiv`
