@@ -4,7 +4,7 @@ export BUILD_DIR ?= build/sbuf
 export RTL_LIST ?= rtl/files.f
 export FLOW_SDC ?= constraints/sbuf_flow.sdc
 export PLACE_TIMING_DRIVEN ?= 1
-export NUM_ENGINES
+export NUM_ENGINES ?= 4
 export THREADS
 export ROUTE_TRIAL
 export ROUTE_PASSES

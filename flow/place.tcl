@@ -10,6 +10,9 @@ if {$place_timing_driven} {
 }
 global_placement {*}$place_options -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Buffer the inputs, since a port that meets logic directly takes its load from outside the block
+buffer_ports -inputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -46,6 +46,11 @@ setattr -set keep 1 t:fakeram_* t:ICG* t:sbuf_sync t:sbuf_reset_sync
 setattr -mod -set keep_hierarchy 1 *
 setattr -mod -unset keep_hierarchy $design
 
+# Keep the unpack engine's s1_kind out of FSM recoding. Recoded one-hot, it lost its unused bit and kept its
+# name and width with another meaning, so the register-by-register comparison with the RTL paired it wrongly.
+select -assert-min 1 *sbuf_unpack_engine*/w:s1_kind
+setattr -set fsm_encoding {"none"} *sbuf_unpack_engine*/w:s1_kind
+
 # Elaborate and optimize
 synth -top $design -noabc -run :fine
 opt -full
