@@ -104,7 +104,7 @@ The open checks:
      - cause
    * - rtl
      - 548 registers differ, 219 undecided
-     - bits 0 to 33 of out0 to out3 in every unpack engine, see below
+     - s1_kind recoded by synthesis under its old name, see below
    * - structure
      - 32 constant outputs
      - the low address bits and AxLEN of the AXI bursts, now listed (5af04dd), and the check passes
@@ -128,7 +128,7 @@ The open checks:
      - a leaf net of bank 3 routed on M2 and M3
    * - electrical
      - slew 780 ps at 592 pins, 32 ports unbuffered
-     - the dirty route, and no port buffers in the flow
+     - the dirty route, and no port buffers in the flow (placement buffers the inputs from ecc0948)
 
 Worst paths by mode and corner, from the run::
 
@@ -143,10 +143,17 @@ Worst paths by mode and corner, from the run::
 
 The ``rtl`` check compares the final netlist with the RTL register by
 register. It finds the element-queue registers of the unpack engines
-different in bits 0 to 33 (the element's data and the low tag bits), while
-``equiv`` proves the final netlist equal to the synthesized one, and the
-gate-level bench passes on both. The difference therefore arises in
-synthesis, and its cause is not yet known.
+different in bits 0 to 33 (the element's data and the low tag bits), and
+``s1_kind[0]``, while ``equiv`` proves the final netlist equal to the
+synthesized one. Yosys's FSM pass had recoded the engine's 2-bit
+``s1_kind`` one-hot and dropped the unused LEVEL bit, which left two
+flip-flops under the old name and width whose bit 0 now means MODE. The
+check pairs registers by name, so it started both designs from states that
+do not correspond. A module-level proof with the one-hot bits paired to
+their meaning (Yosys ``equiv_induct``) showed the engine equivalent, and no
+RTL change is needed. From ecc0948 synthesis keeps ``s1_kind`` out of FSM
+recoding, which gives 92,926 cells against 93,217. That netlist has not been
+laid out or checked yet.
 
 Own scripts
 ===========
@@ -186,6 +193,13 @@ A second try with a fresh global route before the repair stopped the same
 way, so stale guides are not the cause, and that change was reverted. The
 stage's repair on the routes is therefore open, and ``make signoff``, which
 runs it, stops there on this database.
+
+A trial outside the flow ran one more detailed-routing pass on the routed
+database, to see whether the router goes on from the wires it finds, so
+that a route could be split over several sessions. It did not: pin access
+(10 minutes) and track assignment ran again, and the pass reached 10% after
+8 minutes 45 s against 3 minutes 16 s in the stage's own first pass. It was
+stopped there.
 
 Not run
 =======

@@ -68,7 +68,7 @@ timing-target scripts each pass on the final database where their targets
 are met and are seen failing on a bad input. What is open: a clean detailed
 route and the ECO stage, hold and the last setup paths on the routes, the
 clock tree's insertion delay and clk_sb skew, IR drop, port buffers, and
-the `rtl` check's difference in the unpack engines' element queues (see
+the `rtl` check on a netlist synthesized with `s1_kind` kept binary (see
 Known weaknesses).
 
 ## RTL freeze
@@ -83,12 +83,12 @@ report, a review finding or a failing test, named in its commit message.
   pins), also after a fresh global route, so `make signoff` stops there
   until the cause is found. `ECO=0` streams the routed database instead.
 
-- The sign-off command's `rtl` check finds 548 registers of the final
-  netlist whose next state differs from the RTL (bits 0 to 33 of `out0` to
-  `out3` in every unpack engine) and 219 it cannot decide, while `equiv`
-  proves the final netlist equal to the synthesized one and the bench passes
-  on both. The difference arises in synthesis, and its cause is not yet
-  known (run 09).
+- The sign-off command's `rtl` check finds 548 registers of run 09's final
+  netlist whose next state differs from the RTL, because synthesis recoded
+  the unpack engine's `s1_kind` one-hot under its old name and width. A
+  module-level proof with the right pairing shows the engine equivalent.
+  Synthesis keeps `s1_kind` binary from ecc0948, which no layout has used
+  yet. The check's 219 undecided registers were not examined.
 
 - Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
   input, an engine's `win_count[2]` (the count never passes 3) and a
