@@ -150,8 +150,11 @@ synthesized one. Yosys's FSM pass had recoded the engine's 2-bit
 flip-flops under the old name and width whose bit 0 now means MODE. The
 check pairs registers by name, so it started both designs from states that
 do not correspond. A module-level proof with the one-hot bits paired to
-their meaning (Yosys ``equiv_induct``) showed the engine equivalent, and no
-RTL change is needed. From ecc0948 synthesis keeps ``s1_kind`` out of FSM
+their meaning (Yosys ``equiv_induct``) showed the engine equivalent, and a
+co-simulation of the RTL engine against its synthesized module from reset
+found no mismatch in 200,000 random cycles (83,022 elements), where a copy
+with the check's reading of ``s1_kind[0]`` mismatched in 197,246. No RTL
+change is needed. From ecc0948 synthesis keeps ``s1_kind`` out of FSM
 recoding, which gives 92,926 cells against 93,217. That netlist has not been
 laid out or checked yet.
 
