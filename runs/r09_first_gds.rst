@@ -193,10 +193,10 @@ first move::
    'net10710' at grid (142785, 113145): found route to 1 pins, expected 15
 
 A second try with a fresh global route before the repair stopped the same
-way, and that change was reverted. In the routed database the net's 30
-guides cover none of the five pins that lie west of x = 143.07 um, its
-driver among them, so the guides that the global-route stage saved do not
-match the net as it was routed. Whether the stage saves its guides before
+way, and that change was reverted. In the routed database five of the
+net's 16 cells, its driver among them, stand in global-routing cells that
+none of its 30 guides covers, so the guides that the global-route stage
+saved do not match the net as it was routed. Whether the stage saves its guides before
 its last incremental repair, and whether the fresh global route kept the
 old guides of nets that already had wires, was not found out. The
 stage's repair on the routes is therefore open, and ``make signoff``, which
