@@ -78,6 +78,15 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
+- Placement buffers every input from ecc0948, scan_en too, and the scan
+  stage then builds its scan-enable tree from the port, so the port buffer
+  ends up as a leaf of that tree, driving the clock gates' SE pins through a
+  chain of repair buffers. On run 10's scan-stitched placement this made
+  scan_en the worst path of clk_sb (-81.9 ps) and clk_ed (-92.3 ps, 64
+  endpoints) with ideal clocks, against -18.5 ps and met in run 07. Both
+  modes of the sign-off run hold scan_en constant, so only the flow's
+  constraints time these paths.
+
 - The ECO stage stops in its setup repair on run 09's routed database
   (RSZ-0074, a placement buffer's net with a global route to 1 of its 15
   pins), also after a fresh global route, so `make signoff` stops there
