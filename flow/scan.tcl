@@ -192,8 +192,44 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
-# Stitch each chain from scan_in to scan_out, with a lockup latch at each change of clock
+# Take the scan enable from the output of the port's input buffer
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Remove the buffers that repair strung behind it, since they chain the clock gates' enables hundreds of
+# picoseconds from the port. The tree built below serves those pins instead.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal]} {
+        $load disconnect
+        $load connect $scan_enable
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set again 1
+    break
+  }
+}
+puts "scan: $removed buffers removed behind the scan enable's port buffer"
+
+# Stitch each chain from scan_in to scan_out, with a lockup latch at each change of clock
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain position instance clock kind"
 set lockups 0
@@ -252,6 +288,9 @@ set tree_fanout 16
 set tree_count 0
 set enable_pins {}
 foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
