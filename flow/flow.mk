@@ -48,7 +48,7 @@ cts: scan
 
 grt: cts
 	@$(STAGE) grt $(BUILD_DIR)/7_1_grt.odb -- $(OPENROAD) flow/grt.tcl -- \
-	  flow/grt.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
+	  flow/grt.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
 
 route: grt
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
@@ -56,7 +56,7 @@ route: grt
 
 eco: route
 	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \
-	  flow/eco.tcl $(LATE) $(BUILD_DIR)/7_route.odb
+	  flow/eco.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 
 # ECO=0 streams the routed database without the ECO stage
 ifeq ($(ECO),0)

@@ -15,11 +15,8 @@ if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL) eq "1"} {
   set route_iterations 10
 }
 
-# Hold back more of M2 to M4 than placement does. The detailed router of run 08 found two thirds of its
-# violations on M2, and these figures moved 29% of the M2 demand up without overflow.
-foreach {layer adjustment} {M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Hold back the lower layers
+source flow/route_layers.tcl
 global_route -congestion_iterations $route_iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
