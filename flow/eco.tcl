@@ -7,10 +7,14 @@ source flow/config_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Extract the routed wires and time both corners with them
+# Extract the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_route.spef
+
+# Time both corners with the extracted wires. The repair runs without the incremental global router, since with
+# it each hold buffer routed the grid again and the resizer could not rebuild a routed net from its global route
+# (RSZ-0074 in run 09).
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/7_route.spef
 }
@@ -37,12 +41,75 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
 }
 
-# Repair, rerouting only the nets that the edits touch
+# Repair setup by sizing and threshold swaps only, so that the routed nets keep their pins. The global router
+# starts from the stage's guides to note the nets that each edit touches.
+source flow/route_layers.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 {*}$setup_repair_options
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "eco: hold repair stopped: $message"
+repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
+report_worst_slack -max
+
+# Delay a failing hold endpoint by one buffer in front of its pin
+proc delay_pin {iterm} {
+  global block hold_master hold_count
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block $hold_master "eco_hold_$hold_count"]
+  set output [odb::dbNet_create $block "eco_hold_net_$hold_count"]
+  incr hold_count
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
 }
+
+# Repair hold on the extracted wires by adding a buffer per round in front of each failing pin whose setup slack
+# covers one more. The resizer's hold repair is not used here: on global-route estimates it routes the grid
+# again for each buffer and had not finished in 30 minutes.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_margin 5.0
+set hold_setup_reserve 30.0
+set hold_rounds 12
+set hold_master [[ord::get_db] findMaster $hold_cell]
+set hold_count 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend failing [get_property $path endpoint]
+  }
+
+  # Query setup only after the paths are read, since the query frees them
+  set chosen {}
+  set held 0
+  set ports 0
+  foreach pin $failing {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      incr ports
+    } elseif {[get_property $pin slack_max] < $hold_setup_reserve} {
+      incr held
+    } else {
+      lappend chosen $iterm
+    }
+  }
+
+  # Edit only after the last query, since an edit updates the timing graph
+  foreach iterm $chosen {
+    delay_pin $iterm
+  }
+  puts "eco: hold round $round, [llength $chosen] buffers added, $held pins held back by setup, $ports ports left"
+  if {![llength $chosen]} {
+    break
+  }
+}
+puts "eco: $hold_count hold buffers"
+report_worst_slack -max
+report_worst_slack -min
 detailed_placement
 
 # Drop the old wires of every net on a new, moved or resized cell or with other pins, since the router keeps
@@ -76,9 +143,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-report_worst_slack -max
-report_worst_slack -min
+
+# Route globally the nets that the edits touched
+global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_eco.rpt
 
 # Route the changed nets and fill again
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Route
