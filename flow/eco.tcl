@@ -53,8 +53,8 @@ proc delay_pin {iterm} {
   global block hold_master hold_count
   set net [$iterm getNet]
   set inst [$iterm getInst]
-  set buffer [odb::dbInst_create $block $hold_master "eco_hold_$hold_count"]
-  set output [odb::dbNet_create $block "eco_hold_net_$hold_count"]
+  set buffer [odb::dbInst_create $block $hold_master "hold_eco_$hold_count"]
+  set output [odb::dbNet_create $block "hold_eco_net_$hold_count"]
   incr hold_count
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
