@@ -144,8 +144,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# Route globally the nets that the edits touched
-global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_eco.rpt
+# Route globally the nets that the edits touched. The routes read back from the guides leave little room, and in
+# run 10 the reroute was still in its congestion iterations after 42 minutes, so it takes a few and leaves what
+# overflow remains to the detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion_eco.rpt
 
 # Route the changed nets and fill again
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Route
