@@ -119,3 +119,14 @@ means the run did not reach the stage that gives the figure.
      - 106,779 (routed)
      - 16,646.8 (standard cells only)
      - r09_first_gds.rst
+   * - 10
+     - 416206c
+     - GDS after one detailed-routing pass, whole sign-off run without the ECO stage; the ECO stage repaired timing, and its detailed routing ran out of memory
+     - -73.0 (routed)
+     - -1,439 (routed)
+     - -77.4 (routed, FF)
+     - 0
+     - 861 (39,254 router violations after one pass)
+     - 104,981 (routed, standard cells)
+     - 16,460.0 (standard cells only)
+     - r10_eco.rst

@@ -9,16 +9,21 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r09_routed.png" width="420" alt="routed sbuf, run 09">
+<img src="runs/r10_routed.png" width="420" alt="routed sbuf, run 10">
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. Run 09 took the design to a GDS with one pass of the detailed
-router (38,083 router violations left) and no ECO stage, and the whole
-sign-off run on it reported every check in both modes at every corner. The
-gate-level bench, equivalence with the synthesized netlist, crossings, power
-and the grid pass; routing, DRC, LVS, slack, clock and signal slew, IR drop
-and the comparison with the RTL are open, and every open item stands in
-`signoff/pending`.
+is frozen. Run 10 rebuilt the layout from synthesis and took it to a GDS with
+one pass of the detailed router (39,254 router violations left), and the
+whole sign-off run on that GDS, streamed without the ECO stage, reported
+every check in both modes at every corner. The comparison with the RTL,
+the gate-level bench, equivalence with the synthesized netlist, crossings,
+power and the grid pass. Routing, DRC, LVS, slack, clock and signal slew and
+IR drop are open, and every open item stands in `signoff/pending`. On the same routed database the ECO stage repaired setup
+from -73.0 to +4.4 ps and hold from -77.4 to +3.2 ps on the extracted wires,
+with 3,487 hold buffers, but its detailed router ran out of memory a fifth
+of the way through its pass. No layout after the ECO stage has been checked
+by the sign-off command, and `make signoff`, which runs that stage, stops
+there.
 
 ## Targets and results
 
@@ -32,24 +37,24 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | function checks on f3a28ce |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
 | RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
-| synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 (missed, see below); the sign-off command counts 93,206, or 83,823 without buffers and ties | run 07, run 09 |
+| synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 in run 07 (missed, see below); the sign-off command counts 92,915, or 83,536 without buffers and ties | run 07, run 10 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
-| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 07 |
-| placed setup at SS, func | within about 5% of the period | clk_sb -18.5 ps (2.0%), other clocks met | run 07 |
-| global-route overflow | none | 0 (29.30% of the resources, with more of M2 to M4 held back) | run 09 |
-| setup and hold after global routing, SS and FF | no negative slack | setup -45.0 ps, hold -67.9 ps, on global-route parasitics | run 09 |
-| detailed routing | no violation | 38,083 router violations after one pass (24,051 in the sign-off check, 749 DRC errors, 1,496 LVS shorts), routing stopped there | run 09 |
-| setup and hold after routing, every mode and corner | no negative slack | setup -65.0 ps at SS in func, met at TT and FF and in shift; hold -46.6 ps at SS, -75.0 at TT, -90.1 at FF in both modes; no ECO stage yet | run 09 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 470.2 ps and clk_rec 412.4 ps at most (missed), means 13.5 ps apart (met), on the routed database | run 09 |
-| skew in each domain | 80 ps | clk_sb 129.2 ps at SS (missed); clk_rec 49.5, clk_ed 62.5, clk_ring 25.2 ps | run 09 |
-| hold cells | 10% of standard-cell area | 4.71% (784.8 of 16,646.8 um2, 10,766 cells) on the routed database, before hold repair on the routes | run 09 |
-| SLVT share | 32% of cells | 4.42% on the routed database | run 09 |
-| static IR drop | 3% per rail | VDD 3.12%, VSS 5.49% (missed) | run 09 |
-| power | no limit | 117 mW at TT on the workload run | run 09 |
+| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 10 |
+| placed setup at SS, func | within about 5% of the period | clk_sb -28.3 ps (3.0%, 8 endpoints), other clocks met, with ideal clocks after scan stitching | run 10 |
+| global-route overflow | none | 0 (29.21% of the resources, with more of M2 to M4 held back) | run 10 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -42.1 ps, hold -63.0 ps, on global-route parasitics | run 10 |
+| detailed routing | no violation | 39,254 router violations after one pass (24,698 in the sign-off check and 2,951 shorts, 861 DRC errors, 1,481 LVS shorts), routing stopped there | run 10 |
+| setup and hold after routing, every mode and corner | no negative slack | without the ECO stage: setup -73.0 ps at SS in func, met at TT and FF and in shift; hold -53.8 ps at SS, -67.9 at TT, -77.4 at FF in both modes. The ECO stage's repairs gave setup +4.4 ps and hold +3.2 ps at SS and FF on the extracted wires before its routing, which ran out of memory | run 10 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 439.3 ps and clk_rec 394.8 ps at most (missed), means 31.2 ps apart (met), on the routed database | run 10 |
+| skew in each domain | 80 ps | clk_sb 136.6 ps at SS (missed); clk_rec 49.7, clk_ed 54.2, clk_ring 24.4 ps | run 10 |
+| hold cells | 10% of standard-cell area | 4.01% (660.0 of 16,460.0 um2, 9,053 cells) on the routed database without the ECO stage | run 10 |
+| SLVT share | 32% of cells | 4.13% on the routed database | run 10 |
+| static IR drop | 3% per rail | VDD 3.44%, VSS 5.48% (missed) | run 10 |
+| power | no limit | 116.7 mW at TT on the workload run | run 10 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 09 |
-| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 09 |
-| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs from four start states | sign-off run, run 09 |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 10 |
+| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 10 |
+| gate-level bench | every bench run passes on the final netlist | 24 of 24 items, every bench run from four start states | sign-off run, run 10 |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
@@ -62,14 +67,14 @@ What is closed: the RTL at full size passes all twelve bench runs, reaches
 99.78% of lines and 99.24% of branches and catches 27 of 30 mutants, the
 Murphi models pass, the placed design meets the floorplan and scan targets,
 the global route has no overflow, the GDS streams, and the whole sign-off
-run passes the gate-level bench, equivalence, crossings, placement, macros,
-grid, power, corners and parasitics. The scan shift, four-state and
-timing-target scripts each pass on the final database where their targets
-are met and are seen failing on a bad input. What is open: a clean detailed
-route and the ECO stage, hold and the last setup paths on the routes, the
-clock tree's insertion delay and clk_sb skew, IR drop, port buffers, and
-the `rtl` check on a netlist synthesized with `s1_kind` kept binary (see
-Known weaknesses).
+run passes the comparison with the RTL, the gate-level bench, equivalence,
+crossings, placement, macros, grid, power, corners and parasitics. The scan
+shift, four-state and timing-target scripts each pass on the final database
+where their targets are met and are seen failing on a bad input. What is
+open: a clean detailed route, hold and the last setup paths on the routes
+(the ECO stage's detailed routing runs out of memory), the clock tree's insertion delay and clk_sb skew, IR drop, slew
+on the constant outputs' tie net, and buffers on the scan ports (see Known
+weaknesses).
 
 ## RTL freeze
 
@@ -78,26 +83,39 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- Placement buffers every input from ecc0948, scan_en too, and the scan
-  stage then builds its scan-enable tree from the port, so the port buffer
-  ends up as a leaf of that tree, driving the clock gates' SE pins through a
-  chain of repair buffers. On run 10's scan-stitched placement this made
-  scan_en the worst path of clk_sb (-81.9 ps) and clk_ed (-92.3 ps, 64
-  endpoints) with ideal clocks, against -18.5 ps and met in run 07. Both
-  modes of the sign-off run hold scan_en constant, so only the flow's
-  constraints time these paths.
+- The ECO stage repairs setup only by sizing and threshold swaps, and hold
+  with its own rounds of BUFx2 RVT buffers in front of the failing pins. It
+  times both on the extracted wires, with no wire on the new nets. The
+  resizer's post-route buffering stopped on a net it could not rebuild from
+  its global route (RSZ-0074), and its hold repair, which routes the grid
+  again for each buffer, had not finished in 30 minutes in the global-route
+  stage nor in ten on a routed database, so neither is used.
+  A failing pin whose setup slack is under 30 ps keeps its violation (one in
+  run 10), and so does a failing output port. The global reroute of the
+  touched nets stops after five congestion iterations and leaves its
+  overflow to the detailed router.
 
-- The ECO stage stops in its setup repair on run 09's routed database
-  (RSZ-0074, a placement buffer's net with a global route to 1 of its 15
-  pins), also after a fresh global route, so `make signoff` stops there
-  until the cause is found. `ECO=0` streams the routed database instead.
+- The ECO stage's detailed router, which starts from the routed database,
+  was killed by the kernel at 47.8 GB resident on run 10, a fifth of the way
+  through its one pass (the route stage's pass peaks at 43.0 GB on this
+  47-GB machine). `make signoff` therefore stops in the ECO stage, and
+  `ECO=0` streams the routed database instead. Routing the ECO changes in a
+  process of their own, without the timing data, or from the global routes
+  as the route stage does, has not been tried.
 
-- The sign-off command's `rtl` check finds 548 registers of run 09's final
-  netlist whose next state differs from the RTL, because synthesis recoded
-  the unpack engine's `s1_kind` one-hot under its old name and width. A
-  module-level proof with the right pairing shows the engine equivalent.
-  Synthesis keeps `s1_kind` binary from ecc0948, which no layout has used
-  yet. The check's 219 undecided registers were not examined.
+- The sign-off command's `rtl` check passes on run 10, but 200 of its
+  60,635 compare points (entry registers of the refill ports) rest on 20,000
+  random cycles, not on a proof.
+
+- Synthesis ties every constant to one TIELO cell (`hilomap -singleton`).
+  In run 10 that net reached 107 pins, the buffers of the constant AXI
+  outputs among them, and its 1.36 ns slew is the worst of the electrical
+  check. Separate tie cells, or a tie-fanout repair in the floorplan stage,
+  need a run from synthesis.
+
+- The scan stage connects scan_in and scan_out after placement has buffered
+  the inputs, so 20 scan ports meet a flop or the scan_out gate with no
+  buffer between.
 
 - Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
   input, an engine's `win_count[2]` (the count never passes 3) and a
@@ -151,8 +169,8 @@ A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
 `NUM_ENGINES` (4 to 6) sizes the engine pool. `ROUTE_PASSES` and `ECO_PASSES` stop the detailed
 router after the pass of that number, counted from 0, in the route and ECO
-stages, so that a trial reaches the GDS however dirty (run 09 used
-`ROUTE_PASSES=0 ECO=0`).
+stages, so that a trial reaches the GDS however dirty (run 10 used
+`ROUTE_PASSES=0 ECO=0` for its sign-off run).
 
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
