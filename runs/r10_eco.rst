@@ -150,7 +150,8 @@ remove a row under which nothing failed any more. With ``s1_kind`` kept
 binary every register, output, clock, reset and macro input of the final
 netlist matches the RTL, and 200 of the 60,635 compare points (entry
 registers of the refill ports) rest on 20,000 random cycles rather than a
-proof. The gate-level bench passed all 24 of its items, equivalence with
+proof. The gate-level bench passed all twelve runs on the final netlist and on
+the synthesized one, each from four start states, equivalence with
 the synthesized netlist covered 19,306 registers, and power was 116.7 mW at
 TT on the workload run. ``record`` wrote ``runs/signoff.csv``.
 

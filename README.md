@@ -54,7 +54,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 10 |
 | four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 10 |
-| gate-level bench | every bench run passes on the final netlist | 24 of 24 items, every bench run from four start states | sign-off run, run 10 |
+| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs on the final netlist and 12 of 12 on the synthesized one, each from four start states | sign-off run, run 10 |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
