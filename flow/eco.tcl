@@ -22,10 +22,13 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup slack %.1f ps, hold slack %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
 
-# Keep the routed database as it is when nothing fails, since extraction has dropped the router's patches here
+# Keep the routed database as it is when nothing fails, since extraction has dropped the router's patches here.
+# An empty list of nets tells the routing step to keep it too.
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  file copy -force $build_dir/7_route.odb $build_dir/8_eco.odb
-  puts "eco: no violation, 7_route.odb kept as 8_eco.odb"
+  file copy -force $build_dir/7_route.odb $build_dir/8_1_eco_grt.odb
+  set out [open $build_dir/8_1_eco_nets.txt w]
+  close $out
+  puts "eco: no violation, 7_route.odb kept"
   exit
 }
 
@@ -150,31 +153,9 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_eco.rpt
 
-# Route the changed nets and fill again
-# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Route
-# every signal net again from the global routes then. ECO_PASSES stops the router after the pass of that number,
-# counted from 0, for a trial on a route that still has violations.
-set route_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 64}]
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_passes -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed routing stopped: $message"
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL" && $wire ne ""} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: routing every signal net again"
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/eco_antenna.rpt
-set fillers {}
-foreach vt $vt_flavors {
-  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${filler}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-write_db $build_dir/8_eco.odb
+# Hand the edited database and the list of touched nets to the routing step, which runs in a process of its own:
+# with the timing data and the extracted wires loaded here, run 10's detailed router was killed at 47.8 GB.
+set out [open $build_dir/8_1_eco_nets.txt w]
+puts $out [join [lsort [dict keys $touched]] \n]
+close $out
+write_db $build_dir/8_1_eco_grt.odb

@@ -5,10 +5,12 @@ export RTL_LIST ?= rtl/files.f
 export FLOW_SDC ?= constraints/sbuf_flow.sdc
 export PLACE_TIMING_DRIVEN ?= 1
 export NUM_ENGINES ?= 4
-export THREADS
-export ROUTE_TRIAL
-export ROUTE_PASSES
-export ECO_PASSES
+# Defaults here, since make exports an unset variable as an empty one
+export THREADS ?= 4
+export ROUTE_TRIAL ?= 0
+export ROUTE_PASSES ?= 64
+export ECO_PASSES ?= 64
+export ECO_REROUTE ?= all
 export ECO ?= 1
 export TMPDIR ?= /tmp
 
@@ -19,7 +21,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt route eco finish flow-to-place picture picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt route eco eco_route finish flow-to-place picture picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -55,8 +57,13 @@ route: grt
 	  flow/route.tcl $(LATE) $(BUILD_DIR)/7_1_grt.odb
 
 eco: route
-	@$(STAGE) eco $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco.tcl -- \
+	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- $(OPENROAD) flow/eco.tcl -- \
 	  flow/eco.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb
+
+# Detailed routes for the ECO edits, in a process of its own
+eco_route: eco
+	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco_route.tcl -- \
+	  flow/eco_route.tcl $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb $(BUILD_DIR)/8_1_eco_nets.txt
 
 # ECO=0 streams the routed database without the ECO stage
 ifeq ($(ECO),0)
@@ -64,7 +71,7 @@ finish: route
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
-finish: eco
+finish: eco_route
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/8_eco.odb
 endif

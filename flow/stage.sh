@@ -21,7 +21,7 @@ case "$name" in
   place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
   grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
   route) settings="$settings ROUTE_PASSES=${ROUTE_PASSES:-64}" ;;
-  eco) settings="$settings ECO_PASSES=${ECO_PASSES:-64}" ;;
+  eco_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-all}" ;;
 esac
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha
@@ -47,4 +47,4 @@ if [ ! -f "$output" ]; then
 fi
 echo "$hash" > "$stamp"
 echo "== $name: done in $(( $(date +%s) - start )) s"
-grep -E "^(synth|floorplan|scan|place|pdn|cts|route|eco|finish):" "$log" || true
+grep -E "^(synth|floorplan|scan|place|pdn|cts|route|eco|eco_route|finish):" "$log" || true

@@ -1,0 +1,60 @@
+# sbuf ECO routing: detailed routes after the ECO stage's edits, in a process without timing data
+
+source flow/config.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+file mkdir $reports
+read_db $build_dir/8_1_eco_grt.odb
+set block [ord::get_db_block]
+
+# Keep the routed database when the ECO stage changed nothing
+set in [open $build_dir/8_1_eco_nets.txt]
+set names [string trim [read $in]]
+close $in
+set touched [expr {$names eq "" ? 0 : [llength [split $names \n]]}]
+if {$touched == 0} {
+  file copy -force $build_dir/8_1_eco_grt.odb $build_dir/8_eco.odb
+  puts "eco_route: no net touched, the routed database kept"
+  exit
+}
+
+# ECO_REROUTE=touched keeps the wires of the nets that the ECO stage left alone, and the router repairs around
+# them. On a route stopped with violations the router then repairs those as well: in run 10 that pass reached
+# 44.8 GB a fifth of the way through. ECO_REROUTE=all, the default, routes every signal net again from the
+# global routes, as the route stage does.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "" ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute ni {all touched}} {
+  error "eco_route: ECO_REROUTE must be all or touched, not $reroute"
+}
+if {$reroute eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_route: $destroyed signal nets to route again from the global routes"
+} else {
+  puts "eco_route: $touched touched nets to route again, the other wires kept"
+}
+
+# Route on the signal layers of the route stage. ECO_PASSES stops the router after the pass of that number,
+# counted from 0, for a trial on a route that still has violations.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set route_passes [expr {[info exists ::env(ECO_PASSES)] && $::env(ECO_PASSES) ne "" ? $::env(ECO_PASSES) : 64}]
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_passes -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# Fill again
+set fillers {}
+foreach vt $vt_flavors {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${filler}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $build_dir/8_eco.odb
