@@ -13,6 +13,16 @@ global_placement {*}$place_options -routability_driven -density $place_density -
 # Buffer the inputs, since a port that meets logic directly takes its load from outside the block
 buffer_ports -inputs
 
+# Give each constant input a tie cell of its own beside it. Synthesis ties every constant to one cell, whose net
+# then crosses the die: 1.36 ns of slew at 107 pins on the first-pass route of run 10.
+foreach tie_port [list TIELOx1_ASAP7_75t_$primary_vt/L TIEHIx1_ASAP7_75t_$primary_vt/H] {
+  set lib_pins [get_lib_pins */$tie_port]
+  if {![llength $lib_pins]} {
+    error "place: no library pin $tie_port"
+  }
+  repair_tie_fanout [lindex $lib_pins 0]
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -229,13 +229,50 @@ while {$again} {
 }
 puts "scan: $removed buffers removed behind the scan enable's port buffer"
 
+# Place a buffer beside a port, inside the core, since a port that meets logic directly takes its load from
+# outside the block (20 scan ports in run 10)
+proc port_buffer {bterm name} {
+  global block db primary_vt
+  set master [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Return the net that a chain starts from: the output of scan_in's port buffer, added here when the port has none
+proc scan_in_buffered {chain} {
+  global block
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set buffer [port_buffer $bterm "scan_in_buf_$chain"]
+  set output [odb::dbNet_create $block "scan_in_buf_${chain}_y"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # Stitch each chain from scan_in to scan_out, with a lockup latch at each change of clock
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain position instance clock kind"
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [scan_in_buffered $chain]
   set previous_domain ""
   set previous_clock ""
   set position 0
@@ -275,11 +312,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gated
+  set buffer [port_buffer [$block findBTerm "scan_out\[$chain\]"] "scan_out_buf_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
   puts "scan: chain $chain has [llength $members] flops, ends on [$inst getName]"
 }
 close $chain_file
-puts "scan: $total flops in $scan_chains chains, $lockups lockup latches"
+puts "scan: $total flops in $scan_chains chains, $lockups lockup latches, [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] scan_*_buf_*]] scan port buffers"
 
 # Rebuild the scan enable as a tree, since slew repair strings its thousands of loads into one long chain
 set tree_buffer BUFx8_ASAP7_75t_$primary_vt
