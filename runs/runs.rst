@@ -130,3 +130,14 @@ means the run did not reach the stage that gives the figure.
      - 104,981 (routed, standard cells)
      - 16,460.0 (standard cells only)
      - r10_eco.rst
+   * - 11
+     - 416206c
+     - run 10's routed database through the split ECO stage, GDS, sign-off run cut short when the machine was replaced
+     - -44.7 (routed, after ECO)
+     - -86.75 (routed, after ECO)
+     - -1.8 (routed, FF, after ECO)
+     - 430 (ECO global reroute)
+     - not read (39,909 router violations after one pass)
+     - \-
+     - \-
+     - r11_eco_route.rst

@@ -18,12 +18,12 @@ whole sign-off run on that GDS, streamed without the ECO stage, reported
 every check in both modes at every corner. The comparison with the RTL,
 the gate-level bench, equivalence with the synthesized netlist, crossings,
 power and the grid pass. Routing, DRC, LVS, slack, clock and signal slew and
-IR drop are open, and every open item stands in `signoff/pending`. On the same routed database the ECO stage repaired setup
-from -73.0 to +4.4 ps and hold from -77.4 to +3.2 ps on the extracted wires,
-with 3,487 hold buffers, but its detailed router ran out of memory a fifth
-of the way through its pass. No layout after the ECO stage has been checked
-by the sign-off command, and `make signoff`, which runs that stage, stops
-there.
+IR drop are open, and every open item stands in `signoff/pending`. Run 11
+took run 10's routed database through the ECO stage, whose detailed routing
+now runs in a process of its own, to a GDS: `make signoff` passed its flow
+step, and the sign-off command, which was cut short with the machine, read
+setup -44.7 ps (3 endpoints) and hold -1.8 ps (2 endpoints) after the ECO
+stage, against -73.0 and -77.4 ps without it.
 
 ## Targets and results
 
@@ -95,27 +95,46 @@ report, a review finding or a failing test, named in its commit message.
   touched nets stops after five congestion iterations and leaves its
   overflow to the detailed router.
 
-- The ECO stage's detailed router, which starts from the routed database,
-  was killed by the kernel at 47.8 GB resident on run 10, a fifth of the way
-  through its one pass (the route stage's pass peaks at 43.0 GB on this
-  47-GB machine). `make signoff` therefore stops in the ECO stage, and
-  `ECO=0` streams the routed database instead. Routing the ECO changes in a
-  process of their own, without the timing data, or from the global routes
-  as the route stage does, has not been tried.
+- The ECO stage's detailed routing runs in a process of its own
+  (`eco_route`), without the timing data or the extracted wires, and by
+  default removes every signal wire and routes all nets again from the
+  global routes (`ECO_REROUTE=all`). In run 11 that pass took 66 minutes and
+  peaked at 42.0 GB on 14 threads, and left 39,909 router violations, about
+  as many as the route stage's own first pass: the ECO stage costs a second
+  full pass of the detailed router. `ECO_REROUTE=touched` keeps the other
+  wires and routes only the touched nets; it has not been tried since run
+  10's ECO router, started on the kept wires with the timing data loaded,
+  was killed by the kernel at 47.8 GB.
+
+- The detailed router's memory grows with its progress, to about 42 GB on
+  this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
+  beside it, and a clean route needs many more passes of about an hour
+  each than any run has made.
+
+- The global router keeps only the clock trees' inner nets on the clock
+  layers (M4 to M7); leaf nets are routed like signal nets. In run 11, 61.6%
+  of the leaf clock wire lay on M2 and M3, which slows the leaves' edges
+  (clock slew in the `clocks` check) and adds to the insertion delay. No
+  command of the installed OpenROAD gives one net its own layer range
+  (`create_ndr` sets width and spacing only).
+
+- The IR-drop feed points follow the assumed bump array (pitch 50 um, VDD
+  from 25,25 um, VSS from 50,50 um, 16 um pads on M9 straps of 1.6 um at
+  10.8 um pitch, `scripts/power_sources.tcl`). On the 284.8 x 204.7 um die
+  that places 24 VSS points against 40 for VDD, and VSS drop is the worse.
 
 - The sign-off command's `rtl` check passes on run 10, but 200 of its
   60,635 compare points (entry registers of the refill ports) rest on 20,000
   random cycles, not on a proof.
 
-- Synthesis ties every constant to one TIELO cell (`hilomap -singleton`).
-  In run 10 that net reached 107 pins, the buffers of the constant AXI
-  outputs among them, and its 1.36 ns slew is the worst of the electrical
-  check. Separate tie cells, or a tie-fanout repair in the floorplan stage,
-  need a run from synthesis.
-
-- The scan stage connects scan_in and scan_out after placement has buffered
-  the inputs, so 20 scan ports meet a flop or the scan_out gate with no
-  buffer between.
+- Up to run 11, synthesis tied every constant to one TIELO cell
+  (`hilomap -singleton`), whose net reached 107 pins and gave the worst slew
+  of the electrical check (1.379 ns in run 11), and the scan stage left 20
+  scan ports meeting a flop or the scan_out gate with no buffer. Since
+  2f8eb4d placement gives each constant input a tie cell of its own
+  (`repair_tie_fanout`, 143 tie cells on run 10's placement, at most 2 pins
+  a net) and the scan stage puts a buffer beside every scan port (32 of
+  32); run 12 is the first full run with both.
 
 - Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
   input, an engine's `win_count[2]` (the count never passes 3) and a
@@ -155,7 +174,7 @@ sign-off run on the placed database, and the floorplan and scan check
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO, fill, stream); `ECO=0` streams the routed database without the ECO stage |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, fill, stream); `ECO=0` streams the routed database without the ECO stage, and `ECO_REROUTE=touched` routes only the nets that the ECO changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
