@@ -60,13 +60,17 @@ set min_clock_layer M4
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set supply_layers {M8 M9}
 
-# Power grid
+# Power grid. The M5 straps carry the current from the mesh down to the rails, and their width sets most of
+# the drop: on run 12's placement the grid analyzer (bumps every 50 um) read 1.82% on VDD and 1.70% on VSS at 0.12 um, 1.31% with
+# the mesh at 10 um, and 0.82% and 0.70% with straps of 0.216 um as well, where the global route kept no
+# overflow and lost 4% of the M3 and M5 capacity. The mesh pitch divides the 50 um bump pitch, so that every
+# 16 um pad of either rail lands on two straps of its net (48 VDD and 40 VSS feed points, against 40 and 24).
 set rail_width 0.018
-set strap_m5_width 0.12
+set strap_m5_width 0.216
 set strap_m5_spacing 0.072
 set strap_m5_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 10.0
 
 # Placement
 # CI places without timing (PLACE_TIMING_DRIVEN=0), because timing-driven placement of the full netlist takes about

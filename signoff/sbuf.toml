@@ -101,23 +101,29 @@ reason = "asynchronous reset pins, each released through sbuf_reset_sync in ever
 # (scripts/power_sources.tcl prints them from the database with the grid)
 [power]
 sources.VDD = [
-  ["M9", 20.360, 25.000], ["M9", 31.160, 25.000], ["M9", 74.360, 25.000], ["M9", 117.560, 25.000],
-  ["M9", 128.360, 25.000], ["M9", 171.560, 25.000], ["M9", 182.360, 25.000], ["M9", 225.560, 25.000],
-  ["M9", 268.760, 25.000], ["M9", 279.560, 25.000], ["M9", 20.360, 75.000], ["M9", 31.160, 75.000],
-  ["M9", 74.360, 75.000], ["M9", 117.560, 75.000], ["M9", 128.360, 75.000], ["M9", 171.560, 75.000],
-  ["M9", 182.360, 75.000], ["M9", 225.560, 75.000], ["M9", 268.760, 75.000], ["M9", 279.560, 75.000],
-  ["M9", 20.360, 125.000], ["M9", 31.160, 125.000], ["M9", 74.360, 125.000], ["M9", 117.560, 125.000],
-  ["M9", 128.360, 125.000], ["M9", 171.560, 125.000], ["M9", 182.360, 125.000], ["M9", 225.560, 125.000],
-  ["M9", 268.760, 125.000], ["M9", 279.560, 125.000], ["M9", 20.360, 175.000], ["M9", 31.160, 175.000],
-  ["M9", 74.360, 175.000], ["M9", 117.560, 175.000], ["M9", 128.360, 175.000], ["M9", 171.560, 175.000],
-  ["M9", 182.360, 175.000], ["M9", 225.560, 175.000], ["M9", 268.760, 175.000], ["M9", 279.560, 175.000]
+  ["M9", 19.160, 25.000], ["M9", 29.160, 25.000], ["M9", 69.160, 25.000], ["M9", 79.160, 25.000],
+  ["M9", 119.160, 25.000], ["M9", 129.160, 25.000], ["M9", 169.160, 25.000], ["M9", 179.160, 25.000],
+  ["M9", 219.160, 25.000], ["M9", 229.160, 25.000], ["M9", 269.160, 25.000], ["M9", 279.160, 25.000],
+  ["M9", 19.160, 75.000], ["M9", 29.160, 75.000], ["M9", 69.160, 75.000], ["M9", 79.160, 75.000],
+  ["M9", 119.160, 75.000], ["M9", 129.160, 75.000], ["M9", 169.160, 75.000], ["M9", 179.160, 75.000],
+  ["M9", 219.160, 75.000], ["M9", 229.160, 75.000], ["M9", 269.160, 75.000], ["M9", 279.160, 75.000],
+  ["M9", 19.160, 125.000], ["M9", 29.160, 125.000], ["M9", 69.160, 125.000], ["M9", 79.160, 125.000],
+  ["M9", 119.160, 125.000], ["M9", 129.160, 125.000], ["M9", 169.160, 125.000], ["M9", 179.160, 125.000],
+  ["M9", 219.160, 125.000], ["M9", 229.160, 125.000], ["M9", 269.160, 125.000], ["M9", 279.160, 125.000],
+  ["M9", 19.160, 175.000], ["M9", 29.160, 175.000], ["M9", 69.160, 175.000], ["M9", 79.160, 175.000],
+  ["M9", 119.160, 175.000], ["M9", 129.160, 175.000], ["M9", 169.160, 175.000], ["M9", 179.160, 175.000],
+  ["M9", 219.160, 175.000], ["M9", 229.160, 175.000], ["M9", 269.160, 175.000], ["M9", 279.160, 175.000]
 ]
 sources.VSS = [
-  ["M9", 47.360, 50.000], ["M9", 101.360, 50.000], ["M9", 144.560, 50.000], ["M9", 155.360, 50.000],
-  ["M9", 198.560, 50.000], ["M9", 252.560, 50.000], ["M9", 47.360, 100.000], ["M9", 101.360, 100.000],
-  ["M9", 144.560, 100.000], ["M9", 155.360, 100.000], ["M9", 198.560, 100.000], ["M9", 252.560, 100.000],
-  ["M9", 47.360, 150.000], ["M9", 101.360, 150.000], ["M9", 144.560, 150.000], ["M9", 155.360, 150.000],
-  ["M9", 198.560, 150.000], ["M9", 252.560, 150.000], ["M9", 47.360, 200.000], ["M9", 101.360, 200.000],
-  ["M9", 144.560, 200.000], ["M9", 155.360, 200.000], ["M9", 198.560, 200.000], ["M9", 252.560, 200.000]
+  ["M9", 44.160, 50.000], ["M9", 54.160, 50.000], ["M9", 94.160, 50.000], ["M9", 104.160, 50.000],
+  ["M9", 144.160, 50.000], ["M9", 154.160, 50.000], ["M9", 194.160, 50.000], ["M9", 204.160, 50.000],
+  ["M9", 244.160, 50.000], ["M9", 254.160, 50.000], ["M9", 44.160, 100.000], ["M9", 54.160, 100.000],
+  ["M9", 94.160, 100.000], ["M9", 104.160, 100.000], ["M9", 144.160, 100.000], ["M9", 154.160, 100.000],
+  ["M9", 194.160, 100.000], ["M9", 204.160, 100.000], ["M9", 244.160, 100.000], ["M9", 254.160, 100.000],
+  ["M9", 44.160, 150.000], ["M9", 54.160, 150.000], ["M9", 94.160, 150.000], ["M9", 104.160, 150.000],
+  ["M9", 144.160, 150.000], ["M9", 154.160, 150.000], ["M9", 194.160, 150.000], ["M9", 204.160, 150.000],
+  ["M9", 244.160, 150.000], ["M9", 254.160, 150.000], ["M9", 44.160, 200.000], ["M9", 54.160, 200.000],
+  ["M9", 94.160, 200.000], ["M9", 104.160, 200.000], ["M9", 144.160, 200.000], ["M9", 154.160, 200.000],
+  ["M9", 194.160, 200.000], ["M9", 204.160, 200.000], ["M9", 244.160, 200.000], ["M9", 254.160, 200.000]
 ]
 

@@ -189,7 +189,9 @@ pin the thread count, since runs repeat exactly only at a fixed count.
 `NUM_ENGINES` (4 to 6) sizes the engine pool. `ROUTE_PASSES` and `ECO_PASSES` stop the detailed
 router after the pass of that number, counted from 0, in the route and ECO
 stages, so that a trial reaches the GDS however dirty (run 10 used
-`ROUTE_PASSES=0 ECO=0` for its sign-off run).
+`ROUTE_PASSES=0 ECO=0` for its sign-off run, runs 11 and 12
+`ROUTE_PASSES=0 ECO_PASSES=0` on 14 threads). The detailed router peaks at
+about 42 GB, so run nothing else heavy beside it.
 
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
