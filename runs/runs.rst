@@ -141,3 +141,14 @@ means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - r11_eco_route.rst
+   * - 12
+     - 416206c
+     - rebuild from synthesis through the split ECO stage to the GDS, whole sign-off run
+     - -60.1 (routed, after ECO)
+     - -148.2 (routed, after ECO)
+     - -2.4 (routed, FF, after ECO)
+     - 0
+     - 18 of 21 DRC items fail (39,753 router violations after the ECO stage's pass)
+     - 109,187 (routed, standard cells)
+     - 16,778.9 (standard cells only)
+     - r12_clean_rebuild.rst

@@ -9,21 +9,22 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r10_routed.png" width="420" alt="routed sbuf, run 10">
+<img src="runs/r12_routed.png" width="420" alt="routed sbuf, run 12">
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. Run 10 rebuilt the layout from synthesis and took it to a GDS with
-one pass of the detailed router (39,254 router violations left), and the
-whole sign-off run on that GDS, streamed without the ECO stage, reported
-every check in both modes at every corner. The comparison with the RTL,
-the gate-level bench, equivalence with the synthesized netlist, crossings,
-power and the grid pass. Routing, DRC, LVS, slack, clock and signal slew and
-IR drop are open, and every open item stands in `signoff/pending`. Run 11
-took run 10's routed database through the ECO stage, whose detailed routing
-now runs in a process of its own, to a GDS: `make signoff` passed its flow
-step, and the sign-off command, which was cut short with the machine, read
-setup -44.7 ps (3 endpoints) and hold -1.8 ps (2 endpoints) after the ECO
-stage, against -73.0 and -77.4 ps without it.
+is frozen. Run 12 rebuilt every result from a clean clone with the script
+behind `make signoff`, through the clock tree, one pass of the detailed
+router, the ECO stage's repairs and its detailed routing in a process of
+its own, to a GDS in 4 h 45 min on 14 threads, and ran the whole sign-off
+command and the project's own scripts on it. After the ECO stage setup
+misses by 60.1 ps at SS in func (9 endpoints) and hold by 2.4 ps at FF
+(1 endpoint); without it, in run 10, they missed by 73.0 and 77.4 ps. The
+comparison with the RTL, the gate-level bench, equivalence, crossings,
+power and the grid pass. Routing, DRC and LVS (first-pass debris), the
+last slack paths, signal slew, the clock tree's insertion delay and clk_sb
+skew, and IR drop are open, and every open item stands in
+`signoff/pending`. The power grid has changed since run 12 (see Known
+weaknesses) and has not been judged by the sign-off command.
 
 ## Targets and results
 
@@ -39,22 +40,22 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
 | synthesized cells | about 50,000 planned, 100,000 ceiling | 92,272 with NUM_ENGINES = 4 in run 07 (missed, see below); the sign-off command counts 92,915, or 83,536 without buffers and ties | run 07, run 10 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
-| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches | run 10 |
-| placed setup at SS, func | within about 5% of the period | clk_sb -28.3 ps (3.0%, 8 endpoints), other clocks met, with ideal clocks after scan stitching | run 10 |
-| global-route overflow | none | 0 (29.21% of the resources, with more of M2 to M4 held back) | run 10 |
-| setup and hold after global routing, SS and FF | no negative slack | setup -42.1 ps, hold -63.0 ps, on global-route parasitics | run 10 |
-| detailed routing | no violation | 39,254 router violations after one pass (24,698 in the sign-off check and 2,951 shorts, 861 DRC errors, 1,481 LVS shorts), routing stopped there | run 10 |
-| setup and hold after routing, every mode and corner | no negative slack | without the ECO stage: setup -73.0 ps at SS in func, met at TT and FF and in shift; hold -53.8 ps at SS, -67.9 at TT, -77.4 at FF in both modes. The ECO stage's repairs gave setup +4.4 ps and hold +3.2 ps at SS and FF on the extracted wires before its routing, which ran out of memory | run 10 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 439.3 ps and clk_rec 394.8 ps at most (missed), means 31.2 ps apart (met), on the routed database | run 10 |
-| skew in each domain | 80 ps | clk_sb 136.6 ps at SS (missed); clk_rec 49.7, clk_ed 54.2, clk_ring 24.4 ps | run 10 |
-| hold cells | 10% of standard-cell area | 4.01% (660.0 of 16,460.0 um2, 9,053 cells) on the routed database without the ECO stage | run 10 |
-| SLVT share | 32% of cells | 4.13% on the routed database | run 10 |
+| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers | run 12 |
+| placed setup at SS, func | within about 5% of the period | clk_sb -27.8 ps (3.0%, 8 endpoints), other clocks met, with ideal clocks after scan stitching | run 12 |
+| global-route overflow | none | 0 (29.37% of the resources, with more of M2 to M4 held back) | run 12 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -54.15 ps (the flow's bound on scan_out[14]), hold -64.32 ps, on global-route parasitics | run 12 |
+| detailed routing | no violation | 38,807 router violations after the route stage's pass and 39,753 after the ECO stage's; 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164), routing stopped there | run 12 |
+| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 422.4 ps and clk_rec 404.0 ps at most (missed), clk_ed 306.7 ps; means 39.3 ps apart (met) | run 12 |
+| skew in each domain | 80 ps | clk_sb 125.1 ps at SS (missed); clk_rec 51.0, clk_ed 55.4, clk_ring 25.8 ps | run 12 |
+| hold cells | 10% of standard-cell area | 5.66% (948.9 of 16,778.9 um2, 13,017 cells) on the routed database after the ECO stage | run 12 |
+| SLVT share | 32% of cells | 4.25% on the routed database | run 12 |
 | static IR drop | 3% per rail | VDD 3.44%, VSS 5.48% (missed) | run 10 |
 | power | no limit | 116.7 mW at TT on the workload run | run 10 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 10 |
-| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 10 |
-| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs on the final netlist and 12 of 12 on the synthesized one, each from four start states | sign-off run, run 10 |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 12 |
+| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 12 |
+| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs on the final netlist and 12 of 12 on the synthesized one, each from four start states | sign-off run, run 12 |
 
 The cell count misses the plan's 50,000 at the smallest legal engine count, so
 `NUM_ENGINES` stays at 4. In run 04 the four engines took 22,600 cells, the
@@ -71,10 +72,9 @@ run passes the comparison with the RTL, the gate-level bench, equivalence,
 crossings, placement, macros, grid, power, corners and parasitics. The scan
 shift, four-state and timing-target scripts each pass on the final database
 where their targets are met and are seen failing on a bad input. What is
-open: a clean detailed route, hold and the last setup paths on the routes
-(the ECO stage's detailed routing runs out of memory), the clock tree's insertion delay and clk_sb skew, IR drop, slew
-on the constant outputs' tie net, and buffers on the scan ports (see Known
-weaknesses).
+open: a clean detailed route, the last setup and hold paths after the ECO
+stage, slew at the ECO stage's hold buffers, the clock tree's insertion
+delay and clk_sb skew, and IR drop (see Known weaknesses).
 
 ## RTL freeze
 
@@ -106,6 +106,16 @@ report, a review finding or a failing test, named in its commit message.
   10's ECO router, started on the kept wires with the timing data loaded,
   was killed by the kernel at 47.8 GB.
 
+- After the ECO stage the electrical check's worst slew, 1.101 ns at SS, is
+  at the inputs of two of its hold buffers (hold_eco_658, hold_eco_650 in
+  run 12); 552 pins are over 320 ps at SS. The cause has not been traced.
+  The ECO stage repairs neither slew nor capacitance.
+
+- The project's hold report (`scripts/hold_report.tcl`) and the sign-off
+  command disagree in shift mode at FF on run 12: the script reads -7.1 ps
+  at 21 endpoints where the command reads -2.4 ps at one. Their difference
+  has not been traced, so the script's shift-mode figures are not relied on.
+
 - The detailed router's memory grows with its progress, to about 42 GB on
   this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
   beside it, and a clean route needs many more passes of about an hour
@@ -118,14 +128,16 @@ report, a review finding or a failing test, named in its commit message.
   command of the installed OpenROAD gives one net its own layer range
   (`create_ndr` sets width and spacing only).
 
-- The IR-drop feed points follow the assumed bump array (pitch 50 um, VDD
-  from 25,25 um, VSS from 50,50 um, 16 um pads on M9 straps of 1.6 um at
-  10.8 um pitch, `scripts/power_sources.tcl`). On the 284.8 x 204.7 um die
-  that places 24 VSS points against 40 for VDD, and VSS drop is the worse.
-
-- The sign-off command's `rtl` check passes on run 10, but 200 of its
-  60,635 compare points (entry registers of the refill ports) rest on 20,000
-  random cycles, not on a proof.
+- Static IR drop missed 3% on both rails in run 10 (VDD 3.44%, VSS 5.48%),
+  with feed points at the assumed bump array (pitch 50 um, VDD from 25,25 um,
+  VSS from 50,50 um, one point on each M9 strap under a 16 um pad,
+  `scripts/power_sources.tcl`): the 10.8 um mesh put 40 VDD but only 24 VSS
+  points under the pads. After run 12 the grid has M5 straps of 0.216 um
+  (was 0.12) and a mesh at 10 um, which gives 48 VDD and 40 VSS points; on
+  run 12's placement OpenROAD's grid analyzer, with bumps every 50 um, read
+  0.82% and 0.70% against 1.82% and 1.70% for the old grid, and the global
+  route on that placement kept no overflow. The sign-off command has not yet
+  judged the new grid.
 
 - Up to run 11, synthesis tied every constant to one TIELO cell
   (`hilomap -singleton`), whose net reached 107 pins and gave the worst slew
@@ -134,7 +146,8 @@ report, a review finding or a failing test, named in its commit message.
   2f8eb4d placement gives each constant input a tie cell of its own
   (`repair_tie_fanout`, 143 tie cells on run 10's placement, at most 2 pins
   a net) and the scan stage puts a buffer beside every scan port (32 of
-  32); run 12 is the first full run with both.
+  32). In run 12, the first full run with both, neither shows in the
+  electrical check.
 
 - Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
   input, an engine's `win_count[2]` (the count never passes 3) and a
