@@ -3,9 +3,15 @@ Integration notes
 =================
 
 ``sbuf`` is delivered as one hardened block for each of the decoder's two
-pipes. Both copies are the same layout, with 1,226 pins on its four edges
-and power taken from bumps above it on M9. These notes give what you need to place and connect it in the
-chip. The function at the ports is given in *Ports and registers*.
+pipes. Both copies are the same layout, a flat block in ASAP7 with 1,226
+signal pins on its four edges and its supply taken from bumps above it on
+M9. The function at the ports is given in *Ports and registers*, and these
+notes give what you need beyond the views to place, clock, reset, test and
+power the block in the chip.
+
+The block is not signed off yet. Every figure below that depends on the
+layout names the run that measured it, which is run 12 unless another run is
+named.
 
 Clocks
 ======
@@ -14,8 +20,9 @@ Clocks
 clock      period     what the chip must provide
 =========  =========  ==============================================================
 clk_sb     0.9375 ns  the chip PLL's clock, shared with the fabric's AXI port
-clk_rec    1.875 ns   the clock of the reconstruction engines, made by dividing clk_sb
-                      by 2 at the chip top, with its rising edges aligned to clk_sb
+clk_rec    1.875 ns   the reconstruction engines' clock, made by dividing clk_sb by 2
+                      at the chip top, with its rising edges aligned to clk_sb at
+                      the block's pins
 clk_ed     1.25 ns    the entropy cluster's clock, any phase
 clk_ring   10 ns      the always-on reference that runs the register ring
 =========  =========  ==============================================================
@@ -23,26 +30,193 @@ clk_ring   10 ns      the always-on reference that runs the register ring
 The refill ports run on clk_rec itself, the same divided clock that the
 reconstruction engines use, so every path between the block and those
 engines, and between clk_sb and clk_rec inside the block, is timed as a
-synchronous path. The block's insertion delays of clk_sb and clk_rec are
-built to match within 40 ps at SS, each at most 350 ps, and the neighbours
-are built to the same figures. The measured insertion delay of each clock is
-in ``runs/``. clk_ed and clk_ring are asynchronous to the rest and may have
-any phase.
+synchronous path. clk_ed and clk_ring are asynchronous to the rest and may
+have any phase.
 
-In scan shift all four clock pins are driven at 10 ns from one tester source.
+The port budgets are counted from the mean arrival of each clock at the
+block's registers. Balance the chip's registers that exchange data with the
+block against that mean, by treating each clock pin of the block as a sink
+that is late by the block's mean insertion delay. The table gives it at each
+corner, with the latest register at SS.
+
+=========  ===============  ===============  ===============  ===================
+clock      mean at SS (ps)  mean at TT (ps)  mean at FF (ps)  latest at SS (ps)
+=========  ===============  ===============  ===============  ===================
+clk_sb     335.2            272.7            241.1            422.4
+clk_rec    374.5            304.4            267.7            404.0
+clk_ed     276.8            224.6            198.0            306.7
+clk_ring   202.8            164.5            145.1            211.3
+=========  ===============  ===============  ===============  ===================
+
+These figures come from ``scripts/clock_tree.tcl`` on the routed database of
+run 12 with the sign-off run's extracted wires. The SRAM clock pins are left
+out of the means, and at SS they arrive between 269.4 and 326.7 ps.
+
+The specification asks for at most 350 ps at SS on clk_sb, clk_rec and
+clk_ed, and for the mean insertion delays of clk_sb and clk_rec to lie within
+40 ps of each other. The reconstruction engines' blocks are built to the same
+figures, so when you deliver clk_sb and clk_rec with aligned edges to this
+block and to its neighbours, every block sees the two clocks in the same
+relation. In run 12 clk_rec trails clk_sb by 39.3 ps at SS (31.7 ps at TT and
+26.6 ps at FF), within the 40 ps. The latest clk_sb and clk_rec
+registers, at 422.4 and 404.0 ps, miss the 350 ps limit, and this is an open
+item of the block.
+
+In scan shift all four clock pins are driven at 10 ns from one tester
+source. The shift constraints give them one waveform, so deliver them with
+their edges aligned at the block's pins.
+
+Port timing
+===========
+
+Each interface is timed with the share of its clock period below taken
+outside the block. The SDC counts it from the clock pin of the register
+nearest the mean arrival of the port's clock (``-reference_pin``). Every
+input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
+drive 10 fF. The minimum outside delay is 0 on every port. An input must
+therefore not change before the block's mean clock arrival, and an output
+changes only after it, so a chip register that launches an input early, or
+captures an output late, against that arrival uses up hold margin.
+
+===============  ========  =====  =====================  ====================================
+interface        clock     edge   outside delay          least slack inside, run 12
+===============  ========  =====  =====================  ====================================
+ingress lanes    clk_ed    west   500 ps of 1,250 ps     setup 484.3 ps, hold -2.4 ps
+AXI4 master      clk_sb    north  470 ps of 937.5 ps     setup 10.2 ps, hold 3.1 ps
+refill ports     clk_rec   east   840 ps of 1,875 ps     setup 770.2 ps, hold 5.1 ps
+register ring    clk_ring  south  5 ns of 10 ns          setup 4,457.0 ps, hold 23.5 ps
+===============  ========  =====  =====================  ====================================
+
+The slack is the sign-off command's, setup at SS and hold at FF in ``func``.
+The one miss is ingress2_data[31] into its edge register, which stands
+among the open items of the block.
+
+Every output comes from a flip-flop, apart from axi_awlen, axi_arlen and
+the eight low address bits of each AXI channel, which are constant, and
+scan_out. Most inputs go straight into an edge register. Six kinds do not,
+and each takes the same outside delay as the rest of its interface:
+
+* refillN_rsp_ready drives the load enable of the port's response registers.
+* axi_awready, axi_wready and axi_arready load their channel's output
+  registers, and axi_wready also reaches the DRAM writer's read credit. It
+  has the least setup slack of any port (10.2 ps above).
+* axi_bvalid and axi_rvalid capture into the response buffers, axi_rvalid
+  through a clock gate.
+
+In scan shift every data port, scan_in and scan_out included, takes 4 ns of
+10 ns outside, counted from the mean arrival of its own clock (clk_sb for
+the scan ports). scan_en, test_mode and the reset pins are held constant in
+that mode and have no budget.
+
+Timing exceptions
+=================
+
+The delivered constraints are ``sbuf_func.sdc`` and ``sbuf_shift.sdc``.
+Each exception has its reason written above it in the file, and the table
+repeats them. In ``func`` every bound below is 937.5 ps, one clk_sb period,
+and the bounds between clocks leave out the clock latency
+(``-ignore_clock_latency``). ``shift`` has no path exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - exception in ``func``
+     - reason
+   * - ``set_max_delay`` and ``set_false_path -hold`` from rst_sb_n,
+       rst_rec_n, rst_ed_n and rst_ring_n
+     - The pins are asynchronous and reach only the clear pins of the reset
+       synchronizers while test_mode is low.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from clk_ed to clk_sb
+     - The Gray write pointer and the FIFO words cross here. A bound below
+       the faster period keeps the pointer bits within one sampling edge of
+       each other, and a word is read only after its pointer has passed the
+       two-flop synchronizer.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from clk_sb to clk_ed
+     - The Gray read pointer and core_ready cross here, and both end in
+       two-flop synchronizers.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from clk_ring to
+       clk_sb
+     - The ring node's request and its held address and data cross here.
+       The request ends in a two-flop synchronizer, and the address and data
+       stay stable until the acknowledge returns.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from clk_sb to
+       clk_ring
+     - The acknowledge and its held read data cross here. The acknowledge
+       ends in a two-flop synchronizer, and the read data stays stable until
+       the request falls.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from clk_rec to clk_ed
+       and from clk_ed to clk_ring
+     - Only the scan chains cross here, through lockup latches. With scan_en
+       held low each flip-flop takes D, so the paths into SI carry no data in
+       this mode, and ``shift`` times them for setup and hold with the four
+       clocks from one source. They are bounded like the functional
+       crossings.
+
+clk_sb and clk_rec have no exception between them. The setup uncertainty
+across that crossing is 50 ps in both directions, the larger of the two
+clocks' figures, because either tree may drift.
+
+The modes also hold some pins by case analysis:
+
+==========  ===============================  ==============================================================
+mode        pins and values                  reason
+==========  ===============================  ==============================================================
+func        scan_en 0, test_mode 0           holds scan and test logic in its functional state
+func        scan_in 0                        the chip drives scan_in only while it tests the block, and each
+                                             scan_out is gated by scan_en, so neither needs a budget
+shift       scan_en 1, test_mode 1           holds the block in shift
+shift       the four reset pins at 1         keeps every reset inactive, because the reset synchronizers are
+                                             bypassed in test mode
+==========  ===============================  ==============================================================
+
+The flow's own constraints (``constraints/sbuf_flow.sdc``) leave scan_en and
+test_mode free so that repair sees both modes. They serve placement and
+repair only and are not delivered.
 
 Resets
 ======
 
-The four reset pins, rst_sb_n, rst_rec_n, rst_ed_n and rst_ring_n, are active
-low. You may assert each at any time, without a clock, and release it at any
-time, because each is synchronized inside the block in its own domain. Hold
-each asserted for at least three cycles of its clock after the clock runs.
-In test_mode the synchronizers are bypassed and the pins drive the resets
+The four reset pins are active low. Assert any of them at any time, without
+regard to a clock. Each is released inside the block through a two-flop
+synchronizer, and the flip-flops behind it have synchronous resets, so the
+clocks named below must run while the pin is low.
+
+===========  =====================================  ================  ============================
+pin          synchronized in                        clocks that must  shortest assertion in the
+                                                    run               testbench
+===========  =====================================  ================  ============================
+rst_sb_n     clk_sb, and joined with rst_ed_n in    clk_sb, clk_rec,  24 clk_sb cycles
+             clk_ed and clk_sb for the FIFOs        clk_ed
+rst_rec_n    clk_sb, then through one clk_sb and    clk_sb, clk_rec   10 clk_rec cycles
+             one clk_rec flip-flop to the ports
+rst_ed_n     clk_ed and clk_sb, joined with         clk_ed, clk_sb    8 clk_ed cycles
+             rst_sb_n
+rst_ring_n   clk_ring                               clk_ring          5 clk_ring cycles
+===========  =====================================  ================  ============================
+
+Hold each pin low for at least the testbench's length above. At power-up,
+hold all four low until the clocks run, and release them in any order. After
+rst_sb_n rises, the row index is cleared by a sweep of 256 clk_sb cycles,
+and the ingress lanes and refill ports accept nothing until it ends. In
+test_mode the synchronizers are bypassed and the pins drive the resets
 directly.
 
-Each pin can be asserted alone, and *Ports and registers*, section Resets,
-gives what the block does then. The chip must also follow these rules.
+Each pin can also be asserted alone. The ports then show the following, and
+*Ports and registers*, section Resets, gives the full behaviour.
+
+============  ============================================================  ===================================================
+reset alone   at the ports while it is low                                  after release
+============  ============================================================  ===================================================
+rst_sb_n      every ready and valid output is low, AXI included, and        ready rises after the 256-cycle sweep, every row
+              ring_out keeps forwarding                                     is FREE and the registers hold their reset values
+rst_rec_n     refill req_ready and rsp_valid are low on all four ports      req_ready rises within 8 clk_rec cycles
+rst_ed_n      ingress ready is low on all four lanes, and open rows are     ready rises within a few clk_ed cycles, and each
+              closed as truncated                                           lane's next element must be a ROW_START
+rst_ring_n    ring_out is idle (0x00) and a frame in flight is lost         a frame may start in the first clk_ring cycle
+============  ============================================================  ===================================================
+
+The chip must also follow these rules.
 
 * The fabric's AXI port must be reset together with rst_sb_n, because the
   block forgets every burst in flight.
@@ -61,30 +235,6 @@ gives what the block does then. The chip must also follow these rules.
   CTRL.ENABLE = 1.
 * After rst_rec_n, the rows that the reconstruction engines had asked for
   may be consumed, and a new request for one of them can get ROW_ABSENT.
-
-Port timing
-===========
-
-Each interface is timed with the share of its clock period below taken
-outside the block, counted from the mean clock arrival at the block's port
-registers. Every output comes from a flip-flop, and every input is
-registered at the edge except refillN_rsp_ready. That input drives the load
-enable of the port's response registers directly, so its path inside the
-block is longer than that of the other refill inputs, and it is held to the
-same outside delay. This departure from a registered edge is open.
-
-===============  ========  =====  ==========================================
-interface        clock     edge   outside delay
-===============  ========  =====  ==========================================
-ingress lanes    clk_ed    west   500 ps of 1,250 ps
-AXI4 master      clk_sb    north  470 ps of 937.5 ps
-refill ports     clk_rec   east   840 ps of 1,875 ps
-register ring    clk_ring  south  5 ns of 10 ns
-every port       all       all    4 ns of 10 ns in scan shift
-===============  ========  =====  ==========================================
-
-The port timing assumes a BUFx4_ASAP7_75t_R driving each input and a 10 fF
-load on each output.
 
 AXI tie-offs
 ============
@@ -125,31 +275,53 @@ clk_ring cycles, one in the input register and one in the output register.
 Pins
 ====
 
-========================================  =====  =====  ==========================
-interface                                 edge   layer  pins
-========================================  =====  =====  ==========================
-AXI4 master                               north  M5     624
-ingress lanes                             west   M4     168
-refill ports                              east   M4     376
-clocks, resets, ring, scan_en, test_mode  south  M5     58, in a 10 um gap at the
-and scan chains                                         centre of the edge
-========================================  =====  =====  ==========================
+Each interface has its pins on one edge and one layer, in one group whose
+pins stand two tracks (0.096 um) apart or a little more. The die of run 12
+is 284.796 x 204.660 um, and the groups stand as follows, measured from its
+lower left corner.
 
-Signals use M1 to M7 only. M8 and M9 carry power. The LEF gives the exact
-pin positions.
+==========================================  =====  =====  =====  ==================================
+interface                                   edge   layer  pins   place in run 12
+==========================================  =====  =====  =====  ==================================
+AXI4 master                                 north  M5     624    x = 110.03 to 169.84 um
+ingress lanes                               west   M4     168    y = 90.54 to 106.57 um
+refill ports                                east   M4     376    y = 81.13 to 117.13 um
+clocks, resets, ring, scan_en, test_mode    south  M5     58     x = 138.44 to 144.30 um, in the
+and scan chains                                                  gap from 137.40 to 147.40 um
+==========================================  =====  =====  =====  ==================================
+
+The pin placer sets the order within a group and may move a group along its
+edge from one layout to the next, so take the positions from the LEF of the
+layout that you integrate. Signals use M1 to M7 only, and M8 and M9 carry
+power.
 
 Power and static IR drop
 ========================
 
-The block's grid ends in an M8 and M9 mesh, and its static IR drop was
-judged with supply fed at an assumed flip-chip bump array. Each supply has a
-bump every 50 um in x and y, with the VDD bumps at (25 + 50i, 25 + 50j) um
-and the VSS bumps at (50 + 50i, 50 + 50j) um from the block's lower left
-corner, so the two arrays are offset by half a pitch. Each bump feeds every
-M9 strap of its net that lies under its 16 um pad. The SRAM macros are
-assumed to draw 4 mW each (256 x 128) and 2 mW (256 x 64) at full load,
-which are estimates. The block's limit is 3% of the supply on each rail,
-measured from the bumps.
+The supply pins VDD and VSS are M9 straps that run the height of the block.
+In run 12 each net has 26 straps of 1.6 um, 10.8 um apart. The grid has
+since moved to a 10 um mesh, which no routed run has yet.
+
+The static IR drop is judged with supply fed at an assumed flip-chip bump
+array. Each supply has a bump every 50 um in x and y, with the VDD bumps at
+(25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from
+the block's lower left corner, so the two arrays are offset by half a pitch.
+Each bump feeds every M9 strap of its net that lies under its 16 um pad. The
+SRAM macros are assumed to draw 4 mW each (256 x 128) and 2 mW (256 x 64) at
+full load, which are estimates. The block's limit is 3% of the supply on each
+rail, measured from the bumps, at TT with the power of the workload run.
+
+==============================================  ========  ========  ============================
+grid and analysis                               VDD       VSS       run
+==============================================  ========  ========  ============================
+10.8 um mesh, M5 straps of 0.12 um, sign-off    3.44%     5.48%     run 10
+10 um mesh, M5 straps of 0.216 um, OpenROAD's   0.82%     0.70%     run 12's placement
+grid analyzer
+==============================================  ========  ========  ============================
+
+The sign-off command has not yet judged the new grid, and its IR check on
+run 12 had not reported when the run's results were recorded. The block drew 116.7 mW at TT on the workload run
+(run 10).
 
 Drops add through the levels of a hierarchy, so the chip must hold its own
 drop from package to bumps within its share, apart from the block's 3%. If
@@ -160,35 +332,57 @@ block's M9 straps must be added to it.
 Scan
 ====
 
-The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted
-with scan_en = 1 and test_mode = 1. Chains cross clock domains only through
-lockup latches, and all four clocks shift from one tester source. The chain
-lengths and order come from the layout and are written by the flow. In the
-RTL scan_out is tied low. In the layout each scan_out is driven by an AND2 of
-its chain's last flip-flop and scan_en, so it is 0 in the functional mode as
-in the RTL. The netlist is the reference for test.
+The block has full scan in 16 chains, from scan_in[N] to scan_out[N],
+balanced to within one flip-flop. The layout orders each chain by clock
+domain, and where a chain passes from one domain to the next it goes through
+a lockup latch (DLLx1), clocked by the flip-flop before it and open while
+that clock is low.
+
+=========  =========  =================================================================  ==========
+chains     flops      domains in chain order                                             inverting
+=========  =========  =================================================================  ==========
+0 to 12    1,206      clk_sb                                                             no
+13         1,206      302 clk_sb, lockup latch, 401 clk_rec, lockup latch, 503 clk_ed    no
+14         1,205      clk_ed                                                             yes
+15         1,205      1,104 clk_ed, lockup latch, 101 clk_ring                           yes
+=========  =========  =================================================================  ==========
+
+The chains hold 19,294 flip-flops and 3 lockup latches (run 12). The ten
+flip-flops of the five reset synchronizers have an asynchronous clear, which
+no scan flip-flop of the kit has, so they stay off the chains. Each
+flip-flop passes its QN output on, so a chain of odd length delivers its
+data inverted at scan_out. A load takes 1,206 shift cycles. The netlist is
+the reference for the order of every chain.
+
+Shift at 100 MHz, with scan_en = 1 and test_mode = 1 and all four clocks
+from one tester source. scan_en selects SI on every scan flip-flop, holds
+every clock gate open and lets scan_out follow its chain, since each
+scan_out is the AND of its chain's last flip-flop and scan_en. test_mode
+bypasses the reset synchronizers, so the tester drives the resets from the
+pins. Hold the resets high while you shift. Change scan_en and test_mode only
+while the clocks are stopped, because no constraint times them against a
+clock edge. In functional mode hold scan_en, test_mode and scan_in at 0,
+and scan_out then stays at 0.
 
 Hand-off views
 ==============
 
-The views are built by ``make`` from the routed database.
+``make views`` writes the views into ``build/views/``.
 
-==============  ===============================================================
-view            content
-==============  ===============================================================
-GDS             the layout, with each SRAM macro as an empty cell, since the kit has no layout for it
-LEF             size, pins and obstructions on M1 to M7, supply pins on M9
-Liberty         one file per mode (func and shift) and corner (SS, TT, FF)
-netlist         the final Verilog netlist, with scan
-SPEF            parasitics at each corner
-SDC             the sign-off constraints for func and for shift
-==============  ===============================================================
+==================================  ==============================================================
+file                                use
+==================================  ==============================================================
+sbuf.lef                            abstract for placement and routing in the chip
+sbuf.gds                            layout, with each SRAM macro as an empty cell, since the kit has
+                                    no layout for it
+sbuf_final.v                        netlist with scan, the reference for test
+sbuf_func_SS.lib, _TT, _FF          timing models for functional timing, one per corner
+sbuf_shift_SS.lib, _TT, _FF         timing models for scan shift, one per corner
+sbuf_SS.spef, _TT, _FF              parasitics of the routed block at each corner
+sbuf_func.sdc, sbuf_shift.sdc       the sign-off constraints of each mode (section Timing
+                                    exceptions)
+==================================  ==============================================================
 
-The Liberty views are timing models of the block taken from the routed
-database. Use the func views for the chip's functional timing and the shift
-views for scan. The arcs of the ports are counted from the block's clock
-pins, so they contain the block's insertion delay, and the chip must not add
-it again. The SRAM macros have only a typical timing view, derated by 10% at
-the other corners, so every figure in these views that rests on a macro path
-is an estimate. The SDC files state a written reason above every timing
-exception.
+The SRAM macros have only a typical timing view, which the constraints derate
+by 10%, so every figure in these views that rests on a macro path is an
+estimate.

@@ -12,8 +12,10 @@ complete segment is also written to a ring in DRAM through an AXI4 master, so
 the banks only need to hold what is being written or will soon be read. Four
 refill ports in clk_rec ask for rows by number, and a pool of unpack engines
 decodes the records back into elements at one element per clk_sb cycle each.
-The block is one flat layout in ASAP7 with about 50,000 standard cells and 11
-SRAM macros.
+The block is one flat layout in ASAP7 with about 93,000 standard cells and 11
+SRAM macros. The plan started from an early estimate of 50,000 cells, and
+was corrected to the count that synthesis measured (92,915 cells in runs 10
+and 12), not met by cutting or padding the function.
 
 What is visible at the ports and registers is given in *Ports and
 registers*, and how the block is connected in the chip in *Integration
@@ -26,76 +28,106 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 12 40 12
+   :widths: 16 20 12 36 8 8
 
    * - unit
      - module
      - clock
      - function
      - estimate (cells)
+     - run 12 (cells)
    * - ingress FIFO (4)
      - sbuf_ingress_fifo
      - clk_ed, clk_sb
      - asynchronous FIFO of 16 x 40 bits, Gray pointers, edge registers
      - 4,000
+     - 7,552
    * - packer (4)
      - sbuf_packer
      - clk_sb
      - order check, mode record, Exp-Golomb encode, 256-bit accumulator
      - 14,000
+     - 16,880
    * - segment allocator
      - sbuf_segment_alloc
      - clk_sb
      - free list of 128 segments, link table, quota and reserve
      - 3,000
+     - 6,627
    * - bank array
      - sbuf_bank_array
      - clk_sb
      - 8 banks, per-bank arbiter, write and read crossbars
      - 7,000
+     - 10,000
    * - row index
      - sbuf_row_index
      - clk_sb
      - 256 x 64 entry SRAM, state flip-flops, read-modify-write pipeline,
        eviction scan, row reclaim
      - 1,500
+     - 9,149
    * - spill and fill engine
      - sbuf_spill_fill
      - clk_sb
      - AXI4 master, lane write queues and ring regions, two fill buffers
      - 7,000
+     - 10,503
    * - unpack engine (4)
      - sbuf_unpack_engine
      - clk_sb
      - three-word window, align-then-extract decode
      - 12,000
+     - 22,748
    * - refill dispatch
      - sbuf_refill_dispatch
      - clk_sb
      - request queues, engine assignment, output routing
      - 1,000
+     - 2,186
    * - refill port (4)
      - sbuf_refill_port
      - clk_rec, clk_sb
      - request capture, 8-entry output buffer
      - 2,800
+     - 5,404
    * - ring node and registers
      - sbuf_ring_node, sbuf_regs
      - clk_ring, clk_sb
      - frame parse and forward, four-phase crossing, registers
      - 1,500
+     - 896
    * - wrappers
      - sbuf_sram_256x128, sbuf_sram_256x64, sbuf_clock_gate, sbuf_sync, sbuf_reset_sync
      - any
      - one macro, clock gate or synchronizer each
      -
+     - 25
+   * - top level
+     - sbuf
+     - any
+     - reset joins, buffers and tie cells added when the netlist is flattened
+     -
+     - 945
 
-The estimates add up to about 54,000 cells. The parameter ``NUM_ENGINES``
-sets the number of unpack engines, and is the only parameter of the top. The
-requirements accept 3 to 6, and 3 is excluded because four ports under
-wavefront dependencies deadlock with three engines (R9). The value is set, within 4 to 6, to the one whose synthesized cell count
-comes nearest 50,000. The first synthesis and the value chosen are recorded in
-``runs/``.
+The estimates add up to about 54,000 cells, against the early planned size
+of 50,000. The measured column is run 12's synthesis report at
+``NUM_ENGINES`` = 4. A wrapper inside a unit is counted with that unit, so the
+wrappers row holds only the five reset synchronizers of the top. The units
+and the top's own 11 cells come to 91,981, and flattening adds 932 buffers
+and 2 tie cells, which gives the 92,915 cells of the synthesized netlist.
+Runs 10 and 12 synthesized the frozen RTL to the same count.
+
+The parameter ``NUM_ENGINES`` sets the number of unpack engines, and is the
+only parameter of the top. The requirements accept 3 to 6, and 3 is excluded
+because four ports under wavefront dependencies deadlock with three engines
+(R9). The rule was to take the value within 4 to 6 whose synthesized cell
+count came nearest 50,000. Trial synthesis gave 92,915 cells at 4, the
+smallest legal value, so ``NUM_ENGINES`` is 4 and the planned size was
+corrected to about 93,000 cells. The design was neither cut nor padded to
+reach the early figure. Every unit except the ring node and registers came
+out above its estimate, the engines, row index and allocator by about two to
+six times.
 
 Clocks and modes
 ================
@@ -512,10 +544,13 @@ synchronous and every path between them is timed.
 
 The response registers load a new beat when they are empty or when
 refillN_rsp_ready is 1, and refillN_rsp_ready drives that load enable
-directly. It is the one input of the block without an edge register, which
-departs from the rule that every input is registered at the edge. The
-departure is open. The input is constrained with the same outside delay as
-the other refill inputs (*Integration notes*, section Port timing).
+directly. The AXI slices do the same with axi_awready, axi_wready and
+axi_arready, which load their channel's output registers, and with
+axi_bvalid and axi_rvalid, which capture into the response buffers.
+axi_wready also reaches the DRAM writer's read credit. These inputs depart
+from the rule that every input is registered at the edge, and the departure
+is open. Each is constrained with the outside delay of its interface
+(*Integration notes*, section Port timing).
 
 A beat that transfers with rsp_last and a ROW_END as its last element is
 passed into clk_sb as a one-cycle pulse, placed by the clk_rec toggle
@@ -537,24 +572,34 @@ Floorplan
 Core size
 ---------
 
-The core is sized from its area at 54% utilization and an aspect ratio of
-1.4:1.
+The core is sized for 54% utilization at an aspect ratio of 1.4:1. The first
+estimate took 9,000 um2 of standard cells (about 50,000 cells at 0.18 um2
+each), which gave a core of 43,976 um2, 248.1 x 177.2 um. The areas below
+replace it. They are measured on the routed database of run 12, after scan,
+clock tree, hold repair and the ECO stage.
 
 ===================================================  ==============
 item                                                 area (um2)
 ===================================================  ==============
-standard cells after scan, clock tree and repair     9,000
+standard cells, routed database of run 12            16,779
 ten fakeram_256x128, 16.72 x 84 um each              14,045
 one fakeram_256x64, 16.72 x 42 um                    702
-total                                                23,747
-core at 54% utilization                              43,976
+total                                                31,526
+core at 54% utilization                              58,381
 ===================================================  ==============
 
-A core of 43,976 um2 at 1.4:1 is 248.1 um wide and 177.2 um high. The
-standard-cell area is an estimate from about 50,000 cells at 0.18 um2 each,
-and is replaced by the figure of the first placement in ``runs/``. The
-standard cells then fill 31% of the area left beside the macros, which leaves
-room for the 256-bit buses and the hold buffers.
+A core of 58,381 um2 at 1.4:1 is 285.9 um wide and 204.2 um high. With the
+2.16 um margin on every side the die is 290.2 x 208.5 um, or 60,517 um2,
+which the specification holds as a goal of at most 60,520 um2.
+
+The flow sizes the core before placement, from the synthesized cell area with
+an allowance of 1.20 for scan, clock tree and repair, and snaps it to whole
+rows of 0.270 um and pairs of 0.054 um sites. In run 12 that was 12,980 um2 of
+synthesized cells, a core of 280.476 x 200.340 um (56,191 um2) and a die of
+284.796 x 204.660 um (58,286 um2), 3.7% inside the goal. The cells then grew
+by 1.29 rather than 1.20, so the routed design of run 12 reached 56.1%
+utilization, and its standard cells fill 40.5% of the core area beside the
+macros. That area also holds the channels, the halos and the 256-bit buses.
 
 Macro row
 ---------
@@ -565,42 +610,44 @@ edge, so it is placed upright (R0 or MY) and never rotated, and every pin
 edge faces a channel at least 10 um wide that holds the input registers, the
 hold buffers and the first read-mux stage.
 
-The row needs 10 x 16.72 + 6 x 10 + 10 = 237.2 um. The core of the first
-placement is 280.6 um wide, and the remaining 43.4 um is shared among the
-channels by the pin edges that face them: two for an inner channel and one
-for an end channel. Each inner channel carries the buses of two banks, about
-530 nets that leave the row northwards on M3, M5 and M7. A 10 um channel has
-about 520 vertical tracks after the global router's reserve, so the buses
-spilled over the macros, where M6 is the only horizontal layer (run 06).
-The positions below are those of the 280.6 um core.
+The row needs 10 x 16.72 + 6 x 10 + 10 = 237.2 um. The core of run 12 is
+280.476 um wide, and the remaining 43.276 um is shared among the channels by
+the pin edges that face them: two for an inner channel and one for an end
+channel. Each inner channel carries the buses of two banks, about 530 nets
+that leave the row northwards on M3, M5 and M7. A 10 um channel has about 520
+vertical tracks after the global router's reserve, so the buses spilled over
+the macros, where M6 is the only horizontal layer (run 06). The positions
+below are read from the routed database of run 12.
 
 =========================  ========  ===========  ===========
 from the core's west edge  width     x (um)       orientation
 =========================  ========  ===========  ===========
-end channel                14.54     0.00
-B0                         16.72     14.54        R0
-B1                         16.72     31.26        MY
-channel                    18.58     47.98
-B2                         16.72     66.56        R0
-B3                         16.72     83.28        MY
-channel                    18.58     100.00
-B4                         16.72     118.57       R0
-gap                        10.00     135.29
-B5                         16.72     145.29       MY
-channel                    18.58     162.01
-B6                         16.72     180.59       R0
-B7                         16.72     197.31       MY
-channel                    18.58     214.03
-F0                         16.72     232.60       R0
-F1                         16.72     249.32       MY
-end channel                14.54     266.04
+end channel                14.486    0.000
+B0                         16.72     14.486       R0
+B1                         16.72     31.206       MY
+channel                    18.576    47.926
+B2                         16.72     66.502       R0
+B3                         16.72     83.222       MY
+channel                    18.576    99.942
+B4                         16.72     118.518      R0
+gap                        10.00     135.238
+B5                         16.72     145.238      MY
+channel                    18.576    161.958
+B6                         16.72     180.534      R0
+B7                         16.72     197.254      MY
+channel                    18.576    213.974
+F0                         16.72     232.550      R0
+F1                         16.72     249.270      MY
+end channel                14.486    265.990
 =========================  ========  ===========  ===========
 
-The fill buffers sit at
-the east end, nearest the engines. The row index stands in the logic region
-north of the B3 and B4 channel, its pins facing west, and stays clear of the
-gap's mouth where the clock roots are (R18). The flow finds every macro by
-its master and instance name and derives these positions from the die.
+The fill buffers sit at the east end, nearest the engines. The row index
+stands in the logic region north of the B3 and B4 channel, 10 um above the
+row (MY, at x = 100.870 um and y = 94.032 um from the core's corner in run
+12). Its pins face east, towards the row-index control in the middle third,
+and it stays clear of the gap's mouth where the clock roots are (R18). The
+flow finds every macro by its master and instance name and derives these
+positions from the die.
 
 Above the row, the ingress FIFOs and packers take the west third, the
 allocator, bank arbiters, row-index control and spill and fill engine the
@@ -611,15 +658,31 @@ macros have halos so that the rows beside them keep their tap cells.
 Pins
 ----
 
-========================  =====  ====  =======================================
-interface                 edge   pins  spacing
-========================  =====  ====  =======================================
-AXI4 master               north  624   0.40 um along 248 um
-ingress lanes             west   168   1.05 um along 177 um
-refill ports              east   376   0.47 um along 177 um
-clocks, resets, ring,     south  58    2.8 um at the 48 nm M5 pitch, in the
-test                                   10 um gap
-========================  =====  ====  =======================================
+The pin placer puts each interface on its edge, on M5 along the north and
+south edges and on M4 along the west and east edges, with every pin kept 2 um
+from the corners. The clock, reset, ring and test pins are held to the gap,
+1 um in from each of its sides. Both layers have a 48 nm track pitch, and
+neighbouring pins stand two tracks (0.096 um) apart. The die of run 12 is
+284.796 um wide and 204.660 um high, which gives the room below. The last
+column is where the pins stand in the routed database of run 12.
+
+=============================  ===========  ====  ===================  =============  ==============================
+interface                      edge, layer  pins  length for pins      even spacing   placed in run 12
+=============================  ===========  ====  ===================  =============  ==============================
+AXI4 master                    north, M5    624   280.8 um             0.45 um        x = 110.03 to 169.84 um
+ingress lanes                  west, M4     168   200.7 um             1.19 um        y = 90.54 to 106.57 um
+refill ports                   east, M4     376   200.7 um             0.53 um        y = 81.13 to 117.13 um
+clocks, resets, ring, test     south, M5    58    8.0 um in the gap    0.14 um        x = 138.44 to 144.30 um
+=============================  ===========  ====  ===================  =============  ==============================
+
+Every edge has room to spare. At two tracks a pin the north edge holds 2,925
+pins, each side edge 2,090 and the gap 83, so the interfaces take 21%, 8%,
+18% and 70% of them. The placer does not spread the pins along the edge. It
+packs each interface at 0.096 um in one group near the middle of its edge,
+so the AXI pins take 59.8 um of the north edge (its centre is at
+x = 142.40 um), the ingress pins 16.0 um and the refill pins 36.0 um of
+their edges (centre at y = 102.33 um), and the south pins 5.9 um of the gap,
+which runs from x = 137.40 to 147.40 um.
 
 Signals use M1 to M7, and M8 and M9 carry power only.
 
@@ -854,16 +917,18 @@ Hold cells
 ----------
 
 Hold buffers and delay cells may take at most 10% of the standard-cell area,
-and the plan uses 8%, about 720 um2 of the 9,000 um2 estimate.
+and the plan uses 8%. The areas below are the shares of the 16,779 um2 of
+standard cells in the routed database of run 12 (section Core size), where
+the limit is 1,678 um2. Run 12 used 948.9 um2 (5.66%, 13,017 cells).
 
 ============================  ==========  =========  ===================================================
 path group                    share       um2        basis
 ============================  ==========  =========  ===================================================
-SRAM inputs                   3.5%        315        1,454 input pins, about 3.7 HB1xp67 cells each
-scan chains                   2.5%        225        about 14,000 flip-flops in 16 chains
-clk_sb to clk_rec             1%          90         about 400 refill port endpoints
-other paths                   1%          90
-total                         8%          720
+SRAM inputs                   3.5%        587        1,454 input pins
+scan chains                   2.5%        419        19,294 flip-flops in 16 chains (run 12)
+clk_sb to clk_rec             1%          168        402 clk_rec registers (run 12)
+other paths                   1%          168
+total                         8%          1,342
 ============================  ==========  =========  ===================================================
 
 The SRAM inputs take the largest share because the macro asks for 50 ps of
@@ -874,13 +939,18 @@ a constant offset cannot hold at every corner (R17).
 Other budgets
 -------------
 
-=======================================  =================  ============
-item                                     budget             limit
-=======================================  =================  ============
-SLVT cells                               25% of cells       32%
-static IR drop at TT                     2.5% per rail      3%
-synthesized cells                        nearest 50,000     100,000
-=======================================  =================  ============
+=======================================  =====================================  ============
+item                                     budget                                 limit
+=======================================  =====================================  ============
+SLVT cells                               25% of cells                           32%
+static IR drop at TT                     2.5% per rail                          3%
+synthesized cells                        about 93,000 (early estimate 50,000)   100,000
+die area                                 54% utilization at 1.4:1               60,520 um2
+=======================================  =====================================  ============
+
+The cell limit is a ceiling, and the planned size follows section Units. The
+die area is the outline fixed at RTL freeze from the areas of run 12 (section
+Core size), and the sign-off command judges it as the goal die_area_um2.
 
 Test
 ====

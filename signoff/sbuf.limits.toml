@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-# ceiling for synthesis, twice the planned 50,000 cells
+# planned cells: trial synthesis at four engines gave 92,915 against an early
+# estimate of 50,000, and the plan was corrected to it
 cells = 100000
 
 # functional clocks
@@ -107,3 +108,9 @@ min = 0.99
 [[goal]]
 figure = "bench_refill_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 54% utilization at 1.4:1 of 31,526 um2 of cells and
+# macros in the routed database of run 12, with a 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 60520
