@@ -100,3 +100,38 @@ check-floorplan-bad:
 	else \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"; \
 	fi
+
+# Hand-off views
+VIEWS_DIR ?= build/views
+
+.PHONY: views views-bad
+
+# Build the views from the final database and the sign-off parasitics, and read each back
+views:
+	VIEWS_DIR=$(VIEWS_DIR) bash scripts/views.sh
+
+# Show that the read-back fails on an abstract without refill2_req_valid and on a func FF model cut short
+views-bad:
+	@bad=$(VIEWS_DIR)_bad; rm -rf $$bad; mkdir -p $$bad; \
+	for view in sbuf.lef sbuf_func_FF.lib; do \
+	  if [ ! -s $(VIEWS_DIR)/$$view ]; then echo "views-bad: FAIL, no $(VIEWS_DIR)/$$view, run make views first"; exit 1; fi; \
+	done; \
+	for view in $(VIEWS_DIR)/*.*; do ln -s "$$(realpath $$view)" $$bad/; done; \
+	rm $$bad/sbuf.lef $$bad/sbuf_func_FF.lib; \
+	echo "views-bad: removing pin refill2_req_valid from a copy of sbuf.lef and cutting a copy of sbuf_func_FF.lib at half its lines"; \
+	awk '$$1 == "PIN" && $$2 == "refill2_req_valid" {skip = 1} !skip {print} $$1 == "END" && $$2 == "refill2_req_valid" {skip = 0}' \
+	  $(VIEWS_DIR)/sbuf.lef > $$bad/sbuf.lef; \
+	head -n $$(( $$(wc -l < $(VIEWS_DIR)/sbuf_func_FF.lib) / 2 )) $(VIEWS_DIR)/sbuf_func_FF.lib > $$bad/sbuf_func_FF.lib; \
+	VIEWS_DIR=$$bad bash scripts/views_check.sh > $$bad/read.log 2>&1; \
+	status=$$?; grep -E "^views: (error|FAIL|PASS)" $$bad/read.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "views-bad: FAIL, the read-back passed the broken views"; exit 1; \
+	fi; \
+	if ! grep -q "^views: error pins of lef .*missing refill2_req_valid" $$bad/read.log || \
+	  ! grep -q "^views: error lef/obstruction/M4: " $$bad/read.log || \
+	  ! grep -q "^views: error sbuf_func_FF.lib: OpenSTA cannot read it" $$bad/read.log || \
+	  ! grep -q "^views: error Yosys cannot read sbuf_func_FF.lib" $$bad/read.log || \
+	  [ $$(grep -c "^views: error" $$bad/read.log) -ne 4 ]; then \
+	  echo "views-bad: FAIL, the read-back did not fail on exactly the two broken views, see $$bad/read.log"; exit 1; \
+	fi; \
+	echo "views-bad: the read-back found the missing LEF pin, its unused opening and the cut Liberty file, as it must"

@@ -42,6 +42,15 @@ else
 fi
 grep -E "^(clock_tree|cell_mix): (PASS|FAIL) " build/timing/*.log 2>/dev/null | sed 's/^[^:]*://' | sort -u | tee -a "$log"
 
+# Build the hand-off views from the final database and the sign-off parasitics
+echo "signoff: hand-off views"
+if make views > build/views.log 2>&1; then
+  record views PASS
+else
+  record views FAIL
+fi
+grep -E "^views: (error|PASS|FAIL)" build/views.log | tee -a "$log"
+
 # Shift every chain of the final database and run the four-state check
 echo "signoff: scan shift and four-state simulation"
 if make scan-shift DB=build/sbuf/sbuf_final.odb >> "$log" 2>&1; then
