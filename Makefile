@@ -30,7 +30,7 @@ signoff:
 	bash scripts/signoff.sh
 
 clean:
-	rm -rf build/sbuf build/signoff build/ci
+	rm -rf build/sbuf build/signoff build/ci build/views build/views_bad
 
 # Own checks: scan shift and four-state simulation
 -include flow/checks.mk

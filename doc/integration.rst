@@ -298,7 +298,8 @@ power.
 Power and static IR drop
 ========================
 
-The supply pins VDD and VSS are M9 straps that run the height of the block.
+The supply pins VDD and VSS are the M8 and M9 straps of the block's mesh, which
+run its whole width and height.
 In run 12 each net has 26 straps of 1.6 um, 10.8 um apart. The grid has
 since moved to a 10 um mesh, which no routed run has yet.
 
@@ -367,7 +368,21 @@ and scan_out then stays at 0.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views/``.
+``make views`` writes the views into ``build/views/`` from the final database
+and the sign-off parasitics, so run it after ``make signoff`` (which runs it
+too). It reads every view back (the LEF and netlist in OpenROAD, the Liberty
+models in OpenSTA and Yosys, the GDS in KLayout), compares the pins of the
+LEF, the netlist and each model, and ends with ``views: PASS`` or
+``views: FAIL``. ``make views-bad`` shows the check failing on a LEF with one
+pin removed and on a model cut short.
+
+The LEF has the signal pins on M4 and M5 at the edges, VDD and VSS on M8 and
+M9, and obstructions on M1 to M7 that leave only the pins open. Each model
+carries the block's clock insertion delay in its arcs and no input driver, so
+the chip adds neither. The three SPEF files are alike, because the kit has one
+extraction model for every corner. The SDC files source the sign-off
+command's SDC procedures (``/opt/signoff/sdc.tcl``), so a reader needs that
+installation or its own definitions of them.
 
 ==================================  ==============================================================
 file                                use
@@ -375,7 +390,7 @@ file                                use
 sbuf.lef                            abstract for placement and routing in the chip
 sbuf.gds                            layout, with each SRAM macro as an empty cell, since the kit has
                                     no layout for it
-sbuf_final.v                        netlist with scan, the reference for test
+sbuf.v                              netlist with scan, the reference for test
 sbuf_func_SS.lib, _TT, _FF          timing models for functional timing, one per corner
 sbuf_shift_SS.lib, _TT, _FF         timing models for scan shift, one per corner
 sbuf_SS.spef, _TT, _FF              parasitics of the routed block at each corner

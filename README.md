@@ -203,6 +203,7 @@ sign-off run on the placed database, and the floorplan and scan check
 | `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
 | `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
+| `make views` | the hand-off views in `build/views/` from the final database and the sign-off parasitics (LEF, GDS, netlist, six Liberty models, SPEF, SDC), each read back, ending `views: PASS` or `views: FAIL`; `make views-bad` shows it failing on a broken LEF and a cut model |
 | `make timing-targets-bad` | shows `scripts/clock_tree.tcl` and `scripts/cell_mix.tcl` failing on a copy of the routed database with a weakened clk_sb branch, enlarged hold buffers and logic moved to 3.64% after the tree (`DB=` and `SPEF=` pick the database and its SS parasitics) |
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
