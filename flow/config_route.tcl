@@ -6,8 +6,13 @@
 set clock_vt SL
 set cts_root_buffer BUFx24_ASAP7_75t_$clock_vt
 set cts_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt BUFx24_ASAP7_75t_$clock_vt]
-set cts_options {-sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60
-  -macro_clustering_size 12 -macro_clustering_max_diameter 50 -distance_between_buffers 100 -dont_use_dummy_load}
+# Leaf clusters of 20 registers within 30 um and a buffer every 50 um. On run 12's placement, before padding and
+# with M5 wire estimates, this took the latest clk_sb register from 384.1 to 369.3 ps at SS and the 95th
+# percentile of the clock slew at the registers from 41.5 to 25.7 ps, against clusters of 40 within 60 um and a
+# buffer every 100 um. The clock gates form the builder's macro tree, whose clusters stay at 12 within 50 um:
+# 6 within 30 um made the latest register 403.0 ps.
+set cts_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
+  -macro_clustering_size 12 -macro_clustering_max_diameter 50 -distance_between_buffers 50 -dont_use_dummy_load}
 set root_buffer_rise 3.0
 
 # Clock tree: balancing, each leaf net within 40 ps of the latest, in steps of one BUFx12 (about 22 ps at SS)

@@ -1,0 +1,73 @@
+# sbuf clock tree build
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move each lockup latch beside the flop that feeds it, through any buffers on the way
+# The scan stage puts a latch on the next flop of its chain, which can be across the die from the domain whose clock
+# the latch takes. There it became the latest sink of its clock, up to 140 ps behind the rest.
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set feed [driver_of [[$latch findITerm D] getNet]]
+  while {$feed ne "" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+    set feed [driver_of [[[$feed getInst] findITerm A] getNet]]
+  }
+  if {$feed ne ""} {
+    $latch setLocation {*}[[$feed getInst] getLocation]
+  }
+}
+
+# Take the SRAM clock pins off their nets, so the builder makes no separate macro tree
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Estimate clock wires with the kit's M5 figures, a third of the resistance of its default clock wire
+set_wire_rc -clock -layer M5
+
+# Build the trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options -repair_clock_nets
+
+# Drive each clock from a root buffer just above its port
+# The port's modelled driver is a BUFx4, which took 60 to 80 ps at SS to drive the trunk on its own.
+foreach clock {clk_sb clk_rec clk_ed clk_ring} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + $root_buffer_rise}]]
+  insert_buffer -buffer_cell $cts_root_buffer -net $clock -location $location -buffer_name ${clock}_root -net_name ${clock}_root_net
+}
+
+# Take out the builder's delay buffers
+# The builder pads whole branches to its own estimate of the latest one, which left the padded branches up to 30 ps
+# after every unpadded one. Each buffer's loads go back on its input net, and the branches are padded again below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: removed $removed delay buffers of the builder"

@@ -1,0 +1,61 @@
+# Clock tree trial
+
+set checkpoint 5_scan.odb
+source flow/load.tcl
+source flow/config_route.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+
+# Build the trees with the flow's options or with CTS_OPTIONS, without padding or repair
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set cts_options $::env(CTS_OPTIONS)
+}
+set tag [expr {[info exists ::env(TAG)] ? $::env(TAG) : "trial"}]
+puts "tree_trial: $tag options [join $cts_options]"
+source flow/cts_build.tcl
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+# Summarize the register arrivals and clock slews of each clock, with M5 and with M3 clock wire estimates
+foreach layer {M5 M3} {
+  set_wire_rc -clock -layer $layer
+  estimate_parasitics -placement
+  foreach clock {clk_sb clk_rec clk_ed clk_ring} {
+    set arrivals {}
+    set slews {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match fakeram* $cell] || [string match ICG* $cell]} {
+        continue
+      }
+      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend slews [get_property $pin slew_max_rise]
+    }
+    if {![llength $arrivals]} {
+      puts "tree_trial: FAIL, no register clock pins on $clock"
+      exit 1
+    }
+    set arrivals [lsort -real $arrivals]
+    set slews [lsort -real $slews]
+    set count [llength $arrivals]
+    puts [format "tree_trial: %s %s wires, SS, %s, %d registers, arrival min %.1f p5 %.1f mean %.1f p95 %.1f max %.1f ps, slew p95 %.1f max %.1f ps" \
+      $tag $layer $clock $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 20}]] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [lindex $arrivals [expr {$count * 19 / 20}]] [lindex $arrivals end] \
+      [lindex $slews [expr {$count * 19 / 20}]] [lindex $slews end]]
+  }
+}
+
+# Show the clock path of the latest clk_sb register with M5 estimates
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set latest {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_sb]] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fakeram* $cell] && ![string match ICG* $cell]} {
+    lappend latest [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+set latest [lindex [lsort -real -index 0 $latest] end]
+puts "tree_trial: $tag latest clk_sb register [lindex $latest 1] at [format %.1f [lindex $latest 0]] ps"
+report_checks -from [get_pins [lindex $latest 1]] -format full_clock_expanded -path_delay max -corner SS -fields {cap slew fanout}
