@@ -913,6 +913,34 @@ skew within each domain             60 ps               80 ps
 The farthest clk_sb sink is about 320 um of route from the gap's mouth, which
 sets its budget (R18).
 
+The depth of the clk_sb tree follows from the die and the cell delays. A
+register behind a clock gate sits below the root buffer, the top of the
+builder's tree, two or three branch levels, a leaf buffer, the ICGx4 and the
+gated net's own tree of one or two levels, so it sees seven to nine stages.
+At SS a BUFx24 stage takes 25 to 45 ps with its wire, and the ICGx4 about
+32 ps. Routes of 50 um or more on a branch add their own delay, because a
+BUFx24 that drives 16 leaf buffers over 90 fF on M5 spends about 40 ps in the
+wire beyond its own delay. The following table gives the stages of the latest
+register on run 12's placement (``scripts/tree_trial.tcl`` with the flow's
+options, M5 wire estimates, before padding).
+
+====================================================  =============  ===========
+stage                                                 delay (ps)     arrival (ps)
+====================================================  =============  ===========
+port and root buffer (BUFx24)                         32.8           32.8
+wire up the gap and the tree's top buffer             65.7           98.5
+branch buffer, 16 leaf buffers on 89 fF               39.9           138.4
+wire to the leaf buffer and its delay                 89.3           227.7
+clock gate (ICGx4)                                    32.3           260.0
+gated tree, two levels                                86.9           346.9
+leaf wire to the register                             22.4           369.3
+====================================================  =============  ===========
+
+The two wire-bound stages take 155 ps, more than the four buffers in the
+same path. A tree that meets 320 ps therefore needs a top level whose
+branches each drive a few loads over short or wide wires, which the builder
+does not give for the clock gates.
+
 Hold cells
 ----------
 
