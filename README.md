@@ -47,9 +47,9 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | setup and hold after global routing, SS and FF | no negative slack | setup -54.15 ps (the flow's bound on scan_out[14]), hold -64.32 ps, on global-route parasitics | run 12 |
 | detailed routing | no violation | 38,807 router violations after the route stage's pass and 39,753 after the ECO stage's; 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164), routing stopped there | run 12 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 422.4 ps and clk_rec 404.0 ps at most (missed), clk_ed 306.7 ps; means 39.3 ps apart (met) | run 12 |
-| skew in each domain | 80 ps | clk_sb 125.1 ps at SS (missed); clk_rec 51.0, clk_ed 55.4, clk_ring 25.8 ps | run 12 |
-| hold cells | 10% of standard-cell area | 5.66% (948.9 of 16,778.9 um2, 13,017 cells) on the routed database after the ECO stage | run 12 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps | run 12, `scripts/clock_tree.tcl` |
+| skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
+| hold cells | 10% of standard-cell area | 5.66% (948.9 of 16,778.9 um2, 13,017 cells) on the routed database after the ECO stage; by the class of the endpoints they serve, scan SI 7,878 cells (3.42%), other functional pins 2,593 (1.13%), ports 1,615 (0.70%), SRAM inputs 548 (0.24%), clk_sb to clk_rec 383 (0.17%), lockup latches none | run 12, `scripts/cell_mix.tcl` |
 | SLVT share | 32% of cells | 4.25% on the routed database | run 12 |
 | static IR drop | 3% per rail | VDD 3.44%, VSS 5.48% (missed) | run 10 |
 | power | no limit | 116.7 mW at TT on the workload run | run 10 |
@@ -119,10 +119,14 @@ report, a review finding or a failing test, named in its commit message.
   run 12); 552 pins are over 320 ps at SS. The cause has not been traced.
   The ECO stage repairs neither slew nor capacitance.
 
-- The project's hold report (`scripts/hold_report.tcl`) and the sign-off
-  command disagree in shift mode at FF on run 12: the script reads -7.1 ps
-  at 21 endpoints where the command reads -2.4 ps at one. Their difference
-  has not been traced, so the script's shift-mode figures are not relied on.
+- The kit's clock-gate view conditions the ICG's CLK to GCLK arc on
+  `ENA + !ENA * SE`, so OpenSTA drops the arc wherever scan_en is held at 1
+  and leaves every register behind a gate unclocked in shift. The project's
+  timing sessions and the hand-off views therefore read a run-time copy of
+  the kit's sequential Liberty without that condition, as the sign-off
+  command times them. With it the project's hold report agrees with the
+  sign-off command on run 12 in both modes at every corner (shift at FF
+  -2.4 ps at one endpoint; the stock view gave -7.1 ps at 21).
 
 - The detailed router's memory grows with its progress, to about 42 GB on
   this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
