@@ -21,7 +21,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco_route finish flow-to-place picture picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt route eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -83,6 +83,12 @@ flow-to-place: scan
 picture:
 	$(OPENROAD) flow/picture.tcl
 	klayout -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd out=$(BUILD_DIR)/sbuf_placed.png -r flow/picture.py
+
+# Draw the macros, the cells and the M7 routes from the GDS
+picture-layers:
+	klayout -zz -rd gds=$(BUILD_DIR)/sbuf.gds -rd out=$(BUILD_DIR)/sbuf_layers.png \
+	  -rd lefs=$$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef,$$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef \
+	  -r flow/picture_layers.py
 
 # Draw the routed layout from the GDS
 picture-routed:

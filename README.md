@@ -9,7 +9,11 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r12_routed.png" width="420" alt="routed sbuf, run 12">
+<img src="runs/r12_layers.png" width="420" alt="routed sbuf, run 12: macros, standard cells and M7">
+
+The picture shows run 12's final layout (`make picture-layers`): the ten tall
+SRAM macros along the south edge and the row index above them in dark grey,
+the standard cells in light grey, and the M7 wires in red.
 
 The design is **not signed off**. The RTL passes its self-checking bench and
 is frozen. Run 12 rebuilt every result from a clean clone with the script
@@ -207,6 +211,7 @@ sign-off run on the placed database, and the floorplan and scan check
 | `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
 | `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
+| `make picture-layers` | a picture of the final GDS with the macros, the standard cells and the M7 wires only, in `build/sbuf/sbuf_layers.png` |
 | `make views` | the hand-off views in `build/views/` from the final database and the sign-off parasitics (LEF, GDS, netlist, six Liberty models, SPEF, SDC), each read back, ending `views: PASS` or `views: FAIL`; `make views-bad` shows it failing on a broken LEF and a cut model |
 | `make timing-targets-bad` | shows `scripts/clock_tree.tcl` and `scripts/cell_mix.tcl` failing on a copy of the routed database with a weakened clk_sb branch, enlarged hold buffers and logic moved to 3.64% after the tree (`DB=` and `SPEF=` pick the database and its SS parasitics) |
 
