@@ -152,3 +152,14 @@ means the run did not reach the stage that gives the figure.
      - 109,187 (routed, standard cells)
      - 16,778.9 (standard cells only)
      - r12_clean_rebuild.rst
+   * - 13
+     - 416206c
+     - run 12's global route through three passes of the detailed router, stopped in the fourth
+     - \-
+     - \-
+     - \-
+     - 0
+     - not read (4,486 router violations after the third pass)
+     - \-
+     - \-
+     - r13_route_convergence.rst
