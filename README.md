@@ -30,6 +30,14 @@ skew, and IR drop are open, and every open item stands in
 `signoff/pending`. The power grid has changed since run 12 (see Known
 weaknesses) and has not been judged by the sign-off command.
 
+Run 13 took run 12's global route through the detailed router at its full
+pass count for the first time: 38,807 violations after the first pass,
+5,884 after the second and 4,486 after the third, each pass 56 to 81
+minutes, before it was stopped for the next rebuild. The clock tree's leaf
+clusters, the restitching of the scan chains along the tree's leaf nets and
+the power grid have changed since run 12 and were judged on its placement
+only (`runs/r13_route_convergence.rst`).
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given there; `runs/runs.rst`
@@ -49,7 +57,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -27.8 ps (3.0%, 8 endpoints), other clocks met, with ideal clocks after scan stitching | run 12 |
 | global-route overflow | none | 0 (29.37% of the resources, with more of M2 to M4 held back) | run 12 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -54.15 ps (the flow's bound on scan_out[14]), hold -64.32 ps, on global-route parasitics | run 12 |
-| detailed routing | no violation | 38,807 router violations after the route stage's pass and 39,753 after the ECO stage's; 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164), routing stopped there | run 12 |
+| detailed routing | no violation | 4,486 router violations after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12 and 13 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps | run 12, `scripts/clock_tree.tcl` |
 | skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
@@ -86,7 +94,8 @@ shift, four-state and timing-target scripts each pass on the final database
 where their targets are met and are seen failing on a bad input. What is
 open: a clean detailed route, the last setup and hold paths after the ECO
 stage, slew at the ECO stage's hold buffers, the clock tree's insertion
-delay and clk_sb skew, and IR drop (see Known weaknesses).
+delay, clk_sb and clk_rec match and clk_sb skew, and IR drop (see Known
+weaknesses).
 
 ## RTL freeze
 
@@ -120,8 +129,12 @@ report, a review finding or a failing test, named in its commit message.
 
 - After the ECO stage the electrical check's worst slew, 1.101 ns at SS, is
   at the inputs of two of its hold buffers (hold_eco_658, hold_eco_650 in
-  run 12); 552 pins are over 320 ps at SS. The cause has not been traced.
-  The ECO stage repairs neither slew nor capacitance.
+  run 12); 552 pins are over 320 ps at SS. hold_eco_658 sits at its load in
+  the macro row's pin gap, 35 um from the INVx1 that drives it, and that
+  INVx1 is also the worst capacitance (55.69 fF, where 35 um of straight
+  wire is about 6 fF), so the ECO stage's one-pass route took the net far
+  round. The ECO stage places each hold buffer at the failing pin, resizes
+  no driver and repairs neither slew nor capacitance.
 
 - The kit's clock-gate view conditions the ICG's CLK to GCLK arc on
   `ENA + !ENA * SE`, so OpenSTA drops the arc wherever scan_en is held at 1
@@ -132,10 +145,13 @@ report, a review finding or a failing test, named in its commit message.
   sign-off command on run 12 in both modes at every corner (shift at FF
   -2.4 ps at one endpoint; the stock view gave -7.1 ps at 21).
 
-- The detailed router's memory grows with its progress, to about 42 GB on
+- The detailed router's memory grows with its progress, to 42 to 45 GB on
   this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
-  beside it, and a clean route needs many more passes of about an hour
-  each than any run has made.
+  beside it. Two allocator settings left it unchanged or slowed pin access
+  more than four times (run 13), so it is held data; its cause inside the
+  router is not known. In run 13 the first three passes took 58, 81 and 56
+  minutes on 14 threads and left 38,807, 5,884 and 4,486 violations, so a
+  clean route takes more than four hours.
 
 - The global router keeps only the clock trees' inner nets on the clock
   layers (M4 to M7); leaf nets are routed like signal nets. In run 11, 61.6%
