@@ -949,15 +949,23 @@ and the plan uses 8%. The areas below are the shares of the 16,779 um2 of
 standard cells in the routed database of run 12 (section Core size), where
 the limit is 1,678 um2. Run 12 used 948.9 um2 (5.66%, 13,017 cells).
 
-============================  ==========  =========  ===================================================
-path group                    share       um2        basis
-============================  ==========  =========  ===================================================
-SRAM inputs                   3.5%        587        1,454 input pins
-scan chains                   2.5%        419        19,294 flip-flops in 16 chains (run 12)
-clk_sb to clk_rec             1%          168        402 clk_rec registers (run 12)
-other paths                   1%          168
-total                         8%          1,342
-============================  ==========  =========  ===================================================
+============================  ==========  =========  ======================================  ==========================
+path group                    share       um2        basis                                   run 12, cells and share
+============================  ==========  =========  ======================================  ==========================
+SRAM inputs                   3.5%        587        1,454 input pins                        548, 0.24%
+scan chains                   2.5%        419        19,294 flip-flops in 16 chains          7,878, 3.42%
+clk_sb to clk_rec             1%          168        402 clk_rec registers                   383, 0.17%
+other paths                   1%          168        other D pins and the ports              4,208, 1.83%
+total                         8%          1,342                                              13,017, 5.66%
+============================  ==========  =========  ======================================  ==========================
+
+The run 12 column counts each hold cell once, under the class of the
+endpoint with the least slack among those it feeds, timed in shift at FF
+(``scripts/cell_mix.tcl``). The scan chains took more than their share
+because they were stitched by location before the clock tree, so that 14,052
+of the SI hops joined flops on different leaf nets. The chains are now
+stitched again along the leaf nets after the tree (section Test), which cut
+those hops to 2,654 on run 12's placement.
 
 The SRAM inputs take the largest share because the macro asks for 50 ps of
 hold at its pins and the fast corner's clock-to-output of the wrapper's
@@ -990,6 +998,12 @@ domains only through a lockup latch (DLLx1) and never ends on the first stage
 of a synchronizer. OpenSTA passes no clock edge through an ICG whose test
 enable is held at 1, so the flow's constraints leave scan_en and test_mode
 free and only the sign-off modes set them by case analysis (R16).
+
+After the clock tree is built, each run of a chain between lockup latches
+is stitched again leaf net by leaf net, in a serpentine over the leaf
+clusters, with the chain's lengths, latches and ends kept. Most SI hops then
+join two flip-flops on one leaf net, where the clock skew is nearly zero and
+the hop needs no hold buffer.
 
 The RTL ties scan_out to 0. In the layout each scan_out is driven by an AND2
 of its chain's last flip-flop and scan_en, so it stays at 0 in the
