@@ -262,6 +262,6 @@ Not done
 - The cause of the router's memory inside its passes was not found.
 - The kit's HB1xp67 to HB4xp67 delay cells stay barred. A pin-access trial
   of rows of them abutted with BUFx2, INVx1, NAND2xp5 and SDFHx1 cells
-  reported no pin without an access point, but the same trial with the
+  reported no pin without an access point (``scripts/pin_access_trial.tcl``), but the same trial with the
   signal layers limited to M4 to M7 reported none either, so it cannot fail
   and decides nothing. Their pin access needs a detailed-routing trial.
