@@ -163,3 +163,14 @@ means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - r13_route_convergence.rst
+   * - 14
+     - 416206c
+     - rebuild from synthesis to the global route with the new grid, leaf clusters and restitched chains
+     - -40.30 (global route)
+     - -721.7 (global route)
+     - -91.83 (global route, FF)
+     - 0
+     - \-
+     - \-
+     - \-
+     - r14_rebuild_to_global_route.rst

@@ -30,13 +30,15 @@ skew, and IR drop are open, and every open item stands in
 `signoff/pending`. The power grid has changed since run 12 (see Known
 weaknesses) and has not been judged by the sign-off command.
 
-Run 13 took run 12's global route through the detailed router at its full
-pass count for the first time: 38,807 violations after the first pass,
+Run 13 gave the detailed router its full pass count on run 12's global
+route for the first time: 38,807 violations after the first pass,
 5,884 after the second and 4,486 after the third, each pass 56 to 81
 minutes, before it was stopped for the next rebuild. The clock tree's leaf
 clusters, the restitching of the scan chains along the tree's leaf nets and
-the power grid have changed since run 12 and were judged on its placement
-only (`runs/r13_route_convergence.rst`).
+the power grid have changed since run 12. Run 14 rebuilt the design with
+them to the global route: 5,454 hold buffers at the tree against 9,202, no
+overflow, and setup -40.30 ps against -54.15 on global-route parasitics
+(`runs/r13_route_convergence.rst`, `runs/r14_rebuild_to_global_route.rst`).
 
 ## Targets and results
 
@@ -53,10 +55,10 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 92,915 with NUM_ENGINES = 4, 83,536 without buffers and ties | run 12 (the same count in run 10) |
 | die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 58,286 um2 (284.796 x 204.660 um), 56.1% utilization of the core on the routed database | run 12 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
-| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers | run 12 |
-| placed setup at SS, func | within about 5% of the period | clk_sb -27.8 ps (3.0%, 8 endpoints), other clocks met, with ideal clocks after scan stitching | run 12 |
-| global-route overflow | none | 0 (29.37% of the resources, with more of M2 to M4 held back) | run 12 |
-| setup and hold after global routing, SS and FF | no negative slack | setup -54.15 ps (the flow's bound on scan_out[14]), hold -64.32 ps, on global-route parasitics | run 12 |
+| scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers; stitched again along the tree's leaf nets, 2,631 SI hops between leaf nets (14,256 before), and 5,454 hold buffers at the tree against 9,202 in run 12 | runs 12 and 14 |
+| placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
+| global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
 | detailed routing | no violation | 4,486 router violations after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12 and 13 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps | run 12, `scripts/clock_tree.tcl` |
