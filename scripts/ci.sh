@@ -21,10 +21,14 @@ record() {
   fi
 }
 
-# Start bench and mutants beside the flow
-echo "== function checks (lock, design, bench, coverage, mutants) in the background"
-signoff run signoff/sbuf.toml -j 6 --only lock,design,bench,coverage,mutants --out "$out/function" > "$out/function.log" 2>&1 &
+# Start bench and mutants beside the flow. The mutants check runs on its own at -j 1: at -j 6 the sign-off
+# command's runner once failed to execute one of its own bench scripts ("Text file busy", a write and a start
+# of its parallel runs overlapping), which no setting of the project reaches.
+echo "== function checks (lock, design, bench, coverage; mutants at -j 1) in the background"
+signoff run signoff/sbuf.toml -j 6 --only lock,design,bench,coverage --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
+signoff run signoff/sbuf.toml -j 1 --only mutants --out "$out/mutants" > "$out/mutants.log" 2>&1 &
+mutants_pid=$!
 
 # Run the flow through global placement
 echo "== flow through placement, $threads threads"
@@ -48,7 +52,10 @@ fi
 # Collect the function checks
 wait $function_pid
 record "function checks" $? "$out/function.log"
-grep -E "^(SIGNOFF|PASS|FAIL|N/A) " "$out/function.log" || true
+grep -E "^(SIGNOFF|PASS|FAIL|ERROR|N/A) " "$out/function.log" || true
+wait $mutants_pid
+record "mutants" $? "$out/mutants.log"
+grep -E "^(SIGNOFF|PASS|FAIL|ERROR|N/A) " "$out/mutants.log" || true
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
