@@ -213,10 +213,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage,mutants`, the flow
-through synthesis, floorplan, power grid, placement and scan stitching, the early
-sign-off run on the placed database, and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage` and,
+beside it, `--only mutants` with `-j 1`, the flow through synthesis, floorplan,
+power grid, placement and scan stitching, the early sign-off run on the placed
+database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). It
+ends with a line `N passed, N failed`. The mutants check runs one bench at a
+time because at `-j 6`, beside the flow, the sign-off command once failed to
+start one of its own bench scripts ("Text file busy", an error of its runner,
+not of the bench), which failed the whole CI run. At `-j 1` it took 59 minutes
+(3,541 s), so CI takes about an hour against the 20 minutes it aims at
+(5 passed, 0 failed on a clean clone of 6f02f06 with an empty HOME, beside
+a detailed router on 14 threads).
 
 | target | what it does |
 |---|---|
