@@ -724,14 +724,22 @@ before that read ends, although the ports do not show it.
 Clock tree
 ----------
 
-Each clock has its root buffer at the mouth of the gap. The SRAM clock pins
-are leaves of the clk_sb register tree, not a separate tree, and are built to
-arrive about 15 ps before their input registers at FF (about 25 ps at SS),
-which eases the 50 ps hold requirement of the SRAM inputs. The clk_rec tree is
-delay-matched to clk_sb at its root, to within 20 ps at SS. Every register
-group of 16 bits or more with a common enable is gated by an
-ICGx4_ASAP7_75t_L cell in ``sbuf_clock_gate``, with its test enable on
-scan_en.
+Each clock has its root buffer just above its pin at the south centre. The
+clock tree builder makes the leaf clusters of every clock and the trees
+behind the clock gates. For clk_sb the flow then replaces every level above
+the register leaf drivers and the clock gates with a designed top level
+(section Insertion delay and skew): the root buffer's own net runs up the
+pin gap as the trunk, and at the gap's mouth one balanced tree starts for
+each depth of the cells below, so that the register tree can be padded as a
+whole at its top. clk_rec, clk_ed and clk_ring keep the builder's trees.
+
+The SRAM clock pins are leaves of the clk_sb register tree, not a separate
+tree, and are built to arrive about 15 ps before their input registers at
+FF (about 25 ps at SS), which eases the 50 ps hold requirement of the SRAM
+inputs. The clk_rec tree is delay-matched to clk_sb at its root, to within
+20 ps at SS. Every register group of 16 bits or more with a common enable is
+gated by an ICGx4_ASAP7_75t_L cell in ``sbuf_clock_gate``, with its test
+enable on scan_en.
 
 Sizes and margins
 =================
@@ -913,33 +921,71 @@ skew within each domain             60 ps               80 ps
 The farthest clk_sb sink is about 320 um of route from the gap's mouth, which
 sets its budget (R18).
 
-The depth of the clk_sb tree follows from the die and the cell delays. A
-register behind a clock gate sits below the root buffer, the top of the
-builder's tree, two or three branch levels, a leaf buffer, the ICGx4 and the
-gated net's own tree of one or two levels, so it sees seven to nine stages.
-At SS a BUFx24 stage takes 25 to 45 ps with its wire, and the ICGx4 about
-32 ps. Routes of 50 um or more on a branch add their own delay, because a
-BUFx24 that drives 16 leaf buffers over 90 fF on M5 spends about 40 ps in the
-wire beyond its own delay. The following table gives the stages of the latest
-register on run 12's placement (``scripts/tree_trial.tcl`` with the flow's
-options, M5 wire estimates, before padding).
+The depth of the clk_sb tree follows from the die, the sinks and the cell
+delays. clk_sb has 6,047 ungated registers in 313 leaf clusters and 245
+clock gates in front of 9,951 registers. The builder's tree behind a gate
+has two levels for 241 of them and three for the four gates of 256 to 260
+registers in the spill unit, so a gate sits three or four stages above its
+registers and a register leaf driver one.
+
+At SS a BUFx24 (SLVT) takes 27.6 ps into 23 fF and 33.3 ps into 46 fF with
+a 20 ps input slew, about 0.23 ps per fF, and M5 has 0.172 fF and 19.3 ohm
+per um. A branch of 70 um to one buffer therefore costs its driver about
+3 ps and adds about 8 ps of wire delay, against roughly 25 ps for the next
+buffer, so a level of the top tree can drive a few branches of that length
+without being wire-bound, and a fanout of 8 at most keeps each net under
+about 40 fF where its loads are close. With that fanout the 241 gates need
+three levels (8 squared is 64), split as evenly as possible into 7, then 6,
+then at most 6 gates on a net, and the 313 register leaf drivers need three
+levels as well (7, 7 and 7). A net whose loads spread over more than 100 um
+(half perimeter) is split once more. Each buffer is placed at the point of
+its group's bounding box nearest its driver, so that no path turns back.
+
+The trunk ends at the mouth of the pin gap, 6 um above the macro row
+(y = 92 um), and not at the centre of the logic region (y = 144 um). The
+latest clock gates sit at the two ends of the row's top edge and in the
+east channels of the row, for example at (33, 86) and (268, 21) um, and
+every sink south of the region's centre would travel 52 um north and back.
+The 92 um trunk is the root buffer's own net, with the three tops of the
+depth trees as its loads.
+
+The following table gives the stages of the latest clk_sb register on run
+14's placement (``scripts/tree_trial.tcl`` with the flow's options, M5 wire
+estimates, before padding).
 
 ====================================================  =============  ===========
 stage                                                 delay (ps)     arrival (ps)
 ====================================================  =============  ===========
-port and root buffer (BUFx24)                         32.8           32.8
-wire up the gap and the tree's top buffer             65.7           98.5
-branch buffer, 16 leaf buffers on 89 fF               39.9           138.4
-wire to the leaf buffer and its delay                 89.3           227.7
-clock gate (ICGx4)                                    32.3           260.0
-gated tree, two levels                                86.9           346.9
-leaf wire to the register                             22.4           369.3
+port                                                  6.5            6.5
+root buffer (BUFx24), trunk with 3 loads, 22.5 fF     26.1           32.6
+trunk wire, top of the gates' tree, 7 loads, 61.3 fF  62.0           94.6
+first branch, 6 loads, 35.0 fF                        42.1           136.7
+wire to the second branch, 6 gates, 22.9 fF           62.6           199.3
+clock gate (ICGx4)                                    40.2           239.5
+gated tree, two levels                                86.9           326.4
+leaf wire to the register                             23.8           350.2
 ====================================================  =============  ===========
 
-The two wire-bound stages take 155 ps, more than the four buffers in the
-same path. A tree that meets 320 ps therefore needs a top level whose
-branches each drive a few loads over short or wide wires, which the builder
-does not give for the clock gates.
+Against the builder's own top level on the same placement the latest
+register moved from 384.9 to 350.2 ps and the mean from 319.5 to 262.4 ps,
+with 406.1 ps at most with M3 estimates (463.2 before). The plan's 320 ps
+is not yet met, since three stages of this path are still wire-bound: the
+gates' top drives seven branches on 61 fF, the second branch reaches the
+packer gates at the west end over a long wire, and the builder's gated tree
+spends 57 ps in its leaf level and 24 ps in the wire to the register.
+clk_ed keeps the builder's tree, because its registers all sit in the west
+third. The same top level raised its latest register from 311.9 to
+339.6 ps.
+
+The wider spread before padding is paid for at the padding step. In a run of
+the tree stage on run 14's placement with this top level, the clk_sb leaf
+nets spanned 188.7 to 349.5 ps before padding and 308.9 to 355.8 ps after it
+(run 14: 343.9 to 384.3 ps), with 988 padding buffers on leaf nets and 36 on
+branches (run 14: 825 and 34). After legalization the register clock pins
+arrived at 259.6 to 376.1 ps at SS (run 14: 289.6 to 413.7 ps) and setup
+before repair was -195.8 ps at 333 endpoints (run 14: -264.6 ps at 709).
+That trial was stopped in setup repair, so hold repair and the routed
+figures of this tree are not yet measured.
 
 Hold cells
 ----------

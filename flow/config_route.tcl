@@ -15,6 +15,13 @@ set cts_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clusteri
   -macro_clustering_size 12 -macro_clustering_max_diameter 50 -distance_between_buffers 50 -dont_use_dummy_load}
 set root_buffer_rise 3.0
 
+# Clock tree: top levels
+set trunk_clocks {clk_sb}
+set trunk_buffer BUFx24_ASAP7_75t_$clock_vt
+set trunk_span 100.0
+set trunk_fanout 8
+set trunk_rise 6.0
+
 # Clock tree: balancing, each leaf net within 40 ps of the latest, in steps of one BUFx12 (about 22 ps at SS)
 set balance_window 40.0
 set balance_step 22.0

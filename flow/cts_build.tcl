@@ -71,3 +71,6 @@ foreach inst [$block getInsts] {
   incr removed
 }
 puts "cts: removed $removed delay buffers of the builder"
+
+# Build the top levels again
+source flow/cts_trunk.tcl

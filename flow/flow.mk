@@ -46,7 +46,7 @@ scan: place
 
 cts: scan
 	@$(STAGE) cts $(BUILD_DIR)/6_cts.odb -- $(OPENROAD) flow/cts.tcl -- \
-	  flow/cts.tcl flow/cts_build.tcl flow/scan_restitch.tcl $(LATE) $(BUILD_DIR)/5_scan.odb
+	  flow/cts.tcl flow/cts_build.tcl flow/cts_trunk.tcl flow/scan_restitch.tcl $(LATE) $(BUILD_DIR)/5_scan.odb
 
 grt: cts
 	@$(STAGE) grt $(BUILD_DIR)/7_1_grt.odb -- $(OPENROAD) flow/grt.tcl -- \

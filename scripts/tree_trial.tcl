@@ -11,8 +11,13 @@ set db [ord::get_db]
 if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }
+foreach {name variable} {TRUNK_CLOCKS trunk_clocks TRUNK_SPAN trunk_span TRUNK_FANOUT trunk_fanout TRUNK_BUFFER trunk_buffer TRUNK_RISE trunk_rise} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
 set tag [expr {[info exists ::env(TAG)] ? $::env(TAG) : "trial"}]
-puts "tree_trial: $tag options [join $cts_options]"
+puts "tree_trial: $tag options [join $cts_options], top levels on $trunk_clocks, span $trunk_span um, fanout $trunk_fanout"
 source flow/cts_build.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
