@@ -8,7 +8,9 @@ export NUM_ENGINES ?= 4
 # Defaults here, since make exports an unset variable as an empty one
 export THREADS ?= 4
 export ROUTE_TRIAL ?= 0
-export ROUTE_PASSES ?= 64
+export ROUTE_FIRST_PASSES ?= 0
+export REPAIR_PASSES ?= 60
+export REPAIR_HOP_PASSES ?= 4
 export ECO_PASSES ?= 64
 export ECO_REROUTE ?= all
 export ECO ?= 1
@@ -21,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -52,9 +54,18 @@ grt: cts
 	@$(STAGE) grt $(BUILD_DIR)/7_1_grt.odb -- $(OPENROAD) flow/grt.tcl -- \
 	  flow/grt.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
 
-route: grt
+droute: grt
+	@$(STAGE) droute $(BUILD_DIR)/7_2_droute.odb -- $(OPENROAD) flow/droute.tcl -- \
+	  flow/droute.tcl $(LATE) $(BUILD_DIR)/7_1_grt.odb
+
+# Repair passes in hops, each in a process of its own, so that a stopped stage goes on from its last hop
+repair: droute
+	@$(STAGE) repair $(BUILD_DIR)/7_3_repair.odb -- flow/route_repair.sh -- \
+	  flow/route_repair.sh flow/route_repair.tcl $(COMMON) $(BUILD_DIR)/7_2_droute.odb
+
+route: repair
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
-	  flow/route.tcl $(LATE) $(BUILD_DIR)/7_1_grt.odb
+	  flow/route.tcl $(COMMON) $(BUILD_DIR)/7_3_repair.odb
 
 eco: route
 	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- $(OPENROAD) flow/eco.tcl -- \

@@ -1,30 +1,16 @@
-# sbuf detailed routing
+# sbuf detailed routing, finish
 
-set checkpoint 7_1_grt.odb
-set ::clock_tree_built 1
-source flow/load.tcl
-source flow/config_route.tcl
+source flow/config.tcl
+set_thread_count $threads
 set reports $build_dir/reports
 file mkdir $reports
+read_db $build_dir/7_3_repair.odb
 
-# Route in detail on the signal layers that load.tcl sets
-# ROUTE_PASSES stops the router after the pass of that number, counted from 0, so that a trial reaches the GDS
-# and sign-off however dirty.
-set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
-set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_passes -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antenna violations that the detailed routes show, and route the changed nets again, while the
-# repair changes something. A trial stopped before pass 64 only reports them: on a route that still has
-# violations each reroute would take another full pass.
-set antenna_rounds [expr {$route_passes < 64 ? 0 : 3}]
-for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
-  if {![repair_antennas]} {
-    break
-  }
-  detailed_route {*}$route_args
+# Check antennas. The kit's technology LEF has no antenna rules, so a violation here means a changed rule deck,
+# and a repair would need another detailed route.
+if {[check_antennas -report_file $reports/antenna.rpt]} {
+  error "route: antenna violations, see $reports/antenna.rpt"
 }
-check_antennas -report_file $reports/antenna.rpt
 
 # Fill empty sites
 set fillers {}

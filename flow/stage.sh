@@ -20,7 +20,8 @@ settings="NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_S
 case "$name" in
   place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
   grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
-  route) settings="$settings ROUTE_PASSES=${ROUTE_PASSES:-64}" ;;
+  droute) settings="$settings ROUTE_FIRST_PASSES=${ROUTE_FIRST_PASSES:-0}" ;;
+  repair) settings="$settings REPAIR_PASSES=${REPAIR_PASSES:-60} REPAIR_HOP_PASSES=${REPAIR_HOP_PASSES:-4}" ;;
   eco_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-all}" ;;
 esac
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
@@ -47,4 +48,4 @@ if [ ! -f "$output" ]; then
 fi
 echo "$hash" > "$stamp"
 echo "== $name: done in $(( $(date +%s) - start )) s"
-grep -E "^(synth|floorplan|scan|place|pdn|cts|route|eco|eco_route|finish):" "$log" || true
+grep -E "^(synth|floorplan|scan|place|pdn|cts|droute|route_repair|route|eco|eco_route|finish):" "$log" || true

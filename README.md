@@ -242,11 +242,20 @@ a detailed router on 14 threads).
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
-`NUM_ENGINES` (4 to 6) sizes the engine pool. `ROUTE_PASSES` and `ECO_PASSES` stop the detailed
-router after the pass of that number, counted from 0, in the route and ECO
-stages, so that a trial reaches the GDS however dirty (run 10 used
-`ROUTE_PASSES=0 ECO=0` for its sign-off run, runs 11 and 12
-`ROUTE_PASSES=0 ECO_PASSES=0` on 14 threads). The detailed router peaks at
+`NUM_ENGINES` (4 to 6) sizes the engine pool.
+
+Detailed routing runs in three stages. `droute` runs the router's first
+passes, which rip up every net in each worker, up to `ROUTE_FIRST_PASSES`
+(counted from 0, default 0), and saves the routes with their pin access
+points. `repair` then runs repair passes, which rip up only the nets at
+violations, in hops of `REPAIR_HOP_PASSES` passes (default 4), each hop in an
+OpenROAD process of its own that reads the last hop's database, checks every
+route once and repairs. It stops when no violation is left or after
+`REPAIR_PASSES` passes (default 60), and a stopped `make` goes on from the
+last finished hop. `route` checks antennas and fills. `ECO_PASSES` stops the
+ECO stage's router after the pass of that number, so that a trial reaches
+the GDS however dirty (runs 11 and 12 used a single pass in both routing
+stages). The detailed router peaks at
 about 42 GB, so run nothing else heavy beside it.
 
 The project needs these tools, installed on the machine: the `signoff` command
