@@ -7,8 +7,9 @@ hop_passes=${REPAIR_HOP_PASSES:-4}
 base=$build/7_2_droute.odb
 work=$build/7_3_repair_hop.odb
 
-# Go on from the last hop's routes when they grew from the same first passes and scripts, else start again
-key=$( { sha256sum "$base" flow/route_repair.tcl flow/route_repair.sh flow/config.tcl; echo "$hop_passes"; } | sha256sum | cut -d' ' -f1)
+# Go on from the last hop's routes when they grew from the same first passes and scripts, else start again.
+# The hop size and the pass limit may change between calls.
+key=$( { sha256sum "$base" flow/route_repair.tcl flow/route_repair.sh flow/config.tcl; } | sha256sum | cut -d' ' -f1)
 if [ -f "$work" ] && [ -f "$work.count" ] && [ "$(cat "$work.key" 2>/dev/null)" = "$key" ]; then
   read -r violations done < "$work.count"
   echo "route_repair: going on from $work, $violations violations after $done repair passes"
