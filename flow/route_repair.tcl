@@ -6,9 +6,10 @@ set reports $build_dir/reports
 file mkdir $reports
 read_db $env(REPAIR_IN)
 
-# Start the router on the saved routes. The access points stored with them stand, so pin access is not run again.
+# Start the router on the saved routes. Pin access runs again, since the access points stored with the routes
+# left six flop D pins without one in run 15, and the check pass then stopped with DRT-1231.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -single_step_dr -no_pin_access -output_drc $reports/repair_drc.rpt -verbose 1
+detailed_route -single_step_dr -output_drc $reports/repair_drc.rpt -verbose 1
 
 # Check every route once without moving a wire, since a new router process holds no violations to repair
 drt::step_dr 7 0 8 8 32 8 0.95 3 0
