@@ -14,7 +14,7 @@ if [ -f "$work" ] && [ -f "$work.count" ] && [ "$(cat "$work.key" 2>/dev/null)" 
   read -r violations done < "$work.count"
   echo "route_repair: going on from $work, $violations violations after $done repair passes"
 else
-  rm -f "$work" "$work.count" "$work.key"
+  rm -f "$work" "$work.count" "$work.key" "$work.unroute"
   cp "$base" "$work"
   echo "-1 0" > "$work.count"
   echo "$key" > "$work.key"
@@ -26,12 +26,25 @@ fi
 hop=0
 while [ "$violations" != 0 ] && [ "$done" -lt "$limit" ]; do
   start=$(date +%s)
-  REPAIR_IN=$work REPAIR_OUT=$work.next REPAIR_DONE=$done REPAIR_HOP_PASSES=$hop_passes \
-    openroad -no_init -no_splash -exit flow/route_repair.tcl > "$build/logs/repair_hop_$done.log" 2>&1 || {
-      echo "route_repair: hop from pass $done FAILED, log in $build/logs/repair_hop_$done.log"
-      tail -n 20 "$build/logs/repair_hop_$done.log"
+  log=$build/logs/repair_hop_$done.log
+  for attempt in 1 2 3; do
+    if REPAIR_IN=$work REPAIR_OUT=$work.next REPAIR_DONE=$done REPAIR_HOP_PASSES=$hop_passes REPAIR_UNROUTE=$work.unroute \
+      openroad -no_init -no_splash -exit flow/route_repair.tcl > "$log" 2>&1; then
+      break
+    fi
+
+    # Route again the nets of pins that the router found without an access point on the saved wires, as a
+    # router started on a routed database can stop with DRT-1231 on nets that it did not touch
+    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+    if [ -z "$pins" ] || [ "$attempt" = 3 ]; then
+      echo "route_repair: hop from pass $done FAILED, log in $log"
+      tail -n 20 "$log"
       exit 1
-    }
+    fi
+    echo "$pins" >> "$work.unroute"
+    sort -u -o "$work.unroute" "$work.unroute"
+    echo "route_repair: hop from pass $done stopped at $(echo "$pins" | wc -l) pins without an access point, again with their nets unrouted"
+  done
   grep -E "^route_repair:" "$build/logs/repair_hop_$done.log" || true
   read -r violations next < "$work.next.count"
   if [ "$next" -le "$done" ] && [ "$violations" != 0 ]; then

@@ -5,6 +5,30 @@ set_thread_count $threads
 set reports $build_dir/reports
 file mkdir $reports
 read_db $env(REPAIR_IN)
+set block [ord::get_db_block]
+
+# Take the wires off the nets of pins that a failed hop found without an access point (DRT-1231), so that the
+# check pass routes them again from their guides
+set unrouted 0
+if {[info exists env(REPAIR_UNROUTE)] && [file exists $env(REPAIR_UNROUTE)]} {
+  set in [open $env(REPAIR_UNROUTE)]
+  foreach pin [split [string trim [read $in]] \n] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "route_repair: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  close $in
+  puts "route_repair: $unrouted nets without wires at pins without access points"
+}
 
 # Start the router on the saved routes. Pin access runs again, since the access points stored with the routes
 # left six flop D pins without one in run 15, and the check pass then stopped with DRT-1231.

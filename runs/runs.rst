@@ -174,3 +174,14 @@ means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - r14_rebuild_to_global_route.rst
+   * - 15
+     - 416206c
+     - run 14's global route through two full passes of the detailed router (stopped in the third), then the first pass again in the new droute stage and a repair hop
+     - \-
+     - \-
+     - \-
+     - 0
+     - not read (6,532 router violations after the second pass) HOP_ROW
+     - \-
+     - \-
+     - r15_route_in_hops.rst

@@ -40,6 +40,16 @@ them to the global route: 5,454 hold buffers at the tree against 9,202, no
 overflow, and setup -40.30 ps against -54.15 on global-route parasitics
 (`runs/r13_route_convergence.rst`, `runs/r14_rebuild_to_global_route.rst`).
 
+Run 15 took run 14's global route into the detailed router: 40,865
+violations after the first pass and 6,532 after the second, about as in run
+13. A stopped route stage saves nothing, so the router now runs in stages
+whose results are saved: `droute` runs the first pass and `repair` goes on
+in hops, each in a process of its own (see Using the repository).
+HOP_README The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
+which on run 14's placement took the latest register clock pin at the tree
+stage from 413.7 to 376.1 ps; no routed database has it yet
+(`runs/r15_route_in_hops.rst`, `doc/spec.rst` section Clock tree).
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given there; `runs/runs.rst`
@@ -59,9 +69,9 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 4,486 router violations after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12 and 13 |
+| detailed routing | no violation | 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13 and 15 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps | run 12, `scripts/clock_tree.tcl` |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps; with the designed top level of the clk_sb tree, on run 14's placement at the tree stage before repair, the register pins arrived at 259.6 to 376.1 ps at SS against 289.6 to 413.7 ps, not yet routed | run 12, `scripts/clock_tree.tcl`; tree stage trial on run 14's placement |
 | skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
 | hold cells | 10% of standard-cell area | 5.66% (948.9 of 16,778.9 um2, 13,017 cells) on the routed database after the ECO stage; by the class of the endpoints they serve, scan SI 7,878 cells (3.42%), other functional pins 2,593 (1.13%), ports 1,615 (0.70%), SRAM inputs 548 (0.24%), clk_sb to clk_rec 383 (0.17%), lockup latches none | run 12, `scripts/cell_mix.tcl` |
 | SLVT share | 32% of cells | 4.25% on the routed database | run 12 |
@@ -246,10 +256,10 @@ pin the thread count, since runs repeat exactly only at a fixed count.
 
 Detailed routing runs in three stages. `droute` runs the router's first
 passes, which rip up every net in each worker, up to `ROUTE_FIRST_PASSES`
-(counted from 0, default 0), and saves the routes with their pin access
-points. `repair` then runs repair passes, which rip up only the nets at
-violations, in hops of `REPAIR_HOP_PASSES` passes (default 4), each hop in an
-OpenROAD process of its own that reads the last hop's database, checks every
+(counted from 0, default 0), and saves the routes. `repair` then runs repair
+passes, which rip up only the nets at violations, in hops of
+`REPAIR_HOP_PASSES` passes (default 4), each hop in an OpenROAD process of
+its own that reads the last hop's database, runs pin access, checks every
 route once and repairs. It stops when no violation is left or after
 `REPAIR_PASSES` passes (default 60), and a stopped `make` goes on from the
 last finished hop. `route` checks antennas and fills. `ECO_PASSES` stops the
