@@ -8,7 +8,7 @@ export NUM_ENGINES ?= 4
 # Defaults here, since make exports an unset variable as an empty one
 export THREADS ?= 4
 export ROUTE_TRIAL ?= 0
-export ROUTE_FIRST_PASSES ?= 0
+export ROUTE_FIRST_PASSES ?= 64
 export REPAIR_PASSES ?= 60
 export REPAIR_HOP_PASSES ?= 4
 export ECO_PASSES ?= 64

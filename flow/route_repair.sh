@@ -20,6 +20,12 @@ else
   echo "$key" > "$work.key"
   violations=-1
   done=0
+
+  # Keep the first passes' routes when they left no violation
+  if [ "$(cat "$base.count" 2>/dev/null)" = 0 ]; then
+    violations=0
+    echo "0 0" > "$work.count"
+  fi
 fi
 
 # Run hops until no violation is left or the pass limit is reached

@@ -20,7 +20,7 @@ settings="NUM_ENGINES=${NUM_ENGINES:-4} RTL_LIST=${RTL_LIST:-} FLOW_SDC=${FLOW_S
 case "$name" in
   place) settings="$settings PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}" ;;
   grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
-  droute) settings="$settings ROUTE_FIRST_PASSES=${ROUTE_FIRST_PASSES:-0}" ;;
+  droute) settings="$settings ROUTE_FIRST_PASSES=${ROUTE_FIRST_PASSES:-64}" ;;
   repair) settings="$settings REPAIR_PASSES=${REPAIR_PASSES:-60} REPAIR_HOP_PASSES=${REPAIR_HOP_PASSES:-4}" ;;
   eco_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-all}" ;;
 esac

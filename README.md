@@ -45,7 +45,9 @@ violations after the first pass and 6,532 after the second, about as in run
 13. A stopped route stage saves nothing, so the router now runs in stages
 whose results are saved: `droute` runs the first pass and `repair` goes on
 in hops, each in a process of its own (see Using the repository).
-HOP_README The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
+The first repair hop on run 15's first pass stopped at pins without an
+access point (DRT-1231) and had not finished when the run was stopped, so
+the default flow still runs the router's own schedule in one stage. The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
 which on run 14's placement took the latest register clock pin at the tree
 stage from 413.7 to 376.1 ps; no routed database has it yet
 (`runs/r15_route_in_hops.rst`, `doc/spec.rst` section Clock tree).
@@ -115,6 +117,16 @@ The RTL is frozen at 416206c. A later change to `rtl/` needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
+
+- A detailed route cannot yet be continued after a stop. The repair hop of
+  run 15, started on the saved first pass of run 14's global route, stopped
+  its check pass with DRT-1231 (a pin without an access point) at six flop D
+  pins whose nets had wires, both with the stored access points and with
+  pin access run again. With those six nets unrouted it went on and logged
+  the same error at a seventh pin, and it was still in its check pass when
+  the run was stopped. Pin access took about 6 minutes and the check pass
+  about 5.5 minutes per tenth, so a hop costs about an hour, as much as a
+  full pass, before its first repair.
 
 - The ECO stage repairs setup only by sizing and threshold swaps, and hold
   with its own rounds of BUFx2 RVT buffers in front of the failing pins. It
@@ -254,18 +266,20 @@ A stage is redone only when the content of its inputs changes. Set `THREADS` to
 pin the thread count, since runs repeat exactly only at a fixed count.
 `NUM_ENGINES` (4 to 6) sizes the engine pool.
 
-Detailed routing runs in three stages. `droute` runs the router's first
-passes, which rip up every net in each worker, up to `ROUTE_FIRST_PASSES`
-(counted from 0, default 0), and saves the routes. `repair` then runs repair
-passes, which rip up only the nets at violations, in hops of
-`REPAIR_HOP_PASSES` passes (default 4), each hop in an OpenROAD process of
-its own that reads the last hop's database, runs pin access, checks every
-route once and repairs. It stops when no violation is left or after
-`REPAIR_PASSES` passes (default 60), and a stopped `make` goes on from the
-last finished hop. `route` checks antennas and fills. `ECO_PASSES` stops the
-ECO stage's router after the pass of that number, so that a trial reaches
-the GDS however dirty (runs 11 and 12 used a single pass in both routing
-stages). The detailed router peaks at
+Detailed routing runs in three stages. `droute` runs the router with its
+own pass schedule up to `ROUTE_FIRST_PASSES` (counted from 0, default 64,
+the whole schedule) and saves the routes and the count of violations left.
+When a count is left, `repair` goes on with repair passes, which rip up only
+the nets at violations, in hops of `REPAIR_HOP_PASSES` passes (default 4),
+each hop in an OpenROAD process of its own that reads the last hop's
+database, runs pin access, checks every route once and repairs. It stops
+when no violation is left or after `REPAIR_PASSES` passes (default 60), and
+a stopped `make` goes on from the last finished hop. On run 15's first pass
+a hop has not yet got past its check pass (see Known weaknesses), so the
+default runs the whole schedule in `droute`. `route` checks antennas and
+fills. `ECO_PASSES` stops the ECO stage's router after the pass of that
+number, so that a trial reaches the GDS however dirty (runs 11 and 12 used
+a single pass in both routing stages). The detailed router peaks at
 about 42 GB, so run nothing else heavy beside it.
 
 The project needs these tools, installed on the machine: the `signoff` command
