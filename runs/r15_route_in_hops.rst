@@ -101,20 +101,20 @@ exactly, 40,865 violations, in 49.7 minutes with no other load (peak
 
 The first ``repair`` hop did not start its repairs. With the access points
 that the first pass had stored, and ``-no_pin_access``, its check pass
-stopped 14 minutes in::
+stopped 15 minutes after the hop began::
 
    [ERROR DRT-1231] Pin u_packer1.g_queue\[0\].entry_q\[128\]$_DFF_P_/D does not have access point
    ...
    Error: route_repair.tcl, 14 DRT-1231
 
 at six flop D pins (packers 1 and 2, the allocator, the spill unit and
-engine 0's window). Each hop now runs pin access again (1cdb9e8), about 8
+engine 0's window). Each hop now runs pin access again (1cdb9e8), about 6
 minutes on 14 threads.
 
 Pin access run again found the same six pins without an access point, and
 the check pass stopped at them again, 10 minutes into it. Since a router
 started on a routed database can stop so on nets it did not touch, a
-stopped hop is now run again with those pins' nets unrouted (6da0c8b).
+stopped hop is now run again with those pins' nets unrouted (495859a).
 The next attempt took the wires off the six nets::
 
    route_repair: hop from pass 0 stopped at 6 pins without an access point, again with their nets unrouted
@@ -130,7 +130,20 @@ and went on::
    Completing 30% with 14466 violations.
        elapsed time = 00:16:50, memory = 40933.34 (MB).
 
-CHECK_END
+That attempt also stopped, after 40% of its check pass (23.5 minutes), at
+the seventh pin. The third attempt, with seven nets unrouted, passed 40%
+without the error and then logged it at an eighth pin::
+
+   Completing 50% with 14467 violations.
+       elapsed time = 00:21:52, memory = 40670.90 (MB).
+   [ERROR DRT-1231] Pin u_fifo2.g_entry\[13\].word\[36\]$_DFF_P_/D does not have access point
+
+It was stopped there, since it was the last attempt and would have failed.
+Unrouting the nets at each stop therefore finds one or a few pins an
+attempt, at up to an hour each, and no hop has reached a repair pass on
+this design. The DRT-1231 pins are flop D and SI pins whose
+nets have wires; why the router finds no access point there only when it
+starts on saved routes was not found.
 
 .. list-table::
    :header-rows: 1

@@ -181,7 +181,7 @@ means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 0
-     - not read (6,532 router violations after the second pass) HOP_ROW
+     - not read (6,532 router violations after the second pass); 40,865 after the first pass in droute; the repair hop stopped in its check pass (DRT-1231)
      - \-
      - \-
      - r15_route_in_hops.rst

@@ -46,8 +46,8 @@ violations after the first pass and 6,532 after the second, about as in run
 whose results are saved: `droute` runs the first pass and `repair` goes on
 in hops, each in a process of its own (see Using the repository).
 The first repair hop on run 15's first pass stopped at pins without an
-access point (DRT-1231) and had not finished when the run was stopped, so
-the default flow still runs the router's own schedule in one stage. The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
+access point (DRT-1231) in each of its attempts, so the default flow still
+runs the router's own schedule in one stage. The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
 which on run 14's placement took the latest register clock pin at the tree
 stage from 413.7 to 376.1 ps; no routed database has it yet
 (`runs/r15_route_in_hops.rst`, `doc/spec.rst` section Clock tree).
@@ -122,9 +122,9 @@ report, a review finding or a failing test, named in its commit message.
   run 15, started on the saved first pass of run 14's global route, stopped
   its check pass with DRT-1231 (a pin without an access point) at six flop D
   pins whose nets had wires, both with the stored access points and with
-  pin access run again. With those six nets unrouted it went on and logged
-  the same error at a seventh pin, and it was still in its check pass when
-  the run was stopped. Pin access took about 6 minutes and the check pass
+  pin access run again. With those six nets unrouted it stopped at a
+  seventh pin, and with seven at an eighth, so unrouting finds a pin or two
+  an attempt. Pin access took about 6 minutes and the check pass
   about 5.5 minutes per tenth, so a hop costs about an hour, as much as a
   full pass, before its first repair.
 
