@@ -4,11 +4,11 @@ Run 15: the detailed route of run 14, and a route in hops
 
 This run took run 14's global route (clean clone of 1191f73, stages kept by
 content hash) into detailed routing, alone on the machine apart from
-single-thread trial sessions. It first ran the route stage with its full
+single-thread trial runs. It first ran the route stage with its full
 pass count, as run 13 had on run 12's global route, to see whether the
 rebuild had changed the router's start and convergence. It then split the
-detailed router into stages whose results are saved, because a session on
-this machine ends before the router converges and a stopped route stage
+detailed router into stages whose results are saved, because a run on
+this machine can be stopped before the router converges and a stopped route stage
 had so far lost every pass (runs 09 and 13).
 
 Full pass count on run 14's global route
@@ -73,7 +73,7 @@ hold buffers therefore did not ease the router, and which of the other
 changes raised the count was not separated. The passes took as long as in
 run 13. The
 route stage was stopped 12 minutes into pass 2, 2 h 39 min after it began,
-since the remaining time of the session could not hold the passes that run
+since the time left could not hold the passes that run
 13 had left unmeasured, and a stopped stage saves nothing.
 
 Detailed routing in stages
