@@ -61,7 +61,7 @@ droute: grt
 # Repair passes in hops, each in a process of its own, so that a stopped stage goes on from its last hop
 repair: droute
 	@$(STAGE) repair $(BUILD_DIR)/7_3_repair.odb -- flow/route_repair.sh -- \
-	  flow/route_repair.sh flow/route_repair.tcl $(COMMON) $(BUILD_DIR)/7_2_droute.odb
+	  flow/route_repair.sh flow/route_repair.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/7_2_droute.odb
 
 route: repair
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \

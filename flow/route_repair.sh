@@ -9,7 +9,7 @@ work=$build/7_3_repair_hop.odb
 
 # Go on from the last hop's routes when they grew from the same first passes and scripts, else start again.
 # The hop size and the pass limit may change between calls.
-key=$( { sha256sum "$base" flow/route_repair.tcl flow/route_repair.sh flow/config.tcl; } | sha256sum | cut -d' ' -f1)
+key=$( { sha256sum "$base" flow/route_repair.tcl flow/route_repair.sh flow/route_prescan.py flow/config.tcl; } | sha256sum | cut -d' ' -f1)
 if [ -f "$work" ] && [ -f "$work.count" ] && [ "$(cat "$work.key" 2>/dev/null)" = "$key" ]; then
   read -r violations done < "$work.count"
   echo "route_repair: going on from $work, $violations violations after $done repair passes"
@@ -33,6 +33,16 @@ hop=0
 while [ "$violations" != 0 ] && [ "$done" -lt "$limit" ]; do
   start=$(date +%s)
   log=$build/logs/repair_hop_$done.log
+
+  # Route again the nets of pins whose saved wire runs along the pin across a gcell line, where a worker edge
+  # can fall in the check pass and stop it with DRT-1231 (see flow/route_prescan.py)
+  openroad -python -no_splash -exit flow/route_prescan.py "$work" "$work.unroute" > "$build/logs/repair_prescan_$done.log" 2>&1 || {
+    echo "route_repair: prescan of $work FAILED, log in $build/logs/repair_prescan_$done.log"
+    tail -n 20 "$build/logs/repair_prescan_$done.log"
+    exit 1
+  }
+  grep -E "^route_prescan:" "$build/logs/repair_prescan_$done.log"
+  sort -u -o "$work.unroute" "$work.unroute"
   for attempt in 1 2 3; do
     if REPAIR_IN=$work REPAIR_OUT=$work.next REPAIR_DONE=$done REPAIR_HOP_PASSES=$hop_passes REPAIR_UNROUTE=$work.unroute \
       openroad -no_init -no_splash -exit flow/route_repair.tcl > "$log" 2>&1; then

@@ -7,8 +7,8 @@ file mkdir $reports
 read_db $env(REPAIR_IN)
 set block [ord::get_db_block]
 
-# Take the wires off the nets of pins that a failed hop found without an access point (DRT-1231), so that the
-# check pass routes them again from their guides
+# Take the wires off the nets of the pins that flow/route_prescan.py listed, and of those that a failed attempt
+# of this hop found without an access point (DRT-1231), so that the check pass routes them again from their guides
 set unrouted 0
 if {[info exists env(REPAIR_UNROUTE)] && [file exists $env(REPAIR_UNROUTE)]} {
   set in [open $env(REPAIR_UNROUTE)]
@@ -27,11 +27,10 @@ if {[info exists env(REPAIR_UNROUTE)] && [file exists $env(REPAIR_UNROUTE)]} {
     }
   }
   close $in
-  puts "route_repair: $unrouted nets without wires at pins without access points"
+  puts "route_repair: $unrouted nets taken off their wires to be routed again"
 }
 
-# Start the router on the saved routes. Pin access runs again, since the access points stored with the routes
-# left six flop D pins without one in run 15, and the check pass then stopped with DRT-1231.
+# Start the router on the saved routes, with pin access run again
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -single_step_dr -output_drc $reports/repair_drc.rpt -verbose 1
 

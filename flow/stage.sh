@@ -24,6 +24,13 @@ case "$name" in
   repair) settings="$settings REPAIR_PASSES=${REPAIR_PASSES:-60} REPAIR_HOP_PASSES=${REPAIR_HOP_PASSES:-4}" ;;
   eco_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-all}" ;;
 esac
+# A missing input fails the stage, since its hash would otherwise leave it out without a word
+for input in "$@"; do
+  if [ ! -f "$input" ]; then
+    echo "== $name: FAILED, no input $input"
+    exit 1
+  fi
+done
 hash=$( { sha256sum "$@"; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 stamp=$build/$name.sha
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
