@@ -185,3 +185,36 @@ means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - r15_route_in_hops.rst
+   * - 16
+     - 416206c
+     - the designed clk_sb top level (561ce78) from run 14's placement through the tree's repairs and the global route
+     - -39.56 (global route)
+     - -892.7 (global route)
+     - -31.87 (global route, FF)
+     - 0
+     - \-
+     - \-
+     - \-
+     - r16_designed_tree_routed.rst
+   * - 17
+     - 416206c
+     - clean rebuild of c6cea13 to the global route, then the detailed router's first pass
+     - -55.03 (global route)
+     - -452.25 (global route)
+     - -48.76 (global route, FF)
+     - 0
+     - not read (40,527 router violations after the first pass)
+     - \-
+     - \-
+     - r16_designed_tree_routed.rst
+   * - 18
+     - 416206c
+     - trial on run 17's placement: scan flops as SDFHx2, tree, global route and two detailed-router passes (not adopted)
+     - -54.64 (global route)
+     - -486.04 (global route)
+     - -37.64 (global route, FF)
+     - 0
+     - not read (40,025 router violations after the first pass, 6,276 after the second)
+     - \-
+     - \-
+     - r16_designed_tree_routed.rst

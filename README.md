@@ -52,6 +52,18 @@ which on run 14's placement took the latest register clock pin at the tree
 stage from 413.7 to 376.1 ps; no routed database has it yet
 (`runs/r15_route_in_hops.rst`, `doc/spec.rst` section Clock tree).
 
+Runs 16 and 17 took the designed tree through the tree stage's repairs and
+the global route: the clk_sb and clk_rec means at 324.2 and 324.0 ps at SS,
+4,311 hold buffers at the tree, no overflow, setup -55.03 ps on
+global-route parasitics (run 17, a clean clone of c6cea13). The repair hops
+now route again the nets whose saved wire runs along a pin across a gcell
+line (`flow/route_prescan.py`), and the first hop on run 15's first pass
+then finished its check pass. Run 17's first pass left 40,527 violations,
+and a trial with SDFHx2 scan flops 6,276 after the second pass; read by
+cell, 41% of them lie at four multi-input AND-OR and OR-AND gates, mostly
+as M2 end-of-line keep-out between one gate's own pin wires
+(`runs/r16_designed_tree_routed.rst`).
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given there; `runs/runs.rst`
@@ -118,7 +130,11 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
-- A detailed route cannot yet be continued after a stop. The repair hop of
+- The repair hops stopped at pins without an access point (DRT-1231) in
+  run 15; with `flow/route_prescan.py` the first hop's check pass on run
+  15's first pass then ran to its end (32,860 violations, 53.7 minutes,
+  46.3 GB), but its repair passes were lost with the machine, so no hop has
+  yet been seen to lower the count. Before that change: the repair hop of
   run 15, started on the saved first pass of run 14's global route, stopped
   its check pass with DRT-1231 (a pin without an access point) at six flop D
   pins whose nets had wires, both with the stored access points and with
