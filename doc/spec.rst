@@ -116,7 +116,11 @@ of 50,000. The measured column is run 12's synthesis report at
 wrappers row holds only the five reset synchronizers of the top. The units
 and the top's own 11 cells come to 91,981, and flattening adds 932 buffers
 and 2 tie cells, which gives the 92,915 cells of the synthesized netlist.
-Runs 10 and 12 synthesized the frozen RTL to the same count.
+Runs 10 and 12 synthesized the frozen RTL to the same count. From run 19
+the mapper may not use the AO222, OA222, OA33, AO33, AO221 and AO32 gates,
+whose five or six input pins lie side by side within two or three M2 tracks
+and left most of the detailed router's M2 end-of-line violations; the same
+RTL then gives 97,796 cells without macros, under the 100,000-cell ceiling.
 
 The parameter ``NUM_ENGINES`` sets the number of unpack engines, and is the
 only parameter of the top. The requirements accept 3 to 6, and 3 is excluded

@@ -18,8 +18,10 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set vt_flavors {L SL R}
 set primary_vt [lindex $vt_flavors 0]
 
-# Cells no stage may use
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# Cells no stage may use. AO222, OA222, OA33, AO33, AO221 and AO32 gates have five or six single-track M1 input
+# pins side by side within two or three M2 tracks, whose M2 line ends the detailed router could not keep apart
+# (M2 end-of-line keep-out); without them run 19's second router pass left 4,216 violations against 6,276 in run 18.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* AO222x* OA222x* OA33x* AO221x* AO32x* AO33x*}
 
 # Synthesis
 set clock_port clk_sb

@@ -64,6 +64,17 @@ cell, 41% of them lie at four multi-input AND-OR and OR-AND gates, mostly
 as M2 end-of-line keep-out between one gate's own pin wires
 (`runs/r16_designed_tree_routed.rst`).
 
+Run 19 keeps those gates (AO222, OA222, OA33, AO33, AO221 and AO32, every
+drive strength) out of mapping and every later stage: their five or six
+input pins are single M1 tracks side by side within two or three M2
+tracks. From a clean rebuild, the detailed router's first pass left 34,136
+violations (run 17: 40,527) and its second 4,216 (run 18: 6,276), fewer
+than any earlier run after two or three passes. The cost: 97,796
+synthesized cells against 91,981, placed setup -21.0 ps against -6.7, and
+a clk_sb tree 22 ps later at the tree stage (mean 346.5 ps at SS). The
+router's own schedule was stopped in its third pass, so no run has yet a
+converged route (`runs/r19_complex_gates_excluded.rst`).
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given there; `runs/runs.rst`
@@ -76,14 +87,14 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | function checks on f3a28ce |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
 | RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
-| synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 92,915 with NUM_ENGINES = 4, 83,536 without buffers and ties | run 12 (the same count in run 10) |
+| synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12 and 19 |
 | die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 58,286 um2 (284.796 x 204.660 um), 56.1% utilization of the core on the routed database | run 12 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers; stitched again along the tree's leaf nets, 2,631 SI hops between leaf nets (14,256 before), and 5,454 hold buffers at the tree against 9,202 in run 12 | runs 12 and 14 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13 and 15 |
+| detailed routing | no violation | 34,136 router violations after the first pass and 4,216 after the second with the crowded gates kept out of mapping (run 19, the router's schedule not finished); 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13, 15 and 19 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps; with the designed top level of the clk_sb tree, on run 14's placement at the tree stage before repair, the register pins arrived at 259.6 to 376.1 ps at SS against 289.6 to 413.7 ps, not yet routed | run 12, `scripts/clock_tree.tcl`; tree stage trial on run 14's placement |
 | skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
@@ -105,7 +116,10 @@ ceiling. Run 12's synthesis report gives the units: the four unpack engines
 bank array 10,000, the row index 9,149, the four ingress FIFOs 7,552, the
 segment allocator 6,627, the four refill ports 5,404, the dispatcher 2,186,
 the registers and ring node 896, and the reset synchronizers and top level 36.
-Flattening then adds 932 buffers and 2 tie cells. The routed design of run 12
+Flattening then adds 932 buffers and 2 tie cells. Since run 19 the mapper
+may not use the AO222, OA222, OA33, AO33, AO221 and AO32 gates, whose pin
+access the detailed router could not clear; the same RTL then gives 97,796
+cells, 98% of the ceiling. The routed design of run 12
 has 16,779 um2 of standard cells and 14,747 um2 of macros, so 54% utilization
 at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 12's die of 58,286 um2 lies inside it.
