@@ -44,7 +44,7 @@ droute THREADS=14`` with the router's own schedule
 ran the flow about 1.5 times slower than run 17's (placement 2,008 s
 against 1,360, tree 1,573 against 968, global route 2,119 against 1,507)
 and the router about 2.4 times slower. The router was stopped in its
-third pass (iteration 2), which had begun after 138.5 minutes of passes.
+fourth pass (iteration 3), which had begun after 189.7 minutes of passes.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +91,21 @@ third pass (iteration 2), which had begun after 138.5 minutes of passes.
    * - router violations after pass 1
      - not run (run 18, with SDFHx2 scan flops: 6,276)
      - 4,216 (85.7 minutes, peak 47.3 GB)
+   * - router violations after pass 2
+     - not run (run 13, on run 12's global route: 4,486)
+     - 2,704 (51.2 minutes)
+
+The router's own lines for the three passes::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 34136.
+   [INFO DRT-0267] cpu time = 11:28:46, elapsed time = 00:52:50, memory = 41634.16 (MB), peak = 45314.40 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4216.
+   [INFO DRT-0267] cpu time = 18:36:30, elapsed time = 01:25:41, memory = 42400.29 (MB), peak = 47336.36 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2704.
+   [INFO DRT-0267] cpu time = 11:15:33, elapsed time = 00:51:12, memory = 41763.68 (MB), peak = 47336.36 (MB)
 
 Hold figures are at FF and setup at SS in ``func``, with the flow's SDC;
 the tree figures are the tree stage's own lines at SS on placement
@@ -102,7 +117,8 @@ Reading
 The first pass fell by 16% (34,136 against 40,527), and the second left
 4,216 violations, 33% fewer than run 18's 6,276 and fewer than any
 earlier run after its second pass (run 13: 5,884, run 15: 6,532) or its
-third (run 13: 4,486). The change is adopted. The router's memory did not
+third (run 13: 4,486). The third pass left 2,704, where run 13's fourth
+pass had been stopped. The change is adopted. The router's memory did not
 fall: 45.3 GB at the peak of the first pass and 47.3 GB in the second,
 with the 16 GB swap file in use (2 GB of it).
 

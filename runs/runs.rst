@@ -220,12 +220,12 @@ means the run did not reach the stage that gives the figure.
      - r16_designed_tree_routed.rst
    * - 19
      - 416206c
-     - clean rebuild with AO222, OA222, OA33, AO33, AO221 and AO32 gates kept out of mapping, to the global route and the detailed router's own schedule (stopped in its third pass)
+     - clean rebuild with AO222, OA222, OA33, AO33, AO221 and AO32 gates kept out of mapping, to the global route and the detailed router's own schedule (stopped in its fourth pass)
      - -42.26 (global route)
      - -386.54 (global route)
      - -62.17 (global route, FF)
      - 0
-     - not read (34,136 router violations after the first pass, 4,216 after the second)
+     - not read (34,136 router violations after the first pass, 4,216 after the second, 2,704 after the third)
      - 97,796 (synthesized, without macros)
      - \-
      - r19_complex_gates_excluded.rst

@@ -68,11 +68,11 @@ Run 19 keeps those gates (AO222, OA222, OA33, AO33, AO221 and AO32, every
 drive strength) out of mapping and every later stage: their five or six
 input pins are single M1 tracks side by side within two or three M2
 tracks. From a clean rebuild, the detailed router's first pass left 34,136
-violations (run 17: 40,527) and its second 4,216 (run 18: 6,276), fewer
-than any earlier run after two or three passes. The cost: 97,796
+violations (run 17: 40,527), its second 4,216 (run 18: 6,276) and its
+third 2,704, fewer than any earlier run after as many passes. The cost: 97,796
 synthesized cells against 91,981, placed setup -21.0 ps against -6.7, and
 a clk_sb tree 22 ps later at the tree stage (mean 346.5 ps at SS). The
-router's own schedule was stopped in its third pass, so no run has yet a
+router's own schedule was stopped in its fourth pass, so no run has yet a
 converged route (`runs/r19_complex_gates_excluded.rst`).
 
 ## Targets and results
@@ -94,7 +94,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 34,136 router violations after the first pass and 4,216 after the second with the crowded gates kept out of mapping (run 19, the router's schedule not finished); 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13, 15 and 19 |
+| detailed routing | no violation | 34,136 router violations after the first pass and 4,216 after the second and 2,704 after the third with the crowded gates kept out of mapping (run 19, the router's schedule not finished); 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13, 15 and 19 |
 | setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps; with the designed top level of the clk_sb tree, on run 14's placement at the tree stage before repair, the register pins arrived at 259.6 to 376.1 ps at SS against 289.6 to 413.7 ps, not yet routed | run 12, `scripts/clock_tree.tcl`; tree stage trial on run 14's placement |
 | skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
