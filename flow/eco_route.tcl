@@ -18,11 +18,12 @@ if {$touched == 0} {
   exit
 }
 
-# ECO_REROUTE=touched keeps the wires of the nets that the ECO stage left alone, and the router repairs around
-# them. On a route stopped with violations the router then repairs those as well: in run 10 that pass reached
-# 44.8 GB a fifth of the way through. ECO_REROUTE=all, the default, routes every signal net again from the
-# global routes, as the route stage does.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "" ? $::env(ECO_REROUTE) : "all"}]
+# ECO_REROUTE=touched, the default, keeps the wires of the nets that the ECO stage left alone, and the router
+# repairs around them: an ECO on a clean route. On a route stopped with violations the router repairs those as
+# well: in run 10 that pass reached 44.8 GB a fifth of the way through. ECO_REROUTE=all, the recorded fallback,
+# routes every signal net again from the global routes, as the route stage does (run 11: 66 minutes, 39,909
+# violations left), a second full pass of the detailed router rather than an ECO.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "" ? $::env(ECO_REROUTE) : "touched"}]
 if {$reroute ni {all touched}} {
   error "eco_route: ECO_REROUTE must be all or touched, not $reroute"
 }

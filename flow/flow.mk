@@ -12,7 +12,7 @@ export ROUTE_FIRST_PASSES ?= 64
 export REPAIR_PASSES ?= 60
 export REPAIR_HOP_PASSES ?= 4
 export ECO_PASSES ?= 64
-export ECO_REROUTE ?= all
+export ECO_REROUTE ?= touched
 export ECO ?= 1
 export TMPDIR ?= /tmp
 
