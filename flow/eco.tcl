@@ -7,11 +7,8 @@ source flow/config_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
-
+# The routed wires' parasitics come from the extraction stage, which runs in a process of its own (see
+# flow/extract.tcl), so that this session keeps the router's wires as they are.
 # Time both corners with the extracted wires. The repair runs without the incremental global router, since with
 # it each hold buffer routed the grid again and the resizer could not rebuild a routed net from its global route
 # (RSZ-0074 in run 09).
@@ -22,8 +19,8 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup slack %.1f ps, hold slack %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
 
-# Keep the routed database as it is when nothing fails, since extraction has dropped the router's patches here.
-# An empty list of nets tells the routing step to keep it too.
+# Keep the routed database as it is when nothing fails. An empty list of nets tells the routing step to keep it
+# too.
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   file copy -force $build_dir/7_route.odb $build_dir/8_1_eco_grt.odb
   set out [open $build_dir/8_1_eco_nets.txt w]

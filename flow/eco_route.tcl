@@ -41,6 +41,29 @@ if {$reroute eq "all"} {
   puts "eco_route: $touched touched nets to route again, the other wires kept"
 }
 
+# Take off their wires the nets of the pins that flow/eco_route.sh lists, where a router on kept wires stops
+set unrouted 0
+if {[info exists ::env(ECO_UNROUTE)] && [file exists $::env(ECO_UNROUTE)]} {
+  set in [open $::env(ECO_UNROUTE)]
+  set pins [string trim [read $in]]
+  close $in
+  foreach pin [expr {$pins eq "" ? {} : [split $pins \n]}] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco_route: $unrouted more nets taken off their wires, at pins where the router would stop"
+}
+
 # Route on the signal layers of the route stage. ECO_PASSES stops the router after the pass of that number,
 # counted from 0, for a trial on a route that still has violations.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -23,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt droute repair route eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -67,14 +67,19 @@ route: repair
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
 	  flow/route.tcl $(COMMON) $(BUILD_DIR)/7_3_repair.odb
 
-eco: route
+# Extract the routed wires in a process that writes no database, since extraction rewrites the wires in memory
+extract: route
+	@$(STAGE) extract $(BUILD_DIR)/7_route.spef -- $(OPENROAD) flow/extract.tcl -- \
+	  flow/extract.tcl $(COMMON) $(BUILD_DIR)/7_route.odb
+
+eco: extract
 	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- $(OPENROAD) flow/eco.tcl -- \
-	  flow/eco.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb
+	  flow/eco.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef
 
 # Detailed routes for the ECO edits, in a process of its own
 eco_route: eco
-	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- $(OPENROAD) flow/eco_route.tcl -- \
-	  flow/eco_route.tcl $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb $(BUILD_DIR)/8_1_eco_nets.txt
+	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- flow/eco_route.sh -- \
+	  flow/eco_route.sh flow/eco_route.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb $(BUILD_DIR)/8_1_eco_nets.txt
 
 # ECO=0 streams the routed database without the ECO stage
 ifeq ($(ECO),0)

@@ -172,14 +172,15 @@ report, a review finding or a failing test, named in its commit message.
 
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
-  default removes every signal wire and routes all nets again from the
-  global routes (`ECO_REROUTE=all`). In run 11 that pass took 66 minutes and
-  peaked at 42.0 GB on 14 threads, and left 39,909 router violations, about
-  as many as the route stage's own first pass: the ECO stage costs a second
-  full pass of the detailed router. `ECO_REROUTE=touched` keeps the other
-  wires and routes only the touched nets; it has not been tried since run
-  10's ECO router, started on the kept wires with the timing data loaded,
-  was killed by the kernel at 47.8 GB.
+  default keeps the wires of every net that the ECO stage left alone and
+  routes only the touched nets (`ECO_REROUTE=touched`). The fallback,
+  `ECO_REROUTE=all`, removes every signal wire and routes all nets again from
+  the global routes: in run 11 that took 66 minutes, peaked at 42.0 GB on 14
+  threads and left 39,909 router violations, about as many as the route
+  stage's own first pass, so it is a second full pass of the detailed router
+  rather than an ECO. Run 10's ECO router, started on kept wires of a route
+  with violations and with the timing data loaded, was killed by the kernel
+  at 47.8 GB; the touched-net mode has not run on a converged route.
 
 - After the ECO stage the electrical check's worst slew, 1.101 ns at SS, is
   at the inputs of two of its hold buffers (hold_eco_658, hold_eco_650 in
@@ -280,7 +281,7 @@ a detailed router on 14 threads).
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, fill, stream); `ECO=0` streams the routed database without the ECO stage, and `ECO_REROUTE=touched` routes only the nets that the ECO changed |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, fill, stream); `ECO=0` streams the routed database without the ECO stage, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
