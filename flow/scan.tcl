@@ -175,21 +175,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr start $length
 }
 
-# Move a synchronizer's first stage off a chain's end, since it may feed only its second stage
+# Keep a synchronizer's first stage off the end of each clock's run in a chain, where the chain's end or a lockup
+# latch would follow it, since it may feed only its second stage and a flop's SI pin: the last flop of the run
+# that is no first stage moves to the run's end. The tree stage's restitch keeps each run's last flop.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
-  set last [expr {[llength $members] - 1}]
-  for {set k $last} {$k > 0} {incr k -1} {
-    if {![string match $sync_first_stage [[lindex $members $k 3] getName]]} {
-      break
+  set first 0
+  while {$first < [llength $members]} {
+    set domain [lindex $members $first 4]
+    set end $first
+    while {$end + 1 < [llength $members] && [lindex $members [expr {$end + 1}] 4] eq $domain} {
+      incr end
     }
+    for {set k $end} {$k > $first} {incr k -1} {
+      if {![string match $sync_first_stage [[lindex $members $k 3] getName]]} {
+        break
+      }
+    }
+    if {$k != $end && ![string match $sync_first_stage [[lindex $members $k 3] getName]]} {
+      set moved [lindex $members $k]
+      set members [linsert [lreplace $members $k $k] $end $moved]
+    }
+    set first [expr {$end + 1}]
   }
-  if {$k != $last} {
-    set tail [lindex $members $k]
-    set members [lreplace $members $k $k]
-    lappend members $tail
-    lset chains $chain $members
-  }
+  lset chains $chain $members
 }
 
 # Take the scan enable from the output of the port's input buffer

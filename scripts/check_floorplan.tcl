@@ -326,6 +326,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last ""
   set last_domain ""
   set unlocked 0
+  set sync_lockup 0
   set ended 0
   set gated 0
   while {1} {
@@ -340,6 +341,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     if {[string match scan_lockup_* [$inst getName]]} {
+      if {$last ne "" && $last_domain ne "" && [string match $sync_first_stage [$last getName]]} {
+        incr sync_lockup
+      }
       set last_domain ""
       set net [[$inst findITerm Q] getNet]
       continue
@@ -356,8 +360,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $flops
   incr chained $flops
   set sync_end [expr {$last ne "" && [string match $sync_first_stage [$last getName]]}]
-  verdict scan/chain$chain [expr {$ended && $gated && $flops > 0 && $unlocked == 0 && !$sync_end}] \
-    "$flops flops to scan_out\[$chain\] ([expr {$ended ? "reached" : "not reached"}], [expr {$gated ? "gated" : "not gated"}] by scan_en), $unlocked clock changes without a lockup, ends on a first synchronizer stage: $sync_end"
+  verdict scan/chain$chain [expr {$ended && $gated && $flops > 0 && $unlocked == 0 && !$sync_end && $sync_lockup == 0}] \
+    "$flops flops to scan_out\[$chain\] ([expr {$ended ? "reached" : "not reached"}], [expr {$gated ? "gated" : "not gated"}] by scan_en), $unlocked clock changes without a lockup, ends on a first synchronizer stage: $sync_end, first synchronizer stages ahead of a lockup latch: $sync_lockup"
 }
 set scan_flops 0
 set plain_flops 0
