@@ -229,3 +229,14 @@ means the run did not reach the stage that gives the figure.
      - 97,796 (synthesized, without macros)
      - \-
      - r19_complex_gates_excluded.rst
+   * - 20
+     - 416206c
+     - clean rebuild of 7255df8 to a converged detailed route (eight passes, no violation), streamed without the ECO stage, and ``make signoff`` (SIGNOFF FAIL)
+     - -69.8 (sign-off, SS)
+     - -1,630 (sign-off, SS)
+     - -56.6 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc and lvs fail only on their stale pending rows
+     - 97,796 (synthesized, without macros; the sign-off figure synth_cells is 98,730)
+     - 59,049
+     - r20_converged_route.rst

@@ -16,19 +16,20 @@ SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. Run 12 rebuilt every result from a clean clone with the script
-behind `make signoff`, through the clock tree, one pass of the detailed
-router, the ECO stage's repairs and its detailed routing in a process of
-its own, to a GDS in 4 h 45 min on 14 threads, and ran the whole sign-off
-command and the project's own scripts on it. After the ECO stage setup
-misses by 60.1 ps at SS in func (9 endpoints) and hold by 2.4 ps at FF
-(1 endpoint); without it, in run 10, they missed by 73.0 and 77.4 ps. The
-comparison with the RTL, the gate-level bench, equivalence, crossings,
-power and the grid pass. Routing, DRC and LVS (first-pass debris), the
-last slack paths, signal slew, the clock tree's insertion delay and clk_sb
-skew, and IR drop are open, and every open item stands in
-`signoff/pending`. The power grid has changed since run 12 (see Known
-weaknesses) and has not been judged by the sign-off command.
+is frozen. Run 20 rebuilt the design from a clean clone of 7255df8 to a
+converged detailed route: the router's own schedule left no violation
+after eight passes in 85.8 minutes on 14 threads, and the stages to a GDS
+without the ECO stage took 2 h 23 min. `make signoff` on it, without the ECO stage, gave
+`SIGNOFF FAIL`: routing, DRC and LVS now fail only on their stale pending
+rows, and equivalence, the RTL comparison, power, the grid and the
+bookkeeping checks pass. Open are setup (-69.8 ps at SS) and hold (-56.6
+ps at FF) without the ECO stage, signal and clock slew, the clk_sb
+insertion delay and skew, VSS IR drop (3.15% against 3%), a synchronizer
+stage ahead of a scan lockup latch (fixed in the scan stage since, not yet
+judged), and one gate-level bench run on the final netlist (`collide` from
+one random start). The ECO stage's detailed route on the kept wires is run
+21 (`runs/r20_converged_route.rst`). Every open item stands in
+`signoff/pending`.
 
 Run 13 gave the detailed router its full pass count on run 12's global
 route for the first time: 38,807 violations after the first pass,
@@ -72,8 +73,8 @@ violations (run 17: 40,527), its second 4,216 (run 18: 6,276) and its
 third 2,704, fewer than any earlier run after as many passes. The cost: 97,796
 synthesized cells against 91,981, placed setup -21.0 ps against -6.7, and
 a clk_sb tree 22 ps later at the tree stage (mean 346.5 ps at SS). The
-router's own schedule was stopped in its fourth pass, so no run has yet a
-converged route (`runs/r19_complex_gates_excluded.rst`).
+router's own schedule was stopped in its fourth pass
+(`runs/r19_complex_gates_excluded.rst`); run 20 let it run to its end.
 
 ## Targets and results
 
@@ -88,24 +89,24 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
 | RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12 and 19 |
-| die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 58,286 um2 (284.796 x 204.660 um), 56.1% utilization of the core on the routed database | run 12 |
+| die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | run 20 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers; stitched again along the tree's leaf nets, 2,631 SI hops between leaf nets (14,256 before), and 5,454 hold buffers at the tree against 9,202 in run 12 | runs 12 and 14 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 34,136 router violations after the first pass and 4,216 after the second and 2,704 after the third with the crowded gates kept out of mapping (run 19, the router's schedule not finished); 40,865 router violations after the first pass on run 14's global route and 6,532 after the second (run 15); 4,486 after the third pass on run 12's global route (38,807 after the first, 5,884 after the second), stopped in the fourth, run 13; in run 12, after one pass in each routing stage, 1,547 LVS shorts and DRC errors in 18 rules in the sign-off run (M4 bends 257, M4 spacing 191 and 164) | runs 12, 13, 15 and 19 |
-| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -60.1 ps at SS in func (9 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -2.4 ps at FF in func and shift (1 endpoint, ingress2_data[31] into its edge register), met at SS and TT | run 12 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 413.2 ps and clk_rec 398.2 ps at most at the register pins (missed), means 41.5 ps apart (missed), taken midway between early and late arrival as the sign-off command takes it (422.4, 404.0 and 39.3 ps without derates); SRAM clock pins 265.6 to 321.5 ps; with the designed top level of the clk_sb tree, on run 14's placement at the tree stage before repair, the register pins arrived at 259.6 to 376.1 ps at SS against 289.6 to 413.7 ps, not yet routed | run 12, `scripts/clock_tree.tcl`; tree stage trial on run 14's placement |
-| skew in each domain | 80 ps at the register pins | clk_sb 123.7 ps at SS (missed), 147.6 ps with the SRAM clock pins, which lead by design; clk_rec, clk_ed and clk_ring met | run 12, `scripts/clock_tree.tcl` |
-| hold cells | 10% of standard-cell area | 5.66% (948.9 of 16,778.9 um2, 13,017 cells) on the routed database after the ECO stage; by the class of the endpoints they serve, scan SI 7,878 cells (3.42%), other functional pins 2,593 (1.13%), ports 1,615 (0.70%), SRAM inputs 548 (0.24%), clk_sb to clk_rec 383 (0.17%), lockup latches none | run 12, `scripts/cell_mix.tcl` |
-| SLVT share | 32% of cells | 4.25% on the routed database | run 12 |
-| static IR drop | 3% per rail | VDD 3.44%, VSS 5.48% (missed) | run 10 |
-| power | no limit | 116.7 mW at TT on the workload run | run 10 |
+| detailed routing | no violation | 0 router violations after the router's own schedule of eight passes (34,136, 4,216, 2,704, 66, 17, 7, 7, 0) in 85.8 minutes at 14 threads, peak 47.8 GB; the sign-off routing, drc and lvs checks fail only on their stale pending rows (63,939 DRC markers in 16 rules that stock blocks break too, not judged; the deck ran on 122 of 609 windows) | run 20 |
+| setup and hold after routing, every mode and corner | no negative slack | without the ECO stage: setup -69.8 ps at SS in func (104 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -39.1, -50.6 and -56.6 ps at SS, TT and FF (func: 15, 93 and 854 endpoints). The ECO stage's repairs reached setup -21.70 ps and hold -3.09 ps on its own extraction; its detailed route is run 21 | run 20 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 408.4 ps and clk_rec 397.2 ps at most at the register pins (missed), means 336.8 and 350.2 ps, 13.4 ps apart (met); SRAM clock pins 283.1 to 332.8 ps; clk_ed 281.8 ps and clk_ring 200.7 ps at most (met) | run 20, `scripts/clock_tree.tcl` |
+| skew in each domain | 80 ps at the register pins | clk_sb 116.8 ps at SS, 94.8 ps at TT and 91.2 ps at FF (missed), 125.3 ps at SS with the SRAM clock pins, which lead by design; clk_rec 67.9 ps, clk_ed 41.4 ps and clk_ring 20.4 ps at SS (met) | run 20, `scripts/clock_tree.tcl` |
+| hold cells | 10% of standard-cell area | 2.15% (4,925 cells, 359.0 um2) on the routed database without the ECO stage, which would add 2,632; hold is not yet met (see above). Run 12 after its ECO stage: 5.66% (13,017 cells) | run 20, `scripts/cell_mix.tcl` |
+| SLVT share | 32% of cells | 5.31% on the routed database | run 20 |
+| static IR drop | 3% per rail | VSS 3.15% (missed by 0.15%, 22 mV at bank 0's macro), VDD met, with the 0.216 um M5 straps and the 10 um mesh | run 20 |
+| power | no limit | 122.35 mW at TT on the workload run | run 20 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 12 |
-| four-state simulation | no control output unknown after reset | PASS | `make four-state`, run 12 |
-| gate-level bench | every bench run passes on the final netlist | 12 of 12 runs on the final netlist and 12 of 12 on the synthesized one, each from four start states | sign-off run, run 12 |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 20 |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 20 |
+| gate-level bench | every bench run passes on the final netlist | 23 of 24 items: the final netlist fails the `collide` test from random start 1 (a refill port reports a resident row absent), which the synthesized netlist passes; cause not traced | sign-off run, run 20 |
 
 The plan's early estimate of 50,000 cells was corrected to the measured count,
 not met by cutting or padding the design. Synthesis gave 92,915 cells in runs
@@ -205,8 +206,10 @@ report, a review finding or a failing test, named in its commit message.
   beside it. Two allocator settings left it unchanged or slowed pin access
   more than four times (run 13), so it is held data; its cause inside the
   router is not known. In run 13 the first three passes took 58, 81 and 56
-  minutes on 14 threads and left 38,807, 5,884 and 4,486 violations, so a
-  clean route takes more than four hours.
+  minutes on 14 threads and left 38,807, 5,884 and 4,486 violations; with
+  the crowded gates kept out of mapping, run 20's schedule took 85.8
+  minutes to no violation, peaking at 47.8 GB with the 16 GB swap file in
+  use.
 
 - The global router keeps only the clock trees' inner nets on the clock
   layers (M4 to M7); leaf nets are routed like signal nets. In run 11, 61.6%
