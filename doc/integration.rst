@@ -42,24 +42,25 @@ corner, with the latest register at SS.
 =========  ===============  ===============  ===============  ===================
 clock      mean at SS (ps)  mean at TT (ps)  mean at FF (ps)  latest at SS (ps)
 =========  ===============  ===============  ===============  ===================
-clk_sb     335.2            272.7            241.1            422.4
-clk_rec    374.5            304.4            267.7            404.0
-clk_ed     276.8            224.6            198.0            306.7
-clk_ring   202.8            164.5            145.1            211.3
+clk_sb     336.8            275.4            244.6            408.4
+clk_rec    350.2            286.1            252.7            397.2
+clk_ed     272.5            221.7            195.7            281.8
+clk_ring   194.2            156.9            138.1            200.7
 =========  ===============  ===============  ===============  ===================
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed database of
-run 12 with the sign-off run's extracted wires. The SRAM clock pins are left
-out of the means, and at SS they arrive between 269.4 and 326.7 ps.
+run 20 (without the ECO stage, which adds no clock cell) with the sign-off
+run's extracted wires. The SRAM clock pins are left out of the means, and at
+SS they arrive between 283.1 and 332.8 ps.
 
 The specification asks for at most 350 ps at SS on clk_sb, clk_rec and
 clk_ed, and for the mean insertion delays of clk_sb and clk_rec to lie within
 40 ps of each other. The reconstruction engines' blocks are built to the same
 figures, so when you deliver clk_sb and clk_rec with aligned edges to this
 block and to its neighbours, every block sees the two clocks in the same
-relation. In run 12 clk_rec trails clk_sb by 39.3 ps at SS (31.7 ps at TT and
-26.6 ps at FF), within the 40 ps. The latest clk_sb and clk_rec
-registers, at 422.4 and 404.0 ps, miss the 350 ps limit, and this is an open
+relation. In run 20 clk_rec trails clk_sb by 13.4 ps at SS (10.7 ps at TT and
+8.1 ps at FF), within the 40 ps. The latest clk_sb and clk_rec
+registers, at 408.4 and 397.2 ps, miss the 350 ps limit, and this is an open
 item of the block.
 
 In scan shift all four clock pins are driven at 10 ns from one tester
@@ -318,11 +319,13 @@ grid and analysis                               VDD       VSS       run
 10.8 um mesh, M5 straps of 0.12 um, sign-off    3.44%     5.48%     run 10
 10 um mesh, M5 straps of 0.216 um, OpenROAD's   0.82%     0.70%     run 12's placement
 grid analyzer
+10 um mesh, M5 straps of 0.216 um, sign-off     2.50%     3.15%     run 20
 ==============================================  ========  ========  ============================
 
-The sign-off command has not yet judged the new grid, and its IR check on
-run 12 had not reported when the run's results were recorded. The block drew 116.7 mW at TT on the workload run
-(run 10).
+On the new grid the sign-off command measured 17.5 mV worst drop on VDD and
+22.0 mV on VSS, the VSS worst at bank 0's macro, so VSS misses the 3% by
+0.15% and is an open item. The block drew 122.35 mW at TT on the workload
+run (run 20).
 
 Drops add through the levels of a hierarchy, so the chip must hold its own
 drop from package to bumps within its share, apart from the block's 3%. If

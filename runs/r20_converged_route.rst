@@ -103,7 +103,7 @@ by their hashes; the sign-off command ran from 03:01 to 03:40)::
    * - clocks
      - clock slew 218.6 ps at TT (limit 60) at an engine 3 window flip-flop, 232 of 19,307 clock pins over
    * - ir
-     - VSS 3.1451% (limit 3), 22 mV at bank 0's macro; VDD within its limit
+     - VSS 3.15% (limit 3), 22.0 mV at bank 0's macro; VDD 2.50% (17.5 mV)
    * - record
      - 14 of 18: synthesized cells, wire length, power and hold slack differ by more than 2% from ``runs/signoff.csv`` (run 10's figures)
    * - size, placement, structure, grid, design, bench, coverage, equiv, power, parasitics, corners, macros, exceptions, constrained, sdc, rtl, mutants, goals

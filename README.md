@@ -9,9 +9,9 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r12_layers.png" width="420" alt="routed sbuf, run 12: macros, standard cells and M7">
+<img src="runs/r20_layers.png" width="420" alt="routed sbuf, run 20: macros, standard cells and M7">
 
-The picture shows run 12's final layout (`make picture-layers`): the ten tall
+The picture shows run 20's final layout (`make picture-layers`): the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
@@ -101,7 +101,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | skew in each domain | 80 ps at the register pins | clk_sb 116.8 ps at SS, 94.8 ps at TT and 91.2 ps at FF (missed), 125.3 ps at SS with the SRAM clock pins, which lead by design; clk_rec 67.9 ps, clk_ed 41.4 ps and clk_ring 20.4 ps at SS (met) | run 20, `scripts/clock_tree.tcl` |
 | hold cells | 10% of standard-cell area | 2.15% (4,925 cells, 359.0 um2) on the routed database without the ECO stage, which would add 2,632; hold is not yet met (see above). Run 12 after its ECO stage: 5.66% (13,017 cells) | run 20, `scripts/cell_mix.tcl` |
 | SLVT share | 32% of cells | 5.31% on the routed database | run 20 |
-| static IR drop | 3% per rail | VSS 3.15% (missed by 0.15%, 22 mV at bank 0's macro), VDD met, with the 0.216 um M5 straps and the 10 um mesh | run 20 |
+| static IR drop | 3% per rail | VSS 3.15% (missed by 0.15%, 22 mV at bank 0's macro), VDD 2.50%, with the 0.216 um M5 straps and the 10 um mesh | run 20 |
 | power | no limit | 122.35 mW at TT on the workload run | run 20 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 20 |
