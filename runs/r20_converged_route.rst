@@ -212,6 +212,93 @@ pass, and then stopped with ``DRT-1231`` at
 (``flow/route_prescan.py``: 97 pins on run 20's route) and after each
 stop, and routes their nets again.
 
+Run 21 is that flow, 5277886: a copy of run 20's build folder, whose
+stages up to the route were kept by their hashes, and ``make finish
+THREADS=14``, which ran the new extraction stage, the ECO stage (the same
+lines as above: -21.70 ps setup and -3.09 ps hold after its repairs,
+2,632 hold buffers, 7,441 nets) and ``flow/eco_route.sh``. The prescan
+listed 97 pins, whose 96 nets were taken off their wires with the 7,441,
+and the router's first attempt ran its own schedule to no violation::
+
+   [INFO DRT-0199]   Number of violations = 12773.
+   [INFO DRT-0267] cpu time = 05:28:14, elapsed time = 00:26:05, memory = 43013.26 (MB), peak = 47108.77 (MB)
+   [INFO DRT-0199]   Number of violations = 2648.
+   [INFO DRT-0267] cpu time = 04:54:14, elapsed time = 00:22:34, memory = 42935.57 (MB), peak = 47345.71 (MB)
+   [INFO DRT-0199]   Number of violations = 2446.
+   [INFO DRT-0267] cpu time = 02:36:53, elapsed time = 00:12:04, memory = 40939.07 (MB), peak = 47345.71 (MB)
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:15:35, elapsed time = 01:16:55, memory = 40987.06 (MB), peak = 47345.71 (MB)
+
+The stage took 4,882 s, as long as the route stage's own schedule, and
+peaked at 47.3 GB: keeping the untouched wires saves the router's work on
+them, but each pass still walks the whole die, and the hold buffers
+placed among the kept wires left 12,773 violations after the first pass.
+The antenna check found no violation, and finish streamed the GDS in 38 s.
+
+Sign-off verdict (run 21, after the ECO stage)
+==============================================
+
+``signoff run signoff/sbuf.toml -j 12 --record`` in the run 21 clone
+(5277886's configuration and pending rows), 05:14 to 05:42::
+
+   SIGNOFF FAIL sbuf (not signed off): 19 passed; failed: crossings, routing, drc, lvs; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 20, without the ECO stage
+     - run 21, after the ECO stage
+   * - routing, drc, lvs
+     - fail only on their stale pending rows
+     - the same (64,678 DRC markers in 17 rules that stock blocks break too, not judged)
+   * - crossings
+     - 10 of 11 (the synchronizer stage ahead of a lockup latch)
+     - the same (the scan order is run 20's)
+   * - gatesim
+     - 23 of 24 (``collide`` from start 1 on the final netlist)
+     - 24 of 24
+   * - slack, setup
+     - -69.8 ps at SS in func, 104 endpoints, 1.63 ns in all
+     - -19.0 ps at SS in func, 6 of 40,194 endpoints, 61.9 ps in all (``g_engine[1].u_engine.take_req_q`` into ``u_index.held_valid[1]``); met elsewhere
+   * - slack, hold
+     - -56.6 ps at FF, 854 endpoints in func
+     - -2.8 ps at FF in func and shift, 4 endpoints, 7.6 ps in all (an engine's window word into the next window's word); met at SS and TT
+   * - electrical
+     - slew over 320 ps at 243 pins at SS (worst 476.7 ps), one pin over capacitance
+     - slew at 236 pins at SS (worst 473.8 ps at ``place10673/A``), one pin over capacitance (``_106235_/Y`` 23.49 fF)
+   * - clocks
+     - 218.6 ps at TT, 232 pins
+     - 221.45 ps at TT, 232 pins
+   * - ir
+     - VSS 3.15%, VDD 2.50%
+     - VSS 3.1486%
+   * - record
+     - 14 of 18
+     - figures written to ``runs/signoff.csv``
+
+Figures::
+
+   figures: bench_ingress_rate=4 bench_refill_rate=0.9961 bench_refill_latency_cycles=10 synth_cells=98730 die_area_um2=59049 core_area_um2=56940 cell_area_um2=16899 wire_length_um=1.2175e+06 power_mw=122.55 period_ns=0.9375 setup_slack_ns=-0.019029 hold_slack_ns=-0.002844 timed_endpoints=81768 exceptions=20 excepted_endpoints=692 max_delays_ns=0.9375
+
+``scripts/timing_targets.sh`` on run 21 (on the sign-off run's
+parasitics) agrees with the command on hold (-2.8 ps at FF, 4 functional
+endpoints; the scan SI, SRAM input, clk_sb to clk_rec and port classes
+meet it) and reads 7,557 hold cells, 550.9 um2, 3.26% of cell area
+(functional 3,176, scan SI 2,073, ports 1,417, SRAM inputs 712, clk_sb to
+clk_rec 179), SLVT 5.61%; clk_sb 408.5 ps and clk_rec 398.2 ps at most at
+SS (limit 350), clk_sb skew 116.6, 94.4 and 91.1 ps at SS, TT and FF
+(limit 80), means 14.0 ps apart (limit 40). Views, scan shift and the
+four-state run were not run on run 21.
+
+The gate-level ``collide`` miss of run 20 did not recur on run 21's final
+netlist, which differs from run 20's by the ECO stage's cells; that fits
+a dependence on the random initial state, and does not show the miss
+gone.
+
 Not run
 =======
 
@@ -230,5 +317,5 @@ Not run
   initial state, which points at a state element that reset does not
   reach or at an ordering of events in the zero-delay simulation of the
   final netlist; neither has been shown.
-- ``--record`` was not used, so ``runs/signoff.csv`` still holds run
-  10's figures.
+- ``runs/signoff.csv`` now holds run 21's figures (``--record``); the
+  release run has not been made.

@@ -240,3 +240,14 @@ means the run did not reach the stage that gives the figure.
      - 97,796 (synthesized, without macros; the sign-off figure synth_cells is 98,730)
      - 59,049
      - r20_converged_route.rst
+   * - 21
+     - 416206c
+     - run 20's route through the ECO stage at 5277886 (extraction in its own stage, the touched nets routed again on the kept wires to no violation), and the sign-off command with ``--record`` (SIGNOFF FAIL: crossings, and routing, drc and lvs on stale pending rows)
+     - -19.0 (sign-off, SS)
+     - -61.9 (sign-off, SS)
+     - -2.8 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc and lvs fail only on their stale pending rows
+     - 97,796 (synthesized, without macros)
+     - 59,049
+     - r20_converged_route.rst

@@ -19,17 +19,18 @@ The design is **not signed off**. The RTL passes its self-checking bench and
 is frozen. Run 20 rebuilt the design from a clean clone of 7255df8 to a
 converged detailed route: the router's own schedule left no violation
 after eight passes in 85.8 minutes on 14 threads, and the stages to a GDS
-without the ECO stage took 2 h 23 min. `make signoff` on it, without the ECO stage, gave
-`SIGNOFF FAIL`: routing, DRC and LVS now fail only on their stale pending
-rows, and equivalence, the RTL comparison, power, the grid and the
-bookkeeping checks pass. Open are setup (-69.8 ps at SS) and hold (-56.6
-ps at FF) without the ECO stage, signal and clock slew, the clk_sb
-insertion delay and skew, VSS IR drop (3.15% against 3%), a synchronizer
-stage ahead of a scan lockup latch (fixed in the scan stage since, not yet
-judged), and one gate-level bench run on the final netlist (`collide` from
-one random start). The ECO stage's detailed route on the kept wires is run
-21 (`runs/r20_converged_route.rst`). Every open item stands in
-`signoff/pending`.
+without the ECO stage took 2 h 23 min. Run 21 took that route through the
+ECO stage (5277886), whose detailed route on the kept wires also
+converged (seven passes, 76.9 minutes). The sign-off command on run 21
+gave `SIGNOFF FAIL` with 19 checks passing: routing, DRC and LVS fail only
+on their stale pending rows, which this commit removes, and one
+synchronizer stage ahead of a scan lockup latch fails the crossings check
+(fixed in the scan stage since, not yet judged). Open are setup (-19.0 ps
+at SS, 6 endpoints) and hold (-2.8 ps at FF, 4 endpoints), signal and
+clock slew, the clk_sb and clk_rec insertion delay and the clk_sb skew,
+and VSS IR drop (3.15% against 3%); on run 20's netlist one gate-level
+bench start failed (`runs/r20_converged_route.rst`). Every open item
+stands in `signoff/pending`.
 
 Run 13 gave the detailed router its full pass count on run 12's global
 route for the first time: 38,807 violations after the first pass,
@@ -96,17 +97,17 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
 | detailed routing | no violation | 0 router violations after the router's own schedule of eight passes (34,136, 4,216, 2,704, 66, 17, 7, 7, 0) in 85.8 minutes at 14 threads, peak 47.8 GB; the sign-off routing, drc and lvs checks fail only on their stale pending rows (63,939 DRC markers in 16 rules that stock blocks break too, not judged; the deck ran on 122 of 609 windows) | run 20 |
-| setup and hold after routing, every mode and corner | no negative slack | without the ECO stage: setup -69.8 ps at SS in func (104 of 40,194 endpoints, a bank's read select into an unpack engine's window word), met at TT and FF and in shift; hold -39.1, -50.6 and -56.6 ps at SS, TT and FF (func: 15, 93 and 854 endpoints). The ECO stage's repairs reached setup -21.70 ps and hold -3.09 ps on its own extraction; its detailed route is run 21 | run 20 |
+| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -19.0 ps at SS in func (6 of 40,194 endpoints, an unpack engine's request into the row index's held valid), met at TT and FF and in shift; hold -2.8 ps at FF in func and shift (4 endpoints), met at SS and TT. Without the ECO stage (run 20): setup -69.8 ps, hold -56.6 ps at FF (854 endpoints) | run 21 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 408.4 ps and clk_rec 397.2 ps at most at the register pins (missed), means 336.8 and 350.2 ps, 13.4 ps apart (met); SRAM clock pins 283.1 to 332.8 ps; clk_ed 281.8 ps and clk_ring 200.7 ps at most (met) | run 20, `scripts/clock_tree.tcl` |
 | skew in each domain | 80 ps at the register pins | clk_sb 116.8 ps at SS, 94.8 ps at TT and 91.2 ps at FF (missed), 125.3 ps at SS with the SRAM clock pins, which lead by design; clk_rec 67.9 ps, clk_ed 41.4 ps and clk_ring 20.4 ps at SS (met) | run 20, `scripts/clock_tree.tcl` |
-| hold cells | 10% of standard-cell area | 2.15% (4,925 cells, 359.0 um2) on the routed database without the ECO stage, which would add 2,632; hold is not yet met (see above). Run 12 after its ECO stage: 5.66% (13,017 cells) | run 20, `scripts/cell_mix.tcl` |
-| SLVT share | 32% of cells | 5.31% on the routed database | run 20 |
+| hold cells | 10% of standard-cell area | 3.26% (7,557 cells, 550.9 um2) after the ECO stage; by the class of the endpoints they serve, functional 3,176 (1.37%), scan SI 2,073 (0.89%), ports 1,417 (0.61%), SRAM inputs 712 (0.31%), clk_sb to clk_rec 179 (0.08%), lockup latches none | run 21, `scripts/cell_mix.tcl` |
+| SLVT share | 32% of cells | 5.61% on the routed database after the ECO stage | run 21 |
 | static IR drop | 3% per rail | VSS 3.15% (missed by 0.15%, 22 mV at bank 0's macro), VDD 2.50%, with the 0.216 um M5 straps and the 10 um mesh | run 20 |
 | power | no limit | 122.35 mW at TT on the workload run | run 20 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 20 |
 | four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 20 |
-| gate-level bench | every bench run passes on the final netlist | 23 of 24 items: the final netlist fails the `collide` test from random start 1 (a refill port reports a resident row absent), which the synthesized netlist passes; cause not traced | sign-off run, run 20 |
+| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 21's final netlist; on run 20's (without the ECO stage) the `collide` test failed from random start 1, which passes with every state element at 0 and from 40 other starts; cause not traced | sign-off runs 20 and 21 |
 
 The plan's early estimate of 50,000 cells was corrected to the measured count,
 not met by cutting or padding the design. Synthesis gave 92,915 cells in runs
@@ -179,9 +180,12 @@ report, a review finding or a failing test, named in its commit message.
   the global routes: in run 11 that took 66 minutes, peaked at 42.0 GB on 14
   threads and left 39,909 router violations, about as many as the route
   stage's own first pass, so it is a second full pass of the detailed router
-  rather than an ECO. Run 10's ECO router, started on kept wires of a route
-  with violations and with the timing data loaded, was killed by the kernel
-  at 47.8 GB; the touched-net mode has not run on a converged route.
+  rather than an ECO. On run 21's converged route the touched-net mode
+  routed 7,537 nets to no violation in seven passes (76.9 minutes, peak
+  47.3 GB), since each pass still walks the whole die. The routed wires are
+  extracted in a stage of their own (`flow/extract.tcl`): extraction
+  rewrites the wires in memory, and when the ECO stage wrote them back its
+  router found 2.8 million violations on them (run 21's first attempt).
 
 - After the ECO stage the electrical check's worst slew, 1.101 ns at SS, is
   at the inputs of two of its hold buffers (hold_eco_658, hold_eco_650 in
