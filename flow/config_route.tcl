@@ -14,6 +14,8 @@ set cts_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt BUF
 set cts_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
   -macro_clustering_size 12 -macro_clustering_max_diameter 50 -distance_between_buffers 50 -dont_use_dummy_load}
 set root_buffer_rise 3.0
+# A leaf buffer further than this from its registers' centre, in um, is moved there
+set leaf_buffer_offset 8.0
 
 # Clock tree: top levels
 set trunk_clocks {clk_sb}
