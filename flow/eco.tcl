@@ -48,6 +48,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
 report_worst_slack -max
 
+# Give the setup endpoints that sizing leaves failing a later clock where the paths they launch have room
+# (see flow/eco_skew.tcl)
+source flow/eco_skew.tcl
+
 # Delay a failing hold endpoint by one buffer in front of its pin
 proc delay_pin {iterm} {
   global block hold_master hold_count
@@ -108,6 +112,11 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "eco: $hold_count hold buffers"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and capacitance on the extracted wires by sizing up drivers (see flow/eco_electrical.tcl)
+source flow/eco_electrical.tcl
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement

@@ -74,7 +74,7 @@ extract: route
 
 eco: extract
 	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- $(OPENROAD) flow/eco.tcl -- \
-	  flow/eco.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef
+	  flow/eco.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef
 
 # Detailed routes for the ECO edits, in a process of its own
 eco_route: eco
