@@ -301,8 +301,10 @@ Power and static IR drop
 
 The supply pins VDD and VSS are the M8 and M9 straps of the block's mesh, which
 run its whole width and height.
-In run 12 each net has 26 straps of 1.6 um, 10.8 um apart. The grid has
-since moved to a 10 um mesh, which no routed run has yet.
+Each net has a strap of 1.6 um every 10 um on both layers, VDD and VSS
+alternating 5 um apart, and M5 straps of 0.216 um every 5.4 um join them to
+the M1 and M2 rails and to the macros' M4 supply pins (``flow/pdn.tcl``,
+every run since run 14).
 
 The static IR drop is judged with supply fed at an assumed flip-chip bump
 array. Each supply has a bump every 50 um in x and y, with the VDD bumps at

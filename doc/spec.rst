@@ -735,7 +735,13 @@ the register leaf drivers and the clock gates with a designed top level
 (section Insertion delay and skew): the root buffer's own net runs up the
 pin gap as the trunk, and at the gap's mouth one balanced tree starts for
 each depth of the cells below, so that the register tree can be padded as a
-whole at its top. clk_rec, clk_ed and clk_ring keep the builder's trees.
+whole at its top. clk_rec, clk_ed and clk_ring keep the builder's trees. Every leaf buffer,
+one that drives registers and no other buffer of the tree, stands at the
+centre of the registers it drives: the builder sets a buffer at a branch
+point of its own topology, and where a clock gate's registers lie on both
+sides of a bank pair those points fall inside the macros, from where
+legalizing moved the leaf buffers of engine 3's window gates to bank 7's
+edge, up to 50 um from their registers.
 
 The SRAM clock pins are leaves of the clk_sb register tree, not a separate
 tree, and are built to arrive about 15 ps before their input registers at
