@@ -18,6 +18,9 @@ foreach corner {SS FF} {
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup slack %.1f ps, hold slack %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+# The worst routed paths, for the record
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout}
 
 # Keep the routed database as it is when nothing fails. An empty list of nets tells the routing step to keep it
 # too.
