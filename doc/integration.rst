@@ -10,8 +10,8 @@ notes give what you need beyond the views to place, clock, reset, test and
 power the block in the chip.
 
 The block is not signed off yet. Every figure below that depends on the
-layout names the run that measured it, which is run 12 unless another run is
-named.
+layout names the run that measured it, which is run 22, the release run,
+unless another run is named.
 
 Clocks
 ======
@@ -42,26 +42,26 @@ corner, with the latest register at SS.
 =========  ===============  ===============  ===============  ===================
 clock      mean at SS (ps)  mean at TT (ps)  mean at FF (ps)  latest at SS (ps)
 =========  ===============  ===============  ===============  ===================
-clk_sb     336.8            275.4            244.6            408.4
-clk_rec    350.2            286.1            252.7            397.2
-clk_ed     272.5            221.7            195.7            281.8
-clk_ring   194.2            156.9            138.1            200.7
+clk_sb     334.7            274.3            244.1            434.5
+clk_rec    337.1            273.6            240.3            381.4
+clk_ed     272.8            221.9            195.9            288.7
+clk_ring   193.8            156.4            137.4            200.9
 =========  ===============  ===============  ===============  ===================
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed database of
-run 20 (without the ECO stage, which adds no clock cell) with the sign-off
-run's extracted wires. The SRAM clock pins are left out of the means, and at
-SS they arrive between 283.1 and 332.8 ps.
+run 22 with the sign-off run's extracted wires (``runs/r22_clock_insertion.txt``).
+The SRAM clock pins are left out of the means, and at SS they arrive
+between 264.3 and 337.6 ps.
 
 The specification asks for at most 350 ps at SS on clk_sb, clk_rec and
 clk_ed, and for the mean insertion delays of clk_sb and clk_rec to lie within
 40 ps of each other. The reconstruction engines' blocks are built to the same
 figures, so when you deliver clk_sb and clk_rec with aligned edges to this
 block and to its neighbours, every block sees the two clocks in the same
-relation. In run 20 clk_rec trails clk_sb by 13.4 ps at SS (10.7 ps at TT and
-8.1 ps at FF), within the 40 ps. The latest clk_sb and clk_rec
-registers, at 408.4 and 397.2 ps, miss the 350 ps limit, and this is an open
-item of the block.
+relation. In run 22 the clk_sb and clk_rec means lie 2.3 ps apart at SS
+(0.8 ps at TT and 3.7 ps at FF), within the 40 ps. The latest clk_sb and
+clk_rec registers, at 434.5 and 381.4 ps, miss the 350 ps limit, and this is
+an open item of the block.
 
 In scan shift all four clock pins are driven at 10 ns from one tester
 source. The shift constraints give them one waveform, so deliver them with
@@ -80,17 +80,18 @@ changes only after it, so a chip register that launches an input early, or
 captures an output late, against that arrival uses up hold margin.
 
 ===============  ========  =====  =====================  ====================================
-interface        clock     edge   outside delay          least slack inside, run 12
+interface        clock     edge   outside delay          least slack inside, run 22
 ===============  ========  =====  =====================  ====================================
-ingress lanes    clk_ed    west   500 ps of 1,250 ps     setup 484.3 ps, hold -2.4 ps
-AXI4 master      clk_sb    north  470 ps of 937.5 ps     setup 10.2 ps, hold 3.1 ps
-refill ports     clk_rec   east   840 ps of 1,875 ps     setup 770.2 ps, hold 5.1 ps
-register ring    clk_ring  south  5 ns of 10 ns          setup 4,457.0 ps, hold 23.5 ps
+ingress lanes    clk_ed    west   500 ps of 1,250 ps     setup 430.2 ps, hold 6.3 ps
+AXI4 master      clk_sb    north  470 ps of 937.5 ps     setup 44.0 ps, hold 9.0 ps
+refill ports     clk_rec   east   840 ps of 1,875 ps     setup 765.2 ps, hold 6.3 ps
+register ring    clk_ring  south  5 ns of 10 ns          setup 4,491.9 ps, hold 26.2 ps
 ===============  ========  =====  =====================  ====================================
 
-The slack is the sign-off command's, setup at SS and hold at FF in ``func``.
-The one miss is ingress2_data[31] into its edge register, which stands
-among the open items of the block.
+The slack is the sign-off command's, setup at SS and hold at FF in ``func``,
+read from its timing tables by ``scripts/port_slack.py``. Every port meets
+its budget; the least setup slack is axi_wready into the write channel's
+clock gate enable.
 
 Every output comes from a flip-flop, apart from axi_awlen, axi_arlen and
 the eight low address bits of each AXI channel, which are constant, and
@@ -100,7 +101,7 @@ and each takes the same outside delay as the rest of its interface:
 * refillN_rsp_ready drives the load enable of the port's response registers.
 * axi_awready, axi_wready and axi_arready load their channel's output
   registers, and axi_wready also reaches the DRAM writer's read credit. It
-  has the least setup slack of any port (10.2 ps above).
+  has the least setup slack of any port (44.0 ps above).
 * axi_bvalid and axi_rvalid capture into the response buffers, axi_rvalid
   through a clock gate.
 
@@ -277,18 +278,18 @@ Pins
 ====
 
 Each interface has its pins on one edge and one layer, in one group whose
-pins stand two tracks (0.096 um) apart or a little more. The die of run 12
-is 284.796 x 204.660 um, and the groups stand as follows, measured from its
-lower left corner.
+pins stand two tracks (0.096 um) apart or a little more. The die of run 22
+is 286.632 x 206.010 um, and the groups stand as follows, measured from its
+lower left corner (``scripts/pin_groups.py`` on the LEF abstract).
 
 ==========================================  =====  =====  =====  ==================================
-interface                                   edge   layer  pins   place in run 12
+interface                                   edge   layer  pins   place in run 22
 ==========================================  =====  =====  =====  ==================================
-AXI4 master                                 north  M5     624    x = 110.03 to 169.84 um
-ingress lanes                               west   M4     168    y = 90.54 to 106.57 um
+AXI4 master                                 north  M5     624    x = 111.85 to 171.66 um
+ingress lanes                               west   M4     168    y = 91.88 to 107.92 um
 refill ports                                east   M4     376    y = 81.13 to 117.13 um
-clocks, resets, ring, scan_en, test_mode    south  M5     58     x = 138.44 to 144.30 um, in the
-and scan chains                                                  gap from 137.40 to 147.40 um
+clocks, resets, ring, scan_en, test_mode    south  M5     58     x = 139.40 to 145.26 um, in the
+and scan chains                                                  gap from 138.30 to 148.30 um
 ==========================================  =====  =====  =====  ==================================
 
 The pin placer sets the order within a group and may move a group along its
@@ -322,6 +323,7 @@ grid and analysis                               VDD       VSS       run
 10 um mesh, M5 straps of 0.216 um, OpenROAD's   0.82%     0.70%     run 12's placement
 grid analyzer
 10 um mesh, M5 straps of 0.216 um, sign-off     2.50%     3.15%     run 20
+10 um mesh, M5 straps of 0.216 um, sign-off     passes    3.147%    run 22
 ==============================================  ========  ========  ============================
 
 On the new grid the sign-off command measured 17.5 mV worst drop on VDD and
@@ -353,7 +355,7 @@ chains     flops      domains in chain order                                    
 15         1,205      1,104 clk_ed, lockup latch, 101 clk_ring                           yes
 =========  =========  =================================================================  ==========
 
-The chains hold 19,294 flip-flops and 3 lockup latches (run 12). The ten
+The chains hold 19,294 flip-flops and 3 lockup latches (run 22). The ten
 flip-flops of the five reset synchronizers have an asynchronous clear, which
 no scan flip-flop of the kit has, so they stay off the chains. Each
 flip-flop passes its QN output on, so a chain of odd length delivers its

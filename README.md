@@ -9,28 +9,25 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r20_layers.png" width="420" alt="routed sbuf, run 20: macros, standard cells and M7">
+<img src="runs/r22_layers.png" width="420" alt="routed sbuf, run 22: macros, standard cells and M7">
 
-The picture shows run 20's final layout (`make picture-layers`): the ten tall
+The picture shows run 22's final layout (`make picture-layers`): the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. Run 20 rebuilt the design from a clean clone of 7255df8 to a
-converged detailed route: the router's own schedule left no violation
-after eight passes in 85.8 minutes on 14 threads, and the stages to a GDS
-without the ECO stage took 2 h 23 min. Run 21 took that route through the
-ECO stage (5277886), whose detailed route on the kept wires also
-converged (seven passes, 76.9 minutes). The sign-off command on run 21
-gave `SIGNOFF FAIL` with 19 checks passing: routing, DRC and LVS fail only
-on their stale pending rows, which this commit removes, and one
-synchronizer stage ahead of a scan lockup latch fails the crossings check
-(fixed in the scan stage since, not yet judged). Open are setup (-19.0 ps
-at SS, 6 endpoints) and hold (-2.8 ps at FF, 4 endpoints), signal and
-clock slew, the clk_sb and clk_rec insertion delay and the clk_sb skew,
-and VSS IR drop (3.15% against 3%); on run 20's netlist one gate-level
-bench start failed (`runs/r20_converged_route.rst`). Every open item
-stands in `signoff/pending`.
+is frozen. Run 22 is the release run (section Release 1.0): `make signoff`
+at 14 threads with the stage inputs of c6ee4e9, its stages from
+synthesis to a GDS took 4 h 1 min of machine time, with both detailed routes converged (seven passes each). The
+sign-off command gave `SIGNOFF FAIL` with 22 checks passing: gatesim (24 of
+24 runs) and crossings fail only on their stale pending rows, removed with
+this record, and open are setup (-9.8 ps at SS, 37 endpoints), hold (-2.8
+ps at FF, 6 endpoints), clock slew (99.5 ps at TT at 16 pins, limit 60),
+signal slew (28 pins at SS, worst 347.5 ps) and VSS IR drop (3.147%). The
+project's scripts: views, scan shift and four-state pass; the timing
+targets fail on clk_sb insertion (434.5 ps at SS), clk_rec insertion
+(381.4 ps) and clk_sb skew (149.5 ps). Every open item stands in
+`signoff/pending` (`runs/r22_release.rst`).
 
 Run 13 gave the detailed router its full pass count on run 12's global
 route for the first time: 38,807 violations after the first pass,
@@ -96,18 +93,18 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 0 router violations after the router's own schedule of eight passes (34,136, 4,216, 2,704, 66, 17, 7, 7, 0) in 85.8 minutes at 14 threads, peak 47.8 GB; the sign-off routing, drc and lvs checks fail only on their stale pending rows (63,939 DRC markers in 16 rules that stock blocks break too, not judged; the deck ran on 122 of 609 windows) | run 20 |
-| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -19.0 ps at SS in func (6 of 40,194 endpoints, an unpack engine's request into the row index's held valid), met at TT and FF and in shift; hold -2.8 ps at FF in func and shift (4 endpoints), met at SS and TT. Without the ECO stage (run 20): setup -69.8 ps, hold -56.6 ps at FF (854 endpoints) | run 21 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 408.4 ps and clk_rec 397.2 ps at most at the register pins (missed), means 336.8 and 350.2 ps, 13.4 ps apart (met); SRAM clock pins 283.1 to 332.8 ps; clk_ed 281.8 ps and clk_ring 200.7 ps at most (met) | run 20, `scripts/clock_tree.tcl` |
-| skew in each domain | 80 ps at the register pins | clk_sb 116.8 ps at SS, 94.8 ps at TT and 91.2 ps at FF (missed), 125.3 ps at SS with the SRAM clock pins, which lead by design; clk_rec 67.9 ps, clk_ed 41.4 ps and clk_ring 20.4 ps at SS (met) | run 20, `scripts/clock_tree.tcl` |
-| hold cells | 10% of standard-cell area | 3.26% (7,557 cells, 550.9 um2) after the ECO stage; by the class of the endpoints they serve, functional 3,176 (1.37%), scan SI 2,073 (0.89%), ports 1,417 (0.61%), SRAM inputs 712 (0.31%), clk_sb to clk_rec 179 (0.08%), lockup latches none | run 21, `scripts/cell_mix.tcl` |
-| SLVT share | 32% of cells | 5.61% on the routed database after the ECO stage | run 21 |
-| static IR drop | 3% per rail | VSS 3.15% (missed by 0.15%, 22 mV at bank 0's macro), VDD 2.50%, with the 0.216 um M5 straps and the 10 um mesh | run 20 |
-| power | no limit | 122.35 mW at TT on the workload run | run 20 |
+| detailed routing | no violation | 0 router violations after seven passes of the router's own schedule (34,435, 3,876, 2,615, 59, 6, 6, 0) in 86.3 minutes at 14 threads, peak 47.7 GB, and after the ECO route (16,568 to 0 in seven); the sign-off routing, drc and lvs checks pass | run 22 |
+| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -9.8 ps at SS in func (37 of 40,194 endpoints, 212.4 ps in all), met at TT and FF and in shift; hold -2.8 ps at FF in func and shift (6 endpoints, 9.6 ps in all), met at SS and TT; the project's hold report agrees (`runs/r22_hold_report.txt`) | run 22 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 434.5 ps and clk_rec 381.4 ps at most at the register pins (missed), means 334.7 and 337.1 ps, 2.3 ps apart (met); clk_ed 288.7 ps and clk_ring 200.9 ps at most (met) | run 22, `runs/r22_clock_insertion.txt` |
+| skew in each domain | 80 ps at the register pins | clk_sb 149.5 ps at SS, 131.7 ps at TT and 130.2 ps at FF (missed); clk_rec 65.8 ps, clk_ed 42.2 ps and clk_ring 23.7 ps at SS (met) | run 22, `runs/r22_clock_insertion.txt` |
+| hold cells | 10% of standard-cell area | 3.70% (8,612 cells, 627.8 um2) after the ECO stage; by the class of the endpoints they serve, functional 4,259 (1.83%), scan SI 2,099 (0.90%), ports 1,403 (0.60%), SRAM inputs 813 (0.35%), clk_sb to clk_rec 38 (0.02%), lockup latches none | run 22, `scripts/cell_mix.tcl` |
+| SLVT share | 32% of cells | 5.33% on the routed database after the ECO stage | run 22 |
+| static IR drop | 3% per rail | VSS 3.147% (missed, 22 mV at bank 0's macro); VDD passes (2.50% on run 20), with the 0.216 um M5 straps and the 10 um mesh | run 22 |
+| power | no limit | 122.37 mW at TT on the workload run | run 22 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 20 |
-| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 20 |
-| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 21's final netlist; on run 20's (without the ECO stage) the `collide` test failed from random start 1, which passes with every state element at 0 and from 40 other starts; cause not traced | sign-off runs 20 and 21 |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 22 |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 22 |
+| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 22's final netlist (and on run 21's); on run 20's the `collide` test failed from random start 1 (see Known weaknesses) | sign-off runs 20 to 22 |
 
 The plan's early estimate of 50,000 cells was corrected to the measured count,
 not met by cutting or padding the design. Synthesis gave 92,915 cells in runs
@@ -139,6 +136,23 @@ stage, slew at the ECO stage's hold buffers, the clock tree's insertion
 delay, clk_sb and clk_rec match and clk_sb skew, and IR drop (see Known
 weaknesses).
 
+## Release 1.0
+
+Release 1.0 is commit c6ee4e9 with the records that follow it; run 22 is its
+release run (`runs/r22_release.rst`). It is **not signed off**: the
+sign-off command's verdict on run 22 is `SIGNOFF FAIL` with 22 checks
+passing, and `signoff run signoff/sbuf.toml --release` on the same results
+is quoted in `runs/runs.rst` (row 22). Passing: bench, coverage, mutants,
+design, equivalence, gate-level bench (24 of 24), crossings, structure,
+placement, grid, macros, routing, DRC, LVS, power, corners, parasitics,
+constraints and the record; the project's views, scan shift and four-state
+checks. Open: setup -9.8 ps and hold -2.8 ps, clock slew at 16 pins, signal
+slew at 28 pins, VSS IR 3.147%, clk_sb and clk_rec insertion and clk_sb
+skew, each with its row in `signoff/pending`; the known weaknesses below
+stand. To rebuild the views, run `make signoff` (or `make finish`, then
+`signoff run signoff/sbuf.toml` for the parasitics, then `make views`); they
+appear in `build/views/`. Later work keeps this design buildable.
+
 ## RTL freeze
 
 The RTL is frozen at 416206c. A later change to `rtl/` needs a reason from a
@@ -160,17 +174,26 @@ report, a review finding or a failing test, named in its commit message.
   about 5.5 minutes per tenth, so a hop costs about an hour, as much as a
   full pass, before its first repair.
 
-- The ECO stage repairs setup only by sizing and threshold swaps, and hold
-  with its own rounds of BUFx2 RVT buffers in front of the failing pins. It
-  times both on the extracted wires, with no wire on the new nets. The
-  resizer's post-route buffering stopped on a net it could not rebuild from
-  its global route (RSZ-0074), and its hold repair, which routes the grid
-  again for each buffer, had not finished in 30 minutes in the global-route
-  stage nor in ten on a routed database, so neither is used.
-  A failing pin whose setup slack is under 30 ps keeps its violation (one in
-  run 10), and so does a failing output port. The global reroute of the
-  touched nets stops after five congestion iterations and leaves its
-  overflow to the detailed router.
+- The ECO stage repairs setup by sizing and threshold swaps, then gives each
+  endpoint still failing a later clock, one BUFx2 SLVT in front of its
+  register's clock pin a round for up to three rounds, where the paths that
+  the register launches keep 40 ps of setup slack and its inputs 25 ps of
+  hold slack, and never at a register with a port in its fan-in or fan-out
+  (`flow/eco_skew.tcl`). Hold is repaired by its own rounds of BUFx2 RVT
+  buffers in front of the failing pins, and slew and capacitance by sizing
+  drivers up and splitting the nets still over the limit
+  (`flow/eco_electrical.tcl`). It times everything on the extracted wires,
+  with no wire on the new nets. The resizer's buffering and design repair
+  are not used: with the incremental global route started they stop on a
+  net whose guides no longer reach its pins (RSZ-0074), and with the edits
+  made before it starts the resizer's setup repair crashed in the global
+  router's callback (signal 11 in `GlobalRouter::addDirtyNet`), both on
+  trials of run 20's route. Its hold repair, which routes the grid again for
+  each buffer, had not finished in 30 minutes in the global-route stage nor
+  in ten on a routed database. A failing hold pin whose setup slack is under
+  30 ps keeps its violation (9 pins in run 21's ECO stage), and so does a
+  failing output port. The global reroute of the touched nets stops after
+  five congestion iterations and leaves its overflow to the detailed router.
 
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
@@ -187,14 +210,29 @@ report, a review finding or a failing test, named in its commit message.
   rewrites the wires in memory, and when the ECO stage wrote them back its
   router found 2.8 million violations on them (run 21's first attempt).
 
-- After the ECO stage the electrical check's worst slew, 1.101 ns at SS, is
-  at the inputs of two of its hold buffers (hold_eco_658, hold_eco_650 in
-  run 12); 552 pins are over 320 ps at SS. hold_eco_658 sits at its load in
-  the macro row's pin gap, 35 um from the INVx1 that drives it, and that
-  INVx1 is also the worst capacitance (55.69 fF, where 35 um of straight
-  wire is about 6 fF), so the ECO stage's one-pass route took the net far
-  round. The ECO stage places each hold buffer at the failing pin, resizes
-  no driver and repairs neither slew nor capacitance.
+- After the ECO stage of run 22, 28 pins are over the 320 ps slew limit at
+  SS (worst 347.5 ps at _124848_/A), against 236 in run 21 (worst 473.8 ps
+  at a placement buffer whose routed net of 15 pins spans 56 x 51 um). The
+  stage's own driver sizing took its count at SS and FF from 112 to 86 and
+  its net splitting to 14, on its own timing without wires on the new nets.
+  What is left are nets that need more than one repeater or are driven by a
+  scan flop's QN, which has no larger size.
+
+- The gate-level `collide` miss on run 20's final netlist (ROW_ABSENT for
+  row 189 from random start 1) has a likely cause from reading the RTL and
+  the bench, not yet confirmed by a trace: the bench calls a row present
+  once 32 elements have been accepted on its lane after its start
+  (`SETTLE_ELEMENTS` in `tb/sbuf_tb.sv`), and the design can hold exactly 32
+  there, 17 in the ingress FIFO and 15 in the packer, while the row's start
+  still waits at the packer's queue head for its one-cycle issue slot, which
+  engine operations, other packers and the eviction scan can take for tens
+  of cycles while the free count stays below the low watermark. A row asked
+  for then is still free and the take is refused. No state element without
+  a reset was found that could cause it: the row states and the index SRAM
+  are written by the sweep after every reset. The random initial state also
+  moves the bench's own random draws (the first collide step starts at
+  2,027.1 ns on the final netlist and 2,053.3 ns on the synthesized one from
+  the same seed), so the same start does not give the same traffic.
 
 - The kit's clock-gate view conditions the ICG's CLK to GCLK arc on
   `ENA + !ENA * SE`, so OpenSTA drops the arc wherever scan_en is held at 1
@@ -298,6 +336,8 @@ a detailed router on 14 threads).
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
 | `make picture-layers` | a picture of the final GDS with the macros, the standard cells and the M7 wires only, in `build/sbuf/sbuf_layers.png` |
 | `make views` | the hand-off views in `build/views/` from the final database and the sign-off parasitics (LEF, GDS, netlist, six Liberty models, SPEF, SDC), each read back, ending `views: PASS` or `views: FAIL`; `make views-bad` shows it failing on a broken LEF and a cut model |
+| `python3 scripts/port_slack.py` | the least setup (SS) and hold (FF) slack at each interface's ports in `func`, read from the sign-off command's timing tables in `build/signoff/sbuf/timing/func/`, for the integration notes; fails when an interface has no figure |
+| `python3 scripts/pin_groups.py build/sbuf/sbuf.lef` | the edge, layer, pin count and extent of each pin group of the LEF abstract, for the integration notes; fails when a group is empty or spans two edges or layers |
 | `make timing-targets-bad` | shows `scripts/clock_tree.tcl` and `scripts/cell_mix.tcl` failing on a copy of the routed database with a weakened clk_sb branch, enlarged hold buffers and logic moved to 3.64% after the tree (`DB=` and `SPEF=` pick the database and its SS parasitics) |
 
 A stage is redone only when the content of its inputs changes. Set `THREADS` to
