@@ -200,4 +200,13 @@ run: the grid (VSS 3.147%), the tree's top level, the bank-read paths.
 Release verdict
 ===============
 
-See ``runs/runs.rst``, row 22, for the ``--release`` run.
+``signoff run signoff/sbuf.toml --release -j 10`` on the same results, in
+the clone at c6ee4e9 (whose pending rows still held crossings and gatesim),
+with ``--out`` of its own, ran 11:47 to 12:10::
+
+   SIGNOFF FAIL sbuf (not signed off): 22 passed; failed: gatesim, crossings, ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the open items count as failures. gatesim and
+crossings failed on their stale pending rows only, as in the plain run. The
+lock check is not applicable in that clone, since it has no locked limits
+beside it; CI compares the lock on every landing.

@@ -253,7 +253,7 @@ means the run did not reach the stage that gives the figure.
      - r20_converged_route.rst
    * - 22
      - 416206c
-     - release run: ``make signoff THREADS=14`` with the stage inputs of c6ee4e9 (leaf buffers at their registers' centre; the ECO stage's useful skew, slew and capacitance repair); route converged in seven passes and the ECO route in seven (SIGNOFF FAIL: gatesim and crossings on stale pending rows; open ir, slack, clocks, electrical)
+     - release run: ``make signoff THREADS=14`` with the stage inputs of c6ee4e9 (leaf buffers at their registers' centre; the ECO stage's useful skew, slew and capacitance repair); route converged in seven passes and the ECO route in seven (SIGNOFF FAIL: gatesim and crossings on stale pending rows; open ir, slack, clocks, electrical); ``--release`` on the same results: SIGNOFF FAIL, 22 passed, failed gatesim, crossings, ir, slack, clocks, electrical
      - -9.8 (sign-off, SS)
      - -212.4 (sign-off, SS)
      - -2.8 (sign-off, FF)
