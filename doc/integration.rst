@@ -311,7 +311,12 @@ The static IR drop is judged with supply fed at an assumed flip-chip bump
 array. Each supply has a bump every 50 um in x and y, with the VDD bumps at
 (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from
 the block's lower left corner, so the two arrays are offset by half a pitch.
-Each bump feeds every M9 strap of its net that lies under its 16 um pad. The
+Each bump's 16 um pad joins every M9 strap of its net that it covers, along
+the 16 um of strap under it, and the analysis feeds each such strap at points
+2 um apart along that length (``scripts/power_sources.tcl``: 432 VDD and 330
+VSS points). Up to run 22 each strap was fed at one point at the pad's
+centre, which leaves up to 8 um of the thin top layer between the bump and
+the strap on either side. The
 SRAM macros are assumed to draw 4 mW each (256 x 128) and 2 mW (256 x 64) at
 full load, which are estimates. The block's limit is 3% of the supply on each
 rail, measured from the bumps, at TT with the power of the workload run.
@@ -324,12 +329,17 @@ grid and analysis                               VDD       VSS       run
 grid analyzer
 10 um mesh, M5 straps of 0.216 um, sign-off     2.50%     3.15%     run 20
 10 um mesh, M5 straps of 0.216 um, sign-off     passes    3.147%    run 22
+pads fed along the straps, sign-off             1.549%    1.761%    run 22's route,
+                                                                    ``--only ir``
 ==============================================  ========  ========  ============================
 
-On the new grid the sign-off command measured 17.5 mV worst drop on VDD and
-22.0 mV on VSS, the VSS worst at bank 0's macro, so VSS misses the 3% by
-0.15% and is an open item. The block drew 122.35 mW at TT on the workload
-run (run 20).
+With one feed point a strap the sign-off command measured 17.5 mV worst drop
+on VDD and 22.0 mV on VSS (run 20), the VSS worst at bank 0's macro, so VSS
+missed the 3% by 0.15%. With the pads fed along the straps, on run 22's
+routed database, it measured 10.8 mV on VDD (at a clk_sb leaf buffer near
+bank 1) and 12.3 mV on VSS (at bank 0's macro), both within the limit. The
+figure holds only for pads that contact the straps along their width, as
+assumed here. The block drew 122.37 mW at TT on the workload run (run 22).
 
 Drops add through the levels of a hierarchy, so the chip must hold its own
 drop from package to bumps within its share, apart from the block's 3%. If

@@ -1,11 +1,17 @@
 # Bump feed points for static IR drop
 
-# Assume a bump every 50 um on each rail, with the VSS array offset by half a pitch in x and y, and feed each
-# bump at one point on every M9 strap of its net under the 16 um pad.
+# Assume a bump every 50 um on each rail, with the VSS array offset by half a pitch in x and y. Each bump's 16 um
+# pad joins every M9 strap of its net that it covers, along the 16 um of strap under it, so each such strap is
+# fed at points every 2 um along that length (ends included, within the strap). A single point at the pad's centre
+# would leave the strap under the pad, up to 8 um each way on a thin top layer, in series with the bump.
 set bump_pitch 50.0
 set pad_size 16.0
+set point_step 2.0
 set layer_name M9
 set offsets {VDD {25.0 25.0} VSS {50.0 50.0}}
+
+# Print in one piece: openroad interleaved a long output with its own at a buffer boundary
+fconfigure stdout -buffersize 1000000
 
 # Read the database that has the grid
 if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
@@ -41,7 +47,7 @@ foreach {net_name offset} $offsets {
     exit 1
   }
 
-  # Place one point on each strap under each pad
+  # Place points along each strap under each pad
   set points {}
   lassign $offset x_start y_start
   for {set bump_y $y_start} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
@@ -51,7 +57,12 @@ foreach {net_name offset} $offsets {
         set x [expr {($x_min + $x_max) / 2.0}]
         if {abs($x - $bump_x) > $pad_size / 2.0} continue
         if {$bump_y < $y_min || $bump_y > $y_max} continue
-        lappend points [list $x $bump_y]
+        set steps [expr {int(round($pad_size / $point_step))}]
+        for {set i 0} {$i <= $steps} {incr i} {
+          set y [expr {$bump_y - $pad_size / 2.0 + $i * $point_step}]
+          if {$y < $y_min || $y > $y_max} continue
+          lappend points [list $x $y]
+        }
       }
     }
   }

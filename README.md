@@ -99,7 +99,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | skew in each domain | 80 ps at the register pins | clk_sb 149.5 ps at SS, 131.7 ps at TT and 130.2 ps at FF (missed); clk_rec 65.8 ps, clk_ed 42.2 ps and clk_ring 23.7 ps at SS (met) | run 22, `runs/r22_clock_insertion.txt` |
 | hold cells | 10% of standard-cell area | 3.70% (8,612 cells, 627.8 um2) after the ECO stage; by the class of the endpoints they serve, functional 4,259 (1.83%), scan SI 2,099 (0.90%), ports 1,403 (0.60%), SRAM inputs 813 (0.35%), clk_sb to clk_rec 38 (0.02%), lockup latches none | run 22, `scripts/cell_mix.tcl` |
 | SLVT share | 32% of cells | 5.33% on the routed database after the ECO stage | run 22 |
-| static IR drop | 3% per rail | VSS 3.147% (missed, 22 mV at bank 0's macro); VDD passes (2.50% on run 20), with the 0.216 um M5 straps and the 10 um mesh | run 22 |
+| static IR drop | 3% per rail | VDD 1.549%, VSS 1.761% with each bump's pad feeding its straps along the 16 um under it (met); with one feed point a strap at the pad's centre VSS read 3.147% (run 22's sign-off) | run 22's route, `signoff run --only ir` |
 | power | no limit | 122.37 mW at TT on the workload run | run 22 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 22 |
@@ -270,8 +270,12 @@ report, a review finding or a failing test, named in its commit message.
   (was 0.12) and a mesh at 10 um, which gives 48 VDD and 40 VSS points; on
   run 12's placement OpenROAD's grid analyzer, with bumps every 50 um, read
   0.82% and 0.70% against 1.82% and 1.70% for the old grid, and the global
-  route on that placement kept no overflow. The sign-off command has not yet
-  judged the new grid.
+  route on that placement kept no overflow. On that grid the sign-off
+  command read VDD 2.50% and VSS 3.147% (runs 20 and 22) with one feed point
+  on each strap at the pad's centre. The pad joins the strap along the 16 um
+  under it, and with feed points every 2 um along that length the same
+  command read VDD 1.549% and VSS 1.761% on run 22's route. The figure rests
+  on that contact; integration notes, section Power and static IR drop.
 
 - Up to run 11, synthesis tied every constant to one TIELO cell
   (`hilomap -singleton`), whose net reached 107 pins and gave the worst slew
