@@ -1,6 +1,6 @@
 # sbuf hand-off views
 
-set checkpoint [expr {[info exists ::env(ECO)] && $::env(ECO) eq "0" ? "7_route.odb" : "8_eco.odb"}]
+set checkpoint $::env(FINISH_CHECKPOINT)
 source flow/load.tcl
 source flow/config_route.tcl
 

@@ -23,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -81,15 +81,30 @@ eco_route: eco
 	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- flow/eco_route.sh -- \
 	  flow/eco_route.sh flow/eco_route.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb $(BUILD_DIR)/8_1_eco_nets.txt
 
-# ECO=0 streams the routed database without the ECO stage
+# Extract the ECO route with the kit's via resistances, in a process of its own
+extract_eco: eco_route
+	@$(STAGE) extract_eco $(BUILD_DIR)/8_eco.spef -- env CHECKPOINT=8_eco.odb SPEF=8_eco.spef $(OPENROAD) \
+	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/8_eco.odb
+
+# The last ECO round on the ECO route, and the detailed routes for its edits in a process of its own
+fix: extract_eco
+	@$(STAGE) fix $(BUILD_DIR)/9_1_fix_grt.odb -- $(OPENROAD) flow/fix.tcl -- \
+	  flow/fix.tcl flow/eco_electrical.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef
+
+fix_route: fix
+	@$(STAGE) fix_route $(BUILD_DIR)/9_fix.odb -- flow/fix_route.sh -- \
+	  flow/fix_route.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/9_1_fix_grt.odb \
+	  $(BUILD_DIR)/9_1_fix_nets.txt
+
+# ECO=0 streams the routed database without the ECO stages
 ifeq ($(ECO),0)
 finish: route
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=7_route.odb $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
-finish: eco_route
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(LATE) $(BUILD_DIR)/8_eco.odb
+finish: fix_route
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=9_fix.odb $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/9_fix.odb
 endif
 
 # Placement with scan chains stitched, as CI runs it

@@ -197,6 +197,23 @@ report, a review finding or a failing test, named in its commit message.
   failing output port. The global reroute of the touched nets stops after
   five congestion iterations and leaves its overflow to the detailed router.
 
+- The last ECO round (`extract_eco`, `fix`, `fix_route`; `flow/fix.tcl`)
+  reads the ECO route with its wires extracted as the sign-off command
+  extracts them, with the kit's via resistances (`flow/extract_vias.tcl`;
+  the route stage's extraction, without them, read -65.1 ps where sign-off
+  read -9.8 ps on run 22). On run 22's ECO route the SPEF it wrote was
+  byte for byte the sign-off command's, and the flow's timing on it read
+  the sign-off figures: setup -9.8 ps at the same endpoint, hold -2.8 ps,
+  the same 28 slew pins. It then moves registers far from their leaf
+  buffer to a nearer leaf of the same clock gate or port whose clock
+  arrives within 8 ps, sizes up the other leaf drivers over the clock slew
+  limit, repairs setup by sizing, hold by buffers where setup keeps 32 ps,
+  and slew by `flow/eco_electrical.tcl`, and routes only the nets that it
+  touched (`flow/fix_route.sh`, `flow/route_touched.tcl`). The clock slew
+  is judged at the worst of the three corners, which is at least the TT
+  figure that sign-off judges, since the timer's per-corner slew report
+  does not reach a variable.
+
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
   default keeps the wires of every net that the ECO stage left alone and
@@ -332,7 +349,7 @@ a detailed router on 14 threads).
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, fill, stream); `ECO=0` streams the routed database without the ECO stage, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, the last ECO round and its routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
