@@ -23,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route extract_fix fix2 fix2_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -96,15 +96,31 @@ fix_route: fix
 	  flow/fix_route.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/9_1_fix_grt.odb \
 	  $(BUILD_DIR)/9_1_fix_nets.txt
 
+# A second round on the first round's route, with its wires extracted again
+extract_fix: fix_route
+	@$(STAGE) extract_fix $(BUILD_DIR)/9_fix.spef -- env CHECKPOINT=9_fix.odb SPEF=9_fix.spef $(OPENROAD) \
+	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/9_fix.odb
+
+fix2: extract_fix
+	@$(STAGE) fix2 $(BUILD_DIR)/10_1_fix2_grt.odb -- env FIX_CHECKPOINT=9_fix.odb FIX_SPEF=9_fix.spef \
+	  FIX_OUT=10_1_fix2_grt.odb FIX_NETS=10_1_fix2_nets.txt FIX_TAG=fix2 $(OPENROAD) flow/fix_round.tcl -- \
+	  flow/fix_round.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_fix.spef
+
+fix2_route: fix2
+	@$(STAGE) fix2_route $(BUILD_DIR)/10_fix2.odb -- env ROUTE_BASE=10_1_fix2_grt.odb ROUTE_NETS=10_1_fix2_nets.txt \
+	  ROUTE_OUT=10_fix2.odb ROUTE_TAG=fix2 flow/route_round.sh -- \
+	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/10_1_fix2_grt.odb \
+	  $(BUILD_DIR)/10_1_fix2_nets.txt
+
 # ECO=0 streams the routed database without the ECO stages
 ifeq ($(ECO),0)
 finish: route
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=7_route.odb $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
-finish: fix_route
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=9_fix.odb $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(LATE) $(BUILD_DIR)/9_fix.odb
+finish: fix2_route
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=10_fix2.odb $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/10_fix2.odb
 endif
 
 # Placement with scan chains stitched, as CI runs it

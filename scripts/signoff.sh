@@ -25,7 +25,12 @@ fi
 
 # Run the sign-off command
 echo "signoff: signoff run signoff/sbuf.toml"
-signoff run signoff/sbuf.toml -j 6 > build/signoff.sbuf.log 2>&1
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (--record), for a run that renews them
+record_flag=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record_flag=(--record)
+fi
+signoff run signoff/sbuf.toml -j 6 "${record_flag[@]}" > build/signoff.sbuf.log 2>&1
 verdict=$(grep -E "^SIGNOFF " build/signoff.sbuf.log | tail -n 1)
 echo "$verdict" | tee -a "$log"
 case "$verdict" in
