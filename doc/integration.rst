@@ -330,13 +330,13 @@ grid analyzer
 10 um mesh, M5 straps of 0.216 um, sign-off     2.50%     3.15%     run 20
 10 um mesh, M5 straps of 0.216 um, sign-off     passes    3.147%    run 22
 pads fed along the straps, sign-off             1.549%    1.761%    run 22's route,
-                                                                    ``--only ir``
+                                                                    ``--only ir``; run 23
 ==============================================  ========  ========  ============================
 
 With one feed point a strap the sign-off command measured 17.5 mV worst drop
 on VDD and 22.0 mV on VSS (run 20), the VSS worst at bank 0's macro, so VSS
 missed the 3% by 0.15%. With the pads fed along the straps, on run 22's
-routed database, it measured 10.8 mV on VDD (at a clk_sb leaf buffer near
+routed database and again on run 23's, it measured 10.8 mV on VDD (at a clk_sb leaf buffer near
 bank 1) and 12.3 mV on VSS (at bank 0's macro), both within the limit. The
 figure holds only for pads that contact the straps along their width, as
 assumed here. The block drew 122.37 mW at TT on the workload run (run 22).

@@ -262,3 +262,14 @@ means the run did not reach the stage that gives the figure.
      - 97,796 (synthesized, without macros)
      - 59,049
      - r22_release.rst
+   * - 23
+     - 416206c
+     - run 22's route through two last ECO rounds (``extract_eco``, ``fix``, ``fix_route``, then ``extract_fix``, ``fix2``, ``fix2_route``) at the stage inputs of 6cc2c81, each round's route converged in seven passes; ``SIGNOFF FAIL``, 26 passed, failed electrical (one pin, _099253_/A2 at 323.7 ps at SS); the first round alone read setup -0.15 ps, hold -2.55 ps and 2 slew pins
+     - +4.8 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 97,796 (synthesized, without macros)
+     - 59,049
+     - r23_last_eco_round.rst

@@ -9,25 +9,26 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r22_layers.png" width="420" alt="routed sbuf, run 22: macros, standard cells and M7">
+<img src="runs/r23_layers.png" width="420" alt="routed sbuf, run 23: macros, standard cells and M7">
 
-The picture shows run 22's final layout (`make picture-layers`): the ten tall
+The picture shows run 23's final layout (`make picture-layers`): the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
 The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. Run 22 is the release run (section Release 1.0): `make signoff`
-at 14 threads with the stage inputs of c6ee4e9, its stages from
-synthesis to a GDS took 4 h 1 min of machine time, with both detailed routes converged (seven passes each). The
-sign-off command gave `SIGNOFF FAIL` with 22 checks passing: gatesim (24 of
-24 runs) and crossings fail only on their stale pending rows, removed with
-this record, and open are setup (-9.8 ps at SS, 37 endpoints), hold (-2.8
-ps at FF, 6 endpoints), clock slew (99.5 ps at TT at 16 pins, limit 60),
-signal slew (28 pins at SS, worst 347.5 ps) and VSS IR drop (3.147%). The
-project's scripts: views, scan shift and four-state pass; the timing
-targets fail on clk_sb insertion (434.5 ps at SS), clk_rec insertion
-(381.4 ps) and clk_sb skew (149.5 ps). Every open item stands in
-`signoff/pending` (`runs/r22_release.rst`).
+is frozen. The latest run is run 23 (`runs/r23_last_eco_round.rst`): run
+22's route taken through two last ECO rounds, which time the routed wires
+as the sign-off command extracts them, at the stage inputs of 6cc2c81. The
+sign-off command gave `SIGNOFF FAIL sbuf (not signed off): 26 passed;
+failed: electrical`: setup (+4.8 ps at SS), hold (+1.4 ps at FF), clock
+slew (37.1 ps at TT, limit 60), IR drop (VDD 1.549%, VSS 1.761%), routing,
+DRC, LVS, the gate-level bench (24 of 24) and crossings pass, and one pin
+is over the slew limit at SS (_099253_/A2, 323.7 ps, limit 320), listed in
+`signoff/pending`. The project's scripts: views, scan shift and four-state
+pass; the timing targets fail on clk_sb insertion (434.7 ps at SS), clk_rec
+insertion (381.8 ps) and clk_sb skew (149.6 ps), which three attempts have
+missed and which stay in `signoff/pending`. Run 22 is the release run of
+Release 1.0 (section Release 1.0).
 
 Run 13 gave the detailed router its full pass count on run 12's global
 route for the first time: 38,807 violations after the first pass,
@@ -93,18 +94,20 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 0 router violations after seven passes of the router's own schedule (34,435, 3,876, 2,615, 59, 6, 6, 0) in 86.3 minutes at 14 threads, peak 47.7 GB, and after the ECO route (16,568 to 0 in seven); the sign-off routing, drc and lvs checks pass | run 22 |
-| setup and hold after routing, every mode and corner | no negative slack | after the ECO stage: setup -9.8 ps at SS in func (37 of 40,194 endpoints, 212.4 ps in all), met at TT and FF and in shift; hold -2.8 ps at FF in func and shift (6 endpoints, 9.6 ps in all), met at SS and TT; the project's hold report agrees (`runs/r22_hold_report.txt`) | run 22 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 434.5 ps and clk_rec 381.4 ps at most at the register pins (missed), means 334.7 and 337.1 ps, 2.3 ps apart (met); clk_ed 288.7 ps and clk_ring 200.9 ps at most (met) | run 22, `runs/r22_clock_insertion.txt` |
-| skew in each domain | 80 ps at the register pins | clk_sb 149.5 ps at SS, 131.7 ps at TT and 130.2 ps at FF (missed); clk_rec 65.8 ps, clk_ed 42.2 ps and clk_ring 23.7 ps at SS (met) | run 22, `runs/r22_clock_insertion.txt` |
-| hold cells | 10% of standard-cell area | 3.70% (8,612 cells, 627.8 um2) after the ECO stage; by the class of the endpoints they serve, functional 4,259 (1.83%), scan SI 2,099 (0.90%), ports 1,403 (0.60%), SRAM inputs 813 (0.35%), clk_sb to clk_rec 38 (0.02%), lockup latches none | run 22, `scripts/cell_mix.tcl` |
-| SLVT share | 32% of cells | 5.33% on the routed database after the ECO stage | run 22 |
-| static IR drop | 3% per rail | VDD 1.549%, VSS 1.761% with each bump's pad feeding its straps along the 16 um under it (met); with one feed point a strap at the pad's centre VSS read 3.147% (run 22's sign-off) | run 22's route, `signoff run --only ir` |
-| power | no limit | 122.37 mW at TT on the workload run | run 22 |
+| detailed routing | no violation | 0 router violations after seven passes of the router's own schedule (34,435, 3,876, 2,615, 59, 6, 6, 0) in 86.3 minutes at 14 threads, peak 47.7 GB, and after the ECO route (16,568 to 0 in seven, run 22) and the two last ECO rounds' routes (3,422 to 0 and 1,693 to 0, seven passes each, about an hour each, run 23); the sign-off routing, drc and lvs checks pass | runs 22 and 23 |
+| setup and hold after routing, every mode and corner | no negative slack | met: setup +4.8 ps at SS in func (bank 5's write data from packer 3), hold +1.4 ps at FF, +10.7 ps at TT and +11.8 ps at SS, in func and shift; the project's hold report agrees (`runs/r23_hold_report.txt`); run 22 after the ECO stage alone: setup -9.8 ps, hold -2.8 ps | run 23 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 434.7 ps and clk_rec 381.8 ps at most at the register pins (missed), means 334.8 and 337.2 ps, 2.4 ps apart (met); clk_ed 289.2 ps and clk_ring 201.1 ps at most (met) | run 23, `runs/r23_clock_insertion.txt` |
+| skew in each domain | 80 ps at the register pins | clk_sb 149.6 ps at SS, 131.8 ps at TT and 130.4 ps at FF (missed); clk_rec 65.9 ps, clk_ed 42.3 ps and clk_ring 23.7 ps at SS (met) | run 23, `runs/r23_clock_insertion.txt` |
+| hold cells | 10% of standard-cell area | 3.72% (8,663 cells, 631.5 um2); by the class of the endpoints they serve, functional 4,286 (1.84%), scan SI 2,117 (0.91%), ports 1,405 (0.60%), SRAM inputs 817 (0.35%), clk_sb to clk_rec 38 (0.02%), lockup latches none | run 23, `scripts/cell_mix.tcl` |
+| SLVT share | 32% of cells | 5.38% (5,984 of 111,254 cells) on the final database | run 23 |
+| clock slew at TT | 60 ps (sign-off `clocks`) | 37.1 ps at worst, no pin over (run 22: 99.5 ps at 16 pins) | run 23 |
+| signal slew and capacitance | 320 ps, the Liberty capacitance limits | one pin over at SS, _099253_/A2 at 323.7 ps (missed, pending); none at TT and FF; no capacitance miss (run 22: 28 pins, worst 347.5 ps) | run 23 |
+| static IR drop | 3% per rail | VDD 1.549%, VSS 1.761% with each bump's pad feeding its straps along the 16 um under it (met); with one feed point a strap at the pad's centre VSS read 3.147% (run 22) | run 23 |
+| power | no limit | 122.4 mW at TT on the workload run | run 23 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
-| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 22 |
-| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 22 |
-| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 22's final netlist (and on run 21's); on run 20's the `collide` test failed from random start 1 (see Known weaknesses) | sign-off runs 20 to 22 |
+| scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 23 |
+| four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 23 |
+| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 23's final netlist (and on runs 21 and 22); on run 20's the `collide` test failed from random start 1 (see Known weaknesses) | sign-off runs 20 to 23 |
 
 The plan's early estimate of 50,000 cells was corrected to the measured count,
 not met by cutting or padding the design. Synthesis gave 92,915 cells in runs
@@ -126,15 +129,13 @@ at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 What is closed: the RTL at full size passes all twelve bench runs, reaches
 99.78% of lines and 99.24% of branches and catches 27 of 30 mutants, the
 Murphi models pass, the placed design meets the floorplan and scan targets,
-the global route has no overflow, the GDS streams, and the whole sign-off
-run passes the comparison with the RTL, the gate-level bench, equivalence,
-crossings, placement, macros, grid, power, corners and parasitics. The scan
-shift, four-state and timing-target scripts each pass on the final database
-where their targets are met and are seen failing on a bad input. What is
-open: a clean detailed route, the last setup and hold paths after the ECO
-stage, slew at the ECO stage's hold buffers, the clock tree's insertion
-delay, clk_sb and clk_rec match and clk_sb skew, and IR drop (see Known
-weaknesses).
+the global and detailed routes are clean, and in run 23 the sign-off
+command passes 26 checks, among them setup and hold in every mode and
+corner, clock slew, IR drop, routing, DRC, LVS, the gate-level bench and
+crossings. The scan shift, four-state and timing-target scripts each pass
+on the final database where their targets are met and are seen failing on
+a bad input. What is open: one pin over the slew limit, clk_sb and clk_rec
+insertion delay and clk_sb skew (see Known weaknesses).
 
 ## Release 1.0
 
@@ -207,12 +208,21 @@ report, a review finding or a failing test, named in its commit message.
   the same 28 slew pins. It then moves registers far from their leaf
   buffer to a nearer leaf of the same clock gate or port whose clock
   arrives within 8 ps, sizes up the other leaf drivers over the clock slew
-  limit, repairs setup by sizing, hold by buffers where setup keeps 32 ps,
+  limit, repairs setup by sizing, hold by buffers where the setup slack is at least 32 ps,
   and slew by `flow/eco_electrical.tcl`, and routes only the nets that it
   touched (`flow/fix_route.sh`, `flow/route_touched.tcl`). The clock slew
   is judged at the worst of the three corners, which is at least the TT
   figure that sign-off judges, since the timer's per-corner slew report
-  does not reach a variable.
+  does not reach a variable. A second round (`extract_fix`, `fix2`,
+  `fix2_route`; `flow/fix_round.tcl`, `flow/route_round.sh`) repeats it on
+  the first round's route, since the first round's new wires have no
+  parasitics in its own timing (run 23: an SI pin behind one of its clock
+  buffers missed hold by 2.6 ps). The first round's scripts name their
+  databases themselves and the second's take them from the environment;
+  they differ in nothing else but the slew step, which the second does
+  itself because `flow/eco_electrical.tcl` would repeat the ECO stage's
+  buffer names. Each round's routing walks the whole die (65 minutes for
+  451 nets in run 23, peak 47.8 GB).
 
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
@@ -229,13 +239,14 @@ report, a review finding or a failing test, named in its commit message.
   rewrites the wires in memory, and when the ECO stage wrote them back its
   router found 2.8 million violations on them (run 21's first attempt).
 
-- After the ECO stage of run 22, 28 pins are over the 320 ps slew limit at
-  SS (worst 347.5 ps at _124848_/A), against 236 in run 21 (worst 473.8 ps
-  at a placement buffer whose routed net of 15 pins spans 56 x 51 um). The
-  stage's own driver sizing took its count at SS and FF from 112 to 86 and
-  its net splitting to 14, on its own timing without wires on the new nets.
-  What is left are nets that need more than one repeater or are driven by a
-  scan flop's QN, which has no larger size.
+- After the ECO stage of run 22, 28 pins were over the 320 ps slew limit at
+  SS (worst 347.5 ps), against 236 in run 21; the stage's own timing, on
+  the route stage's wires without via resistance and without wires on its
+  new nets, had left 14. With the two last ECO rounds one pin is left in
+  run 23: _099253_/A2 at 323.7 ps, the one load of a BUFx6f 62 um away. The
+  second round's timing read it under the limit before its own reroute, so
+  the rounds judge slew without a margin, and such a net needs a repeater,
+  not a larger driver. It is open in `signoff/pending`.
 
 - The gate-level `collide` miss on run 20's final netlist (ROW_ABSENT for
   row 189 from random start 1) has a likely cause from reading the RTL and
@@ -349,7 +360,7 @@ a detailed router on 14 threads).
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, the last ECO round and its routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, two last ECO rounds and their routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
