@@ -27,8 +27,10 @@ clk_ring  10 ns      asynchronous to the others                    rst_ring_n
 
 All reset pins are active low. Every output comes straight from a
 flip-flop, so an output changes only after a rising edge of its clock. Every
-input is registered at the block edge except refillN_rsp_ready, which drives
-the load of the port's response registers directly.
+input is registered at the block edge except six: refillN_rsp_ready, which
+drives the load of the port's response registers directly, axi_awready,
+axi_wready and axi_arready, which load their channel's output registers, and
+axi_bvalid and axi_rvalid, which capture into the response buffers.
 
 Elements
 ========
@@ -89,8 +91,10 @@ stored. It also sets STATUS.PROTOCOL and the row's protocol flag.
 A row holds at most 255 segments, 522,240 bits of records. Once a row has
 passed 522,143 bits, the next code is replaced by an EOB if a block is open,
 and every later element of the row up to its ROW_END is dropped. The row gets
-the truncated and protocol flags, and STATUS.PROTOCOL is set. A workload row
-reaches the limit after about 3,500 blocks.
+the truncated and protocol flags, and STATUS.PROTOCOL is set, when any element
+other than the row's ROW_END follows the crossing, the open block's own EOB
+included (it then counts as replaced). A ROW_END right after the crossing sets
+neither. A workload row reaches the limit after about 3,500 blocks.
 
 At refill a row comes back as its ROW_START, then every accepted block in
 order (MODE_LO, MODE_HI, its levels, EOB), then its ROW_END with last set.
@@ -227,8 +231,13 @@ figure                         definition                                       
 =============================  ==============================================================  ==========
 
 The two rates are counted over a steady-state window of the workload run,
-after the first rows have been read and before the sources stop. For the
-count of engines, a request is taken as holding an engine from the clk_rec
+after the first rows have been read and before the sources stop. The refill
+rate is promised for the workload and for rows read back from the ring within
+the bound of the *sbuf specification*, section Fill-buffer bandwidth. Rows
+whose segments line up bank for bank, read in step by several engines, may run
+slower, for example rows of exactly eight 33-bit segments written one after
+another and started together on four engines while three packers write. For
+the count of engines, a request is taken as holding an engine from the clk_rec
 edge that accepts it to the edge that transfers its last beat. With 4 engines
 a port's second request holds no engine until its first has ended, so you
 count, in each cycle, the ports that have at least one such request.
@@ -316,7 +325,11 @@ The whole ring must lie below 2^40. Each lane writes its
 segments in production order, at slots 0, 1, 2 and so on, wrapping at the
 end of the region. Its write slot never overtakes the first slot of its
 oldest row that is not yet FREE. When the region is full the lane stalls, so
-a region must be larger than the largest row that its lane writes.
+a region must be larger than the largest row that its lane writes. After
+RING_BASE or RING_SIZE changes, each lane goes on from its write counter
+taken modulo the new region size (at RING_SIZE 2, counters 37, 45, 42 and 43
+give first slots 1, 1, 2 and 3), and only rst_sb_n returns the lanes to
+slot 0.
 
 Error responses
 ---------------
@@ -379,7 +392,7 @@ address  name         access  reset value   function
 0x04     CTRL         RW      0x0000_0001   bit 0 ENABLE: new elements and requests accepted
 0x08     RING_BASE    RW      0x0000_0000   DRAM address bits [39:8] of the ring
 0x0C     RING_SIZE    RW      0x0000_000A   [4:0] log2 of the slots in each lane region, 2 to 16
-0x10     WATERMARK    RW      0x0000_2010   [7:0] low watermark in free segments, [15:8] lane quota
+0x10     WATERMARK    RW      0x0000_2010   [7:0] low watermark in free segments, [15:8] lane quota, 1 to 255
 0x14     STATUS       RW1C    0x0000_0000   bit 0 PROTOCOL, bit 1 AXI_WRITE_ERROR, bit 2 AXI_READ_ERROR
 0x18     FREE_SEGS    RO      0x0000_0080   [7:0] free on-chip segments, 0 to 128
 0x1C     ROWS_SERVED  RO      0x0000_0000   rows delivered since rst_sb_n
@@ -387,11 +400,14 @@ address  name         access  reset value   function
 
 Writes to RING_BASE, RING_SIZE and WATERMARK are ignored while CTRL.ENABLE is
 1, so you change the configuration with ENABLE at 0, and only while no row is
-stored. A RING_SIZE write outside 2 to 16 is ignored. Writing 1 to a STATUS
-bit clears it. A STATUS bit that is set by an event in the same cycle as a
-clearing write stays set. FREE_SEGS and ROWS_SERVED are sampled when the
-access crosses into clk_sb, so read them while the ports are idle for an
-exact value. Every register is reset by rst_sb_n alone.
+stored. A RING_SIZE write whose 32-bit value is outside 2 to 16 is ignored. A
+lane quota of 0 is not allowed, because every lane except the one that writes
+the oldest unconsumed row would then be refused every segment, and a port that
+reads a younger OPEN row ahead of the oldest one would wait for good. Writing
+1 to a STATUS bit clears it. A STATUS bit that is set by an event in the same
+cycle as a clearing write stays set. FREE_SEGS and ROWS_SERVED are sampled
+when the access crosses into clk_sb, so read them while the ports are idle for
+an exact value. Every register is reset by rst_sb_n alone.
 
 Clearing CTRL.ENABLE stops only the acceptance of new work. Ingress ready and
 req_ready fall, but the elements already in the FIFOs are still packed, every

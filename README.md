@@ -330,11 +330,16 @@ report, a review finding or a failing test, named in its commit message.
   draws access power in that state (specification, Idle SRAMs).
 - The eviction guard for a done issued right behind an eviction of the same
   row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
-- `refillN_rsp_ready` is the one input without an edge register.
+- Six inputs have no edge register: `refillN_rsp_ready`, `axi_awready`,
+  `axi_wready`, `axi_arready`, `axi_bvalid` and `axi_rvalid`.
 - Ring reclaim advances in row-number order, so a row number that is never
   started stalls it (an integration rule in `doc/integration.rst`).
 - With every engine reading filled data at 33-bit codes, the fill buffers need
   2.06 accesses per cycle against 2, about 3% below full rate.
+- Rows whose segments line up bank for bank, read in step by several
+  engines, can run below the refill rate, because their engines wait on the
+  same bank. The rate is promised for the workload and for rows read back
+  from the ring (*Ports and registers*, section Rates and latency).
 - A packer writes a bank word at most every other cycle since run 05. Its
   worst case needs 0.26 words a cycle, and the ingress rate fell from 4.0 to
   3.9986 on one seed.
