@@ -33,8 +33,8 @@ module sbuf_ring_node #(
   wire        ack_ring;
 
   // Register the ring input at the edge
-  // The input register has no reset, so a header that arrives while the node's reset synchronizer is still releasing
-  // is held and seen in the first cycle out of reset.
+  // The input register has no reset. A header sampled at the first edge after rst_ring_n rises is still in it
+  // at the last edge of rst_ring, where the parse below takes it.
   reg  [7:0]  in_q;
 
   always @(posedge clk_ring) begin
@@ -42,14 +42,18 @@ module sbuf_ring_node #(
   end
 
   // Track byte positions of passing frames
+  // In reset the parse registers load what the byte in in_q would give them as the first byte out of reset.
+  // A header that arrives in the first cycle after the pin rises is then parsed at the last reset edge, so
+  // its frame keeps the usual timing with the full two-stage reset synchronizer.
   wire header = position == 3'd0 && in_q[7];
   wire gap = position == 3'd0 && !in_q[7];
-  wire take = header && !in_q[6] && in_q[4:0] == NODE_ID && !busy && !ack_ring;
+  wire request_byte = in_q[7] && !in_q[6] && in_q[4:0] == NODE_ID;
+  wire take = position == 3'd0 && request_byte && !busy && !ack_ring;
   wire frame_end = own && position == 3'd5;
 
   always @(posedge clk_ring) begin
     if (rst_ring) begin
-      position <= 3'd0;
+      position <= {2'd0, in_q[7]};
     end else if (header) begin
       position <= 3'd1;
     end else if (position == 3'd5) begin
@@ -62,14 +66,14 @@ module sbuf_ring_node #(
   // Remove a request addressed to this node
   always @(posedge clk_ring) begin
     if (rst_ring) begin
-      own <= 1'b0;
+      own <= request_byte;
     end else begin
       own <= take || (own && position != 3'd5);
     end
   end
 
   always @(posedge clk_ring) begin
-    if (take) begin
+    if (rst_ring ? request_byte : take) begin
       write_q <= in_q[5];
     end
   end
@@ -150,7 +154,7 @@ module sbuf_ring_node #(
 
   always @(posedge clk_ring) begin
     if (rst_ring) begin
-      busy <= 1'b0;
+      busy <= request_byte;
     end else if (take) begin
       busy <= 1'b1;
     end else if (last) begin
@@ -185,7 +189,21 @@ module sbuf_ring_node #(
     end
   end
 
-  assign ring_out = out_q;
+  // Send the last reset cycle's byte in the first cycle out of reset
+  // out_q is still held idle at the last reset edge, so that byte, forwarded or dropped as parsed above, leaves
+  // from held_q instead. The release of rst_ring selects it on a clk_ring edge, and only a new assertion within
+  // that cycle would switch ring_out back to idle between edges.
+  reg  [7:0] held_q;
+  reg        running;
+
+  always @(posedge clk_ring) begin
+    if (rst_ring) begin
+      held_q <= request_byte ? IDLE : in_q;
+    end
+    running <= !rst_ring;
+  end
+
+  assign ring_out = (running || rst_ring) ? out_q : held_q;
   assign reg_req = request;
   assign reg_write = write_q;
   assign reg_addr = frame_q[39:32];
