@@ -295,13 +295,12 @@ module sbuf_row_index #(
   reg        packer_found;
   reg  [1:0] packer_pick;
   reg  [1:0] packer_try;
-  reg        start_free;
-  reg  [1:0] start_free_lane;
+  reg  [3:0] start_free;
 
   always @* begin : pick_packer
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      packer_ready[lane] = packer_req[lane] && (packer_op[lane*2 +: 2] != OP_START[1:0] || (start_free && start_free_lane == lane[1:0]));
+      packer_ready[lane] = packer_req[lane] && (packer_op[lane*2 +: 2] != OP_START[1:0] || start_free[lane]);
     end
     packer_found = 1'b0;
     packer_pick = 2'd0;
@@ -314,7 +313,21 @@ module sbuf_row_index #(
     end
   end
 
-  // Client arbiter, in the order engines, packers, write errors, reclaim, eviction
+  // Write errors, reclaim and eviction form one class, round robin among themselves. Their requests leave
+  // flops, so the pick is made beside the engine and packer picks.
+  reg  [2:0] minor_turn;
+  wire       minor_found = wr_err_req || reclaim_req || evict_req;
+  wire       pick_bad = wr_err_req && (minor_turn[0] || (minor_turn[1] && !reclaim_req && !evict_req) || (minor_turn[2] && !evict_req));
+  wire       pick_reclaim = reclaim_req && (minor_turn[1] || (minor_turn[2] && !evict_req && !wr_err_req) || (minor_turn[0] && !wr_err_req));
+  wire       pick_evict = evict_req && (minor_turn[2] || (minor_turn[0] && !wr_err_req && !reclaim_req) || (minor_turn[1] && !reclaim_req));
+
+  // Client arbiter, round robin over engines, packers and the other clients. A class that keeps its request
+  // waits for at most two grants of the others, which bounds the wait for a row start.
+  reg  [2:0] class_turn;
+  wire       engine_wins = class_turn[0] || (class_turn[1] && !packer_found && !minor_found) || (class_turn[2] && !minor_found);
+  wire       packer_wins = class_turn[1] || (class_turn[2] && !minor_found && !engine_found) || (class_turn[0] && !engine_found);
+  wire       minor_wins = class_turn[2] || (class_turn[0] && !engine_found && !packer_found) || (class_turn[1] && !packer_found);
+
   reg        issue;
   reg [3:0]  issue_op;
   reg [2:0]  issue_client;
@@ -327,53 +340,70 @@ module sbuf_row_index #(
   reg        grant_evict;
 
   always @* begin
-    grant_engine = 1'b0;
-    grant_packer = 1'b0;
-    grant_bad = 1'b0;
-    grant_reclaim = 1'b0;
-    grant_evict = 1'b0;
+    grant_engine = issue_open && engine_found && engine_wins;
+    grant_packer = issue_open && packer_found && packer_wins;
+    grant_bad = issue_open && pick_bad && minor_wins;
+    grant_reclaim = issue_open && pick_reclaim && minor_wins;
+    grant_evict = issue_open && pick_evict && minor_wins;
     issue_op = OP_TAKE;
     issue_client = 3'd0;
     issue_row = 8'd0;
     issue_payload = 53'd0;
-    if (issue_open) begin
-      if (engine_found) begin
-        grant_engine = 1'b1;
-        issue_client = engine_pick;
-        if (engine_done) begin
-          issue_op = OP_DONE;
-          issue_row = engine_done_row;
-        end else begin
-          issue_op = engine_take ? OP_TAKE : OP_REFRESH;
-          issue_row = engine_take_row;
-        end
-      end else if (packer_found) begin
-        grant_packer = 1'b1;
-        issue_client = {1'b0, packer_pick};
-        issue_op = {2'b00, packer_op[packer_pick*2 +: 2]};
-        issue_row = packer_row[packer_pick*8 +: 8];
-        issue_payload = {pk_frame[packer_pick*8 +: 8], pk_slot[packer_pick*16 +: 16], pk_seg[packer_pick*7 +: 7],
-                         pk_length[packer_pick*19 +: 19], pk_flags[packer_pick*3 +: 3]};
-      end else if (wr_err_req) begin
-        grant_bad = 1'b1;
-        issue_op = OP_BAD;
-        issue_row = wr_err_row;
-        issue_payload = {8'd0, wr_err_slot, 29'd0};
-      end else if (reclaim_req) begin
-        grant_reclaim = 1'b1;
-        issue_op = OP_RECLAIM;
-        issue_row = oldest_q;
-      end else if (evict_req) begin
-        grant_evict = 1'b1;
-        issue_op = OP_EVICT;
-        issue_row = scan_row;
+    if (grant_engine) begin
+      issue_client = engine_pick;
+      if (engine_done) begin
+        issue_op = OP_DONE;
+        issue_row = engine_done_row;
+      end else begin
+        issue_op = engine_take ? OP_TAKE : OP_REFRESH;
+        issue_row = engine_take_row;
       end
+    end else if (grant_packer) begin
+      issue_client = {1'b0, packer_pick};
+      issue_op = {2'b00, packer_op[packer_pick*2 +: 2]};
+      issue_row = packer_row[packer_pick*8 +: 8];
+      issue_payload = {pk_frame[packer_pick*8 +: 8], pk_slot[packer_pick*16 +: 16], pk_seg[packer_pick*7 +: 7],
+                       pk_length[packer_pick*19 +: 19], pk_flags[packer_pick*3 +: 3]};
+    end else if (grant_bad) begin
+      issue_op = OP_BAD;
+      issue_row = wr_err_row;
+      issue_payload = {8'd0, wr_err_slot, 29'd0};
+    end else if (grant_reclaim) begin
+      issue_op = OP_RECLAIM;
+      issue_row = oldest_q;
+    end else if (grant_evict) begin
+      issue_op = OP_EVICT;
+      issue_row = scan_row;
     end
     issue = grant_engine || grant_packer || grant_bad || grant_reclaim || grant_evict;
   end
 
-  // Start checks, reclaim and the eviction scan take the row probe in turn. Each result is used in the next
-  // cycle only, except a reclaim, whose row cannot change until the reclaim is granted.
+  // Hand the first place to the class after the one granted
+  always @(posedge clk) begin
+    if (rst) begin
+      class_turn <= 3'b001;
+      minor_turn <= 3'b001;
+    end else begin
+      if (grant_engine) begin
+        class_turn <= 3'b010;
+      end else if (grant_packer) begin
+        class_turn <= 3'b100;
+      end else if (grant_bad || grant_reclaim || grant_evict) begin
+        class_turn <= 3'b001;
+      end
+      if (grant_bad) begin
+        minor_turn <= 3'b010;
+      end else if (grant_reclaim) begin
+        minor_turn <= 3'b100;
+      end else if (grant_evict) begin
+        minor_turn <= 3'b001;
+      end
+    end
+  end
+
+  // Start checks, reclaim and the eviction scan take the row probe in turn. Each result is held until its
+  // request is granted, so a client that loses the arbiter keeps its place. The modify stage checks an eviction
+  // again, and a free row can only be taken by the start that holds it.
   localparam [1:0] PROBE_START   = 2'd0;
   localparam [1:0] PROBE_RECLAIM = 2'd1;
   localparam [1:0] PROBE_SCAN    = 2'd2;
@@ -387,7 +417,7 @@ module sbuf_row_index #(
   always @* begin : pick_start
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      start_want[lane] = packer_req[lane] && packer_op[lane*2 +: 2] == OP_START[1:0];
+      start_want[lane] = packer_req[lane] && packer_op[lane*2 +: 2] == OP_START[1:0] && !start_free[lane];
     end
     start_pick_found = 1'b0;
     start_pick = 2'd0;
@@ -405,13 +435,15 @@ module sbuf_row_index #(
   reg  [1:0] start_lane;
   reg  [7:0] start_row;
   reg        start_picked;
+  wire       probe_start;
   wire       start_found = start_picked && start_want[start_lane];
 
+  // Skip the cycle after a start check, whose pick would still name the lane just checked
   always @(posedge clk) begin
     if (rst) begin
       start_picked <= 1'b0;
     end else begin
-      start_picked <= start_pick_found;
+      start_picked <= start_pick_found && !probe_start;
     end
     start_lane <= start_pick;
     start_row <= packer_row[start_pick*8 +: 8];
@@ -427,7 +459,7 @@ module sbuf_row_index #(
 
   always @* begin : pick_probe
     integer step;
-    probe_want = {evict_active, rows_live && !reclaim_req, start_found};
+    probe_want = {evict_active && !scan_probed && !scan_wait, rows_live && !reclaim_req, start_found};
     probe_found = 1'b0;
     probe_client = PROBE_START;
     for (step = 0; step < 3; step = step + 1) begin
@@ -440,7 +472,7 @@ module sbuf_row_index #(
     end
   end
 
-  wire       probe_start = probe_found && probe_client == PROBE_START;
+  assign     probe_start = probe_found && probe_client == PROBE_START;
   wire       probe_reclaim = probe_found && probe_client == PROBE_RECLAIM;
   wire       probe_scan = probe_found && probe_client == PROBE_SCAN;
   // Read each client's row beside the pick, which then only gates the result
@@ -449,14 +481,28 @@ module sbuf_row_index #(
   wire [2:0] scan_flags = row_flags(state_bits, onchip_bits, scan_row);
   wire       scan_held = row_is_held(held_valid, held_row, scan_row);
 
-  // Check a cycle ahead that a start finds its row free, counting the update in flight and a start issued now
+  // Check that a start finds its row free, counting the update in flight
   wire       start_row_free = (update_state_we && update_row == start_row) ? update_state == ROW_FREE : start_state == ROW_FREE;
 
-  always @(posedge clk) begin
+  // A start found free stays ready until its grant, because only a start takes a row out of FREE. Another
+  // lane's start for the same number is therefore not cleared while one is ready, which also covers a start
+  // issued in the cycle of the check.
+  reg        start_row_taken;
+
+  always @* begin : check_taken
+    integer lane;
+    start_row_taken = 1'b0;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      start_row_taken = start_row_taken | (start_free[lane] && packer_row[lane*8 +: 8] == start_row);
+    end
+  end
+
+  always @(posedge clk) begin : update_start
+    integer lane;
     if (rst) begin
       probe_pointer <= 2'd0;
       start_pointer <= 2'd0;
-      start_free <= 1'b0;
+      start_free <= 4'd0;
     end else begin
       if (probe_found) begin
         probe_pointer <= (probe_client == 2'd2) ? 2'd0 : probe_client + 2'd1;
@@ -464,9 +510,14 @@ module sbuf_row_index #(
       if (probe_start) begin
         start_pointer <= start_lane + 2'd1;
       end
-      start_free <= probe_start && start_row_free && !(issue && issue_row == start_row) && !pk_gnt[start_lane];
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        if (start_free[lane]) begin
+          start_free[lane] <= !pk_gnt[lane] && packer_req[lane] && packer_op[lane*2 +: 2] == OP_START[1:0];
+        end else begin
+          start_free[lane] <= probe_start && start_lane == lane[1:0] && start_row_free && !start_row_taken;
+        end
+      end
     end
-    start_free_lane <= start_lane;
   end
 
   genvar client;
@@ -802,7 +853,7 @@ module sbuf_row_index #(
       end else if (scan_result) begin
         scan_wait <= 1'b0;
       end
-      scan_probed <= probe_scan && !scan_step && !grant_evict && !scan_result;
+      scan_probed <= evict_active && (probe_scan || scan_probed) && !scan_step && !grant_evict;
       if (!evict_active && !scan_wait) begin
         scan_row <= newest_q;
       end else if (scan_step) begin
