@@ -782,8 +782,13 @@ module sbuf_spill_fill #(
   reg  [1:0]   r_count;
   wire         r_capture = axi_rvalid && r_ready_q;
   wire         r_head_valid = r_count != 2'd0;
+  wire         r_full = r_count[1];
   wire [258:0] r_head = ({259{r_read_hot[1]}} & r_entries[517:259]) | ({259{r_read_hot[0]}} & r_entries[258:0]);
-  wire         r_pop = r_head_valid && !table_access;
+
+  // Write a beat into both fill buffers only when the R slice is full or no engine reads. A beat that waits
+  // costs only slice room, while a read that waits stalls an engine.
+  wire         r_first = r_full && !table_access;
+  wire         r_pop = r_head_valid && !table_access && (r_full || fb_req == {NUM_ENGINES{1'b0}});
   wire [1:0]   r_count_next = r_count + {1'b0, r_capture} - {1'b0, r_pop};
 
   always @(posedge clk) begin
@@ -885,7 +890,7 @@ module sbuf_spill_fill #(
 
   // Fill buffer reads, except in a cycle whose beat write takes both buffers
   // Each buffer picks the first requester at or above its pointer, else the first one, and the table access or
-  // beat write blocks the pick only at its end, because those come later than the engine requests.
+  // full R slice blocks the pick only at its end, because those come later than the engine requests.
   reg  [2:0]             fb_pointer [0:1];
   reg  [NUM_ENGINES-1:0] fb_grant;
   reg  [7:0]             fb_read_addr [0:1];
@@ -918,7 +923,7 @@ module sbuf_spill_fill #(
           fb_next[buffer] = (engine == NUM_ENGINES - 1) ? 3'd0 : engine[2:0] + 3'd1;
         end
       end
-      fb_read[buffer] = fb_seen && !r_pop && !table_buffer[buffer];
+      fb_read[buffer] = fb_seen && !r_first && !table_buffer[buffer];
       if (fb_read[buffer]) begin
         fb_grant = fb_grant | fb_pick;
       end
