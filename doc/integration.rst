@@ -127,8 +127,13 @@ and the bounds between clocks leave out the clock latency
      - reason
    * - ``set_max_delay`` and ``set_false_path -hold`` from rst_sb_n,
        rst_rec_n, rst_ed_n and rst_ring_n
-     - The pins are asynchronous and reach only the clear pins of the reset
-       synchronizers while test_mode is low.
+     - The pins are asynchronous. While test_mode is low, rst_ed_n and
+       rst_ring_n reach the clear pins of their synchronizers and, through
+       the clear-to-output arcs, the D pins of every register that rst_ed and
+       rst_ring drive. rst_sb_n and rst_rec_n reach only the first stages of
+       the synchronizers that sample them for rst_sb, rst_fifo_ed and
+       rst_port_sb. In test_mode each pin drives its reset net directly, and
+       so the D pins of every register behind it.
    * - ``set_max_delay`` and ``set_false_path -hold`` from clk_ed to clk_sb
      - The Gray write pointer and the FIFO words cross here. A bound below
        the faster period keeps the pointer bits within one sampling edge of
@@ -180,20 +185,20 @@ Resets
 ======
 
 The four reset pins are active low. Assert any of them at any time, without
-regard to a clock. Each is released inside the block through a two-flop
-synchronizer, and the flip-flops behind it have synchronous resets, so the
-clocks named below must run while the pin is low.
+regard to a clock. Each reaches the logic inside the block through two-flop
+synchronizers, which release it on a clock edge, and for rst_sb_n and
+rst_rec_n assert it on a clock edge as well. The flip-flops behind them have
+synchronous resets, so the clocks named below must run while the pin is low.
 
 ===========  =====================================  ================  ============================
 pin          synchronized in                        clocks that must  shortest assertion in the
                                                     run               testbench
 ===========  =====================================  ================  ============================
-rst_sb_n     clk_sb, and joined with rst_ed_n in    clk_sb, clk_rec,  24 clk_sb cycles
-             clk_ed and clk_sb for the FIFOs        clk_ed
-rst_rec_n    clk_sb, then through one clk_sb and    clk_sb, clk_rec   10 clk_rec cycles
-             one clk_rec flip-flop to the ports
-rst_ed_n     clk_ed and clk_sb, joined with         clk_ed, clk_sb    8 clk_ed cycles
-             rst_sb_n
+rst_sb_n     clk_sb, and in clk_ed for the FIFOs    clk_sb, clk_rec,  24 clk_sb cycles
+                                                    clk_ed
+rst_rec_n    sampled in clk_sb, then through one    clk_sb, clk_rec   10 clk_rec cycles
+             clk_rec flip-flop to the ports
+rst_ed_n     clk_ed                                 clk_ed, clk_sb    8 clk_ed cycles
 rst_ring_n   clk_ring                               clk_ring          5 clk_ring cycles
 ===========  =====================================  ================  ============================
 
@@ -213,8 +218,8 @@ reset alone   at the ports while it is low                                  afte
 rst_sb_n      every ready and valid output is low, AXI included, and        ready rises after the 256-cycle sweep, every row
               ring_out keeps forwarding                                     is FREE and the registers hold their reset values
 rst_rec_n     refill req_ready and rsp_valid are low on all four ports      req_ready rises within 8 clk_rec cycles
-rst_ed_n      ingress ready is low on all four lanes, and open rows are     ready rises within a few clk_ed cycles, and each
-              closed as truncated                                           lane's next element must be a ROW_START
+rst_ed_n      ingress ready is low on all four lanes, and each open row is  ready rises within a few clk_ed cycles, and each
+              closed as truncated after its accepted elements               lane's next element must be a ROW_START
 rst_ring_n    ring_out is idle (0x00) and a frame in flight is lost         a frame may start in the first clk_ring cycle
 ============  ============================================================  ===================================================
 
@@ -225,6 +230,10 @@ The chip must also follow these rules.
 * The entropy cluster must restart its row numbers at 0 after rst_sb_n,
   because every stored row is lost and the block frees rows in number order
   from 0.
+* After rst_ed_n alone, the entropy cluster must go on with the number that
+  follows the last ROW_START that transferred before the pin fell. Every such
+  row is opened and closed by the block, and an element presented at the
+  first clk_ed edge after the pin falls is not taken.
 * The entropy cluster must number its rows one after another, modulo 256,
   with no number skipped, and the reconstruction engines must read every row
   to its end. The block frees a row only after every row with a lower number

@@ -26,7 +26,9 @@ clk_ring  10 ns      asynchronous to the others                    rst_ring_n
 ========  =========  ============================================  ===========
 
 All reset pins are active low. Every output comes straight from a
-flip-flop, so an output changes only after a rising edge of its clock. Every
+flip-flop, except that ring_out selects a holding register in the first
+clk_ring cycle after the ring node leaves reset, and an output changes only
+after a rising edge of its clock. Every
 input is registered at the block edge except six: refillN_rsp_ready, which
 drives the load of the port's response registers directly, axi_awready,
 axi_wready and axi_arready, which load their channel's output registers, and
@@ -148,10 +150,13 @@ elements in order, and lanes are independent of each other.
 
 Ready is low while the lane's FIFO (16 elements) is full, while rst_ed_n or
 rst_sb_n is asserted, until the row-index sweep that follows rst_sb_n has
-finished, and while CTRL.ENABLE is 0. Ready falls on the first rising edge
-of clk_ed after either reset pin is asserted. The sweep and CTRL.ENABLE reach
-clk_ed through a synchronizer, so ready follows them by two to three clk_ed
-cycles. A lane can accept one element per clk_ed cycle without a break.
+finished, and while CTRL.ENABLE is 0. Ready falls on the first rising edge of
+clk_ed after rst_ed_n is asserted, and an element presented at that edge is
+not taken. It falls on the third rising edge after rst_sb_n is asserted (the
+fourth if the pin falls just before an edge), and elements taken before then
+are lost with the core. The sweep and CTRL.ENABLE reach clk_ed through a
+synchronizer, so ready follows them by two to three clk_ed cycles. A lane can
+accept one element per clk_ed cycle without a break.
 
 Refill ports
 ============
@@ -183,6 +188,10 @@ rsp_last transfers. Req_ready is low while the port holds two requests, and
 it may also stay low for a few cycles after a request is accepted. It is low
 as well while rst_rec_n or rst_sb_n is asserted, until the
 row-index sweep after rst_sb_n has finished, and while CTRL.ENABLE is 0.
+Req_ready and rsp_valid are low from the second clk_rec edge after rst_rec_n
+or rst_sb_n falls. A request accepted on the edges before is dropped without
+an answer, and a beat that transfers then is delivered, and counted in
+ROWS_SERVED if it ends a row.
 A request already accepted is served to its end even if CTRL.ENABLE falls.
 
 Every request is answered with one whole row, or with one ROW_ABSENT element,
@@ -451,22 +460,22 @@ while the logic behind it is in reset.
      - while asserted
      - after release
    * - rst_ed_n
-     - Ingress ready is low on all lanes. Both sides of the four ingress FIFOs
-       are flushed and their elements are lost. A lane with an open row
-       finishes it at once. If the open block has its MODE_HI, the levels
-       already taken from the FIFO are kept and an EOB is appended. A block
-       with only its MODE_LO is dropped. The row is then closed with the
-       truncated flag. A ROW_START that is still waiting for its number opens
-       the row once the number is FREE, and the row is closed at once with no
-       blocks and the truncated flag.
-     - Ready rises within a few clk_ed cycles. The next element of each lane
-       must be a ROW_START, since the lane is in the state "between". At
-       refill the truncated row ends after a prefix of the blocks that were
-       accepted before the reset, the last of them possibly cut short but
-       ending with its EOB. How long that prefix is depends on the FIFO
-       contents and is free.
+     - Ingress ready is low on all lanes. Every element accepted before the
+       reset is still packed. The row that is open after the last of them is
+       then closed with the truncated flag. If its open block has its
+       MODE_HI, the levels are kept and an EOB is appended, and a block with
+       only its MODE_LO is dropped. A row whose ROW_START still waits for its
+       number is finished the same way once the number is FREE. So every
+       accepted ROW_START opens its row exactly once.
+     - Ready rises on the third clk_ed edge after the pin rises, or once the
+       lane's FIFO has a free entry if it was full. The next element of each
+       lane must be a ROW_START, since the lane is in the state "between". At
+       refill the truncated row holds every block accepted before the reset,
+       the last of them possibly cut short but ending with its EOB.
    * - rst_sb_n
-     - Every ready and valid output is low, AXI included, and ring_out keeps
+     - Every ready and valid output is low, AXI included, from the third
+       clk_sb edge after the pin falls (the lanes and refill ports as their
+       sections give), and ring_out keeps
        forwarding bytes. Every stored row is lost, the ingress FIFOs are
        flushed, outstanding refill requests are dropped without an answer,
        and every register returns to its reset value. A register access that

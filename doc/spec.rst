@@ -163,31 +163,35 @@ as data.
 Resets
 ======
 
-Each reset pin is asserted asynchronously and released through an
-``sbuf_reset_sync``, two flip-flops with an asynchronous clear. Its output is
-an active-high synchronous reset for every flip-flop that it drives, because
+Each reset pin is asserted asynchronously and reaches the logic through an
+``sbuf_reset_sync`` of two flip-flops, which either clears at once and
+releases on the second edge or samples both edges. Its output is an
+active-high synchronous reset for every flip-flop that it drives, because
 ASAP7 scan flip-flops have no asynchronous reset. In test_mode the
 synchronizer is bypassed and the pin drives the reset directly, so the
 tester controls it. Datapath registers and SRAM contents are not reset.
 
-rst_sb_n and rst_ring_n each have a synchronizer in their own domain, which
-gives rst_sb and rst_ring. No flip-flop uses a plain clk_ed or clk_rec reset,
-so rst_ed_n and rst_rec_n reach the logic only through the four nets below,
-which join two domains.
+Where a pin resets logic that keeps running while it is low, or logic that
+running logic reads, the synchronizer has no clear and samples both edges
+(``SAMPLED``), so the assertion arrives on a clock edge after two
+flip-flops. The nets are made as follows.
 
 ==============  =========  ====================================================================
 net             clock      made from
 ==============  =========  ====================================================================
-rst_fifo_ed     clk_ed     rst_ed_n AND rst_sb_n, through a reset synchronizer in clk_ed
-rst_fifo_sb     clk_sb     rst_ed_n AND rst_sb_n, through a reset synchronizer in clk_sb
-rst_port_sb     clk_sb     rst_sb OR the clk_sb-synchronized rst_rec_n, one flip-flop
+rst_sb          clk_sb     rst_sb_n, through a sampling reset synchronizer
+rst_ring        clk_ring   rst_ring_n, through a clearing reset synchronizer
+rst_ed          clk_ed     rst_ed_n, through a clearing reset synchronizer
+rst_fifo_ed     clk_ed     rst_sb_n, through a sampling reset synchronizer
+rst_port_sb     clk_sb     rst_rec_n through a sampling reset synchronizer, OR rst_sb
 rst_port_rec    clk_rec    rst_port_sb sampled by one clk_rec flip-flop (timed path)
 ==============  =========  ====================================================================
 
-Both sides of each ingress FIFO are reset together by rst_fifo_ed and
-rst_fifo_sb, so a reset of either domain empties it and no pointer is left
-stale. Both sides of every refill port and its request capture are reset by
-rst_port_sb and rst_port_rec for the same reason (R8).
+The clk_sb side of each ingress FIFO is reset by rst_sb and its clk_ed side by
+rst_fifo_ed, so rst_sb_n empties it. rst_ed only stops the lane, so every
+element that a lane has accepted reaches its packer. Both sides of every
+refill port and its request capture are reset by rst_port_sb and rst_port_rec,
+so no pointer is left stale (R8).
 
 The level ``core_ready`` is a clk_sb flip-flop at the top. It is 1 when
 rst_sb is inactive, the row-index sweep has finished and CTRL.ENABLE is 1.
@@ -205,22 +209,24 @@ the ports is given in *Ports and registers*, section Resets.
    * - reset alone
      - effect
    * - rst_ed_n
-     - Both sides of the four ingress FIFOs are reset. On the clk_sb side,
-       each lane's ``lane_flush`` is rst_fifo_sb passed through an
-       ``sbuf_sync``, so it follows rst_fifo_sb two clk_sb cycles late, and
-       it is held at 0 while rst_sb is active. A packer with an open row then
-       finishes it: it encodes the levels it has already taken, appends the
-       EOB code if the block has its mode record (a block with only MODE_LO
-       is dropped), flushes its accumulator, pads the segment and closes the
-       row with the truncated flag (S4). A record already partly committed to a bank,
-       and possibly read, is never taken back. A ROW_START that waits for its
-       number stays queued, so that row opens when the number is FREE and is
-       closed at once, with no blocks and the truncated flag.
+     - rst_ed clears ready and the edge register of each lane at the first
+       clk_ed edge, so the element presented at that edge is not taken. The
+       FIFO pointers are not reset. The edge register reaches the write
+       pointer through a second register, because the pointer keeps running
+       for the clk_sb side. Each lane then stores one marker word (tag 0 and
+       a 41st bit) behind its last element, and ready stays low until the
+       marker is stored. The packer drains the FIFO as usual. When it takes
+       the marker with a row open, it encodes the levels it has taken,
+       appends the EOB code if the block has its mode record (a block with
+       only MODE_LO is dropped), flushes its accumulator, pads the segment
+       and closes the row with the truncated flag (S4). A ROW_START that
+       waits for its number stays queued ahead of the marker, so that row
+       opens once the number is FREE and is closed the same way.
    * - rst_sb_n
      - The packers, allocator, bank array, row index, spill and fill engine,
        engines, dispatch and registers return to idle and to their reset
-       values. The ingress FIFOs and refill ports are reset through the
-       joined nets above. The row index clears its state flip-flops with a sweep
+       values. The ingress FIFOs and refill ports are reset through
+       rst_fifo_ed, rst_port_sb and rst_port_rec. The row index clears its state flip-flops with a sweep
        of 256 clk_sb cycles, and core_ready stays low until it ends. The
        ring write counters restart at slot 0. The AXI port of the fabric must
        be reset with rst_sb_n, because bursts in flight are forgotten.
@@ -234,9 +240,12 @@ the ports is given in *Ports and registers*, section Resets.
        CONSUMED at once, keeps the lane's reclaim order and the segments'
        owners correct while the packer is still writing the row.
    * - rst_ring_n
-     - The ring node resets and a frame in flight is lost. The node's input
-       register has no reset, so a header that arrives while the reset is
-       being released is held and taken in the first cycle out of reset.
+     - The ring node resets and a frame in flight is lost. While rst_ring is
+       asserted, the node parses every byte that it samples as the first byte
+       after reset, so a header that arrives in the first clk_ring cycle after
+       the pin rises is parsed at the last reset edge. Its frame is taken or
+       forwarded with the usual two-cycle delay, and in the first cycle out of
+       reset ring_out comes from a holding register.
        Configuration lives in clk_sb and is kept. A four-phase handshake in
        progress completes on the clk_sb side, and the node waits for the
        acknowledge to fall before it starts another.
@@ -459,6 +468,28 @@ later. A take samples the state when it is granted and returns the entry
 fields from its modify stage, so a close granted in between is seen by the
 engine through ``lane_open``, and a take that reports CLOSED always carries
 the final length.
+
+Clients are served round robin over three classes: engine requests, packer
+operations, and the other clients (write errors, reclaim and eviction, in
+turn among themselves). After a grant the next class comes first, so a class
+waits for at most two grants of the others. A start check that finds its row
+FREE stays ready until it is granted, and so does an eviction candidate. The
+table bounds the time from a ROW_START accepted at ingress to its row being
+OPEN, for a lane whose packer is idle and whose number is FREE.
+
+==============================================================  ==========
+step                                                            clk_sb
+==============================================================  ==========
+ingress crossing and packer stages, to the registered request   10
+start check, after at most three other lanes' checks            13
+grant, after at most 11 other grants and 7 writes               20
+OPEN seen by a take, in the cycle after the grant               1
+total                                                           44
+==============================================================  ==========
+
+The 44 cycles leave 20 of the 64 that *Ports and registers*, section Where
+requests meet, gives. By the same count an engine request waits at most 21
+cycles, a packer operation 20, and a write error, reclaim or eviction 15.
 
 Allocation, quota and reserve
 -----------------------------
@@ -706,7 +737,7 @@ Idle SRAMs
 
 A macro draws access power in every cycle in which its chip enable is high
 at the clock edge, so the enables must stay low when there is nothing to do.
-No macro is enabled at a clk_sb edge that follows an edge with rst_sb_n
+No macro is enabled at a clk_sb edge that follows three edges with rst_sb_n
 low, until rst_sb_n rises again.
 
 The block is idle while every reset pin is high, no ingress lane holds
@@ -805,7 +836,11 @@ slot k of engine e is in buffer w[0] at address {e, k, w[3:1]}, and beat j of
 a slot's burst carries word 2j in bits [127:0], so one 256-bit R beat writes
 the same address in both buffers in one cycle. With E engines all reading
 filled data at b bits per element, reads need E b / 128 accesses per cycle and
-the fill writes as many again, against the buffers' 2. The buffers therefore
+the fill writes as many again, against the buffers' 2. Engine reads take the
+buffers ahead of beat writes. A beat waits in the two-entry R slice, whose
+rready falls while it is full, and a full slice writes its beat first, so the
+writes use the cycles that the reads leave free and no beat is lost. The
+buffers therefore
 keep the full rate while E b is at most 128, that is b at most 32 bits for 4
 engines and 21 bits for 6. The workload needs 0.87 accesses per cycle with 4
 engines. With every engine reading filled 33-bit codes the need is 2.06, and
@@ -1095,16 +1130,25 @@ workload        sustained traffic of section Workload on every lane and port
 latency         single requests for resident rows
 spill           RING_SIZE 6, so the lane regions wrap, 320 rows so that row
                 numbers wrap, more live rows than on-chip segments, reads out of
-                order under eviction
+                order under eviction, then the rate of rows read back from the
+                ring with WATERMARK 0x20FF (four engines and one engine on 33-bit
+                codes, four engines on workload codes)
 large_row       RING_SIZE 8, one row larger than the on-chip store, read from the
                 ring once closed, while the other lanes' rows are read as they
                 close
-reset_ed        rst_ed_n alone in mid-traffic, then a transfer in the first cycle,
-                then the same with test_mode high
+reset_ed        a ROW_START waiting for its number in the packer and the next
+                ROW_START still in the FIFO at rst_ed_n (RING_SIZE 4), then
+                rst_ed_n alone in mid-traffic, then a transfer in the first
+                cycle, then the same with test_mode high
 reset_sb        rst_sb_n alone in mid-traffic, then a transfer in the first cycle
 reset_rec       rst_rec_n alone in mid-traffic, then a request in the first cycle
-reset_ring      rst_ring_n alone in mid-traffic, then a frame in the first cycle
-collide         two ports on one row, a read at the write front, absent rows
+reset_ring      rst_ring_n alone in mid-traffic, then a frame in the first cycle,
+                then a read of this node and a frame for node 9 whose headers
+                arrive at the first clk_ring edge after the release
+collide         two ports on one row, a read at the write front, absent rows,
+                and short rows asked for 64 clk_sb after their ROW_START while
+                the other ports ask back to back for absent rows and the other
+                lanes hold ROW_STARTs that wait for their numbers
 axi_error       write and read error responses
 ring_regs       every register through the ring, writes ignored while enabled
 wavefront       wavefront-dependent consumers on all four ports

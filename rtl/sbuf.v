@@ -92,11 +92,16 @@ module sbuf #(
   // Synchronize each reset in its own domain
   wire rst_sb;
   wire rst_ring;
+  wire rst_ed;
   wire rst_fifo_ed;
-  wire rst_fifo_sb;
-  wire rst_rec_in_sb;
+  wire rst_port_sb;
 
-  sbuf_reset_sync u_rst_sb (
+  // Sample both edges of the core reset
+  // The clk_rec side of the refill ports keeps running through rst_sb_n alone and reads clk_sb registers over
+  // timed paths, so those registers must enter reset on a clk_sb edge.
+  sbuf_reset_sync #(
+    .SAMPLED(1)
+  ) u_rst_sb (
     .clk(clk_sb),
     .rst_n_in(rst_sb_n),
     .test_mode(test_mode),
@@ -110,39 +115,44 @@ module sbuf #(
     .rst(rst_ring)
   );
 
-  // Reset both sides of the ingress FIFOs when either domain resets
-  wire fifo_rst_n = rst_ed_n & rst_sb_n;
-
-  sbuf_reset_sync u_rst_fifo_ed (
+  // Synchronize the lane reset in clk_ed
+  // It only stops the lanes and marks the end of what they accepted, because the clk_sb side keeps packing.
+  sbuf_reset_sync u_rst_ed (
     .clk(clk_ed),
-    .rst_n_in(fifo_rst_n),
+    .rst_n_in(rst_ed_n),
+    .test_mode(test_mode),
+    .rst(rst_ed)
+  );
+
+  // Reset the clk_ed side of the ingress FIFOs with the core
+  // The entropy cluster keeps sampling ready, so the reset asserts on a clk_ed edge as well.
+  sbuf_reset_sync #(
+    .SAMPLED(1)
+  ) u_rst_fifo_ed (
+    .clk(clk_ed),
+    .rst_n_in(rst_sb_n),
     .test_mode(test_mode),
     .rst(rst_fifo_ed)
   );
 
-  sbuf_reset_sync u_rst_fifo_sb (
-    .clk(clk_sb),
-    .rst_n_in(fifo_rst_n),
-    .test_mode(test_mode),
-    .rst(rst_fifo_sb)
-  );
-
   // Reset the refill ports from clk_sb for both of their clocks
-  // The clk_rec copy samples the clk_sb flop over a timed path, so the clk_rec side never leaves reset before the
-  // clk_sb side and both see every reset of either domain.
-  sbuf_reset_sync u_rst_rec_sb (
+  // Both edges are sampled, because the dispatch keeps running through rst_rec_n alone. The clk_rec copy samples
+  // the clk_sb net over a timed path, so the clk_rec side never leaves reset before the clk_sb side, and neither
+  // leaves it before the core.
+  wire rst_rec_sb;
+
+  sbuf_reset_sync #(
+    .SAMPLED(1)
+  ) u_rst_port (
     .clk(clk_sb),
     .rst_n_in(rst_rec_n),
     .test_mode(test_mode),
-    .rst(rst_rec_in_sb)
+    .rst(rst_rec_sb)
   );
 
-  reg rst_port_sb;
-  reg rst_port_rec;
+  assign rst_port_sb = rst_rec_sb | rst_sb;
 
-  always @(posedge clk_sb) begin
-    rst_port_sb <= rst_sb | rst_rec_in_sb;
-  end
+  reg rst_port_rec;
 
   always @(posedge clk_rec) begin
     rst_port_rec <= rst_port_sb;
@@ -315,8 +325,8 @@ module sbuf #(
   sbuf_ingress_fifo u_fifo0 (
     .clk_ed(clk_ed),
     .rst_fifo_ed(rst_fifo_ed),
+    .rst_ed(rst_ed),
     .clk_sb(clk_sb),
-    .rst_fifo_sb(rst_fifo_sb),
     .rst_sb(rst_sb),
     .scan_en(scan_en),
     .ingress_data(ingress0_data),
@@ -334,8 +344,8 @@ module sbuf #(
   sbuf_ingress_fifo u_fifo1 (
     .clk_ed(clk_ed),
     .rst_fifo_ed(rst_fifo_ed),
+    .rst_ed(rst_ed),
     .clk_sb(clk_sb),
-    .rst_fifo_sb(rst_fifo_sb),
     .rst_sb(rst_sb),
     .scan_en(scan_en),
     .ingress_data(ingress1_data),
@@ -353,8 +363,8 @@ module sbuf #(
   sbuf_ingress_fifo u_fifo2 (
     .clk_ed(clk_ed),
     .rst_fifo_ed(rst_fifo_ed),
+    .rst_ed(rst_ed),
     .clk_sb(clk_sb),
-    .rst_fifo_sb(rst_fifo_sb),
     .rst_sb(rst_sb),
     .scan_en(scan_en),
     .ingress_data(ingress2_data),
@@ -372,8 +382,8 @@ module sbuf #(
   sbuf_ingress_fifo u_fifo3 (
     .clk_ed(clk_ed),
     .rst_fifo_ed(rst_fifo_ed),
+    .rst_ed(rst_ed),
     .clk_sb(clk_sb),
-    .rst_fifo_sb(rst_fifo_sb),
     .rst_sb(rst_sb),
     .scan_en(scan_en),
     .ingress_data(ingress3_data),

@@ -3,8 +3,8 @@
 module sbuf_ingress_fifo (
   input  wire        clk_ed,
   input  wire        rst_fifo_ed,
+  input  wire        rst_ed,
   input  wire        clk_sb,
-  input  wire        rst_fifo_sb,
   input  wire        rst_sb,
   input  wire        scan_en,
 
@@ -31,7 +31,7 @@ module sbuf_ingress_fifo (
   reg        ready_q;
 
   always @(posedge clk_ed) begin
-    if (rst_fifo_ed) begin
+    if (rst_fifo_ed || rst_ed) begin
       edge_valid <= 1'b0;
     end else begin
       edge_valid <= ingress_valid & ready_q;
@@ -45,42 +45,66 @@ module sbuf_ingress_fifo (
 
   assign ingress_ready = ready_q;
 
+  // Pass each word through a second register before it is stored
+  // rst_ed_n asserts into edge_valid at any phase, while the write pointer keeps running for the clk_sb side, so
+  // the pointer only sees edge_valid through this stage. A marker is stored with tag 0, which no order state
+  // accepts, so the packer cannot take it for an element.
+  reg        write_valid;
+  reg        write_marker;
+  reg [40:0] write_word;
+  wire       mark_write;
+
+  always @(posedge clk_ed) begin
+    if (rst_fifo_ed) begin
+      write_valid <= 1'b0;
+      write_marker <= 1'b0;
+    end else begin
+      write_valid <= edge_valid;
+      write_marker <= mark_write;
+    end
+  end
+
+  always @(posedge clk_ed) begin
+    write_word <= {!edge_valid, edge_tag & {8{edge_valid}}, edge_data};
+  end
+
   // Advance the write pointer
   reg  [4:0] write_bin;
   reg  [4:0] write_gray;
   wire [4:0] write_bin_next = write_bin + 5'd1;
+  wire       write = write_valid || write_marker;
 
   always @(posedge clk_ed) begin
     if (rst_fifo_ed) begin
       write_bin <= 5'd0;
       write_gray <= 5'd0;
-    end else if (edge_valid) begin
+    end else if (write) begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
   end
 
   // Store one word per gated entry
-  wire [DEPTH*40-1:0] storage;
+  wire [DEPTH*41-1:0] storage;
 
   genvar entry;
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
       wire       entry_clk;
-      reg [39:0] word;
+      reg [40:0] word;
 
       sbuf_clock_gate u_gate (
         .clk(clk_ed),
-        .enable(edge_valid && write_bin[3:0] == entry),
+        .enable(write && write_bin[3:0] == entry),
         .scan_en(scan_en),
         .gclk(entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        word <= {edge_tag, edge_data};
+        word <= write_word;
       end
 
-      assign storage[entry*40 +: 40] = word;
+      assign storage[entry*41 +: 41] = word;
     end
   endgenerate
 
@@ -122,13 +146,40 @@ module sbuf_ingress_fifo (
   // A ready that is already high counts as one more capture at the next edge, because the port valid reaches this
   // logic only through the edge register.
   wire [4:0] used = write_bin - read_bin_ed;
-  wire [5:0] committed = {1'b0, used} + {5'd0, edge_valid} + {5'd0, ready_q};
+  wire [5:0] committed = {1'b0, used} + {5'd0, write} + {5'd0, edge_valid} + {5'd0, ready_q};
+  wire       room = committed < DEPTH;
+  reg        mark_owed;
+
+  always @(posedge clk_ed) begin
+    if (rst_fifo_ed || rst_ed) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= core_ready_ed && room && !mark_owed;
+    end
+  end
+
+  // Queue a marker behind the last element accepted before rst_ed_n
+  // The clk_sb side is not reset by rst_ed_n. It packs every element that was accepted, and the marker tells the
+  // packer where the open row ends. The marker is owed from the first edges of the reset, before its synchronized
+  // copy rises, so a long reset queues it once, and ready stays low until it is stored.
+  wire ed_synced;
+
+  sbuf_sync u_ed_sync (
+    .clk(clk_ed),
+    .rst(rst_fifo_ed),
+    .d(rst_ed),
+    .q(ed_synced)
+  );
+
+  assign mark_write = mark_owed && !ready_q && !edge_valid && room;
 
   always @(posedge clk_ed) begin
     if (rst_fifo_ed) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= core_ready_ed && committed < DEPTH;
+      mark_owed <= 1'b0;
+    end else if (rst_ed && !ed_synced) begin
+      mark_owed <= 1'b1;
+    end else if (mark_write) begin
+      mark_owed <= 1'b0;
     end
   end
 
@@ -139,7 +190,7 @@ module sbuf_ingress_fifo (
     for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_write_sync
       sbuf_sync u_sync (
         .clk(clk_sb),
-        .rst(rst_fifo_sb),
+        .rst(rst_sb),
         .d(write_gray[bit_index]),
         .q(write_gray_sb[bit_index])
       );
@@ -149,22 +200,31 @@ module sbuf_ingress_fifo (
   // Load the output register when it is free or being taken
   reg  [4:0]  read_bin;
   reg         out_valid;
+  reg         out_marker;
   reg  [39:0] out_word;
   wire        empty = read_gray == write_gray_sb;
   wire        load = !empty && (!out_valid || lane_ready);
   wire [4:0]  read_bin_next = read_bin + 5'd1;
 
+  wire [40:0] head_word = storage[read_bin[3:0]*41 +: 41];
+
   always @(posedge clk_sb) begin
-    if (rst_fifo_sb) begin
+    if (rst_sb) begin
       read_bin <= 5'd0;
       read_gray <= 5'd0;
       out_valid <= 1'b0;
+      out_marker <= 1'b0;
     end else begin
       if (load) begin
         read_bin <= read_bin_next;
         read_gray <= read_bin_next ^ (read_bin_next >> 1);
       end
       out_valid <= load || (out_valid && !lane_ready);
+      if (load) begin
+        out_marker <= head_word[40];
+      end else if (lane_ready) begin
+        out_marker <= 1'b0;
+      end
     end
   end
 
@@ -178,20 +238,11 @@ module sbuf_ingress_fifo (
   );
 
   always @(posedge out_clk) begin
-    out_word <= storage[read_bin[3:0]*40 +: 40];
+    out_word <= head_word[39:0];
   end
 
-  // Resample the reset as the flush request
-  // The reset asserts asynchronously to clk_sb, and the packer keeps running through a flush, so it gets a copy
-  // that asserts on a clock edge.
-  sbuf_sync u_flush_sync (
-    .clk(clk_sb),
-    .rst(rst_sb),
-    .d(rst_fifo_sb),
-    .q(lane_flush)
-  );
-
   assign lane_valid = out_valid;
+  assign lane_flush = out_marker;
   assign lane_data = out_word[31:0];
   assign lane_tag = out_word[39:32];
 

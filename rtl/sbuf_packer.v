@@ -130,14 +130,16 @@ module sbuf_packer (
   wire       room = in_flight < QUEUE_DEPTH;
 
   // Flush of a row cut short by an ingress reset
+  // The lane's reset marker is taken like an element, and the open row is closed behind it.
   reg  flush_pending;
   wire flushing = flush_pending || (lane_flush && fe_state != FE_IDLE);
   wire inject_eob = flushing && room && fe_state == FE_BLOCK;
   wire inject_end = flushing && room && (fe_state == FE_ROW || fe_state == FE_LO);
 
-  assign lane_ready = !rst && !lane_flush && !flush_pending && room;
+  assign lane_ready = !rst && !flush_pending && room;
 
   wire take = lane_valid && lane_ready;
+  wire take_element = take && !lane_flush;
   wire take_legal = take && legal;
   wire range_error = take_legal && is_level && !level_in_range;
 
@@ -159,7 +161,7 @@ module sbuf_packer (
       flush_pending <= 1'b0;
       protocol_q <= 1'b0;
     end else begin
-      protocol_q <= (take && !legal) || range_error;
+      protocol_q <= (take_element && !legal) || range_error;
       if (emit_start) begin
         fe_state <= FE_ROW;
         fe_protocol <= 1'b0;
@@ -172,12 +174,12 @@ module sbuf_packer (
       end else if (emit_eob) begin
         fe_state <= FE_ROW;
       end
-      if ((take && !legal && fe_state != FE_IDLE) || range_error) begin
+      if ((take_element && !legal && fe_state != FE_IDLE) || range_error) begin
         fe_protocol <= 1'b1;
       end
       if (inject_end) begin
         flush_pending <= 1'b0;
-      end else if (lane_flush && fe_state != FE_IDLE) begin
+      end else if (take && lane_flush && fe_state != FE_IDLE) begin
         flush_pending <= 1'b1;
       end
     end
