@@ -72,7 +72,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",

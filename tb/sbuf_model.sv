@@ -96,8 +96,6 @@ package sbuf_model_pkg;
         bit          protocol = 1'b0;
         bit          bad = 1'b0;
         bit          truncated_possible = 1'b0;
-        bit          absent_possible = 1'b0;
-        bit          absent_seen = 1'b0;
         bit          claimed = 1'b0;
         bit          claim_uncertain = 1'b0;
         bit          delivered = 1'b0;
@@ -165,7 +163,7 @@ package sbuf_model_pkg;
             if (row == null) begin
                 return 1'b1;
             end
-            return row.absent_possible || row.claim_uncertain || unsettled;
+            return row.claim_uncertain || unsettled;
         endfunction
 
         function bit full_allowed();
@@ -425,19 +423,14 @@ package sbuf_model_pkg;
             endcase
         endfunction
 
-        // Reset of the ingress path of one lane. Up to window elements may still
-        // sit in the FIFO and are lost, so recent rows may end early or never open.
+        // Reset of the ingress path of one lane. Up to window elements may still sit in the FIFO and are
+        // lost, so recent rows may end early. Every accepted ROW_START still opens its row.
         function void lane_flush(int lane, int window);
             int oldest;
             oldest = lane_accepted[lane] - window;
             foreach (all_rows[i]) begin
-                if (all_rows[i].lane == lane) begin
-                    if (!all_rows[i].closed || all_rows[i].end_count > oldest) begin
-                        all_rows[i].truncated_possible = 1'b1;
-                    end
-                    if (all_rows[i].start_count > oldest) begin
-                        all_rows[i].absent_possible = 1'b1;
-                    end
+                if (all_rows[i].lane == lane && (!all_rows[i].closed || all_rows[i].end_count > oldest)) begin
+                    all_rows[i].truncated_possible = 1'b1;
                 end
             end
             lane_row[lane] = null;
@@ -487,15 +480,8 @@ package sbuf_model_pkg;
             if (row == null) begin
                 return;
             end
-            if (check.got_absent && check.unsettled && !row.claim_uncertain && !row.absent_possible) begin
+            if (check.got_absent && check.unsettled && !row.claim_uncertain) begin
                 // asked too early: the row opens later
-                row.claimed = 1'b0;
-                row.queued = 1'b0;
-                return;
-            end
-            if (check.got_absent && row.absent_possible && !row.absent_seen && !row.claim_uncertain) begin
-                // its ROW_START may still have been in the packer at the clk_ed reset, so ask once more later
-                row.absent_seen = 1'b1;
                 row.claimed = 1'b0;
                 row.queued = 1'b0;
                 return;

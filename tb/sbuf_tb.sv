@@ -18,6 +18,7 @@ module sbuf_tb;
     localparam int SWEEP_CYCLES = 256;
     localparam int IDLE_CYCLES = 576;
     localparam int IDLE_WATCH = 48;
+    localparam int PROBE_ROWS = 16;
 
     // register addresses
     localparam bit [7:0] REG_ID          = 8'h00;
@@ -33,6 +34,7 @@ module sbuf_tb;
     localparam int STYLE_WORKLOAD = 0;
     localparam int STYLE_LARGE    = 1;
     localparam int STYLE_EXTREME  = 2;
+    localparam int STYLE_FLOOR    = 3;
 
     // Ports
 
@@ -191,6 +193,7 @@ module sbuf_tb;
         int       number;
         row_model row;
         int       delay;
+        bit       firm;
     } request_t;
 
     class refill_port;
@@ -212,6 +215,10 @@ module sbuf_tb;
         realtime     beat_presented = 0.0;
         int          release_edges = 0;
         bit          release_pending = 1'b0;
+        bit          rate_watch = 1'b0;
+        int          rate_count = 0;
+        realtime     rate_start = 0.0;
+        realtime     rate_end = 0.0;
     endclass
 
     string       test_name;
@@ -234,7 +241,7 @@ module sbuf_tb;
 
     // SRAM enables in reset and while idle
     int              sb_reset_edges = 0;
-    int              reset_judged_edge = 3;
+    int              reset_judged_edge = 4;
     longint unsigned enables_seen = 0;
     int              quiet_cycles = 0;
     bit              idle_watch = 1'b0;
@@ -257,6 +264,7 @@ module sbuf_tb;
     int      feeder_depth = 2;
     int      feeder_delay_cycles = 64;
     bit      row_done[int];
+    bit      opening_unknown = 1'b0;
 
     // reset levels asked for by the bench procedures
     logic want_rst_sb_n = 1'b0;
@@ -325,6 +333,8 @@ module sbuf_tb;
     bit       ring_forward_check = 1'b0;
     bit       ctrl_enabled = 1'b1;
     bit       ring_trace = 1'b0;
+    bit       ring_capture_on = 1'b0;
+    bit [7:0] ring_captured[$];
 
     // Bench procedures
 
@@ -375,6 +385,9 @@ module sbuf_tb;
 
         function int draw_level(int style);
             int magnitude;
+            if (style == STYLE_FLOOR) begin
+                return -32768;
+            end
             magnitude = draw_magnitude(style);
             if (magnitude == 32768) begin
                 return ($urandom_range(1, 0) == 1) ? 32767 : -32768;
@@ -518,6 +531,13 @@ module sbuf_tb;
                 fail($sformatf("refill%0d: %s", p, message));
             end
             ports[p].elements++;
+            if (ports[p].rate_watch) begin
+                ports[p].rate_count++;
+                if (ports[p].rate_count == 200) begin
+                    ports[p].rate_start = $realtime;
+                end
+                ports[p].rate_end = $realtime;
+            end
             if (window_on) begin
                 window_elements++;
             end
@@ -576,7 +596,7 @@ module sbuf_tb;
             if (row.closed && $realtime - row.close_time < feeder_delay_cycles * period_ns) begin
                 return 1'b0;
             end
-            return settled(row) || (row.absent_possible && !row.absent_seen);
+            return settled(row);
         endfunction
 
         function int pending(int p);
@@ -588,6 +608,7 @@ module sbuf_tb;
             request.number = (row != null) ? row.number : number;
             request.row = row;
             request.delay = delay;
+            request.firm = 1'b0;
             if (row != null) begin
                 row.queued = 1'b1;
             end
@@ -964,6 +985,80 @@ module sbuf_tb;
             if (axi_reads == 0) begin
                 fail("spill: no row was read back from the ring");
             end
+
+            // read-back rate with every segment in the ring
+            feeder_on = 1'b0;
+            axi_ready_percent = 100;
+            axi_latency_min = 30;
+            axi_latency_max = 40;
+            foreach (ports[p]) begin
+                ports[p].ready_percent = 100;
+            end
+            wait_sb(200);
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_20FF);
+            reg_write(REG_CTRL, 32'h1);
+            ring_read_rate("four engines on 33-bit codes", 4, 200, STYLE_FLOOR, 16, 0.96);
+            ring_read_rate("one engine on 33-bit codes", 1, 200, STYLE_FLOOR, 16, 0.99);
+            ring_read_rate("four engines on workload codes", 4, 120, STYLE_WORKLOAD, -1, 0.99);
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_2010);
+            reg_write(REG_CTRL, 32'h1);
+        endtask
+
+        // Rows written to the ring in full, then read on as many ports at once. The rate of a port counts
+        // the elements after its 200th over the clk_sb cycles from the 200th to the last.
+        task ring_read_rate(string label, int engines, int blocks, int style, int levels, real limit);
+            int first;
+            bit [31:0] free_segments;
+            realtime start;
+            real elements;
+            real cycles;
+            real rate;
+            string rates;
+            first = serial_next;
+            for (int l = 0; l < engines; l++) begin
+                void'(push_row(l, blocks, style, levels));
+            end
+            wait_lanes(60);
+            start = $realtime;
+            free_segments = 0;
+            while (free_segments != 128) begin
+                reg_read(REG_FREE_SEGS, free_segments);
+                if ($realtime - start > 20000.0) begin
+                    fail($sformatf("spill: FREE_SEGS still %0d 20 us after the rows for %s", free_segments, label));
+                    return;
+                end
+            end
+            foreach (ports[p]) begin
+                ports[p].rate_watch = p < engines;
+                ports[p].rate_count = 0;
+            end
+            for (int p = 0; p < engines; p++) begin
+                queue_request(p, row_of(first + p), 0, 0);
+            end
+            wait_ports(60);
+            elements = 0.0;
+            cycles = 0.0;
+            rates = "";
+            for (int p = 0; p < engines; p++) begin
+                ports[p].rate_watch = 1'b0;
+                if (ports[p].rate_count <= 200) begin
+                    fail($sformatf("spill: refill%0d gave %0d elements for %s, too few for a rate", p,
+                                   ports[p].rate_count, label));
+                    return;
+                end
+                elements += ports[p].rate_count - 200;
+                cycles += (ports[p].rate_end - ports[p].rate_start) / period_ns;
+                rates = {rates, $sformatf(" %0.3f", (ports[p].rate_count - 200) * period_ns
+                                                    / (ports[p].rate_end - ports[p].rate_start))};
+            end
+            rate = elements / cycles;
+            note($sformatf("spill: ring read rate, %s: %0.4f elements per engine per clk_sb (ports%s)", label, rate,
+                           rates));
+            if (rate < limit) begin
+                fail($sformatf("spill: ring read rate %0.4f for %s, below %0.2f", rate, label, limit));
+            end
         endtask
 
         // One row larger than the on-chip store and cut at the size limit, read from the ring, while
@@ -1074,8 +1169,110 @@ module sbuf_tb;
             end
         endtask
 
+        // A ROW_START waits in the packer of lane 2 for its number, and the next ROW_START of that lane is still
+        // in the FIFO when rst_ed_n falls. Both rows must open, and every later number must be freed.
+        task reset_ed_waiting_start();
+            row_model row;
+            int waiting;
+            int queued;
+            realtime start;
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_RING_SIZE, 32'd4);
+            reg_write(REG_WATERMARK, 32'h0000_0410);
+            reg_write(REG_CTRL, 32'h1);
+            serial_next = 0;
+            for (int i = 0; i < 8; i++) begin
+                void'(push_row(i % 2, $urandom_range(2, 1), STYLE_WORKLOAD));
+            end
+            wait_lanes(20);
+
+            // row 3 again from the next frame, so that it waits for the stored row 3
+            waiting = 256 + 3;
+            pushing_serial = waiting;
+            push_element(2, TAG_ROW_START, {16'h0, 8'd1, 8'd3});
+            for (int b = 0; b < 8; b++) begin
+                push_block(2, 0, STYLE_WORKLOAD);
+            end
+            push_element(2, TAG_ROW_END, 32'h0);
+            queued = serial_next;
+            serial_next++;
+            pushing_serial = queued;
+            push_element(2, TAG_ROW_START, {16'h0, 8'd1, 8'(queued)});
+            for (int b = 0; b < 10; b++) begin
+                push_block(2, 0, STYLE_WORKLOAD);
+            end
+            push_element(2, TAG_ROW_END, 32'h0);
+            wait_sb(800);
+            note($sformatf("reset_ed: lane 2 accepted %0d elements, ingress2_ready %0d", lanes[2].accepted,
+                           ingress_ready[2]));
+            if (row_of(queued) == null) begin
+                fail($sformatf("reset_ed: the ROW_START of row %0d was not accepted behind the waiting row 3", queued));
+                return;
+            end
+
+            @(posedge clk_ed);
+            #0.4;
+            set_reset("rst_ed_n", 1'b0);
+            foreach (lanes[l]) begin
+                model.lane_flush(l, FIFO_WINDOW);
+            end
+            repeat (20) @(posedge clk_sb);
+            #0.3;
+            set_reset("rst_ed_n", 1'b1);
+            foreach (lanes[l]) begin
+                lanes[l].release_pending = 1'b1;
+                lanes[l].release_edges = 0;
+            end
+
+            // stored rows, then the waiting row 3 once its number is free
+            for (int i = 0; i < 8; i++) begin
+                queue_request(i % 4, row_of(i), 0, 0);
+            end
+            wait_ports(40);
+            row = row_of(waiting);
+            start = $realtime;
+            while (!settled(row) && $realtime - start < 5000.0) begin
+                wait_sb(16);
+            end
+            request_and_wait(2, row);
+
+            // the row whose ROW_START was in the FIFO
+            wait_sb(4000);
+            note($sformatf("reset_ed: asking for row %0d, whose ROW_START was in the FIFO at the reset", queued));
+            queue_request(3, row_of(queued), 0, 0);
+            ports[3].requests[$].firm = 1'b1;
+            wait_ports(40);
+            if (row_of(queued).delivered) begin
+                note($sformatf("reset_ed: row %0d served", queued));
+            end
+
+            // Rows 9 to 149 in order, each read once it has ended. Every segment goes through the ring under
+            // the lane quota of 4, so a lane's FIFO stays full and nothing bounds when a row opens. A ROW_ABSENT
+            // is therefore asked again, and the run fails only on a row that is never served.
+            opening_unknown = 1'b1;
+            for (int i = 0; i < 141; i++) begin
+                void'(push_lane_row($urandom_range(2, 1), STYLE_WORKLOAD));
+            end
+            foreach (ports[p]) begin
+                ports[p].ready_percent = 85;
+            end
+            feeder_own_lane = 1'b0;
+            feeder_random = 1'b0;
+            feeder_delay_cycles = 0;
+            feeder_on = 1'b1;
+            wait_lanes(60);
+            drain_rows(40);
+            feeder_on = 1'b0;
+            opening_unknown = 1'b0;
+            note($sformatf("reset_ed: rows up to %0d served after the lane reset", serial_next - 1));
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_2010);
+            reg_write(REG_CTRL, 32'h1);
+        endtask
+
         task run_reset_ed();
             int slow;
+            reset_ed_waiting_start();
             slow = push_slow_row();
             start_reset_traffic(60);
             read_write_front(1, slow);
@@ -1262,6 +1459,78 @@ module sbuf_tb;
             if (result != 32'h0) begin
                 fail($sformatf("reset_ring: STATUS %08h after clean traffic", result));
             end
+
+            // frames whose header is sampled at the first edge after the release
+            ring_release_frame("read of ID", {1'b1, 1'b0, 1'b0, 5'(NODE_ID)}, REG_ID, 32'h0, 1'b1,
+                               '{8'hC3, 8'h00, 8'h5B, 8'h0F, 8'h00, 8'h01});
+            ring_release_frame("frame for node 9", 8'h89, 8'h10, 32'h5A5A_5A5A, 1'b0,
+                               '{8'h89, 8'h10, 8'h5A, 8'h5A, 8'h5A, 8'h5A});
+            reg_expect(REG_WATERMARK, 32'h0000_1C12, "reset_ring: WATERMARK kept");
+        endtask
+
+        // Hold rst_ring_n low for 7 clk_ring edges and release it so that the frame's header is sampled at the
+        // next edge. A frame for another node must leave two edges later, and a request for this node must be
+        // answered with exactly the expected frame.
+        task ring_release_frame(string what, bit [7:0] header, bit [7:0] address, bit [31:0] data, bit own,
+                                bit [7:0] expected[6]);
+            int first;
+            int headers;
+            string bytes;
+            @(posedge clk_ring);
+            #3.1;
+            ring_forward_check = 1'b0;
+            set_reset("rst_ring_n", 1'b0);
+            repeat (6) @(posedge clk_ring);
+            #1.0;
+            ring_frame_send(header, address, data, own);
+            @(posedge clk_ring);
+            #4.4;
+            set_reset("rst_ring_n", 1'b1);
+            ring_captured.delete();
+            ring_capture_on = 1'b1;
+            ring_forward_check = 1'b1;
+            repeat (80) @(posedge clk_ring);
+            ring_capture_on = 1'b0;
+            ring_responses.delete();
+
+            // headers seen on ring_out from the first edge after the release
+            first = -1;
+            headers = 0;
+            foreach (ring_captured[i]) begin
+                if (ring_captured[i][7]) begin
+                    headers++;
+                    if (first < 0) begin
+                        first = i;
+                    end
+                end
+            end
+            bytes = "";
+            for (int i = 2; i < 8; i++) begin
+                bytes = {bytes, $sformatf(" %02h", ring_captured[i])};
+            end
+            if (first < 0 || first + 6 > ring_captured.size()) begin
+                fail($sformatf("reset_ring: %s with its header at the first edge: no header on ring_out in 80 clk_ring cycles (edges 3 to 8:%s)",
+                               what, bytes));
+                return;
+            end
+            bytes = "";
+            for (int i = 0; i < 6; i++) begin
+                bytes = {bytes, $sformatf(" %02h", ring_captured[first + i])};
+            end
+            note($sformatf("reset_ring: %s with its header at the first edge: ring_out%s from edge %0d", what, bytes,
+                           first + 1));
+            if (!own && first != 2) begin
+                fail($sformatf("reset_ring: %s left at edge %0d after the release, not 3", what, first + 1));
+            end
+            for (int i = 0; i < 6; i++) begin
+                if (ring_captured[first + i] != expected[i]) begin
+                    fail($sformatf("reset_ring: %s byte %0d is %02h, expected %02h", what, i,
+                                   ring_captured[first + i], expected[i]));
+                end
+            end
+            if (headers != 1) begin
+                fail($sformatf("reset_ring: %s gave %0d header bytes on ring_out, expected 1", what, headers));
+            end
         endtask
 
         // Requests that meet on one row
@@ -1407,6 +1676,102 @@ module sbuf_tb;
             collide_pairs("port 1 an edge after port 0, 2 or 3", '{}, '{0, 2, 3}, 1, 1, 40);
             wait_lanes(40);
             wait_ports(40);
+            row_start_under_load(PROBE_ROWS);
+        endtask
+
+        // Short rows on lane 0, each asked for on port 0 once 64 clk_sb have passed since its ROW_START was
+        // accepted. Meanwhile ports 1 to 3 ask back to back for absent rows, the eviction scan runs all the
+        // time, and lanes 1 to 3 each hold a ROW_START that waits for its number in front of a long row.
+        task row_start_under_load(int probes);
+            int held[$];
+            int absent_first;
+            int absent_next;
+            int absent_count;
+            int serial;
+            row_model probe;
+            bit busy;
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_20FF);
+            reg_write(REG_CTRL, 32'h1);
+            foreach (ports[p]) begin
+                ports[p].ready_percent = 100;
+            end
+
+            // rows left unread, then the next use of each number
+            for (int l = 1; l < 4; l++) begin
+                held.push_back(push_row(l, 2, STYLE_WORKLOAD));
+            end
+            wait_lanes(20);
+            for (int l = 1; l < 4; l++) begin
+                pushing_serial = held[l - 1] + 256;
+                push_element(l, TAG_ROW_START, {16'h0, 8'((pushing_serial / rows_per_frame) % 256),
+                                                8'(pushing_serial % 256)});
+                for (int b = 0; b < 20; b++) begin
+                    push_block(l, 16, STYLE_FLOOR);
+                end
+                push_element(l, TAG_ROW_END, 32'h0);
+            end
+
+            // numbers well ahead of any row written in this test
+            absent_first = serial_next + 100;
+            absent_next = 0;
+            absent_count = 0;
+            busy = 1'b1;
+            note($sformatf("collide: %0d short rows asked for 64 clk_sb after their ROW_START under load", probes));
+            fork
+                while (busy) begin
+                    @(posedge clk_rec);
+                    for (int p = 1; p < 4; p++) begin
+                        if (ports[p].requests.size() < 2) begin
+                            queue_request(p, null, (absent_first + absent_next) % 256, 0);
+                            absent_next = (absent_next + 1) % 56;
+                            absent_count++;
+                        end
+                    end
+                end
+                begin
+                    wait_sb(200);
+                    for (int k = 0; k < probes; k++) begin
+                        while (!lane_idle(0) || $realtime - lanes[0].last_accept < 100.0 * period_ns) begin
+                            wait_sb(4);
+                        end
+                        serial = push_row(0, $urandom_range(2, 1), STYLE_WORKLOAD);
+                        while (row_of(serial) == null) begin
+                            @(posedge clk_ed);
+                        end
+                        probe = row_of(serial);
+                        while ($realtime - probe.start_time < 62.0 * period_ns) begin
+                            @(posedge clk_sb);
+                        end
+                        #0.1;
+                        queue_request(0, probe, 0, 0);
+                        ports[0].requests[$].firm = 1'b1;
+                        while (!probe.resolved) begin
+                            wait_sb(4);
+                        end
+                        wait_sb($urandom_range(60, 20));
+                    end
+                    busy = 1'b0;
+                end
+            join
+            wait_ports(40);
+            note($sformatf("collide: %0d requests for absent rows", absent_count));
+
+            // free the numbers, so the waiting rows open and are read
+            foreach (held[k]) begin
+                queue_request(k + 1, row_of(held[k]), 0, 0);
+            end
+            wait_ports(40);
+            feeder_own_lane = 1'b0;
+            feeder_random = 1'b0;
+            feeder_delay_cycles = 0;
+            feeder_on = 1'b1;
+            wait_lanes(40);
+            drain_rows(40);
+            feeder_on = 1'b0;
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_2080);
+            reg_write(REG_CTRL, 32'h1);
         endtask
 
         // Two idle ports ask for one row, many times over, while bursts of short rows keep the row index busy
@@ -1920,10 +2285,9 @@ module sbuf_tb;
         end
     end
 
-    // Check SRAM enables in reset and while idle. The wrapper registers take rst_sb at the first clk_sb edge
-    // with rst_sb_n low, so the macro pins are judged from the second edge on. The power-on reset is judged
-    // from the third, because rst_sb_n is low from time zero and the simulated synchronizer clears only at
-    // its first clock edge.
+    // Check SRAM enables in reset and while idle. rst_sb rises after the second clk_sb edge with rst_sb_n low
+    // and the wrapper registers take it at the third, so the macro pins are judged from the fourth edge on,
+    // at power-on as well.
     always @(posedge clk_sb) begin
         if (!rst_sb_n) begin
             sb_reset_edges = sb_reset_edges + 1;
@@ -1933,7 +2297,7 @@ module sbuf_tb;
                                      sb_reset_edges - reset_judged_edge + 1));
             end
             sb_reset_edges = 0;
-            reset_judged_edge = 2;
+            reset_judged_edge = 4;
         end
     end
 
@@ -2102,7 +2466,14 @@ module sbuf_tb;
                 end else begin
                     check = model.request(request.number, p, $realtime);
                 end
-                check.unsettled = !steps.settled(check.row);
+                check.unsettled = !request.firm && (opening_unknown || !steps.settled(check.row));
+                if (request.firm && request.row != null) begin
+                    steps.note($sformatf("refill%0d: request for %s accepted %0.1f clk_sb after its ROW_START", p,
+                                         request.row.name(), ($realtime - request.row.start_time) / period_ns));
+                    if ($realtime - request.row.start_time < 64.0 * period_ns) begin
+                        steps.fail($sformatf("refill%0d: request for %s accepted early", p, request.row.name()));
+                    end
+                end
                 ports[p].outstanding.push_back(check);
                 // A port frees a request once its last element is in the port buffer (8 elements) or the
                 // output register (2), so the bench can see a third request only while the oldest row has
@@ -2495,6 +2866,9 @@ module sbuf_tb;
 
         if (ring_trace) begin
             $display("[%0.3f ns] ring_in %02h ring_out %02h own %0d", $realtime, ring_in, ring_out, ring_in_own);
+        end
+        if (ring_capture_on) begin
+            ring_captured.push_back(ring_out);
         end
 
         // idle while in reset
