@@ -49,6 +49,8 @@ proc larger_cell {name} {
 }
 set electrical_rounds 4
 for {set round 0} {$round < $electrical_rounds} {incr round} {
+  set slew_before [sta::max_slew_violation_count]
+  set capacitance_before [sta::max_capacitance_violation_count]
   sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -format end}
   set drivers [dict create]
   set unsized 0
@@ -88,7 +90,7 @@ for {set round 0} {$round < $electrical_rounds} {incr round} {
     replace_cell $inst [lindex [get_lib_cells */$larger] 0]
     incr resized
   }
-  puts "eco: electrical round $round, [sta::max_slew_violation_count] pins over slew and [sta::max_capacitance_violation_count] over capacitance before, $resized drivers sized up, $unsized left"
+  puts "eco: electrical round $round, $slew_before pins over slew and $capacitance_before over capacitance before, $resized drivers sized up, $unsized left"
   if {!$resized} {
     break
   }

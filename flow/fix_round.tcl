@@ -399,6 +399,9 @@ proc slew_pins {} {
   }
   return [lsort -unique $pins]
 }
+# Judge slew 10 ps inside the sign-off limit of 320 ps. On run 23 this round's timing read _099253_/A2 under the
+# limit and the sign-off command read 323.7 ps on the routed wire.
+set_max_transition 310 [current_design]
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split_count 0
 for {set round 0} {$round < 4} {incr round} {
