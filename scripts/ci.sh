@@ -49,6 +49,11 @@ else
   record "floorplan check (no placed database)" 1 "$out/flow.log"
 fi
 
+# Assert each reset alone at swept phases with metastable first samplers
+echo "== reset phase simulation"
+RESET_PHASE_DIR="$out/reset_phase" RESET_PHASE_JOBS=3 bash tests/reset_phase/run.sh > "$out/reset_phase.log" 2>&1
+record "reset phase simulation" $? "$out/reset_phase.log"
+
 # Collect the function checks
 wait $function_pid
 record "function checks" $? "$out/function.log"

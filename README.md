@@ -353,8 +353,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage` and,
 beside it, `--only mutants` with `-j 1`, the flow through synthesis, floorplan,
 power grid, placement and scan stitching, the early sign-off run on the placed
-database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). It
-ends with a line `N passed, N failed`. The mutants check runs one bench at a
+database, the floorplan and scan check (`scripts/check_floorplan.tcl`), and the
+reset phase simulation (`tests/reset_phase/run.sh`). It ends with a line
+`N passed, N failed`. The mutants check runs one bench at a
 time because at `-j 6`, beside the flow, the sign-off command once failed to
 start one of its own bench scripts ("Text file busy", an error of its runner,
 not of the bench), which failed the whole CI run. At `-j 1` it took 59 minutes
@@ -372,6 +373,7 @@ a detailed router on 14 threads).
 | `make check-floorplan-bad` | shows the floorplan check failing on a bad floorplan |
 | `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
 | `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
+| `bash tests/reset_phase/run.sh` | asserts each reset pin alone in mid-traffic at phases swept across the clocks that sample it, gives every flip-flop that samples the changing net a random value, and lets each fanout of such a bit resolve on its own, then holds the ports to the bench's checks; on 52c8245 it failed for rst_ed_n and rst_rec_n in clk_sb and rst_sb_n in clk_ed |
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
 | `make picture-layers` | a picture of the final GDS with the macros, the standard cells and the M7 wires only, in `build/sbuf/sbuf_layers.png` |
 | `make views` | the hand-off views in `build/views/` from the final database and the sign-off parasitics (LEF, GDS, netlist, six Liberty models, SPEF, SDC), each read back, ending `views: PASS` or `views: FAIL`; `make views-bad` shows it failing on a broken LEF and a cut model |
