@@ -77,9 +77,9 @@ set_output_delay {*}$outside -min 0 [get_ports ring_out]
 
 # Asynchronous resets
 # Bound each reset pin to one clk_sb period and drop its hold check. The pins are asynchronous. While test_mode is
-# low, rst_ed_n and rst_ring_n reach the clear pins of their clearing synchronizers and, through the clear-to-output
-# arcs, the D pins of every register that rst_ed and rst_ring drive. rst_sb_n and rst_rec_n reach only the D pins of
-# the first stages of the sampling synchronizers for rst_sb, rst_fifo_ed and rst_port_sb. In test_mode every pin
+# low, rst_ed_n reaches the clear pins of its clearing synchronizer and, through the clear-to-output arcs, the D
+# pins of every register that rst_ed drives. rst_sb_n, rst_rec_n and rst_ring_n reach only the D pins of the first
+# stages of the sampling synchronizers for rst_sb, rst_fifo_ed, rst_port_sb and rst_ring. In test_mode every pin
 # drives its reset net directly, and so the D pins of every register behind it.
 set_max_delay 937.5 -from [get_ports {rst_sb_n rst_rec_n rst_ed_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_sb_n rst_rec_n rst_ed_n rst_ring_n}]

@@ -127,12 +127,12 @@ and the bounds between clocks leave out the clock latency
      - reason
    * - ``set_max_delay`` and ``set_false_path -hold`` from rst_sb_n,
        rst_rec_n, rst_ed_n and rst_ring_n
-     - The pins are asynchronous. While test_mode is low, rst_ed_n and
-       rst_ring_n reach the clear pins of their synchronizers and, through
-       the clear-to-output arcs, the D pins of every register that rst_ed and
-       rst_ring drive. rst_sb_n and rst_rec_n reach only the first stages of
-       the synchronizers that sample them for rst_sb, rst_fifo_ed and
-       rst_port_sb. In test_mode each pin drives its reset net directly, and
+     - The pins are asynchronous. While test_mode is low, rst_ed_n reaches
+       the clear pins of its synchronizer and, through the clear-to-output
+       arcs, the D pins of every register that rst_ed drives. rst_sb_n,
+       rst_rec_n and rst_ring_n reach only the first stages of the
+       synchronizers that sample them for rst_sb, rst_fifo_ed, rst_port_sb
+       and rst_ring. In test_mode each pin drives its reset net directly, and
        so the D pins of every register behind it.
    * - ``set_max_delay`` and ``set_false_path -hold`` from clk_ed to clk_sb
      - The Gray write pointer and the FIFO words cross here. A bound below
@@ -186,8 +186,8 @@ Resets
 
 The four reset pins are active low. Assert any of them at any time, without
 regard to a clock. Each reaches the logic inside the block through two-flop
-synchronizers, which release it on a clock edge, and for rst_sb_n and
-rst_rec_n assert it on a clock edge as well. The flip-flops behind them have
+synchronizers, which release it on a clock edge, and for every pin but
+rst_ed_n assert it on a clock edge as well. The flip-flops behind them have
 synchronous resets, so the clocks named below must run while the pin is low.
 
 ===========  =====================================  ================  ============================

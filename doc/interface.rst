@@ -495,7 +495,8 @@ while the logic behind it is in reset.
        row gets ROW_ABSENT, and a request for a row whose request was dropped
        gets the whole row.
    * - rst_ring_n
-     - ring_out is idle (0x00) and a frame in flight is lost. A register
+     - ring_out is idle (0x00) from the third clk_ring edge after the pin
+       falls, and a frame in flight is lost. A register
        write whose frame had fully arrived may or may not have been made,
        and no response is sent for it.
      - A frame whose header arrives in the first clk_ring cycle after

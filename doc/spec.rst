@@ -171,16 +171,16 @@ ASAP7 scan flip-flops have no asynchronous reset. In test_mode the
 synchronizer is bypassed and the pin drives the reset directly, so the
 tester controls it. Datapath registers and SRAM contents are not reset.
 
-Where a pin resets logic that keeps running while it is low, or logic that
-running logic reads, the synchronizer has no clear and samples both edges
-(``SAMPLED``), so the assertion arrives on a clock edge after two
-flip-flops. The nets are made as follows.
+Where a pin resets logic that keeps running while it is low, logic that
+running logic reads, or the select of an output, the synchronizer has no
+clear and samples both edges (``SAMPLED``), so the assertion arrives on a
+clock edge after two flip-flops. The nets are made as follows.
 
 ==============  =========  ====================================================================
 net             clock      made from
 ==============  =========  ====================================================================
 rst_sb          clk_sb     rst_sb_n, through a sampling reset synchronizer
-rst_ring        clk_ring   rst_ring_n, through a clearing reset synchronizer
+rst_ring        clk_ring   rst_ring_n, through a sampling reset synchronizer
 rst_ed          clk_ed     rst_ed_n, through a clearing reset synchronizer
 rst_fifo_ed     clk_ed     rst_sb_n, through a sampling reset synchronizer
 rst_port_sb     clk_sb     rst_rec_n through a sampling reset synchronizer, OR rst_sb

@@ -108,7 +108,12 @@ module sbuf #(
     .rst(rst_sb)
   );
 
-  sbuf_reset_sync u_rst_ring (
+  // Sample both edges of the ring reset
+  // ring_out selects the node's holding register on rst_ring in the first cycle out of reset, so rst_ring must
+  // change on clk_ring edges only.
+  sbuf_reset_sync #(
+    .SAMPLED(1)
+  ) u_rst_ring (
     .clk(clk_ring),
     .rst_n_in(rst_ring_n),
     .test_mode(test_mode),

@@ -95,7 +95,7 @@ reason = "read data, held from the raise of the acknowledge until the request fa
 scheme = "reset"
 from = ["rst_sb_n", "rst_rec_n", "rst_ed_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through sbuf_reset_sync in every domain that it resets; rst_sb_n and rst_rec_n are sampled at both edges by it, since logic that keeps running reads what they reset"
+reason = "asynchronous reset pins, each released through sbuf_reset_sync in every domain that it resets; rst_sb_n, rst_rec_n and rst_ring_n are sampled at both edges by it, since logic that keeps running, or an output, reads what they reset"
 
 # Feed points at the assumed bump array: each 16 um pad joins the M9 straps of its net that it covers, so each
 # such strap is fed every 2 um along the 16 um under the pad

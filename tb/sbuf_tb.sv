@@ -2871,10 +2871,10 @@ module sbuf_tb;
             ring_captured.push_back(ring_out);
         end
 
-        // idle while in reset
+        // idle from the third clk_ring edge of the reset on
         if (checks_on && reset_now) begin
             ring_reset_edges++;
-            if (ring_reset_edges >= 3 && ring_out !== 8'h00) begin
+            if (ring_reset_edges >= 4 && ring_out !== 8'h00) begin
                 steps.fail($sformatf("ring_out %02h while rst_ring_n is asserted", ring_out));
             end
         end else begin

@@ -163,6 +163,27 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
+- ring_out is not straight from a flip-flop in the first clk_ring cycle
+  after the ring node leaves reset: it then selects a holding register,
+  because a header sampled at the first edge after rst_ring_n rises is only
+  parsed at the last reset edge. A new assertion of rst_ring_n within that
+  one cycle switches ring_out to idle between clock edges.
+- The 44-cycle bound on a row's opening (specification, Row-index pipeline)
+  assumes that the lane's packer is idle when the ROW_START arrives. Right
+  behind a ROW_END the packer first writes the end word, its padding and the
+  close, through the bank arbiter, and that tail is not bounded there.
+- The bench's test of that rule (run `collide`) loads the row index with
+  ports asking back to back for absent rows and with ROW_STARTs that wait
+  for numbers still in use. The issue-style load alone, long rows of 33-bit
+  codes on the other lanes while they are read, did not open a row late in
+  a short run on the RTL before the mend, so it is not the test.
+- The reset phase simulation models the assertion of each pin, not its
+  release, and draws its random values from one seed a point, so a pass is
+  a sample over 20 points and not a proof.
+- An element presented at the first clk_ed edge after rst_ed_n falls is not
+  taken, although ready is still high at that edge (*Integration notes*,
+  section Resets, tells the source).
+
 - The repair hops stopped at pins without an access point (DRT-1231) in
   run 15; with `flow/route_prescan.py` the first hop's check pass on run
   15's first pass then ran to its end (32,860 violations, 53.7 minutes,
