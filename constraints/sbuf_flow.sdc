@@ -91,10 +91,10 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_max_delay 937.5 -from [get_ports {rst_sb_n rst_rec_n rst_ed_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_sb_n rst_rec_n rst_ed_n rst_ring_n}]
 
-# Drop the path from rst_ring_n to ring_out. It exists only through the test_mode bypass, which this file leaves
-# free: func holds test_mode at 0, where ring_out's select comes from the synchronizer's flip-flop, and shift holds
-# the reset pins at 1.
-set_false_path -from [get_ports rst_ring_n] -to [get_ports ring_out]
+# Drop the paths from rst_ring_n and test_mode to ring_out. They exist only through the test_mode bypass of the
+# ring reset, which this file leaves free: func holds test_mode at 0, where ring_out's select comes from the
+# synchronizer's flip-flop, and shift holds test_mode and the reset pins at 1.
+set_false_path -from [get_ports {rst_ring_n test_mode}] -to [get_ports ring_out]
 
 # Clock domain crossings
 # Bound every crossing between asynchronous clocks to one clk_sb period and keep its hold check. In shift the
