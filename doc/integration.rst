@@ -11,7 +11,10 @@ power the block in the chip.
 
 The block is not signed off yet. Every figure below that depends on the
 layout names the run that measured it, which is run 22, the release run,
-unless another run is named.
+unless another run is named. Those runs laid out the RTL as it stood at
+52c8245. The present RTL differs in its reset synchronizers, ingress FIFOs,
+ring node, row index and fill-buffer arbitration, and no layout of it has
+been signed off, so take the layout figures as estimates until one is.
 
 Clocks
 ======

@@ -1379,6 +1379,46 @@ module sbuf_tb;
             reg_expect(REG_CTRL, 32'd1, "reset_sb: CTRL back to its reset value");
             wait_lanes(60);
             drain_rows(60);
+
+            // Repeat the core reset in test mode with the lanes busy. The pin then drives both sides of every
+            // ingress FIFO directly, so ready must fall at once and the rows sent after the release must be whole.
+            start_reset_traffic(16);
+            wait_sb(150);
+            @(posedge clk_sb);
+            #0.2;
+            note("test_mode raised");
+            want_test_mode = 1'b1;
+            repeat (2) @(posedge clk_sb);
+            feeder_on = 1'b0;
+            #0.2;
+            set_reset("rst_sb_n", 1'b0);
+            model.core_reset();
+            foreach (model.all_rows[i]) begin
+                model.all_rows[i].gone = 1'b1;
+            end
+            foreach (lanes[l]) begin
+                lanes[l].queue.delete();
+                lanes[l].serials.delete();
+            end
+            foreach (ports[p]) begin
+                clear_requests(p, 1'b1);
+            end
+            repeat (12) @(posedge clk_sb);
+            #0.3;
+            set_reset("rst_sb_n", 1'b1);
+            sb_release_time = $realtime;
+            sb_release_seen = 1'b1;
+
+            // Leave test mode only once every synchronizer of rst_sb_n has let go
+            repeat (4) @(posedge clk_ring);
+            #0.2;
+            note("test_mode lowered");
+            want_test_mode = 1'b0;
+            wait_sb(SWEEP_CYCLES + 40);
+            sb_release_seen = 1'b0;
+            start_reset_traffic(16);
+            wait_lanes(60);
+            drain_rows(60);
         endtask
 
         task run_reset_rec();

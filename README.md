@@ -15,8 +15,18 @@ The picture shows run 23's final layout (`make picture-layers`): the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
-The design is **not signed off**. The RTL passes its self-checking bench and
-is frozen. The latest run is run 23 (`runs/r23_last_eco_round.rst`): run
+The design is **not signed off**, and no layout of the present RTL has been
+completed. Five defects found at the ports were mended in the RTL after
+52c8245: a ring frame lost at the ring reset's release, a row not open
+within 64 clk_sb under load, a row number lost at rst_ed_n, slow reads of
+rows from the ring, and reset assertion reaching running logic through one
+flip-flop or none (7bc0619 to 380960d). The bench passes with a test for
+each of the first four, and the reset phase simulation covers the fifth;
+each failed on 52c8245. Run 24 lays the present RTL out again from
+synthesis (`runs/r24_rtl_mends.rst`), and the paragraphs below describe the
+runs of the RTL at 52c8245 and earlier.
+
+The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
 22's route taken through two last ECO rounds, which time the routed wires
 as the sign-off command extracts them, at the stage inputs of 6cc2c81. The
 sign-off command gave `SIGNOFF FAIL sbuf (not signed off): 26 passed;
@@ -82,11 +92,11 @@ lists every run. "Not measured" means no run has produced the figure yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9986 at worst over seeds 1 to 4 with random initial state) | function checks on f3a28ce; seeds in run 05 |
-| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 | function checks on f3a28ce |
-| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 | function checks on f3a28ce |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | function checks on f3a28ce |
-| RTL coverage | 90% of lines and of branches | 99.78% lines, 99.24% branches | function checks on f3a28ce |
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9977 at worst over seeds 1 to 4) | function checks on 29c0899; seeds run by hand on its bench |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 (0.9960 at worst over seeds 1 to 4); rows read back from the ring with every segment spilled: 0.972 with four engines on 33-bit codes, 0.9995 with one, 0.999 with four on workload codes (run `spill`) | function checks on 29c0899 |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4) | function checks on 29c0899 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 75% (15 of 20); one of the six survivors caught since by a new test (Known weaknesses) | function checks on 29c0899 (CI dry run) |
+| RTL coverage | 90% of lines and of branches | 99.68% lines (1,854 of 1,860), 99.14% branches (811 of 818) | function checks on 29c0899 (CI dry run) |
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12 and 19 |
 | die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | run 20 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
@@ -127,7 +137,7 @@ at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 12's die of 58,286 um2 lies inside it.
 
 What is closed: the RTL at full size passes all twelve bench runs, reaches
-99.78% of lines and 99.24% of branches and catches 27 of 30 mutants, the
+99.68% of lines and 99.14% of branches and catches 29 of 30 mutants, the
 Murphi models pass, the placed design meets the floorplan and scan targets,
 the global and detailed routes are clean, and in run 23 the sign-off
 command passes 26 checks, among them setup and hold in every mode and
@@ -158,16 +168,20 @@ appear in `build/views/`. Later work keeps this design buildable.
 
 ## RTL freeze
 
-The RTL is frozen at 416206c. A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at 416206c. It changed at 7bc0619, 9e2b570, 0b61257,
+2b3449d and 29c0899 for the five defects above, each shown by a failing test
+that its commit message names. A later change to `rtl/` needs a reason from
+a report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
 
 - ring_out is not straight from a flip-flop in the first clk_ring cycle
   after the ring node leaves reset: it then selects a holding register,
   because a header sampled at the first edge after rst_ring_n rises is only
-  parsed at the last reset edge. A new assertion of rst_ring_n within that
-  one cycle switches ring_out to idle between clock edges.
+  parsed at the last reset edge. The select is the ring reset, which changes
+  on clk_ring edges only, so the flow's constraints drop the paths from
+  test_mode and rst_ring_n to ring_out that exist only through the reset's
+  test_mode bypass.
 - The 44-cycle bound on a row's opening (specification, Row-index pipeline)
   assumes that the lane's packer is idle when the ROW_START arrives. Right
   behind a ROW_END the packer first writes the end word, its padding and the
@@ -336,16 +350,19 @@ report, a review finding or a failing test, named in its commit message.
   32). In run 12, the first full run with both, neither shows in the
   electrical check.
 
-- Three mutants of the sign-off draw survive: a packer's `push_seg_q` hold
-  input, an engine's `win_count[2]` (the count never passes 3) and a
-  packer's `tail_valid` in the segment-operation wait. The design review
-  argues each equivalent (Surviving mutants), and none is proved. A fault in
-  the segment allocator (`sbuf_segment_alloc.v` line 250) is caught or not
-  depending on the random initial state, so a bench change can move the draw
-  between 26 and 27 against a bar of 26. Control survivors 93, 99 and 106
-  are argued equivalent there too, and 108 (a held row costs the eviction
-  scan a cycle) is a timing-only change that only a cycle-exact check would
-  catch.
+- Six mutants of the sign-off draw survived on 29c0899 (CI dry run, 29 of
+  30 and 15 of 20 caught). Control mutant 90, the test_mode bypass of the
+  clk_ed FIFO reset, is now caught by run `reset_sb`, which asserts
+  rst_sb_n with test_mode high (seen failing on the check's own mutant
+  build). The other five are not caught by any test: an engine's
+  `win_count[2]` stuck at 0 (the count never passes 3), the fill pointer's
+  reset value 4 (no engine index reaches it, so the pick is the same) and
+  the row index's `!sweeping` stuck at 1 (no client can ask during the
+  sweep) change nothing that is reachable after reset; `scan_held` stuck at
+  0 only costs the eviction scan a step, which the documents leave free;
+  and an engine's `run_next` stuck at 1 in its fill-buffer request is
+  argued unreachable from the row's word count. These are structural
+  arguments, and none is proved.
 - Eviction reads a row-index entry every other cycle while the free count is
   below the low watermark, even when it can free nothing, so the index macro
   draws access power in that state (specification, Idle SRAMs).
