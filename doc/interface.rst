@@ -475,11 +475,10 @@ while the logic behind it is in reset.
    * - rst_sb_n
      - Every ready and valid output is low, AXI included, from the third
        clk_sb edge after the pin falls (the lanes and refill ports as their
-       sections give), and ring_out keeps
-       forwarding bytes. Every stored row is lost, the ingress FIFOs are
-       flushed, outstanding refill requests are dropped without an answer,
-       and every register returns to its reset value. A register access that
-       arrives on the ring waits.
+       sections give), and ring_out keeps forwarding bytes. Every stored row
+       is lost, the ingress FIFOs are flushed, outstanding refill requests
+       are dropped without an answer, and every register returns to its
+       reset value. A register access that arrives on the ring waits.
      - The row index is cleared by a sweep of 256 clk_sb cycles. Ingress and
        refill ready stay low until it ends. Every row is then FREE, so a
        request gets ROW_ABSENT. Row numbers restart at 0, and the ring at

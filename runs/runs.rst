@@ -273,3 +273,14 @@ means the run did not reach the stage that gives the figure.
      - 97,796 (synthesized, without macros)
      - 59,049
      - r23_last_eco_round.rst
+   * - 24
+     - 29c0899
+     - the mended RTL, ``make grt THREADS=8`` at the stage inputs of 380960d; stopped at global route, no overflow after 32 extra iterations, setup far off on the bank read data, whose first-level crossbar loads lie at the bottom of the channels between the banks
+     - -479.9 (global route, SS)
+     - -84,303.4 (global route, SS)
+     - -1.05 (tree stage, FF)
+     - 0
+     - \-
+     - 98,622 (synthesized, without macros)
+     - 59,338
+     - r24_rtl_mends.rst

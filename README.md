@@ -22,9 +22,13 @@ within 64 clk_sb under load, a row number lost at rst_ed_n, slow reads of
 rows from the ring, and reset assertion reaching running logic through one
 flip-flop or none (7bc0619 to 380960d). The bench passes with a test for
 each of the first four, and the reset phase simulation covers the fifth;
-each failed on 52c8245. Run 24 lays the present RTL out again from
-synthesis (`runs/r24_rtl_mends.rst`), and the paragraphs below describe the
-runs of the RTL at 52c8245 and earlier.
+each failed on 52c8245. Run 24 laid the present RTL out again from
+synthesis to global route (`runs/r24_rtl_mends.rst`): 98,622 cells, no
+overflow, but setup -479.9 ps on global-route parasitics (run 22: -87.5),
+every failing path starting at a bank's read data, whose first-level
+crossbar loads were placed at the bottom of the channels between the banks
+and whose nets the router detoured. It was not taken into detailed routing.
+The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
 22's route taken through two last ECO rounds, which time the routed wires
@@ -97,12 +101,12 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4) | function checks on 29c0899 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 75% (15 of 20); one of the six survivors caught since by a new test (Known weaknesses) | function checks on 29c0899 (CI dry run) |
 | RTL coverage | 90% of lines and of branches | 99.68% lines (1,854 of 1,860), 99.14% branches (811 of 818) | function checks on 29c0899 (CI dry run) |
-| synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12 and 19 |
-| die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | run 20 |
+| synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 98,622 without macros for the present RTL (run 24); 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12, 19 and 24 |
+| die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,338 um2 (287.280 x 206.550 um) for the present RTL's floorplan (run 24); 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | runs 20 and 24 |
 | floorplan | 54% utilization, 1.4:1, pins and macros as planned | 52.5% after scan, 1.399, every item of the check passes | run 07 |
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers; stitched again along the tree's leaf nets, 2,631 SI hops between leaf nets (14,256 before), and 5,454 hold buffers at the tree against 9,202 in run 12 | runs 12 and 14 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
-| global-route overflow | none | 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | run 14 |
+| global-route overflow | none | 0 (33.40%) for the present RTL after 32 extra iterations of the router, with setup -479.9 ps on the bank read data (run 24); 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | runs 14 and 24 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
 | detailed routing | no violation | 0 router violations after seven passes of the router's own schedule (34,435, 3,876, 2,615, 59, 6, 6, 0) in 86.3 minutes at 14 threads, peak 47.7 GB, and after the ECO route (16,568 to 0 in seven, run 22) and the two last ECO rounds' routes (3,422 to 0 and 1,693 to 0, seven passes each, about an hour each, run 23); the sign-off routing, drc and lvs checks pass | runs 22 and 23 |
 | setup and hold after routing, every mode and corner | no negative slack | met: setup +4.8 ps at SS in func (bank 5's write data from packer 3), hold +1.4 ps at FF, +10.7 ps at TT and +11.8 ps at SS, in func and shift; the project's hold report agrees (`runs/r23_hold_report.txt`); run 22 after the ECO stage alone: setup -9.8 ps, hold -2.8 ps | run 23 |
