@@ -99,7 +99,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9977 at worst over seeds 1 to 4) | function checks on 29c0899; seeds run by hand on its bench |
 | refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 (0.9960 at worst over seeds 1 to 4); rows read back from the ring with every segment spilled: 0.972 with four engines on 33-bit codes, 0.9995 with one, 0.999 with four on workload codes (run `spill`) | function checks on 29c0899 |
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4) | function checks on 29c0899 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 75% (15 of 20); one of the six survivors caught since by a new test (Known weaknesses) | function checks on 29c0899 (CI dry run) |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20); on 29c0899 75% (15 of 20), before the test that catches mutant 90 (Known weaknesses) | CI dry run on d24145e (6 passed, 0 failed, 37 minutes) |
 | RTL coverage | 90% of lines and of branches | 99.68% lines (1,854 of 1,860), 99.14% branches (811 of 818) | function checks on 29c0899 (CI dry run) |
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 98,622 without macros for the present RTL (run 24); 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12, 19 and 24 |
 | die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,338 um2 (287.280 x 206.550 um) for the present RTL's floorplan (run 24); 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | runs 20 and 24 |
@@ -141,15 +141,17 @@ at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 12's die of 58,286 um2 lies inside it.
 
 What is closed: the RTL at full size passes all twelve bench runs, reaches
-99.68% of lines and 99.14% of branches and catches 29 of 30 mutants, the
-Murphi models pass, the placed design meets the floorplan and scan targets,
-the global and detailed routes are clean, and in run 23 the sign-off
-command passes 26 checks, among them setup and hold in every mode and
-corner, clock slew, IR drop, routing, DRC, LVS, the gate-level bench and
-crossings. The scan shift, four-state and timing-target scripts each pass
-on the final database where their targets are met and are seen failing on
-a bad input. What is open: one pin over the slew limit, clk_sb and clk_rec
-insertion delay and clk_sb skew (see Known weaknesses).
+99.68% of lines and 99.14% of branches and catches 29 of 30 mutants and 16 of
+20 in control, the Murphi models pass, the placed design meets the floorplan
+and scan targets, the global and detailed routes are clean, and in run 23, on
+the RTL at 52c8245, the sign-off command passes 26 checks, among them setup
+and hold in every mode and corner, clock slew, IR drop, routing, DRC, LVS, the
+gate-level bench and crossings. The scan shift, four-state and timing-target
+scripts each pass on the final database where their targets are met and are
+seen failing on a bad input. What is open: a layout of the present RTL (run 24
+stopped at global route on the bank read data), and on run 23's layout one pin
+over the slew limit, clk_sb and clk_rec insertion delay and clk_sb skew (see
+Known weaknesses).
 
 ## Release 1.0
 
@@ -357,8 +359,8 @@ a report, a review finding or a failing test, named in its commit message.
 - Six mutants of the sign-off draw survived on 29c0899 (CI dry run, 29 of
   30 and 15 of 20 caught). Control mutant 90, the test_mode bypass of the
   clk_ed FIFO reset, is now caught by run `reset_sb`, which asserts
-  rst_sb_n with test_mode high (seen failing on the check's own mutant
-  build). The other five are not caught by any test: an engine's
+  rst_sb_n with test_mode high (16 of 20 on d24145e). The other five are
+  not caught by any test: an engine's
   `win_count[2]` stuck at 0 (the count never passes 3), the fill pointer's
   reset value 4 (no engine index reaches it, so the pick is the same) and
   the row index's `!sweeping` stuck at 1 (no client can ask during the
@@ -400,10 +402,10 @@ reset phase simulation (`tests/reset_phase/run.sh`). It ends with a line
 `N passed, N failed`. The mutants check runs one bench at a
 time because at `-j 6`, beside the flow, the sign-off command once failed to
 start one of its own bench scripts ("Text file busy", an error of its runner,
-not of the bench), which failed the whole CI run. At `-j 1` it took 59 minutes
-(3,541 s), so CI takes about an hour against the 20 minutes it aims at
-(5 passed, 0 failed on a clean clone of 6f02f06 with an empty HOME, beside
-a detailed router on 14 threads).
+not of the bench), which failed the whole CI run. At `-j 1` it took 2,234 s,
+so CI takes about 37 minutes against the 20 minutes it aims at (6 passed,
+0 failed on a clean clone of d24145e with an empty HOME, beside a flow run on
+8 threads).
 
 | target | what it does |
 |---|---|
