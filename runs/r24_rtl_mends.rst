@@ -85,9 +85,49 @@ same class as its worst functional paths after routing (bank data into the
 engines' window words, -73.2 ps), so the class is known, but run 22's
 placement of the crossbar was not recorded and its database is gone.
 
-A comparison run of the RTL at 52c8245 through the same flow at the same
-thread count (below) tells whether the RTL change or the placement at 8
-threads moved the crossbar.
+Comparison with the RTL at 52c8245
+==================================
+
+The same flow (d24145e) with ``rtl/`` taken from 52c8245, in a clone of its
+own at 8 threads, repeats run 22 at every stage that both reached: 97,796
+cells, die 286.632 x 206.010 um, clk_sb -21.0 ps at 10 endpoints after scan,
+tree setup -44.02 ps with 5,094 hold buffers, and -87.48 ps after the global
+route's repairs. The thread count therefore does not explain run 24, and the
+crossbar sits in the same channels there (its first-level loads' mean at
+x 134 to 138 um and y 22 to 23 um, against 137 to 142 and 23 to 25 in run
+24), so its place alone does not either. The global route does differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL at 52c8245
+     - run 24
+   * - extra iterations to remove overflow
+     - 12
+     - 32
+   * - global routing runtime
+     - 5:24
+     - 25:35
+   * - total demand, usage
+     - 2,101,866 (31.22%)
+     - 2,259,652 (33.40%)
+   * - demand on M4, M5, M6, M7
+     - 414,649, 402,495, 382,537, 141,715
+     - 458,507, 499,206, 344,447, 167,386
+   * - wirelength
+     - 1,459,290 um
+     - 1,573,850 um
+   * - worst setup before, after the stage's repairs
+     - -310.90, -87.48 ps
+     - -803.30, -479.92 ps
+
+The mended RTL asks for 7.5% more routing and 24% more on M5, and the
+router's longer overflow removal detours the bank read nets. Which mend
+adds the demand is not yet known. The next step is to find it before
+another layout run: global-route trials of the present RTL with one mend's
+units reverted at a time, judged on demand and extra iterations, and a
+demand map of both routes over the placement.
 
 Not done
 ========

@@ -27,7 +27,10 @@ synthesis to global route (`runs/r24_rtl_mends.rst`): 98,622 cells, no
 overflow, but setup -479.9 ps on global-route parasitics (run 22: -87.5),
 every failing path starting at a bank's read data, whose first-level
 crossbar loads were placed at the bottom of the channels between the banks
-and whose nets the router detoured. It was not taken into detailed routing.
+and whose nets the router detoured. The RTL at 52c8245 through the same
+flow repeats run 22 (-87.5 ps) with 7.5% less routing demand and 12 extra
+router iterations against 32, so the mends add the demand, and which one is
+not yet known. It was not taken into detailed routing.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
