@@ -9,6 +9,7 @@
     "rtl/sbuf_ingress_fifo.v",
     "rtl/sbuf_packer.v",
     "rtl/sbuf_segment_alloc.v",
+    "rtl/sbuf_read_select.v",
     "rtl/sbuf_bank_array.v",
     "rtl/sbuf_row_index.v",
     "rtl/sbuf_spill_fill.v",

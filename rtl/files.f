@@ -6,6 +6,7 @@ rtl/sbuf_sram_256x64.v
 rtl/sbuf_ingress_fifo.v
 rtl/sbuf_packer.v
 rtl/sbuf_segment_alloc.v
+rtl/sbuf_read_select.v
 rtl/sbuf_bank_array.v
 rtl/sbuf_row_index.v
 rtl/sbuf_spill_fill.v

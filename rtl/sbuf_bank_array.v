@@ -34,6 +34,7 @@ module sbuf_bank_array #(
 
   genvar reader;
   genvar writer;
+  genvar channel;
   generate
     for (reader = 0; reader < READERS; reader = reader + 1) begin : g_read_addr
       assign read_bank[reader*3 +: 3] = br_addr[reader*11+4 +: 3];
@@ -262,16 +263,43 @@ module sbuf_bank_array #(
 
   assign br_rvalid = read_valid_2;
 
-  // Read crossbar
+  // Read crossbar, in two levels. The first level selects among the banks whose read pins face one channel of
+  // the macro row, in a unit that synthesis maps apart, so that each bank's read data meets only its channel
+  // neighbour's there: bank 0 alone, banks 1 and 2, 3 and 4, 5 and 6, and bank 7 alone (it shares its channel with
+  // a fill buffer), as the floorplan stands them. Mapped as one OR of eight, the first-level gates paired banks
+  // across the row, such as 0 with 6 or 4 with 5, and sat at the bottom of the middle channels, where the read
+  // nets of all eight banks ran in; with the pairs apart and banks 0 and 7 together, bank 0's data crossed the
+  // whole row to meet bank 7's. The second level ORs the five channels' selections.
+  localparam [4*5-1:0] CHANNEL_FIRST = {5'd7, 5'd5, 5'd3, 5'd1};
+  wire [5*READERS*128-1:0] channel_data;
+
   generate
+    for (channel = 0; channel < 5; channel = channel + 1) begin : g_read_channel
+      localparam FIRST = channel == 0 ? 0 : CHANNEL_FIRST[(channel-1)*5 +: 5];
+      localparam BANKS = channel == 0 || channel == 4 ? 1 : 2;
+      wire [BANKS*READERS-1:0] hot;
+
+      for (reader = 0; reader < READERS; reader = reader + 1) begin : g_hot
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
+          assign hot[bank*READERS + reader] = read_hot_2[reader*8 + FIRST + bank];
+        end
+      end
+
+      sbuf_read_select #(.READERS(READERS), .BANKS(BANKS)) u_select (
+        .hot(hot),
+        .rdata(bank_rdata[FIRST*128 +: BANKS*128]),
+        .data(channel_data[channel*READERS*128 +: READERS*128])
+      );
+    end
+
     for (reader = 0; reader < READERS; reader = reader + 1) begin : g_read_data
       reg [127:0] data;
 
-      always @* begin : select
+      always @* begin : combine
         integer index;
         data = 128'd0;
-        for (index = 0; index < 8; index = index + 1) begin
-          data = data | ({128{read_hot_2[reader*8 + index]}} & bank_rdata[index*128 +: 128]);
+        for (index = 0; index < 5; index = index + 1) begin
+          data = data | channel_data[(index*READERS+reader)*128 +: 128];
         end
       end
 
