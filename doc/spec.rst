@@ -55,7 +55,7 @@ Units
      - 3,000
      - 6,627
    * - bank array
-     - sbuf_bank_array
+     - sbuf_bank_array, sbuf_read_select
      - clk_sb
      - 8 banks, per-bank arbiter, write and read crossbars
      - 7,000
@@ -949,6 +949,21 @@ Bank read path
 A bank read leaves the macro 218 ps after its clock (240 ps with the 10%
 derate, an estimate). With 30 ps of uncertainty and 25 ps of setup, about
 640 ps remain for the read crossbar and the wire to the reader's register.
+
+The read crossbar is built to the floorplan. The banks are placed in pairs
+along the south edge with their pins facing the channels between them: bank
+0 alone faces the west end channel, banks 1 and 2, 3 and 4, and 5 and 6 face
+one channel each, and bank 7 faces a channel with a fill buffer. The first
+level (``sbuf_read_select``, one instance a channel) selects among the banks
+of one channel for each reader, and synthesis maps it apart, so that no
+first-level gate takes data from two channels; the second level ORs the
+five channels' selections. Mapped as one OR of eight banks, the first level
+paired banks across the row (0 with 6, 3 with 7, 4 with 5), which the
+placer answered by putting the gates of all eight banks at the bottom of the
+middle channels, and run 24's global route was 480 ps short on the read nets
+(``runs/r24_rtl_mends.rst``); with the first level by channel, run 25's
+global route needs 7.8% less routing and is 44 ps short, on a bank's write
+data (``runs/r25_read_crossbar.rst``).
 
 Insertion delay and skew
 ------------------------

@@ -284,3 +284,14 @@ means the run did not reach the stage that gives the figure.
      - 98,622 (synthesized, without macros)
      - 59,338
      - r24_rtl_mends.rst
+   * - 25
+     - 5c9f2db
+     - the read crossbar's first level by channel, at the flow of 380960d; ``make grt``, ``droute`` (8 threads), ``eco`` (14 threads); stopped before the ECO's routes; the detailed router's first passes end with 0 violations; the ECO stage read -78.5 ps of setup and -84.6 ps of hold on the routed wires, and an unexplained -5,292.7 ps after its useful-skew buffers
+     - -44.35 (global route, SS); -78.5 (routed, before the ECO)
+     - -1,443.0 (global route, SS)
+     - -84.6 (routed, before the ECO)
+     - 0
+     - 0 router violations after detailed routing
+     - 98,778 (synthesized, without macros)
+     - 59,360
+     - r25_read_crossbar.rst

@@ -22,15 +22,23 @@ within 64 clk_sb under load, a row number lost at rst_ed_n, slow reads of
 rows from the ring, and reset assertion reaching running logic through one
 flip-flop or none (7bc0619 to 380960d). The bench passes with a test for
 each of the first four, and the reset phase simulation covers the fifth;
-each failed on 52c8245. Run 24 laid the present RTL out again from
-synthesis to global route (`runs/r24_rtl_mends.rst`): 98,622 cells, no
-overflow, but setup -479.9 ps on global-route parasitics (run 22: -87.5),
-every failing path starting at a bank's read data, whose first-level
-crossbar loads were placed at the bottom of the channels between the banks
-and whose nets the router detoured. The RTL at 52c8245 through the same
-flow repeats run 22 (-87.5 ps) with 7.5% less routing demand and 12 extra
-router iterations against 32, so the mends add the demand, and which one is
-not yet known. It was not taken into detailed routing.
+each failed on 52c8245. Run 24 laid the mended RTL out to global route
+(`runs/r24_rtl_mends.rst`) and read setup -479.9 ps there, every failing
+path on a bank's read data. The cause was the read crossbar's first level,
+which synthesis had mapped to gates that pair banks from across the macro
+row (bank 0 with 6, 4 with 5), so that the placer put the first-level gates
+of all eight banks at the bottom of the middle channels. The first level is
+now built by the channel that the banks' pins face (`sbuf_read_select`,
+5c9f2db; the bench figures are unchanged). Run 25 took that RTL through the
+same flow (`runs/r25_read_crossbar.rst`): 98,778 cells, no global-route
+overflow after 12 extra iterations and 7.8% less routing than run 24, setup
+-44.35 ps after the global route's repairs (run 22: -87.5), the detailed
+router's passes ending with 0 violations, and setup -78.5 ps and hold -84.6
+ps on the extracted routes before the ECO (run 22: -91.2 and -51.9). The
+ECO stage then read an unexplained -5,292.7 ps after adding its useful-skew
+clock buffers, and the run stopped there, before the ECO's routes, the last
+ECO rounds and `make signoff`. The layout figures in the integration notes
+and `signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
@@ -102,7 +110,7 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9977 at worst over seeds 1 to 4) | function checks on 29c0899; seeds run by hand on its bench |
 | refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 (0.9960 at worst over seeds 1 to 4); rows read back from the ring with every segment spilled: 0.972 with four engines on 33-bit codes, 0.9995 with one, 0.999 with four on workload codes (run `spill`) | function checks on 29c0899 |
 | resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4) | function checks on 29c0899 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20); on 29c0899 75% (15 of 20), before the test that catches mutant 90 (Known weaknesses) | CI dry run on d24145e (6 passed, 0 failed, 37 minutes) |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30, 3 others proved equivalent), 80% (16 of 20) on 5c9f2db, whose new unit changed the draw; on d24145e 96.7% (29 of 30) and 80% (16 of 20) | CI dry run on 5c9f2db (6 passed, 0 failed) |
 | RTL coverage | 90% of lines and of branches | 99.68% lines (1,854 of 1,860), 99.14% branches (811 of 818) | function checks on 29c0899 (CI dry run) |
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 98,622 without macros for the present RTL (run 24); 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12, 19 and 24 |
 | die area | at most 60,520 um2, the outline at RTL freeze (54% utilization at 1.4:1) | 59,338 um2 (287.280 x 206.550 um) for the present RTL's floorplan (run 24); 59,049 um2 (286.632 x 206.010 um), core 56,940 um2, on the routed database (run 12: 58,286 um2) | runs 20 and 24 |
@@ -144,8 +152,8 @@ at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 12's die of 58,286 um2 lies inside it.
 
 What is closed: the RTL at full size passes all twelve bench runs, reaches
-99.68% of lines and 99.14% of branches and catches 29 of 30 mutants and 16 of
-20 in control, the Murphi models pass, the placed design meets the floorplan
+99.68% of lines and 99.14% of branches and catches 27 of 30 mutants and 16 of
+20 in control (5c9f2db), the Murphi models pass, the placed design meets the floorplan
 and scan targets, the global and detailed routes are clean, and in run 23, on
 the RTL at 52c8245, the sign-off command passes 26 checks, among them setup
 and hold in every mode and corner, clock slew, IR drop, routing, DRC, LVS, the
@@ -179,7 +187,10 @@ appear in `build/views/`. Later work keeps this design buildable.
 
 The RTL was frozen at 416206c. It changed at 7bc0619, 9e2b570, 0b61257,
 2b3449d and 29c0899 for the five defects above, each shown by a failing test
-that its commit message names. A later change to `rtl/` needs a reason from
+that its commit message names, and at 5c9f2db for the layout: run 24's
+report put every failing path on the bank read nets, and the read
+crossbar's first level is now built by channel (the bench figures did not
+move: ingress 4.0, refill 0.9961, latency 10, coverage 99.68% and 99.14%). A later change to `rtl/` needs a reason from
 a report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
@@ -359,6 +370,11 @@ a report, a review finding or a failing test, named in its commit message.
   32). In run 12, the first full run with both, neither shows in the
   electrical check.
 
+- The draw on 5c9f2db (CI dry run) leaves seven mutants: two in the packers
+  that no test catches and that have not been studied, `push_seg_q[1]`
+  stuck at 1 in `push_seg_q <= tail_seg` (packer 3) and `tail_valid` stuck
+  at 0 under `if (ri_gnt)` (packer 2), both still wanting a test; and five
+  that the draw on 29c0899 also left, below.
 - Six mutants of the sign-off draw survived on 29c0899 (CI dry run, 29 of
   30 and 15 of 20 caught). Control mutant 90, the test_mode bypass of the
   clk_ed FIFO reset, is now caught by run `reset_sb`, which asserts
