@@ -6,9 +6,8 @@ Run 25: the read crossbar's first level by channel, to the ECO stage
 THREADS=14``, in a clean clone of 5c9f2db, whose RTL is the mended RTL of run
 24 with the bank read crossbar's first level built by channel
 (``sbuf_read_select``; specification, section Bank read path). The flow and
-constraints are those of run 24 (380960d). The run stops after the ECO stage,
-before the ECO's detailed routes (``eco_route``), since the session's time
-was up.
+constraints are those of run 24 (380960d). The run was stopped after the ECO stage,
+before the ECO's detailed routes (``eco_route``).
 
 Cause found
 ===========
@@ -122,10 +121,10 @@ stage's output database on placement parasitics, with the flow's
 constraints, reads -120.7 ps at worst (scan_en to scan_out[14], a path that
 only the flow's constraints time), and -17.8 ps into ``u_ring.out_q[4]``,
 the worst path into a register that the report printed, so the -5.3 ns
-figure is not seen outside the stage's own session. It is not explained;
-that the session's extracted wires predate the new clock buffers is a
+figure is not seen outside the stage's own OpenROAD process. It is not explained;
+that the stage's extracted wires predate the new clock buffers is a
 guess, not checked. The next step is to read that path in the stage's
-session before the ECO's routes. 72 hold pins stayed held back by setup, and 4 pins over the slew
+process before the ECO's routes. 72 hold pins stayed held back by setup, and 4 pins over the slew
 limit are left to the last rounds.
 
 Trial not taken: the first level fixed beside the read pins
