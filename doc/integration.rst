@@ -221,8 +221,10 @@ reset alone   at the ports while it is low                                  afte
 rst_sb_n      every ready and valid output is low, AXI included, and        ready rises after the 256-cycle sweep, every row
               ring_out keeps forwarding                                     is FREE and the registers hold their reset values
 rst_rec_n     refill req_ready and rsp_valid are low on all four ports      req_ready rises within 8 clk_rec cycles
-rst_ed_n      ingress ready is low on all four lanes, and each open row is  ready rises within a few clk_ed cycles, and each
-              closed as truncated after its accepted elements               lane's next element must be a ROW_START
+rst_ed_n      ingress ready is low on all four lanes, and each open row is  ready rises on the third clk_ed edge after the pin
+              closed as truncated after its accepted elements               rises, or once the lane's FIFO has a free entry if
+                                                                            it was full, and each lane's next element must be
+                                                                            a ROW_START
 rst_ring_n    ring_out is idle (0x00) and a frame in flight is lost         a frame may start in the first clk_ring cycle
 ============  ============================================================  ===================================================
 
