@@ -115,11 +115,14 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "eco: $hold_count hold buffers"
+# Time the whole design again before reading the worst slack (see flow/eco_skew.tcl)
+sta::arrivals_invalid
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew and capacitance on the extracted wires by sizing up drivers (see flow/eco_electrical.tcl)
 source flow/eco_electrical.tcl
+sta::arrivals_invalid
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement

@@ -102,6 +102,9 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
   foreach iterm $chosen {
     delay_clock_pin $iterm
   }
+  # Time the whole design again before reading the worst slack, whose stored figure can go stale after edits made
+  # through the database (run 25 read -5,292.7 ps at a pin with 4,524.8 ps of slack)
+  sta::arrivals_invalid
   puts [format "eco: skew round %d, %d failing setup endpoints, %d clock buffers added, %d held back, worst setup %.1f ps" \
     $round [llength $failing] [llength $chosen] $held [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   if {![llength $chosen]} {

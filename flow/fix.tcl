@@ -77,6 +77,8 @@ proc clock_slew_pins {} {
 }
 
 proc report_state {label} {
+  # Time the whole design again before reading the worst slack (see flow/eco_skew.tcl)
+  sta::arrivals_invalid
   set setup [functional_failing max 0]
   set hold [functional_failing min 0]
   set clock_pins [clock_slew_pins]
