@@ -236,9 +236,8 @@ The chip must also follow these rules.
   because every stored row is lost and the block frees rows in number order
   from 0.
 * After rst_ed_n alone, the entropy cluster must go on with the number that
-  follows the last ROW_START that transferred before the pin fell. Every such
-  row is opened and closed by the block, and an element presented at the
-  first clk_ed edge after the pin falls is not taken.
+  follows the last ROW_START that transferred. Every such row is opened and
+  closed by the block.
 * The entropy cluster must number its rows one after another, modulo 256,
   with no number skipped, and the reconstruction engines must read every row
   to its end. The block frees a row only after every row with a lower number

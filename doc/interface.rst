@@ -151,8 +151,8 @@ elements in order, and lanes are independent of each other.
 Ready is low while the lane's FIFO (16 elements) is full, while rst_ed_n or
 rst_sb_n is asserted, until the row-index sweep that follows rst_sb_n has
 finished, and while CTRL.ENABLE is 0. Ready falls on the first rising edge of
-clk_ed after rst_ed_n is asserted, and an element presented at that edge is
-not taken. It falls on the third rising edge after rst_sb_n is asserted (the
+clk_ed after rst_ed_n is asserted, so an element can still transfer at that
+edge, and it is packed like the ones before it. Ready falls on the third rising edge after rst_sb_n is asserted (the
 fourth if the pin falls just before an edge), and elements taken before then
 are lost with the core. The sweep and CTRL.ENABLE reach clk_ed through a
 synchronizer, so ready follows them by two to three clk_ed cycles. A lane can
@@ -460,8 +460,8 @@ while the logic behind it is in reset.
      - while asserted
      - after release
    * - rst_ed_n
-     - Ingress ready is low on all lanes. Every element accepted before the
-       reset is still packed. The row that is open after the last of them is
+     - Ingress ready is low on all lanes. Every element that transferred is
+       still packed. The row that is open after the last of them is
        then closed with the truncated flag. If its open block has its
        MODE_HI, the levels are kept and an EOB is appended, and a block with
        only its MODE_LO is dropped. A row whose ROW_START still waits for its
@@ -470,7 +470,7 @@ while the logic behind it is in reset.
      - Ready rises on the third clk_ed edge after the pin rises, or once the
        lane's FIFO has a free entry if it was full. The next element of each
        lane must be a ROW_START, since the lane is in the state "between". At
-       refill the truncated row holds every block accepted before the reset,
+       refill the truncated row holds every block that transferred,
        the last of them possibly cut short but ending with its EOB.
    * - rst_sb_n
      - Every ready and valid output is low, AXI included, from the third

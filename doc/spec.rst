@@ -209,10 +209,11 @@ the ports is given in *Ports and registers*, section Resets.
    * - reset alone
      - effect
    * - rst_ed_n
-     - rst_ed clears ready and the edge register of each lane at the first
-       clk_ed edge, so the element presented at that edge is not taken. The
-       FIFO pointers are not reset. The edge register reaches the write
-       pointer through a second register, because the pointer keeps running
+     - rst_ed clears ready at the first clk_ed edge. It does not clear the
+       edge register, which keeps an element that transfers at that edge and
+       captures nothing after it, since ready is then low. The FIFO pointers
+       are not reset. Ready reaches the write pointer through the edge
+       register and a second register, because the pointer keeps running
        for the clk_sb side. Each lane then stores one marker word (tag 0 and
        a 41st bit) behind its last element, and ready stays low until the
        marker is stored. The packer drains the FIFO as usual. When it takes
@@ -1154,7 +1155,9 @@ large_row       RING_SIZE 8, one row larger than the on-chip store, read from th
 reset_ed        a ROW_START waiting for its number in the packer and the next
                 ROW_START still in the FIFO at rst_ed_n (RING_SIZE 4), then
                 rst_ed_n alone in mid-traffic, then a transfer in the first
-                cycle, then the same with test_mode high
+                cycle, then the same with test_mode high, then a ROW_START
+                that transfers at the first clk_ed edge after the pin falls,
+                at four phases of the fall, each followed by later rows
 reset_sb        rst_sb_n alone in mid-traffic, then a transfer in the first cycle
 reset_rec       rst_rec_n alone in mid-traffic, then a request in the first cycle
 reset_ring      rst_ring_n alone in mid-traffic, then a frame in the first cycle,

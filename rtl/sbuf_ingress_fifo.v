@@ -25,13 +25,16 @@ module sbuf_ingress_fifo (
   localparam DEPTH = 16;
 
   // Capture the port at the edge
+  // rst_ed_n does not clear the capture: an element transfers wherever ready_q shows 1, and at the first edge after
+  // the pin falls ready_q still shows 1, so that element is kept like the ones before it. After that edge ready_q
+  // is low and nothing more is captured.
   reg        edge_valid;
   reg [31:0] edge_data;
   reg [7:0]  edge_tag;
   reg        ready_q;
 
   always @(posedge clk_ed) begin
-    if (rst_fifo_ed || rst_ed) begin
+    if (rst_fifo_ed) begin
       edge_valid <= 1'b0;
     end else begin
       edge_valid <= ingress_valid & ready_q;
@@ -46,9 +49,9 @@ module sbuf_ingress_fifo (
   assign ingress_ready = ready_q;
 
   // Pass each word through a second register before it is stored
-  // rst_ed_n asserts into edge_valid at any phase, while the write pointer keeps running for the clk_sb side, so
-  // the pointer only sees edge_valid through this stage. A marker is stored with tag 0, which no order state
-  // accepts, so the packer cannot take it for an element.
+  // rst_ed_n asserts into ready_q at any phase, and ready_q reaches edge_valid, while the write pointer keeps
+  // running for the clk_sb side, so the pointer sees the reset only through two stages or more. A marker is stored with tag
+  // 0, which no order state accepts, so the packer cannot take it for an element.
   reg        write_valid;
   reg        write_marker;
   reg [40:0] write_word;

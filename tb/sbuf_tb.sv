@@ -201,6 +201,7 @@ module sbuf_tb;
         stream_check outstanding[$];
         int          ready_percent = 0;
         bit          hold = 1'b0;
+        bit          reserved = 1'b0;
         bit          in_reset = 1'b0;
         int          reset_edges = 0;
         int          gap = 0;
@@ -272,6 +273,12 @@ module sbuf_tb;
     logic want_rst_ed_n = 1'b0;
     logic want_rst_ring_n = 1'b0;
     logic want_test_mode = 1'b0;
+
+    // element raised between two clk_ed edges once rst_ed_n is low
+    int       early_lane = -1;
+    element_t early_element;
+    realtime  ed_fall_time = 0.0;
+    realtime  early_time = 0.0;
 
     // DRAM behind the AXI port
     typedef struct {
@@ -1213,9 +1220,6 @@ module sbuf_tb;
             @(posedge clk_ed);
             #0.4;
             set_reset("rst_ed_n", 1'b0);
-            foreach (lanes[l]) begin
-                model.lane_flush(l, FIFO_WINDOW);
-            end
             repeat (20) @(posedge clk_sb);
             #0.3;
             set_reset("rst_ed_n", 1'b1);
@@ -1280,9 +1284,6 @@ module sbuf_tb;
             @(posedge clk_ed);
             #0.4;
             set_reset("rst_ed_n", 1'b0);
-            foreach (lanes[l]) begin
-                model.lane_flush(l, FIFO_WINDOW);
-            end
             repeat (8) @(posedge clk_ed);
             #0.3;
             set_reset("rst_ed_n", 1'b1);
@@ -1304,9 +1305,6 @@ module sbuf_tb;
             repeat (2) @(posedge clk_ed);
             #0.4;
             set_reset("rst_ed_n", 1'b0);
-            foreach (lanes[l]) begin
-                model.lane_flush(l, FIFO_WINDOW);
-            end
             repeat (8) @(posedge clk_ed);
             #0.3;
             set_reset("rst_ed_n", 1'b1);
@@ -1322,6 +1320,110 @@ module sbuf_tb;
             want_test_mode = 1'b0;
             wait_lanes(60);
             drain_rows(60);
+
+            // a ROW_START that transfers at the first edge after the pin falls, at four phases of the pin
+            reg_write(REG_CTRL, 32'h0);
+            reg_write(REG_WATERMARK, 32'h0000_0410);
+            reg_write(REG_CTRL, 32'h1);
+            opening_unknown = 1'b1;
+            while (serial_next % 256 != 8) begin
+                void'(push_lane_row($urandom_range(2, 1), STYLE_WORKLOAD));
+            end
+            wait_lanes(20);
+            drain_rows(20);
+            feeder_on = 1'b0;
+            reset_ed_edge_start(0.4, 141, 3000);
+            reset_ed_edge_start(0.1, 8, 600);
+            reset_ed_edge_start(0.7, 8, 600);
+            reset_ed_edge_start(1.0, 8, 600);
+            opening_unknown = 1'b0;
+        endtask
+
+        // The lane of the next row number is idle with ready high. rst_ed_n falls fall_ns after a clk_ed edge,
+        // and before the next edge the lane raises valid with that row's ROW_START, which transfers there. The
+        // source counts it and goes on with the next rows, so the row must come out truncated and every later
+        // number must still be freed. The row is asked for request_cycles clk_sb after the release.
+        task reset_ed_edge_start(real fall_ns, int later_rows, int request_cycles);
+            row_model row;
+            int serial;
+            int number;
+            int lane;
+            realtime edge_time;
+            realtime release_time;
+            int errors;
+            serial = serial_next;
+            serial_next++;
+            number = serial % 256;
+            lane = number % 4;
+            while (!lane_idle(lane) || ingress_ready[lane] !== 1'b1) begin
+                @(posedge clk_ed);
+            end
+
+            // pin, then valid, between two edges
+            @(posedge clk_ed);
+            #(fall_ns);
+            pushing_serial = serial;
+            push_element(lane, TAG_ROW_START, {16'($urandom_range(65535, 0)), 8'd2, 8'(number)});
+            for (int b = 0; b < 2; b++) begin
+                push_block(lane, $urandom_range(4, 1), STYLE_WORKLOAD);
+            end
+            push_element(lane, TAG_ROW_END, 32'h0);
+            early_element = lanes[lane].queue[0];
+            early_lane = lane;
+            set_reset("rst_ed_n", 1'b0);
+            @(posedge clk_ed);
+            edge_time = $realtime;
+            #0.1;
+            row = row_of(serial);
+            note($sformatf("reset_ed: lane %0d raised ROW_START %03h %0.2f ns after rst_ed_n fell, %0.2f ns before the edge",
+                           lane, {4'd2, 8'(number)}, early_time - ed_fall_time, edge_time - early_time));
+            if (early_lane >= 0 || !(ed_fall_time < early_time && early_time < edge_time)) begin
+                fail($sformatf("reset_ed: rst_ed_n and valid of lane %0d not both raised between the edges", lane));
+                return;
+            end
+            if (row == null) begin
+                fail($sformatf("reset_ed: ROW_START of row %0d did not transfer at the first edge after rst_ed_n fell",
+                               number));
+                return;
+            end
+            if (ingress_ready[lane] !== 1'b0) begin
+                fail($sformatf("reset_ed: ingress%0d_ready still high after the first edge of rst_ed_n", lane));
+            end
+
+            // Keep the row and its port from the feeder, so that the request is not held behind rows that
+            // wait for its number, and ask for it once, as a consumer that counted the transfer would.
+            row.queued = 1'b1;
+            ports[lane].reserved = 1'b1;
+            repeat (20) @(posedge clk_sb);
+            #0.3;
+            set_reset("rst_ed_n", 1'b1);
+            release_time = $realtime;
+            foreach (lanes[l]) begin
+                lanes[l].release_pending = 1'b1;
+                lanes[l].release_edges = 0;
+            end
+            for (int i = 0; i < later_rows; i++) begin
+                void'(push_lane_row($urandom_range(2, 1), STYLE_WORKLOAD));
+            end
+            feeder_on = 1'b1;
+            while ($realtime - release_time < request_cycles * period_ns) begin
+                @(posedge clk_sb);
+            end
+            errors = error_count;
+            queue_request(lane, row, 0, 0);
+            ports[lane].requests[$].firm = 1'b1;
+            wait_ports(40);
+            ports[lane].reserved = 1'b0;
+            if (!row.delivered || error_count != errors) begin
+                fail($sformatf("reset_ed: %s, whose ROW_START transferred at the reset, was not served truncated",
+                               row.name()));
+            end else begin
+                note($sformatf("reset_ed: %s served truncated", row.name()));
+            end
+            wait_lanes(60);
+            drain_rows(40);
+            feeder_on = 1'b0;
+            note($sformatf("reset_ed: rows up to %0d served after it", (serial_next - 1) % 256));
         endtask
 
         task run_reset_sb();
@@ -2359,10 +2461,18 @@ module sbuf_tb;
 
     // Move the reset pins and test_mode from this module every 0.1 ns. The simulator does not wake logic that
     // depends on a variable written from a class method, so the bench procedures only ask for a new level.
+    // An early element is raised here too, one step after rst_ed_n has fallen at the soonest.
 
     initial begin
         forever begin
             #0.1;
+            if (early_lane >= 0 && !rst_ed_n) begin
+                ingress_valid[early_lane] = 1'b1;
+                ingress_tag[early_lane] = early_element.tag;
+                ingress_data[early_lane] = early_element.value;
+                early_time = $realtime;
+                early_lane = -1;
+            end
             if (rst_sb_n != want_rst_sb_n) begin
                 rst_sb_n = want_rst_sb_n;
             end
@@ -2371,6 +2481,9 @@ module sbuf_tb;
             end
             if (rst_ed_n != want_rst_ed_n) begin
                 rst_ed_n = want_rst_ed_n;
+                if (!rst_ed_n) begin
+                    ed_fall_time = $realtime;
+                end
             end
             if (rst_ring_n != want_rst_ring_n) begin
                 rst_ring_n = want_rst_ring_n;
@@ -2393,7 +2506,9 @@ module sbuf_tb;
             taken = 1'b0;
 
             // handshake
-            if (checks_on && ingress_valid[l] && ingress_ready[l] === 1'b1 && !reset_now) begin
+            // Ready still shows 1 at the first edge after rst_ed_n falls, and an element that transfers there is
+            // kept like the ones before it. Elements taken after rst_sb_n falls are lost with the core.
+            if (checks_on && ingress_valid[l] && ingress_ready[l] === 1'b1 && rst_sb_n) begin
                 head = lanes[l].queue.pop_front();
                 serial = lanes[l].serials.pop_front();
                 if (head.tag != ingress_tag[l] || head.value != ingress_data[l]) begin
@@ -2442,8 +2557,12 @@ module sbuf_tb;
             end
 
             // A reset drops the rest of a row that was partly sent, so the lane restarts with a ROW_START.
+            // The model closes the lane's open row after the last element taken, which may be this edge's.
             if (reset_now && !lanes[l].in_reset) begin
                 lanes[l].in_reset = 1'b1;
+                if (!rst_ed_n) begin
+                    model.lane_flush(l, FIFO_WINDOW);
+                end
                 if (lanes[l].row_started) begin
                     while (lanes[l].queue.size() != 0 && lanes[l].queue[0].tag != TAG_ROW_START) begin
                         void'(lanes[l].queue.pop_front());
@@ -2647,7 +2766,7 @@ module sbuf_tb;
             for (int p = 0; p < 4; p++) begin
                 row_model choice;
                 int seen;
-                if (steps.pending(p) >= feeder_depth || ports[p].in_reset) begin
+                if (steps.pending(p) >= feeder_depth || ports[p].in_reset || ports[p].reserved) begin
                     continue;
                 end
                 choice = null;

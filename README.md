@@ -190,7 +190,11 @@ The RTL was frozen at 416206c. It changed at 7bc0619, 9e2b570, 0b61257,
 that its commit message names, and at 5c9f2db for the layout: run 24's
 report put every failing path on the bank read nets, and the read
 crossbar's first level is now built by channel (the bench figures did not
-move: ingress 4.0, refill 0.9961, latency 10, coverage 99.68% and 99.14%). A later change to `rtl/` needs a reason from
+move: ingress 4.0, refill 0.9961, latency 10, coverage 99.68% and 99.14%).
+It changed again at the commit that keeps an element transferring at the
+first clk_ed edge after rst_ed_n falls, which run `reset_ed` shows failing
+before it (ROW_ABSENT for a row whose ROW_START transferred at that edge).
+A later change to `rtl/` needs a reason from
 a report, a review finding or a failing test, named in its commit message.
 
 ## Known weaknesses
@@ -214,9 +218,12 @@ a report, a review finding or a failing test, named in its commit message.
 - The reset phase simulation models the assertion of each pin, not its
   release, and draws its random values from one seed a point, so a pass is
   a sample over 20 points and not a proof.
-- An element presented at the first clk_ed edge after rst_ed_n falls is not
-  taken, although ready is still high at that edge (*Integration notes*,
-  section Resets, tells the source).
+- Run `reset_ed` lets rst_ed_n fall at four phases of the clk_ed cycle
+  before the edge where a ROW_START transfers, on the bench's 0.1 ns grid
+  in a zero-delay simulation, so every phase behaves alike there. The model
+  closes a lane's row at the first clk_ed edge that sees the pin low, so a
+  fall exactly on an edge is not modelled, and the case runs only at the
+  bench's NUM_ENGINES of 4.
 
 - The repair hops stopped at pins without an access point (DRT-1231) in
   run 15; with `flow/route_prescan.py` the first hop's check pass on run
