@@ -115,17 +115,26 @@ The stage's own lines::
    eco: 10772 nets to route again
 
 Run 22's routed design read -91.2 ps of setup and -51.9 ps of hold at the
-same point. Sizing took setup to -16.31 ps, and the useful-skew step then
-read -5,292.7 ps after adding its first two clock buffers. A timing of the
-stage's output database on placement parasitics, with the flow's
-constraints, reads -120.7 ps at worst (scan_en to scan_out[14], a path that
-only the flow's constraints time), and -17.8 ps into ``u_ring.out_q[4]``,
-the worst path into a register that the report printed, so the -5.3 ns
-figure is not seen outside the stage's own OpenROAD process. It is not explained;
-that the stage's extracted wires predate the new clock buffers is a
-guess, not checked. The next step is to read that path in the stage's
-process before the ECO's routes. 72 hold pins stayed held back by setup, and 4 pins over the slew
-limit are left to the last rounds.
+same point. Sizing took setup to -16.31 ps. The -5,292.7 ps that the
+useful-skew step then printed is not a path. It is the timer's stored worst
+slack gone stale after the clock buffers were added through the database,
+at ``u_ring.in_q[7]/D``, whose path from ring_in[7] (5 ns input delay,
+arrival 5,292.7 ps) has 4,524.8 ps of slack. Timed again from scratch
+(``sta::arrivals_invalid``) in the same state, the worst setup slack is
++0.08 ps, and the per-pin slacks that the hold loop reads are the same as
+before. Since 7e5d04a the ECO stages time the design again before each such
+figure. The stage run again with that change (4 threads) made the same
+edits and prints::
+
+   eco: skew round 0, 2 failing setup endpoints, 2 clock buffers added, 0 held back, worst setup -5.9 ps
+   eco: skew round 1, 1 failing setup endpoints, 1 clock buffers added, 0 held back, worst setup 0.1 ps
+   eco: 4125 hold buffers
+   worst slack max 0.08
+   worst slack min -51.49
+   eco: 10772 nets to route again
+
+72 hold pins stayed held back by setup, and 4 pins over the slew limit are
+left to the last rounds.
 
 Trial not taken: the first level fixed beside the read pins
 ===========================================================

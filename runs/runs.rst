@@ -286,7 +286,7 @@ means the run did not reach the stage that gives the figure.
      - r24_rtl_mends.rst
    * - 25
      - 5c9f2db
-     - the read crossbar's first level by channel, at the flow of 380960d; ``make grt``, ``droute`` (8 threads), ``eco`` (14 threads); stopped before the ECO's routes; the detailed router's first passes end with 0 violations; the ECO stage read -78.5 ps of setup and -84.6 ps of hold on the routed wires, and an unexplained -5,292.7 ps after its useful-skew buffers
+     - the read crossbar's first level by channel, at the flow of 380960d; ``make grt``, ``droute`` (8 threads), ``eco`` (14 threads); stopped before the ECO's routes; the detailed router's first passes end with 0 violations; the ECO stage read -78.5 ps of setup and -84.6 ps of hold on the routed wires, and left +0.08 ps of setup and -51.49 ps of hold (its first print of -5,292.7 ps after the useful-skew buffers was a stale figure of the timer, found and timed again with 7e5d04a)
      - -44.35 (global route, SS); -78.5 (routed, before the ECO)
      - -1,443.0 (global route, SS)
      - -84.6 (routed, before the ECO)

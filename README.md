@@ -35,9 +35,10 @@ overflow after 12 extra iterations and 7.8% less routing than run 24, setup
 -44.35 ps after the global route's repairs (run 22: -87.5), the detailed
 router's passes ending with 0 violations, and setup -78.5 ps and hold -84.6
 ps on the extracted routes before the ECO (run 22: -91.2 and -51.9). The
-ECO stage then read an unexplained -5,292.7 ps after adding its useful-skew
-clock buffers, and the run stopped there, before the ECO's routes, the last
-ECO rounds and `make signoff`. The layout figures in the integration notes
+ECO stage then left setup at +0.08 ps and hold at -51.49 ps (its printed
+-5,292.7 ps was a stale figure of the timer, not a path), and the run
+stopped there, before the ECO's routes, the last ECO rounds and
+`make signoff`. The layout figures in the integration notes
 and `signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
