@@ -237,7 +237,14 @@ Surviving mutants
 The mutant check leaves the changes below uncaught by every bench run. For
 each one, a reading of the RTL shows that no input sequence allowed by *Ports
 and registers* changes an output, except for the last one, which moves only
-the timing of the eviction scan. These are arguments, not formal proofs.
+the timing of the eviction scan. These are arguments, not formal proofs,
+except for the two packer mutants: ``tests/formal/packer_mutants/run.sh``
+(``make packer-mutants``, run by CI) proves by k-induction, on the packer
+alone from reset with every input free, that each changed register equals
+the unchanged one wherever the packer's own logic or outputs read it
+(``push_seg_q`` whenever ``push_q`` is 1, ``tail_valid`` outside W_SEGOP and
+with ``alloc_req``). That the spill engine and the allocator read those
+outputs only then rests on the reading below.
 Mutants are named by the change that the check prints. A chip enable that is
 high in reset or while the block is idle is caught by the testbench, which
 watches every macro's enable (*sbuf specification*, section Idle SRAMs).

@@ -4,7 +4,14 @@ CHECKS_DIR ?= build/checks
 DB ?= $(or $(BUILD_DIR),build/sbuf)/5_scan.odb
 CHAINS ?= $(dir $(DB))scan_chains.txt
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad packer-mutants packer-mutants-bad
+
+# Prove the two surviving packer mutants unobservable, and show the proof rejecting shadows that are read wrong
+packer-mutants:
+	PACKER_MUTANTS_DIR=$(CHECKS_DIR)/packer_mutants bash tests/formal/packer_mutants/run.sh
+
+packer-mutants-bad:
+	PACKER_MUTANTS_DIR=$(CHECKS_DIR)/packer_mutants_bad bash tests/formal/packer_mutants/run.sh bad
 
 # Shift patterns through every scan chain of the stitched netlist
 scan-shift:

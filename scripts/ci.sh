@@ -54,6 +54,11 @@ echo "== reset phase simulation"
 RESET_PHASE_DIR="$out/reset_phase" RESET_PHASE_JOBS=3 bash tests/reset_phase/run.sh > "$out/reset_phase.log" 2>&1
 record "reset phase simulation" $? "$out/reset_phase.log"
 
+# Prove the two packer mutants that no bench run can catch unobservable
+echo "== packer mutant proof"
+PACKER_MUTANTS_DIR="$out/packer_mutants" bash tests/formal/packer_mutants/run.sh > "$out/packer_mutants.log" 2>&1
+record "packer mutant proof" $? "$out/packer_mutants.log"
+
 # Collect the function checks
 wait $function_pid
 record "function checks" $? "$out/function.log"

@@ -378,11 +378,17 @@ a report, a review finding or a failing test, named in its commit message.
   32). In run 12, the first full run with both, neither shows in the
   electrical check.
 
-- The draw on 5c9f2db (CI dry run) leaves seven mutants: two in the packers
-  that no test catches and that have not been studied, `push_seg_q[1]`
-  stuck at 1 in `push_seg_q <= tail_seg` (packer 3) and `tail_valid` stuck
-  at 0 under `if (ri_gnt)` (packer 2), both still wanting a test; and five
-  that the draw on 29c0899 also left, below.
+- The draw on 5c9f2db (CI dry run) leaves seven mutants: two in the
+  packers, `push_seg_q[1]` stuck at 1 in `push_seg_q <= tail_seg` (packer
+  3) and `tail_valid` stuck at 0 under `if (ri_gnt)` (packer 2), and five
+  that the draw on 29c0899 also left, below. The two packer mutants change
+  a register only in cycles where nothing reads it, so no test can catch
+  them: `tests/formal/packer_mutants/run.sh` proves that by k-induction on
+  the packer alone (every input free after reset), and fails on shadows
+  that differ where the registers are read (`make packer-mutants-bad`).
+  That the spill engine and the allocator read those outputs only with
+  sp_push or a grant is read from the RTL, not proved (*Design review*,
+  section Surviving mutants).
 - Six mutants of the sign-off draw survived on 29c0899 (CI dry run, 29 of
   30 and 15 of 20 caught). Control mutant 90, the test_mode bypass of the
   clk_ed FIFO reset, is now caught by run `reset_sb`, which asserts
@@ -425,7 +431,8 @@ It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage` and,
 beside it, `--only mutants` with `-j 1`, the flow through synthesis, floorplan,
 power grid, placement and scan stitching, the early sign-off run on the placed
 database, the floorplan and scan check (`scripts/check_floorplan.tcl`), and the
-reset phase simulation (`tests/reset_phase/run.sh`). It ends with a line
+reset phase simulation (`tests/reset_phase/run.sh`) and the packer mutant
+proof (`tests/formal/packer_mutants/run.sh`). It ends with a line
 `N passed, N failed`. The mutants check runs one bench at a
 time because at `-j 6`, beside the flow, the sign-off command once failed to
 start one of its own bench scripts ("Text file busy", an error of its runner,
@@ -445,6 +452,7 @@ so CI takes about 37 minutes against the 20 minutes it aims at (6 passed,
 | `make scan-shift` | shifts patterns through all 16 chains of a placed database in a gate-level simulation (`DB=` picks the database) |
 | `make four-state` | Icarus four-state run of the RTL that fails on any unknown control output after reset |
 | `bash tests/reset_phase/run.sh` | asserts each reset pin alone in mid-traffic at phases swept across the clocks that sample it, gives every flip-flop that samples the changing net a random value, and lets each fanout of such a bit resolve on its own, then holds the ports to the bench's checks; on 52c8245 it failed for rst_ed_n and rst_rec_n in clk_sb and rst_sb_n in clk_ed |
+| `make packer-mutants` | proves the two surviving packer mutants unobservable at the packer's reads (SymbiYosys, k-induction); `make packer-mutants-bad` shows it failing on shadows that are read wrong |
 | `make scan-shift-bad`, `make four-state-bad` | show those two checks failing on a swapped chain and on a register left without reset |
 | `make picture-layers` | a picture of the final GDS with the macros, the standard cells and the M7 wires only, in `build/sbuf/sbuf_layers.png` |
 | `make views` | the hand-off views in `build/views/` from the final database and the sign-off parasitics (LEF, GDS, netlist, six Liberty models, SPEF, SDC), each read back, ending `views: PASS` or `views: FAIL`; `make views-bad` shows it failing on a broken LEF and a cut model |
@@ -475,7 +483,7 @@ about 42 GB, so run nothing else heavy beside it.
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
 specification's limits in `signoff/sbuf.limits.toml`), OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of
+read_slang, Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` also needs
 rumur.
 
