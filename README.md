@@ -430,16 +430,19 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage` and,
 beside it, `--only mutants` with `-j 1`, the flow through synthesis, floorplan,
 power grid, placement and scan stitching, the early sign-off run on the placed
-database, the floorplan and scan check (`scripts/check_floorplan.tcl`), and the
+database, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
 reset phase simulation (`tests/reset_phase/run.sh`) and the packer mutant
 proof (`tests/formal/packer_mutants/run.sh`). It ends with a line
 `N passed, N failed`. The mutants check runs one bench at a
 time because at `-j 6`, beside the flow, the sign-off command once failed to
 start one of its own bench scripts ("Text file busy", an error of its runner,
-not of the bench), which failed the whole CI run. At `-j 1` it took 2,234 s,
-so CI takes about 37 minutes against the 20 minutes it aims at (6 passed,
-0 failed on a clean clone of d24145e with an empty HOME, beside a flow run on
-8 threads).
+not of the bench), which failed the whole CI run. At `-j 1` it took 2,234 s
+on d24145e, where CI took about 37 minutes against the 20 minutes it aims at
+(6 passed, 0 failed on a clean clone with an empty HOME, beside a flow run on
+8 threads). The longer `reset_ed` run of f005311 took the mutants check to
+2,577 s on 8e185c1 (27 of 30 and 16 of 20, beside a detailed route at 14
+threads), so CI now takes about 43 minutes; the whole CI was not run again
+there, only its parts, each of which passed.
 
 | target | what it does |
 |---|---|
