@@ -959,12 +959,18 @@ level (``sbuf_read_select``, one instance a channel) selects among the banks
 of one channel for each reader, and synthesis maps it apart, so that no
 first-level gate takes data from two channels; the second level ORs the
 five channels' selections. Mapped as one OR of eight banks, the first level
-paired banks across the row (0 with 6, 3 with 7, 4 with 5), which the
-placer answered by putting the gates of all eight banks at the bottom of the
-middle channels, and run 24's global route was 480 ps short on the read nets
-(``runs/r24_rtl_mends.rst``); with the first level by channel, run 25's
-global route needs 7.8% less routing and is 44 ps short, on a bank's write
-data (``runs/r25_read_crossbar.rst``).
+paired banks across the row (0 with 6, 3 with 7, 4 with 5), and run 24's
+global route was 480 ps short on the read nets (``runs/r24_rtl_mends.rst``).
+Built by channel, the netlist no longer pairs banks across the row, but the
+placer still puts the first-level gates of every channel together at the
+bottom of the three middle channels (runs 25 and 26), where the readers'
+second level pulls them. Each read net then runs from its bank's pins to
+that cluster, and since the macros block M1 to M4, a net that changes
+channel crosses above the row on M6 or runs along the top of the row. Run
+25's routes met the budget after the ECO's sizing; in run 26 a detoured read
+net cost 401 ps at SS and the routed read path missed by 149.6 ps
+(``runs/r26_all_mends.rst``). The first-level gates of each channel must
+stand in that channel.
 
 Insertion delay and skew
 ------------------------

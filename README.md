@@ -24,22 +24,36 @@ flip-flop or none (7bc0619 to 380960d). The bench passes with a test for
 each of the first four, and the reset phase simulation covers the fifth;
 each failed on 52c8245. Run 24 laid the mended RTL out to global route
 (`runs/r24_rtl_mends.rst`) and read setup -479.9 ps there, every failing
-path on a bank's read data. The cause was the read crossbar's first level,
-which synthesis had mapped to gates that pair banks from across the macro
-row (bank 0 with 6, 4 with 5), so that the placer put the first-level gates
-of all eight banks at the bottom of the middle channels. The first level is
-now built by the channel that the banks' pins face (`sbuf_read_select`,
-5c9f2db; the bench figures are unchanged). Run 25 took that RTL through the
-same flow (`runs/r25_read_crossbar.rst`): 98,778 cells, no global-route
-overflow after 12 extra iterations and 7.8% less routing than run 24, setup
--44.35 ps after the global route's repairs (run 22: -87.5), the detailed
+path on a bank's read data. Synthesis had mapped the read crossbar's first
+level to gates that pair banks from across the macro row, and the first
+level is now built by the channel that the banks' pins face
+(`sbuf_read_select`, 5c9f2db; the bench figures are unchanged). Run 25 took
+that RTL to the ECO stage (`runs/r25_read_crossbar.rst`): no global-route
+overflow, setup -44.35 ps after the global route's repairs, the detailed
 router's passes ending with 0 violations, and setup -78.5 ps and hold -84.6
-ps on the extracted routes before the ECO (run 22: -91.2 and -51.9). The
-ECO stage then left setup at +0.08 ps and hold at -51.49 ps (its printed
--5,292.7 ps was a stale figure of the timer, not a path), and the run
-stopped there, before the ECO's routes, the last ECO rounds and
-`make signoff`. The layout figures in the integration notes
-and `signoff/pending` are still of the RTL at 52c8245.
+ps on the extracted routes, which the ECO stage's sizing and useful skew
+took to +0.08 ps of setup, with hold at -51.49 ps for the last rounds.
+Since then f005311 keeps an element that transfers at the first clk_ed edge
+after rst_ed_n falls.
+
+Run 26 laid out the RTL with every mend (`runs/r26_all_mends.rst`):
+98,770 cells, no global-route overflow after 15 extra iterations, setup
+-120.29 ps after the global route's repairs, 0 violations after detailed
+routing, and setup -149.6 ps and hold -93.5 ps on the extracted routes. The
+misses are on the read path, which the ECO's sizing took only to
+-94.17 ps, so the run was stopped before the ECO's routes and
+`make signoff`. The cause is where the first-level gates stand. In runs 25
+and 26 alike, the gates of every channel group lie together at the bottom
+of the three middle channels (x = 105 to 181 um), so the channel split of
+5c9f2db changed the netlist but not the placement. Every read net runs from
+its bank's pins to that cluster, and the macros leave only M6 for a
+horizontal crossing above them, so the nets that detour leave their
+channel, run along the top of the macro row and enter another channel. In
+run 26 the read nets were routed 1.71 times their half perimeter (run 25:
+1.49), and one of them, 376 um for 58 um, costs 401 ps at SS
+(`runs/r26_read_nets.png`). The next layout needs the first-level gates of
+each channel inside that channel. The layout figures in the integration
+notes and `signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
