@@ -7,7 +7,7 @@ main whose stage inputs are those of 8e185c1: the RTL of run 25 with the
 rst_ed_n edge-register mend of f005311, and the flow of run 25 with the ECO
 stages' fresh worst-slack figures of 7e5d04a. Synthesis, floorplan and power
 grid ran at 8 threads before the run was restarted at 14 from placement
-(those three stages do not depend on the count). The run was stopped during
+(those three stages do not depend on the count). The run was stopped after
 the ECO stage, before the ECO's routes, since the routed setup misses are
 beyond what the ECO's sizing can recover (below).
 
@@ -47,8 +47,8 @@ Stages
      - 0 s, 21 s, 70 s
      - no violation to repair
    * - eco (14 threads)
-     - stopped
-     - routed setup -149.6 ps, hold -93.5 ps; sizing to -94.17 ps
+     - 3,590 s (a first attempt was stopped in its skew step)
+     - routed setup -149.6 ps, hold -93.5 ps; left -94.17 ps and -83.21 ps
 
 Global route against run 25:
 
@@ -101,8 +101,21 @@ The worst path, at SS::
 has a half perimeter of 58 um and 376 um of routed wire with 207 vias. The
 sizing step took setup to -94.17 ps at 92 endpoints, and its first
 useful-skew round took 25 minutes for 63 endpoints, of which it held back
-57, so the stage was stopped there. Sizing alone will not close this, so the
-ECO's routes, the last ECO rounds and ``make signoff`` were not run.
+57. The stage's own lines::
+
+   eco: skew round 0, 63 failing setup endpoints, 6 clock buffers added, 57 held back, worst setup -94.2 ps
+   eco: skew round 2, 58 failing setup endpoints, 0 clock buffers added, 58 held back, worst setup -94.2 ps
+   eco: 4725 hold buffers
+   worst slack max -94.17
+   worst slack min -83.21
+   eco: 34 split buffers, 8 pins over slew and 0 over capacitance left
+   eco: 12541 nets to route again
+
+305 hold pins were held back by setup, against 72 in run 25, since the
+setup misses leave their paths no room. Sizing and skew will not close
+this, so the ECO's routes, the last ECO rounds and ``make signoff`` were not
+run. The useful-skew step's per-register port check (a path search from
+every input) is what makes a round take 25 minutes at this many endpoints.
 
 Cause
 =====

@@ -297,7 +297,7 @@ means the run did not reach the stage that gives the figure.
      - r25_read_crossbar.rst
    * - 26
      - f005311
-     - every port mend, at the flow of 7e5d04a; ``make extract`` (14 threads from placement), ``eco`` (14 threads); stopped in the ECO's useful-skew step, before the ECO's routes; the detailed router ends with 0 violations; the read nets routed 1.71 times their half perimeter (run 25: 1.49), one of them 376 um for 58 um, and the routed setup misses are on the read path, which sizing took only to -94.17 ps
+     - every port mend, at the flow of 7e5d04a; ``make extract`` (14 threads from placement), ``eco`` (14 threads); stopped after the ECO stage (-94.17 ps, hold -83.21 ps), before the ECO's routes; the detailed router ends with 0 violations; the read nets routed 1.71 times their half perimeter (run 25: 1.49), one of them 376 um for 58 um, and the routed setup misses are on the read path, which sizing took only to -94.17 ps
      - -120.29 (global route, SS); -149.6 (routed, before the ECO)
      - -4,840.3 (global route, SS)
      - -93.5 (routed, before the ECO)

@@ -40,8 +40,8 @@ Run 26 laid out the RTL with every mend (`runs/r26_all_mends.rst`):
 98,770 cells, no global-route overflow after 15 extra iterations, setup
 -120.29 ps after the global route's repairs, 0 violations after detailed
 routing, and setup -149.6 ps and hold -93.5 ps on the extracted routes. The
-misses are on the read path, which the ECO's sizing took only to
--94.17 ps, so the run was stopped before the ECO's routes and
+misses are on the read path, which the ECO stage took only to -94.17 ps
+(hold -83.21 ps), so the run was stopped before the ECO's routes and
 `make signoff`. The cause is where the first-level gates stand. In runs 25
 and 26 alike, the gates of every channel group lie together at the bottom
 of the three middle channels (x = 105 to 181 um), so the channel split of
