@@ -227,8 +227,8 @@ a report, a review finding or a failing test, named in its commit message.
   close, through the bank arbiter, and that tail is not bounded there.
 - The bench's test of that rule (run `collide`) loads the row index with
   ports asking back to back for absent rows and with ROW_STARTs that wait
-  for numbers still in use. The issue-style load alone, long rows of 33-bit
-  codes on the other lanes while they are read, did not open a row late in
+  for numbers still in use. A load of long rows of 33-bit codes on the
+  other lanes alone, while they are read, did not open a row late in
   a short run on the RTL before the mend, so it is not the test.
 - The reset phase simulation models the assertion of each pin, not its
   release, and draws its random values from one seed a point, so a pass is
