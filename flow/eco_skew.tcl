@@ -71,7 +71,7 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     }
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {[llength $clock_pin] != 1 || ![llength $outputs] || [port_register $cell]} {
+    if {[llength $clock_pin] != 1 || ![llength $outputs]} {
       incr held
       continue
     }
@@ -92,7 +92,8 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
         set hold_slack [expr {min($hold_slack, $slack)}]
       }
     }
-    if {$launch_slack < $skew_reserve || $hold_slack < $skew_hold_reserve} {
+    # The port check searches paths from every input port, about 24 s a register on run 26, so it comes last
+    if {$launch_slack < $skew_reserve || $hold_slack < $skew_hold_reserve || [port_register $cell]} {
       incr held
       continue
     }
