@@ -42,6 +42,10 @@ set channel_width 10.0
 set pin_gap_width 10.0
 set macro_halo 2.0
 set mouth_depth 8.0
+# Read buffers: one for each bank read pin, at the top of the channel that the pin faces, one a slot of this pitch
+# across the channel (floorplan.tcl)
+set read_buffer_cell BUFx4f_ASAP7_75t_$primary_vt
+set read_buffer_pitch 2.4
 set row_index_clearance 10.0
 
 # Floorplan: pins by interface

@@ -171,6 +171,131 @@ foreach channel $channels {
 }
 puts "floorplan: [llength $channels] channels, soft blockages over their mouths"
 
+# Buffer each bank read pin at the top of its channel. Left to the placer, the read crossbar's first-level gates
+# sat together at the bottom of the three middle channels (runs 24 to 26), where the read pins pulled them, and
+# since the macros block M1 to M4, a read net that changed channel crossed the macro row on M6 or ran along its
+# top: on run 26's routes the read nets ran 1.71 times their half perimeter, and the worst cost 401 ps at SS
+# from the macro's weak read driver. Standing the first level in its own channel instead (run 27) sends five
+# readers' 640 outputs a channel across the macro row to the second level: 24% more wire at placement and a
+# global route over capacity along the whole row. Each read pin therefore drives one buffer, standing at the top
+# of the channel that the pin faces, so that the macro drives only a net up its own channel and a standard cell
+# drives the rest. With the buffers there, run 28's placer stood the crossbar above the middle of the row and in
+# the pin gap and the channel of banks 5 and 6, whose nets reach the buffers over the row's top. The buffers stay
+# fixed through global placement (place.tcl frees them for legalising and repair).
+source flow/read_level.tcl
+set banks [read_level_banks $block]
+if {[llength $banks] != 8} {
+  error "floorplan: expected 8 bank macros, found [llength $banks]"
+}
+set read_buffer_master [[ord::get_db] findMaster $read_buffer_cell]
+if {$read_buffer_master eq "NULL" || $read_buffer_master eq ""} {
+  error "floorplan: no master $read_buffer_cell"
+}
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set row_pitch [expr {round($row_height * $dbu)}]
+set site_pitch [expr {round($site_width * $dbu)}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Insert the buffers, by channel
+set by_channel {}
+foreach macro $banks {
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set pin_x [expr {double([$box xMin]) / $dbu}]
+  } else {
+    set pin_x [expr {double([$box xMax]) / $dbu}]
+  }
+  set facing {}
+  foreach channel $channels {
+    if {abs([lindex $channel 1] - $pin_x) < 0.01 || abs([lindex $channel 0] - $pin_x) < 0.01} {
+      set facing $channel
+    }
+  }
+  if {$facing eq ""} {
+    error "floorplan: no channel faces the read pins of [$macro getName]"
+  }
+  set bank [lindex [regexp -inline {g_bank\\?\[(\d+)\\?\]} [$macro getName]] 1]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match rd_out* $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      error "floorplan: [$macro getName] $pin drives no net"
+    }
+    set bit [lindex [regexp -inline {\[(\d+)\]} $pin] 1]
+    set buffer [odb::dbInst_create $block $read_buffer_master "read_buffer_${bank}_$bit"]
+    set short [odb::dbNet_create $block "read_pin_${bank}_$bit"]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $net
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+    dict lappend by_channel $facing [list $buffer $pin_y]
+  }
+}
+
+# Stand each channel's buffers in its top rows, spread over its width, the highest pin's buffer highest, so that
+# the pins' nets run up the channel side by side
+set top_row [expr {int(floor(($row_top - $macro_halo - $core_ly) / $row_height)) - 1}]
+set placed_count 0
+dict for {channel buffers} $by_channel {
+  set lx [expr {round(([lindex $channel 0] + $macro_halo + 0.5) / $site_width) * $site_pitch}]
+  set ux [expr {round(([lindex $channel 1] - $macro_halo - 0.5) / $site_width) * $site_pitch}]
+  set width [$read_buffer_master getWidth]
+  set columns [expr {int(($ux - $lx) / round($read_buffer_pitch * $dbu))}]
+  set stride [expr {(($ux - $lx) / $site_pitch / $columns) * $site_pitch}]
+  set row $top_row
+  set slot 0
+  foreach entry [lsort -real -decreasing -index 1 $buffers] {
+    set inst [lindex $entry 0]
+    set done 0
+    while {!$done} {
+      if {$slot >= $columns} {
+        set slot 0
+        incr row -1
+      }
+      if {$row < 0} {
+        error "floorplan: no room for the read buffers in the channel at [lindex $channel 0] um"
+      }
+      set y [expr {round($core_ly * $dbu) + $row * $row_pitch}]
+      set x [expr {$lx + $slot * $stride + (($stride - $width) / 2 / $site_pitch) * $site_pitch}]
+      incr slot
+      if {![dict exists $row_orient $y]} {
+        continue
+      }
+      set clear 1
+      if {[dict exists $taps $y]} {
+        foreach tap [dict get $taps $y] {
+          if {$x < [lindex $tap 1] && $x + $width > [lindex $tap 0]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set done 1
+      }
+    }
+    incr placed_count
+  }
+  puts [format "floorplan: %d read buffers in the channel at %.1f to %.1f um, %d columns %.2f um apart, down to row %d" \
+    [llength $buffers] [lindex $channel 0] [lindex $channel 1] $columns [expr {double($stride) / $dbu}] $row]
+}
+puts "floorplan: $placed_count read buffers fixed for global placement"
+
 # Place pins by interface, clocks and test pins in the gap
 set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
 set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*

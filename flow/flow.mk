@@ -32,7 +32,7 @@ synth:
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl -- \
-	  flow/floorplan.tcl $(COMMON) $(BUILD_DIR)/1_synth.v
+	  flow/floorplan.tcl flow/read_level.tcl $(COMMON) $(BUILD_DIR)/1_synth.v
 
 pdn: floorplan
 	@$(STAGE) pdn $(BUILD_DIR)/3_pdn.odb -- $(OPENROAD) flow/pdn.tcl -- \
@@ -40,7 +40,7 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) place $(BUILD_DIR)/4_place.odb -- $(OPENROAD) flow/place.tcl -- \
-	  flow/place.tcl $(TIMED) $(BUILD_DIR)/3_pdn.odb
+	  flow/place.tcl flow/read_level.tcl $(TIMED) $(BUILD_DIR)/3_pdn.odb
 
 scan: place
 	@$(STAGE) scan $(BUILD_DIR)/5_scan.odb -- $(OPENROAD) flow/scan.tcl -- \

@@ -10,6 +10,21 @@ if {$place_timing_driven} {
 }
 global_placement {*}$place_options -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Free the read buffers, fixed in their channels through global placement (floorplan.tcl), for repair and
+# legalising
+source flow/read_level.tcl
+set block [ord::get_db_block]
+set freed 0
+foreach macro [read_level_banks $block] {
+  foreach inst [read_level_loads $macro] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+}
+puts "place: $freed read buffers freed for repair and legalising"
+
 # Buffer the inputs, since a port that meets logic directly takes its load from outside the block
 buffer_ports -inputs
 

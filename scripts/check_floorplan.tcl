@@ -169,6 +169,85 @@ foreach entry $row_macros {
     [format "pin edge faces %.2f um of channel, at least %.1f" $space $channel_width]
 }
 
+# Bank read pins buffered in their channels (specification, Bank read path): each read pin drives one cell, which
+# stands between the bank's pin edge and the next macro or the core edge, below the top of the row. A bank whose
+# read pins drive nothing fails, since then nothing was checked. Where the cells that those buffers drive stand
+# is printed, not judged: the placer decides it.
+source flow/read_level.tcl
+set banks [read_level_banks $block]
+verdict read_level_banks [expr {[llength $banks] == 8}] "[llength $banks] bank macros found, expected 8"
+foreach macro $banks {
+  set box [$macro getBBox]
+  set lx [microns [$box xMin]]
+  set ux [microns [$box xMax]]
+  if {[$macro getOrient] eq "R0"} {
+    set channel_lx $core_lx
+    set channel_ux $lx
+    foreach other $row_macros {
+      if {[lindex $other 2] <= $lx + 0.001} {
+        set channel_lx [expr {max($channel_lx, [lindex $other 2])}]
+      }
+    }
+  } else {
+    set channel_lx $ux
+    set channel_ux $core_ux
+    foreach other $row_macros {
+      if {[lindex $other 0] >= $ux - 0.001} {
+        set channel_ux [expr {min($channel_ux, [lindex $other 0])}]
+      }
+    }
+  }
+  set pins 0
+  set shared 0
+  set outside 0
+  set crossbar {}
+  foreach iterm [$macro getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr pins
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      incr shared
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set cell [$buffer getBBox]
+    if {[microns [$cell xMin]] < $channel_lx - 0.001 || [microns [$cell xMax]] > $channel_ux + 0.001 ||
+        [microns [$cell yMax]] > $row_top + 0.001} {
+      incr outside
+    }
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend crossbar [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  verdict read_buffers/[$macro getName] [expr {$pins > 0 && $shared == 0 && $outside == 0}] \
+    [format "%d read pins, %d not driving one cell alone, %d buffers outside the channel from %.2f to %.2f um, below %.2f um" \
+      $pins $shared $outside $channel_lx $channel_ux $row_top]
+  set south 0
+  set crossbar [lsort -unique $crossbar]
+  foreach inst $crossbar {
+    set cell [$inst getBBox]
+    if {[microns [$cell yMin]] < $row_top - 0.001 &&
+        ([microns [$cell xMin]] < $channel_lx - 0.001 || [microns [$cell xMax]] > $channel_ux + 0.001)} {
+      incr south
+    }
+  }
+  puts [format "INFO read_crossbar/%s: %d of %d cells that the read buffers drive stand in the macro row outside the bank's channel" \
+    [$macro getName] $south [llength $crossbar]]
+}
+
 # Row index north of the row and clear of the gap's mouth
 foreach entry $index_macros {
   lassign $entry lx ly ux uy inst orient
