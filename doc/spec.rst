@@ -958,19 +958,33 @@ one channel each, and bank 7 faces a channel with a fill buffer. The first
 level (``sbuf_read_select``, one instance a channel) selects among the banks
 of one channel for each reader, and synthesis maps it apart, so that no
 first-level gate takes data from two channels; the second level ORs the
-five channels' selections. Mapped as one OR of eight banks, the first level
-paired banks across the row (0 with 6, 3 with 7, 4 with 5), and run 24's
-global route was 480 ps short on the read nets (``runs/r24_rtl_mends.rst``).
-Built by channel, the netlist no longer pairs banks across the row, but the
-placer still puts the first-level gates of every channel together at the
-bottom of the three middle channels (runs 25 and 26), where the readers'
-second level pulls them. Each read net then runs from its bank's pins to
-that cluster, and since the macros block M1 to M4, a net that changes
-channel crosses above the row on M6 or runs along the top of the row. Run
-25's routes met the budget after the ECO's sizing; in run 26 a detoured read
-net cost 401 ps at SS and the routed read path missed by 149.6 ps
-(``runs/r26_all_mends.rst``). The first-level gates of each channel must
-stand in that channel.
+five channels' selections. The macros block M1 to M4, so a wire can cross
+the macro row horizontally only on M6 and otherwise runs along the top of
+the row.
+
+Each read pin drives one buffer (BUFx4f), which the floorplan stands at the
+top of the channel that the pin faces and keeps fixed through global
+placement (``flow/floorplan.tcl``; ``make check-floorplan`` checks that
+every read pin drives one cell alone, in its channel). The macro's weak
+read driver then drives only a net up its own channel, and a standard cell
+drives the rest. Two other arrangements were laid out and left:
+
+- Left to the placer (runs 24 to 26), the first-level gates of every
+  channel stood together at the bottom of the three middle channels, and
+  each read net ran there from its bank's pins; in run 26 the read nets
+  were routed 1.71 times their half perimeter, and a detoured one cost 401
+  ps at SS (``runs/r26_all_mends.rst``).
+- The first-level gates fixed in their own channels beside the read pins
+  (run 27) send five readers' 640 outputs a channel across the row to the
+  second level: 24% more wire at placement, and a global route over
+  capacity on M4 and M6 all along the macro row
+  (``runs/r27_r28_read_buffers.rst``).
+
+With the buffers (run 28), the placer stands the crossbar above the middle
+of the row and in the pin gap and the channel of banks 5 and 6 (1,259 of
+its 2,690 first-level gates stand in the row), the global route
+needs 5 extra iterations against 15 in run 26, and setup after its repairs
+is -39.85 ps against -120.29 ps (``runs/r27_r28_read_buffers.rst``).
 
 Insertion delay and skew
 ------------------------

@@ -306,3 +306,25 @@ means the run did not reach the stage that gives the figure.
      - 98,770 (synthesized, without macros)
      - 59,360
      - r26_all_mends.rst
+   * - 27
+     - f005311
+     - the first-level gates of the read crossbar fixed in their own channels through global placement, at the flow of 5c6a795 otherwise; ``make grt`` (14 threads); the global route was still over capacity in its 39th of 40 extra iterations when it was stopped; a probe route of the tree database found the overflow all inside the macro row, where the 3,200 first-level outputs cross to the second level
+     - -61.40 (tree, placement parasitics)
+     - -3,891.3 (tree)
+     - -
+     - 130,839 (probe, 3 extra iterations)
+     - -
+     - 98,770 (synthesized, without macros)
+     - 59,360
+     - r27_r28_read_buffers.rst
+   * - 28
+     - f005311
+     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make grt`` (14 threads), ``droute`` (14 threads) started
+     - -39.85 (global route, SS)
+     - -1,647.76 (global route, SS)
+     - -49.22 (global route, before hold repair)
+     - 0 (5 extra iterations)
+     - -
+     - 98,770 (synthesized, without macros)
+     - 59,360
+     - r27_r28_read_buffers.rst

@@ -51,9 +51,22 @@ horizontal crossing above them, so the nets that detour leave their
 channel, run along the top of the macro row and enter another channel. In
 run 26 the read nets were routed 1.71 times their half perimeter (run 25:
 1.49), and one of them, 376 um for 58 um, costs 401 ps at SS
-(`runs/r26_read_nets.png`). The next layout needs the first-level gates of
-each channel inside that channel. The layout figures in the integration
-notes and `signoff/pending` are still of the RTL at 52c8245.
+(`runs/r26_read_nets.png`).
+
+Runs 27 and 28 lay out the same RTL and were judged at the global route
+(`runs/r27_r28_read_buffers.rst`). Run 27 fixed each first-level gate in
+its own channel: the read nets became short, but the channels' 3,200
+first-level outputs then cross the macro row to the second level, and the
+global route was still over capacity in its 39th of 40 extra iterations.
+Run 28,
+the flow now, gives each bank read pin a buffer of its own at the top of
+the pin's channel (`flow/floorplan.tcl`), so the macro drives only a net up
+its own channel: no overflow after 5 extra iterations (run 26: 15), 29.81%
+of the routing resources (run 26: 32.77%), and setup -39.85 ps after the
+global route's repairs (run 26: -120.29 ps). Its detailed routing and the
+later stages have not been run to their end, so no layout of the present
+RTL is complete. The layout figures in the integration notes and
+`signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
@@ -444,7 +457,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/sbuf.toml --only lock,design,bench,coverage` and,
 beside it, `--only mutants` with `-j 1`, the flow through synthesis, floorplan,
 power grid, placement and scan stitching, the early sign-off run on the placed
-database, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
+database, the floorplan and scan check (`scripts/check_floorplan.tcl`, which
+also checks that each bank read pin drives one buffer alone, in the pin's
+channel), the
 reset phase simulation (`tests/reset_phase/run.sh`) and the packer mutant
 proof (`tests/formal/packer_mutants/run.sh`). It ends with a line
 `N passed, N failed`. The mutants check runs one bench at a
