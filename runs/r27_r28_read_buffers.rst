@@ -1,12 +1,15 @@
-=====================================================================
+======================================================================
 Runs 27 and 28: where the read crossbar stands, judged at global route
-=====================================================================
+======================================================================
 
 Both runs lay out the RTL of run 26 (every port mend, f005311) from the
 floorplan at 14 threads, in clones of main whose flow differs from run 26
-only in how the floorplan treats the bank read pins. Each was judged at the
-global route before any detailed routing. Run 27 was left there; run 28 goes
-on to the detailed router, and its figures below are from its own logs.
+only in how the floorplan treats the bank read pins (and, for the ECO stage,
+in the order of the useful-skew step's checks, 5c6a795). Each was judged at
+the global route before any detailed routing. Run 27 was left there; run 28
+went on through the detailed router and the ECO stage (``make eco
+THREADS=14``) at the stage inputs of 1c0ff7b, and its figures below are from
+its own logs.
 
 Cause
 =====
@@ -101,6 +104,23 @@ pins.
        setup -102.41 ps before and -39.85 ps after repairs, TNS -1,647.76
        ps (run 26: -391.80, -120.29 and -4,840.31 ps); hold -49.22 ps,
        left to the routed stages
+   * - droute
+     - 6,385 s (14 threads, peak 46.4 GB)
+     - 0 violations after the passes (33,234 after the first, 3,895 after
+       the second); 1,157,878 um and 1,295,935 vias (run 26: 1,244,846 um
+       and 1,389,998 vias)
+   * - repair, route, extract
+     - 1 s, 16 s, 60 s
+     - setup -43.4 ps and hold -61.0 ps on the extracted routes (run 26:
+       -149.6 and -93.5 ps); the worst setup endpoints are the allocator's
+       (u_alloc.copy_next[11], -43.44 ps, and its clock-gate enables), not
+       the read path
+   * - eco
+     - 287 s (run 26: 3,590 s)
+     - sizing to +4.68 ps of setup, so no useful-skew buffer; 3,417 hold
+       buffers in 7 rounds, 31 hold pins held back by setup, hold -11.11 ps
+       left; 9 split buffers, 2 pins over the slew limit left; 7,468 nets
+       to route again
 
 Where the crossbar stands (``runs/r28_read_picture.py`` on the global-route
 database; picture ``runs/r28_read_crossbar.png``: read buffers red,
@@ -136,5 +156,6 @@ Two trials built on run 28 were stopped at placement, on seeing why:
 Not done
 ========
 
-Run 28's detailed route and the later stages; run 27's global route was
+Run 28's ECO routes, the two last ECO rounds, ``finish`` and ``make
+signoff``; run 27's global route was
 stopped in its 39th extra iteration and not taken further.

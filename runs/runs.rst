@@ -319,12 +319,12 @@ means the run did not reach the stage that gives the figure.
      - r27_r28_read_buffers.rst
    * - 28
      - f005311
-     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make grt`` (14 threads), ``droute`` (14 threads) started
-     - -39.85 (global route, SS)
+     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make eco`` (14 threads from placement) at the stage inputs of 1c0ff7b; the detailed router ends with 0 violations; routed setup -43.4 ps on the allocator, not the read path; the ECO stage's sizing reaches +4.68 ps of setup, hold -11.11 ps left, 7,468 nets to route again
+     - -39.85 (global route, SS); -43.4 (routed, before the ECO); +4.68 (after the ECO's edits, before their routes)
      - -1,647.76 (global route, SS)
-     - -49.22 (global route, before hold repair)
+     - -61.0 (routed, before the ECO); -11.11 (after the ECO's edits)
      - 0 (5 extra iterations)
-     - -
+     - 0 router violations after detailed routing
      - 98,770 (synthesized, without macros)
      - 59,360
      - r27_r28_read_buffers.rst

@@ -63,9 +63,13 @@ the flow now, gives each bank read pin a buffer of its own at the top of
 the pin's channel (`flow/floorplan.tcl`), so the macro drives only a net up
 its own channel: no overflow after 5 extra iterations (run 26: 15), 29.81%
 of the routing resources (run 26: 32.77%), and setup -39.85 ps after the
-global route's repairs (run 26: -120.29 ps). Its detailed routing and the
-later stages have not been run to their end, so no layout of the present
-RTL is complete. The layout figures in the integration notes and
+global route's repairs (run 26: -120.29 ps). Its detailed router ended
+with 0 violations on 1,157,878 um of wire (run 26: 1,244,846 um); on the
+extracted routes setup is -43.4 ps, on the allocator rather than the read
+path, and hold -61.0 ps (run 26: -149.6 and -93.5 ps), and the ECO stage's
+sizing and hold buffers left setup at +4.68 ps and hold at -11.11 ps with
+7,468 nets to route again. The ECO's routes, the last ECO rounds and `make
+signoff` have not been run, so no layout of the present RTL is complete. The layout figures in the integration notes and
 `signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
@@ -471,7 +475,10 @@ on d24145e, where CI took about 37 minutes against the 20 minutes it aims at
 8 threads). The longer `reset_ed` run of f005311 took the mutants check to
 2,577 s on 8e185c1 (27 of 30 and 16 of 20, beside a detailed route at 14
 threads), so CI now takes about 43 minutes; the whole CI was not run again
-there, only its parts, each of which passed.
+there, only its parts, each of which passed. On 1c0ff7b, with the read
+buffers in the floorplan, the flow to placement (2 threads, beside a detailed
+route), the floorplan check and the early sign-off passed again; the checks
+of the RTL were not run again, since the RTL has not changed.
 
 | target | what it does |
 |---|---|
