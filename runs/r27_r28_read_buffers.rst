@@ -156,6 +156,9 @@ Two trials built on run 28 were stopped at placement, on seeing why:
 Not done
 ========
 
-Run 28's ECO routes, the two last ECO rounds, ``finish`` and ``make
-signoff``; run 27's global route was
+Run 28's ECO routes were started (``make eco_route THREADS=14``): the
+first pass over the 7,468 nets left 12,203 violations, and the stage was
+stopped in its second pass, so it saved nothing. Still to run: the ECO
+routes, the two last ECO rounds, ``finish`` and ``make signoff``. Run 27's
+global route was
 stopped in its 39th extra iteration and not taken further.

@@ -68,7 +68,8 @@ with 0 violations on 1,157,878 um of wire (run 26: 1,244,846 um); on the
 extracted routes setup is -43.4 ps, on the allocator rather than the read
 path, and hold -61.0 ps (run 26: -149.6 and -93.5 ps), and the ECO stage's
 sizing and hold buffers left setup at +4.68 ps and hold at -11.11 ps with
-7,468 nets to route again. The ECO's routes, the last ECO rounds and `make
+7,468 nets to route again. The ECO's routes were stopped in their second
+pass (12,203 violations after the first), and the last ECO rounds and `make
 signoff` have not been run, so no layout of the present RTL is complete. The layout figures in the integration notes and
 `signoff/pending` are still of the RTL at 52c8245.
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
