@@ -121,6 +121,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew and capacitance on the extracted wires by sizing up drivers (see flow/eco_electrical.tcl)
+set split_prefix split_eco
 source flow/eco_electrical.tcl
 sta::arrivals_invalid
 report_worst_slack -max

@@ -99,13 +99,18 @@ puts "eco: after the electrical rounds, [sta::max_slew_violation_count] pins ove
 
 # Split the nets that sizing leaves over the slew limit. A buffer halfway between the driver and the centre of the
 # pins over the limit takes those pins, so that each half drives about half of the wire. Its new net has no
-# extracted wire in this session and the sign-off extraction judges it.
+# extracted wire in this session and the sign-off extraction judges it. Each stage that sources this file names
+# its buffers with its own split_prefix, since a later round works on a database that holds the earlier rounds'
+# buffers, and odb gives no cell for a name that is taken.
+if {![info exists split_prefix]} {
+  error "eco_electrical: split_prefix is not set"
+}
 set split_cell BUFx4_ASAP7_75t_L
 set split_master [[ord::get_db] findMaster $split_cell]
 set split_rounds 2
 set split_count 0
 proc split_net {net sinks} {
-  global block split_master split_count
+  global block split_master split_count split_prefix
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -131,8 +136,12 @@ proc split_net {net sinks} {
   }
   set x [expr {round(($dx + $sx / [llength $sinks]) / 2.0)}]
   set y [expr {round(($dy + $sy / [llength $sinks]) / 2.0)}]
-  set buffer [odb::dbInst_create $block $split_master "split_eco_$split_count"]
-  set output [odb::dbNet_create $block "split_eco_net_$split_count"]
+  set name ${split_prefix}_$split_count
+  set buffer [odb::dbInst_create $block $split_master $name]
+  set output [odb::dbNet_create $block ${split_prefix}_net_$split_count]
+  if {$buffer eq "NULL" || $output eq "NULL"} {
+    error "eco_electrical: the split buffer $name or its net ${split_prefix}_net_$split_count could not be created"
+  }
   incr split_count
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -341,7 +341,8 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 }
 report_state "after hold"
 
-# 4. Slew and capacitance: driver sizing, then splits (flow/eco_electrical.tcl)
+# 4. Slew and capacitance: driver sizing, then splits (flow/eco_electrical.tcl), named apart from the ECO stage's
+set split_prefix split_fix
 source flow/eco_electrical.tcl
 report_state "after electrical"
 detailed_placement
