@@ -5,8 +5,8 @@
 # names of the cells and nets that the round adds. Run 23's first round left one setup endpoint at -0.1 ps, one
 # hold endpoint at -2.6 ps at FF (an SI pin of a register that the round had put behind a clock buffer of its own,
 # whose new wire the round could not see) and two pins over the slew limit by up to 5.2 ps. The slew step sizes
-# drivers and splits nets here itself, since flow/eco_electrical.tcl names its split buffers from 0 and a second
-# use would repeat the ECO stage's names.
+# drivers and splits nets here itself, with buffer names of its own; its hold step can also buffer a pin further
+# back on a hold path (step 3).
 foreach name {FIX_CHECKPOINT FIX_SPEF FIX_OUT FIX_NETS FIX_TAG} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "fix_round: $name is not set"
@@ -300,9 +300,14 @@ set_false_path -setup -from [get_ports scan_in*]
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
 report_state "after setup sizing"
 
-# 3. Hold: a buffer in front of each failing pin whose setup slack at SS covers it, one a round. The reserve is
-# the buffer's delay at SS with its input wire (25 to 27 ps on run 22's route), plus a margin: with 22 ps two
-# endpoints failed setup by 2.5 ps on a trial.
+# 3. Hold: a buffer on each failing endpoint's worst hold path, one a round, in front of the pin nearest the
+# endpoint whose setup slack at SS covers it: the endpoint's own pin where it can, else an input pin further back
+# on the path, which delays the short path and leaves the endpoint's other, longer paths as they are. On run 28's
+# first round 24 endpoints were held back with their own setup slack at 10.7 to 31.1 ps and hold down to -10.8
+# ps (16 of them bank 1 write-data registers behind a hold buffer of the ECO stage), while the mux input one
+# step back on each hold path had 264 to 702 ps of setup slack. The reserve is the buffer's delay at SS with its
+# input wire (25 to 27 ps on run 22's route), plus a margin: with 22 ps two endpoints failed setup by 2.5 ps on a
+# trial.
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set hold_margin 4.0
@@ -328,22 +333,55 @@ proc delay_pin {iterm} {
   $iterm connect $output
 }
 for {set round 0} {$round < $hold_rounds} {incr round} {
-  set failing [functional_failing min $hold_margin]
-  set chosen {}
-  set held {}
-  foreach pin $failing {
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < $hold_setup_reserve} {
-      lappend held [format "%s (setup %.1f ps)" [get_full_name $pin] $setup]
-    } else {
-      lappend chosen [sta::sta_to_db_pin $pin]
+  # Read every path's pins before the first slack query: the timer answers a pin's slack by searching again,
+  # which frees the path objects (a trial that queried between paths crashed in sta::Path::vertex)
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set end [get_property $path endpoint]
+    if {[sta::sta_to_db_pin $end] in {NULL {}}} {
+      continue
     }
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend ends [list $end $pins]
   }
-  foreach iterm $chosen {
+  set chosen [dict create]
+  set back 0
+  set held {}
+  foreach entry $ends {
+    lassign $entry end pins
+    # The path's input pins from the endpoint back, without its startpoint
+    set picked ""
+    foreach pin [lreverse [lrange $pins 1 end]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm in {NULL {}} || [$iterm getNet] in {NULL {}} || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup >= $hold_setup_reserve} {
+        set picked $iterm
+        break
+      }
+    }
+    if {$picked eq ""} {
+      lappend held [format "%s (setup %.1f ps)" [get_full_name $end] [get_property $end slack_max]]
+      continue
+    }
+    if {$picked ne [sta::sta_to_db_pin $end]} {
+      incr back
+    }
+    dict set chosen $picked 1
+  }
+  foreach iterm [dict keys $chosen] {
     delay_pin $iterm
   }
-  puts "fix: hold round $round, [llength $failing] pins within $hold_margin ps, [llength $chosen] buffers added, [llength $held] held back by setup[expr {[llength $held] ? ": [join $held {, }]" : ""}]"
-  if {![llength $chosen]} {
+  puts "fix: hold round $round, [llength $ends] pins within $hold_margin ps, [dict size $chosen] buffers added ($back endpoints served further back on their path), [llength $held] held back by setup[expr {[llength $held] ? ": [join $held {, }]" : ""}]"
+  if {![dict size $chosen]} {
     break
   }
 }
