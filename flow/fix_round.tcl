@@ -295,9 +295,15 @@ for {set round 0} {$round < $clock_rounds} {incr round} {
 # 2. Setup: sizing and threshold swaps only, so that the routed nets keep their pins. The scan ports' paths are
 # left out here: the flow constraints bound them to one clk_sb period (run 22 reads -108.6 ps at scan_out[2]),
 # while the shift mode, which times them, passes; sizing for that bound would speed up the chains' last hops.
+# FIX_SETUP_MARGIN (ps) is the slack that sizing aims above zero; the round's own route moves the sized paths (run
+# 28's second round sized the allocator's clock-gate enables to +5.1 ps, and sign-off read -6.8 ps after its
+# route), so the third round aims higher than the second.
+if {![info exists ::env(FIX_SETUP_MARGIN)] || ![string is double -strict $::env(FIX_SETUP_MARGIN)]} {
+  error "fix_round: FIX_SETUP_MARGIN is not set to a number"
+}
 set_false_path -setup -to [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
+repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
 report_state "after setup sizing"
 
 # 3. Hold: a buffer on each failing endpoint's worst hold path, one a round, in front of the pin nearest the

@@ -103,7 +103,7 @@ extract_fix: fix_route
 
 fix2: extract_fix
 	@$(STAGE) fix2 $(BUILD_DIR)/10_1_fix2_grt.odb -- env FIX_CHECKPOINT=9_fix.odb FIX_SPEF=9_fix.spef \
-	  FIX_OUT=10_1_fix2_grt.odb FIX_NETS=10_1_fix2_nets.txt FIX_TAG=fix2 $(OPENROAD) flow/fix_round.tcl -- \
+	  FIX_OUT=10_1_fix2_grt.odb FIX_NETS=10_1_fix2_nets.txt FIX_TAG=fix2 FIX_SETUP_MARGIN=5 $(OPENROAD) flow/fix_round.tcl -- \
 	  flow/fix_round.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_fix.spef
 
 fix2_route: fix2
@@ -112,15 +112,32 @@ fix2_route: fix2
 	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/10_1_fix2_grt.odb \
 	  $(BUILD_DIR)/10_1_fix2_nets.txt
 
+# A third round on the second round's route: on run 28 the second round's splits undid the SRAM input hold of two
+# write-data bits, and its route moved the allocator's sized clock-gate enables to -6.8 ps
+extract_fix2: fix2_route
+	@$(STAGE) extract_fix2 $(BUILD_DIR)/10_fix2.spef -- env CHECKPOINT=10_fix2.odb SPEF=10_fix2.spef $(OPENROAD) \
+	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/10_fix2.odb
+
+fix3: extract_fix2
+	@$(STAGE) fix3 $(BUILD_DIR)/11_1_fix3_grt.odb -- env FIX_CHECKPOINT=10_fix2.odb FIX_SPEF=10_fix2.spef \
+	  FIX_OUT=11_1_fix3_grt.odb FIX_NETS=11_1_fix3_nets.txt FIX_TAG=fix3 FIX_SETUP_MARGIN=15 $(OPENROAD) flow/fix_round.tcl -- \
+	  flow/fix_round.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/10_fix2.odb $(BUILD_DIR)/10_fix2.spef
+
+fix3_route: fix3
+	@$(STAGE) fix3_route $(BUILD_DIR)/11_fix3.odb -- env ROUTE_BASE=11_1_fix3_grt.odb ROUTE_NETS=11_1_fix3_nets.txt \
+	  ROUTE_OUT=11_fix3.odb ROUTE_TAG=fix3 flow/route_round.sh -- \
+	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/11_1_fix3_grt.odb \
+	  $(BUILD_DIR)/11_1_fix3_nets.txt
+
 # ECO=0 streams the routed database without the ECO stages
 ifeq ($(ECO),0)
 finish: route
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=7_route.odb $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
-finish: fix2_route
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=10_fix2.odb $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(LATE) $(BUILD_DIR)/10_fix2.odb
+finish: fix3_route
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=11_fix3.odb $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/11_fix3.odb
 endif
 
 # Placement with scan chains stitched, as CI runs it

@@ -309,15 +309,22 @@ a report, a review finding or a failing test, named in its commit message.
   is judged at the worst of the three corners, which is at least the TT
   figure that sign-off judges, since the timer's per-corner slew report
   does not reach a variable. A second round (`extract_fix`, `fix2`,
-  `fix2_route`; `flow/fix_round.tcl`, `flow/route_round.sh`) repeats it on
-  the first round's route, since the first round's new wires have no
-  parasitics in its own timing (run 23: an SI pin behind one of its clock
-  buffers missed hold by 2.6 ps). The first round's scripts name their
-  databases themselves and the second's take them from the environment;
-  they differ in nothing else but the slew step, which the second does
-  itself because `flow/eco_electrical.tcl` would repeat the ECO stage's
-  buffer names. Each round's routing walks the whole die (65 minutes for
-  451 nets in run 23, peak 47.8 GB).
+  `fix2_route`) and a third (`extract_fix2`, `fix3`, `fix3_route`;
+  `flow/fix_round.tcl`, `flow/route_round.sh`) repeat it on the previous
+  round's route, since a round's new wires have no parasitics in its own
+  timing (run 23: an SI pin behind one of its clock buffers missed hold by
+  2.6 ps; run 28: two SRAM write-data inputs missed hold by up to 20.9 ps
+  at FF after the second round's slew splits had shortened their wires,
+  and its route moved the sized allocator paths from +5.1 to -6.8 ps).
+  The first round's scripts name their databases themselves and the later
+  rounds' take them from the environment, with the setup margin that
+  sizing aims at (`FIX_SETUP_MARGIN`: 5 ps in the second round, 15 ps in
+  the third). The later rounds differ from the first in three more ways:
+  the slew step is their own, with their own buffer names; a hold
+  endpoint whose own setup slack cannot take a buffer gets it in front of
+  the pin nearest it on its worst hold path that can; and the setup
+  margin. Each round's routing walks the whole die (65 minutes for 451
+  nets in run 23, 60 minutes for 187 in run 28, peak 47.8 GB).
 
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
