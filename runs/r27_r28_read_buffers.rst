@@ -153,12 +153,9 @@ Two trials built on run 28 were stopped at placement, on seeing why:
   has the same blockage as the trial above, and it was stopped before
   placement ended, to give the machine to run 28's detailed router.
 
-Not done
-========
+After the ECO stage
+===================
 
-Run 28's ECO routes were started (``make eco_route THREADS=14``): the
-first pass over the 7,468 nets left 12,203 violations, and the stage was
-stopped in its second pass, so it saved nothing. Still to run: the ECO
-routes, the two last ECO rounds, ``finish`` and ``make signoff``. Run 27's
-global route was
-stopped in its 39th extra iteration and not taken further.
+Run 28's ECO routes, its last ECO rounds and its sign-off are in
+``runs/r28_signoff.rst``. Run 27's global route was stopped in its 39th
+extra iteration and not taken further.

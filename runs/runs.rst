@@ -319,12 +319,12 @@ means the run did not reach the stage that gives the figure.
      - r27_r28_read_buffers.rst
    * - 28
      - f005311
-     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make eco`` (14 threads from placement) at the stage inputs of 1c0ff7b; the detailed router ends with 0 violations; routed setup -43.4 ps on the allocator, not the read path; the ECO stage's sizing reaches +4.68 ps of setup, hold -11.11 ps left, 7,468 nets to route again
-     - -39.85 (global route, SS); -43.4 (routed, before the ECO); +4.68 (after the ECO's edits, before their routes)
-     - -1,647.76 (global route, SS)
-     - -61.0 (routed, before the ECO); -11.11 (after the ECO's edits)
+     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make eco`` (14 threads from placement) at the stage inputs of 1c0ff7b, then the ECO routes and two last ECO rounds and ``make signoff`` (2c6cb27, b3dece1): ``SIGNOFF FAIL``, 26 passed, failed slack only (setup -6.8 ps on 5 allocator clock-gate enables, hold -20.9 ps at FF on 2 SRAM write-data inputs behind the second round's slew splits); a third round (eca7f56) sized and buffered them, and its route was under way
+     - -39.85 (global route, SS); -43.4 (routed, before the ECO); -6.8 (sign-off, after the second round)
+     - -1,647.76 (global route, SS); -15.9 (sign-off, after the second round)
+     - -61.0 (routed, before the ECO); -20.9 (sign-off, FF, after the second round)
      - 0 (5 extra iterations)
-     - 0 router violations after detailed routing
-     - 98,770 (synthesized, without macros)
+     - 0 router violations after each route; sign-off DRC 0
+     - 98,770 (synthesized, without macros); 110,572 placed
      - 59,360
-     - r27_r28_read_buffers.rst
+     - r27_r28_read_buffers.rst, r28_signoff.rst

@@ -15,14 +15,35 @@ The picture shows run 23's final layout (`make picture-layers`): the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
-The design is **not signed off**, and no layout of the present RTL has been
-completed. Five defects found at the ports were mended in the RTL after
+The design is **not signed off**. Five defects found at the ports were
+mended in the RTL after
 52c8245: a ring frame lost at the ring reset's release, a row not open
 within 64 clk_sb under load, a row number lost at rst_ed_n, slow reads of
 rows from the ring, and reset assertion reaching running logic through one
-flip-flop or none (7bc0619 to 380960d). The bench passes with a test for
-each of the first four, and the reset phase simulation covers the fifth;
-each failed on 52c8245. Run 24 laid the mended RTL out to global route
+flip-flop or none (7bc0619 to 380960d), and f005311 keeps an element that
+transfers at the first clk_ed edge after rst_ed_n falls. The bench passes
+with a test for each of the first four and for the last, and the reset
+phase simulation covers the fifth; each failed on the RTL before its mend.
+
+Run 28 is the first layout of the present RTL to reach the sign-off
+command (`runs/r28_signoff.rst`). After the ECO stage and two last ECO
+rounds it gave `SIGNOFF FAIL sbuf (not signed off): 26 passed; failed:
+slack`: setup -6.8 ps at SS on five clock-gate enables of the segment
+allocator, which the second round had sized to +5.1 ps before its route,
+and hold -20.9 ps at FF on two SRAM write-data inputs, which the second
+round's slew splits had left short of the SRAM's hold time. Electrical (no
+pin over the slew limit), clocks (clock slew 40.4 ps at TT), routing, DRC,
+LVS, IR drop (2.43%), power (123.6 mW), the gate-level bench (24 of 24),
+crossings, equivalence and the function checks passed. A third ECO round
+(eca7f56) reads the same misses on the second round's route, sizes setup to
++5.3 ps and buffers the hold endpoints; its route and the sign-off of its
+result have not ended, so that layout is not judged. The layout figures in
+the integration notes, in the table of targets below and in the
+`signoff/pending` rows on insertion delay and skew are still of runs 22
+and 23 (RTL 52c8245).
+
+The paragraphs below tell how the layout of the present RTL came about.
+Run 24 laid the mended RTL out to global route
 (`runs/r24_rtl_mends.rst`) and read setup -479.9 ps there, every failing
 path on a bank's read data. Synthesis had mapped the read crossbar's first
 level to gates that pair banks from across the macro row, and the first
@@ -33,8 +54,6 @@ overflow, setup -44.35 ps after the global route's repairs, the detailed
 router's passes ending with 0 violations, and setup -78.5 ps and hold -84.6
 ps on the extracted routes, which the ECO stage's sizing and useful skew
 took to +0.08 ps of setup, with hold at -51.49 ps for the last rounds.
-Since then f005311 keeps an element that transfers at the first clk_ed edge
-after rst_ed_n falls.
 
 Run 26 laid out the RTL with every mend (`runs/r26_all_mends.rst`):
 98,770 cells, no global-route overflow after 15 extra iterations, setup
@@ -68,10 +87,7 @@ with 0 violations on 1,157,878 um of wire (run 26: 1,244,846 um); on the
 extracted routes setup is -43.4 ps, on the allocator rather than the read
 path, and hold -61.0 ps (run 26: -149.6 and -93.5 ps), and the ECO stage's
 sizing and hold buffers left setup at +4.68 ps and hold at -11.11 ps with
-7,468 nets to route again. The ECO's routes were stopped in their second
-pass (12,203 violations after the first), and the last ECO rounds and `make
-signoff` have not been run, so no layout of the present RTL is complete. The layout figures in the integration notes and
-`signoff/pending` are still of the RTL at 52c8245.
+7,468 nets to route again (`runs/r27_r28_read_buffers.rst`).
 The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
 
 The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
@@ -344,11 +360,29 @@ a report, a review finding or a failing test, named in its commit message.
 - After the ECO stage of run 22, 28 pins were over the 320 ps slew limit at
   SS (worst 347.5 ps), against 236 in run 21; the stage's own timing, on
   the route stage's wires without via resistance and without wires on its
-  new nets, had left 14. With the two last ECO rounds one pin is left in
-  run 23: _099253_/A2 at 323.7 ps, the one load of a BUFx6f 62 um away. The
-  second round's timing read it under the limit before its own reroute, so
-  the rounds judge slew without a margin, and such a net needs a repeater,
-  not a larger driver. It is open in `signoff/pending`.
+  new nets, had left 14. Run 23's two last ECO rounds left one pin over
+  (_099253_/A2 at 323.7 ps), which their own timing had read under the
+  limit before their reroute. The later rounds now judge slew 10 ps inside
+  the limit, and on run 28's second round the sign-off command found no pin
+  over it.
+- A later ECO round's slew split can undo hold that the round itself reads
+  as met: it times the driver's net with its old extracted wire and the new
+  net with none, so the slow edge that the split removes is still in its
+  figures. On run 28 the second round's splits in front of two SRAM
+  write-data inputs left them 20.9 ps short of the SRAM's hold time at FF
+  on the routed wires, and the third round buffered them. The third round
+  split one net, whose five sinks had over 330 ps of hold slack.
+- The first ECO round (`flow/fix.tcl`) still holds back a hold endpoint
+  whose own setup slack cannot take a buffer (24 in run 28, hold down to
+  -10.8 ps); only the later rounds buffer a pin further back on the hold
+  path, since the first round's stage had run when the rule was written.
+- The last rounds' slew step walks the pins over the limit in the timer's
+  order, so two runs with the same inputs can give the same split buffers
+  other names (run 28's second round, run twice: `split_fix2_1` and
+  `split_fix2_2` swapped), and the ECO stage, run twice, wrote one net's
+  route guides in another order. The edits are the same, but a rebuild from
+  a clean checkout does not give a byte-identical database, and its
+  router may then take other wires.
 
 - The gate-level `collide` miss on run 20's final netlist (ROW_ABSENT for
   row 189 from random start 1) has a likely cause from reading the RTL and
