@@ -10,11 +10,12 @@ notes give what you need beyond the views to place, clock, reset, test and
 power the block in the chip.
 
 The block is not signed off yet. Every figure below that depends on the
-layout names the run that measured it, which is run 22, the release run,
-unless another run is named. Those runs laid out the RTL as it stood at
-52c8245. The present RTL differs in its reset synchronizers, ingress FIFOs,
-ring node, row index and fill-buffer arbitration, and no layout of it has
-been signed off, so take the layout figures as estimates until one is.
+layout names the run that measured it. Run 28 laid out the present RTL; its
+last layout misses setup by 13.7 ps at SS on 23 internal paths of the
+segment allocator, and one gate-level bench run fails on its netlist, so
+take its figures as estimates until a layout is signed off. Runs 22 and 23 laid out the RTL as it stood at
+52c8245, whose reset synchronizers, ingress FIFOs, ring node, row index and
+fill-buffer arbitration have changed since.
 
 Clocks
 ======
@@ -45,26 +46,26 @@ corner, with the latest register at SS.
 =========  ===============  ===============  ===============  ===================
 clock      mean at SS (ps)  mean at TT (ps)  mean at FF (ps)  latest at SS (ps)
 =========  ===============  ===============  ===============  ===================
-clk_sb     334.7            274.3            244.1            434.5
-clk_rec    337.1            273.6            240.3            381.4
-clk_ed     272.8            221.9            195.9            288.7
-clk_ring   193.8            156.4            137.4            200.9
+clk_sb     320.7            264.9            237.3            369.2
+clk_rec    284.6            228.0            198.1            300.9
+clk_ed     271.9            221.3            195.6            301.1
+clk_ring   186.7            151.0            132.8            199.8
 =========  ===============  ===============  ===============  ===================
 
 These figures come from ``scripts/clock_tree.tcl`` on the routed database of
-run 22 with the sign-off run's extracted wires (``runs/r22_clock_insertion.txt``).
-The SRAM clock pins are left out of the means, and at SS they arrive
-between 264.3 and 337.6 ps.
+run 28 after its third ECO round, with the sign-off run's extracted wires
+(``runs/r28_clock_insertion.txt``). The SRAM clock pins are left out of the
+means, and at SS they arrive between 257.1 and 327.7 ps.
 
 The specification asks for at most 350 ps at SS on clk_sb, clk_rec and
 clk_ed, and for the mean insertion delays of clk_sb and clk_rec to lie within
 40 ps of each other. The reconstruction engines' blocks are built to the same
 figures, so when you deliver clk_sb and clk_rec with aligned edges to this
 block and to its neighbours, every block sees the two clocks in the same
-relation. In run 22 the clk_sb and clk_rec means lie 2.3 ps apart at SS
-(0.8 ps at TT and 3.7 ps at FF), within the 40 ps. The latest clk_sb and
-clk_rec registers, at 434.5 and 381.4 ps, miss the 350 ps limit, and this is
-an open item of the block.
+relation. In run 28 the clk_sb and clk_rec means lie 36.1 ps apart at SS
+(36.9 ps at TT), within the 40 ps. The latest clk_sb register, at 369.2 ps,
+misses the 350 ps limit, and this is an open item of the block; the latest
+clk_rec and clk_ed registers, at 300.9 and 301.1 ps, meet it.
 
 In scan shift all four clock pins are driven at 10 ns from one tester
 source. The shift constraints give them one waveform, so deliver them with
@@ -83,18 +84,18 @@ changes only after it, so a chip register that launches an input early, or
 captures an output late, against that arrival uses up hold margin.
 
 ===============  ========  =====  =====================  ====================================
-interface        clock     edge   outside delay          least slack inside, run 22
+interface        clock     edge   outside delay          least slack inside, run 28
 ===============  ========  =====  =====================  ====================================
-ingress lanes    clk_ed    west   500 ps of 1,250 ps     setup 430.2 ps, hold 6.3 ps
-AXI4 master      clk_sb    north  470 ps of 937.5 ps     setup 44.0 ps, hold 9.0 ps
-refill ports     clk_rec   east   840 ps of 1,875 ps     setup 765.2 ps, hold 6.3 ps
-register ring    clk_ring  south  5 ns of 10 ns          setup 4,491.9 ps, hold 26.2 ps
+ingress lanes    clk_ed    west   500 ps of 1,250 ps     setup 352.0 ps, hold 13.3 ps
+AXI4 master      clk_sb    north  470 ps of 937.5 ps     setup 23.6 ps, hold 13.7 ps
+refill ports     clk_rec   east   840 ps of 1,875 ps     setup 786.2 ps, hold 7.5 ps
+register ring    clk_ring  south  5 ns of 10 ns          setup 4,503.4 ps, hold 8.1 ps
 ===============  ========  =====  =====================  ====================================
 
 The slack is the sign-off command's, setup at SS and hold at FF in ``func``,
 read from its timing tables by ``scripts/port_slack.py``. Every port meets
-its budget; the least setup slack is axi_wready into the write channel's
-clock gate enable.
+its budget; the least setup slack is axi_wready into the DRAM writer's read
+credit register (``u_spill.read_credit``).
 
 Every output comes from a flip-flop, apart from axi_awlen, axi_arlen and
 the eight low address bits of each AXI channel, which are constant, and
@@ -104,7 +105,7 @@ and each takes the same outside delay as the rest of its interface:
 * refillN_rsp_ready drives the load enable of the port's response registers.
 * axi_awready, axi_wready and axi_arready load their channel's output
   registers, and axi_wready also reaches the DRAM writer's read credit. It
-  has the least setup slack of any port (44.0 ps above).
+  has the least setup slack of any port (23.6 ps above).
 * axi_bvalid and axi_rvalid capture into the response buffers, axi_rvalid
   through a clock gate.
 
@@ -291,18 +292,19 @@ Pins
 ====
 
 Each interface has its pins on one edge and one layer, in one group whose
-pins stand two tracks (0.096 um) apart or a little more. The die of run 22
-is 286.632 x 206.010 um, and the groups stand as follows, measured from its
-lower left corner (``scripts/pin_groups.py`` on the LEF abstract).
+pins stand two tracks (0.096 um) apart or a little more. The die of run 28
+is 287.388 x 206.550 um, and the groups stand as follows, measured from its
+lower left corner (``scripts/pin_groups.py`` on the LEF abstract of run 28's
+last layout).
 
 ==========================================  =====  =====  =====  ==================================
-interface                                   edge   layer  pins   place in run 22
+interface                                   edge   layer  pins   place in run 28
 ==========================================  =====  =====  =====  ==================================
-AXI4 master                                 north  M5     624    x = 111.85 to 171.66 um
-ingress lanes                               west   M4     168    y = 91.88 to 107.92 um
+AXI4 master                                 north  M5     624    x = 112.62 to 172.43 um
+ingress lanes                               west   M4     168    y = 92.46 to 108.49 um
 refill ports                                east   M4     376    y = 81.13 to 117.13 um
-clocks, resets, ring, scan_en, test_mode    south  M5     58     x = 139.40 to 145.26 um, in the
-and scan chains                                                  gap from 138.30 to 148.30 um
+clocks, resets, ring, scan_en, test_mode    south  M5     58     x = 139.79 to 145.64 um, in the
+and scan chains                                                  10 um gap between the macros
 ==========================================  =====  =====  =====  ==================================
 
 The pin placer sets the order within a group and may move a group along its
@@ -344,15 +346,20 @@ grid analyzer
 10 um mesh, M5 straps of 0.216 um, sign-off     passes    3.147%    run 22
 pads fed along the straps, sign-off             1.549%    1.761%    run 22's route,
                                                                     ``--only ir``; run 23
+pads fed along the straps, sign-off             2.44%     1.77%     run 28, third round
 ==============================================  ========  ========  ============================
 
 With one feed point a strap the sign-off command measured 17.5 mV worst drop
 on VDD and 22.0 mV on VSS (run 20), the VSS worst at bank 0's macro, so VSS
 missed the 3% by 0.15%. With the pads fed along the straps, on run 22's
 routed database and again on run 23's, it measured 10.8 mV on VDD (at a clk_sb leaf buffer near
-bank 1) and 12.3 mV on VSS (at bank 0's macro), both within the limit. The
+bank 1) and 12.3 mV on VSS (at bank 0's macro), both within the limit. On
+run 28's layout of the present RTL it measured 17.0 mV on VDD (at a clk_sb
+tree buffer at x = 66.5, y = 77.0 um, in a channel of the macro row) and
+12.4 mV on VSS (at x = 11.6, y = 78.3 um), both within the limit. The
 figure holds only for pads that contact the straps along their width, as
-assumed here. The block drew 122.37 mW at TT on the workload run (run 22).
+assumed here. The block drew 123.6 mW at TT on the workload run (run 28;
+run 22: 122.37 mW).
 
 Drops add through the levels of a hierarchy, so the chip must hold its own
 drop from package to bumps within its share, apart from the block's 3%. If
@@ -372,17 +379,19 @@ that clock is low.
 =========  =========  =================================================================  ==========
 chains     flops      domains in chain order                                             inverting
 =========  =========  =================================================================  ==========
-0 to 12    1,206      clk_sb                                                             no
-13         1,206      302 clk_sb, lockup latch, 401 clk_rec, lockup latch, 503 clk_ed    no
-14         1,205      clk_ed                                                             yes
-15         1,205      1,104 clk_ed, lockup latch, 101 clk_ring                           yes
+0 to 8     1,223      clk_sb                                                             yes
+9 to 12    1,222      clk_sb                                                             no
+13         1,222      91 clk_sb, lockup latch, 401 clk_rec, lockup latch, 730 clk_ed     no
+14         1,222      clk_ed                                                             no
+15         1,222      1,110 clk_ed, lockup latch, 112 clk_ring                           no
 =========  =========  =================================================================  ==========
 
-The chains hold 19,294 flip-flops and 3 lockup latches (run 22). The ten
+The chains hold 19,561 flip-flops and 3 lockup latches (run 28, from its
+chain list after the clock tree's restitching; run 22: 19,294). The ten
 flip-flops of the five reset synchronizers have an asynchronous clear, which
 no scan flip-flop of the kit has, so they stay off the chains. Each
 flip-flop passes its QN output on, so a chain of odd length delivers its
-data inverted at scan_out. A load takes 1,206 shift cycles. The netlist is
+data inverted at scan_out. A load takes 1,223 shift cycles. The netlist is
 the reference for the order of every chain.
 
 Shift at 100 MHz, with scan_en = 1 and test_mode = 1 and all four clocks

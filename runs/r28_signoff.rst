@@ -155,8 +155,54 @@ routed was put back, so the route was kept.
        none failing; one net split (the five sinks of wire371, a BUFx24,
        whose hold slack at those pins is 332 to 369 ps on the second
        round's route); 793 nets to route again
+   * - fix3_route
+     - 4,146 s (14 threads, peak 47.8 GB)
+     - 793 nets and 52 more; violations by pass 3,001 / 912 / 891 / 0;
+       1,164,784 um and 1,322,617 vias
+   * - finish
+     - 50 s
+     - ``sbuf_final.odb``, ``sbuf_final.v`` and the GDS
 
-The third round's route (``fix3_route``, 14 threads) was started at 09:24
-with ``SIGNOFF_RECORD=1 make signoff THREADS=14``: 793 nets and 52 more
-taken off their wires, 3,001 violations after the first pass and 912 after
-the second.
+Sign-off of the third round
+===========================
+
+``SIGNOFF_RECORD=1 make signoff THREADS=14``, from 09:24 (with the third
+round's route); the sign-off command started at 10:34. Its slack check::
+
+   fail setup/func/SS: -0.013735 ns (at least 0), u_alloc.free_count_q[1]$_SDFF_PP0_/QN to u_alloc.g_link[28].u_gate.u_icg/ENA; 23 of 40724 endpoints miss, by 0.1018 ns in all
+
+Hold now passes in every mode and corner. The setup misses are the same
+allocator paths into the clock-gate enables of the segment links, which
+the round had sized to +5.3 ps in its own timing (with a 15 ps aim that
+sizing did not reach), and which its route moved by 19 ps. The round's
+sizing was 263 threshold swaps and 16 upsizes of 279 cells, and the round
+routes again every net on a cell whose master changed, so 793 nets were
+routed again for it. In the kit's LEF the R, L and SL flavours of each of
+its 212 cells differ only in the names of their threshold-implant
+obstruction layers (compared line by line with those names set equal), not
+in pins or metal, so a threshold swap needs no new
+wire; a later round that keeps the wires of nets touched only by such
+swaps would move far fewer paths. That is not done yet.
+The gate-level bench failed one item on the third round's netlist, where it
+had passed 24 of 24 on the second round's: ``reset_sb`` at seeds 1 and 2
+(seed 3 and the all-ones run pass), with ``ERROR lane N bench queue out of
+step`` on all four lanes at the clk_ed edge 12 ps (seed 1) and 20 ps (seed
+2) after the bench asserts rst_sb_n in its test-mode phase, where the reset
+bypass takes the pin straight to the logic; at seed 3 it fell 364 ps
+before the next clk_ed edge. The equivalence check passes on the same netlist, so the
+two netlists have the same function; why a zero-delay simulation of them
+differs at that edge has not been traced.
+The command's verdict (it ended at 11:21)::
+
+   SIGNOFF FAIL sbuf (not signed off): 25 passed; failed: gatesim, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``--record`` wrote them to ``runs/signoff.csv``): 110,590
+placed cells, 16,981.4 um2 of cells, 1,164,785 um of wire, setup at SS
+-13.7 ps, at TT +126.6 ps and at FF +180.5 ps, hold +3.5 ps at FF, +8.7 ps
+at TT and +11.3 ps at SS, clock slew 40.43 ps at TT, IR drop 2.44% on VDD
+(17.0 mV) and 1.77% on VSS (12.4 mV), 123.6 mW at TT on the workload run,
+DRC 0, electrical 13 of 13. ``scripts/timing_targets.sh`` ran on the
+command's parasitics while the command went on (``OUT=build/timing_early``):
+``runs/r28_clock_insertion.txt`` and ``runs/r28_hold_report.txt``. The
+project's views, scan shift and four-state checks were not run on this
+layout before the session's runs ended.

@@ -319,12 +319,12 @@ means the run did not reach the stage that gives the figure.
      - r27_r28_read_buffers.rst
    * - 28
      - f005311
-     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make eco`` (14 threads from placement) at the stage inputs of 1c0ff7b, then the ECO routes and two last ECO rounds and ``make signoff`` (2c6cb27, b3dece1): ``SIGNOFF FAIL``, 26 passed, failed slack only (setup -6.8 ps on 5 allocator clock-gate enables, hold -20.9 ps at FF on 2 SRAM write-data inputs behind the second round's slew splits); a third round (eca7f56) sized and buffered them, and its route was under way
-     - -39.85 (global route, SS); -43.4 (routed, before the ECO); -6.8 (sign-off, after the second round)
-     - -1,647.76 (global route, SS); -15.9 (sign-off, after the second round)
-     - -61.0 (routed, before the ECO); -20.9 (sign-off, FF, after the second round)
+     - a buffer on each bank read pin at the top of its channel, fixed through global placement; ``make eco`` (14 threads from placement) at the stage inputs of 1c0ff7b, then the ECO routes, three last ECO rounds and ``make signoff`` (2c6cb27, b3dece1, eca7f56); after the second round ``SIGNOFF FAIL``, 26 passed, failed slack (setup -6.8 ps, hold -20.9 ps at FF behind its slew splits); after the third ``SIGNOFF FAIL``, 25 passed, failed slack (setup -13.7 ps on 23 allocator clock-gate enables, hold met) and gatesim (``reset_sb`` at two of four seeds)
+     - -39.85 (global route, SS); -43.4 (routed, before the ECO); -6.8 (sign-off, second round); -13.7 (sign-off, third round)
+     - -1,647.76 (global route, SS); -15.9 (sign-off, second round); -101.8 (sign-off, third round)
+     - -61.0 (routed, before the ECO); -20.9 (sign-off, FF, second round); +3.5 (sign-off, FF, third round)
      - 0 (5 extra iterations)
      - 0 router violations after each route; sign-off DRC 0
-     - 98,770 (synthesized, without macros); 110,572 placed
+     - 98,770 (synthesized, without macros); 110,590 placed
      - 59,360
      - r27_r28_read_buffers.rst, r28_signoff.rst

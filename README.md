@@ -9,9 +9,10 @@ of unpack engines that decode one element per core cycle each. It is one flat
 block in ASAP7 at 1066.7 MHz with 11 SRAM macros, four clocks (`clk_sb`,
 `clk_rec`, `clk_ed`, `clk_ring`), two modes (`func`, `shift`) and three corners.
 
-<img src="runs/r23_layers.png" width="420" alt="routed sbuf, run 23: macros, standard cells and M7">
+<img src="runs/r28_layers.png" width="420" alt="routed sbuf, run 28: macros, standard cells and M7">
 
-The picture shows run 23's final layout (`make picture-layers`): the ten tall
+The picture shows run 28's layout after its third ECO round (`make
+picture-layers`), which misses setup at sign-off: the ten tall
 SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
@@ -35,12 +36,19 @@ round's slew splits had left short of the SRAM's hold time. Electrical (no
 pin over the slew limit), clocks (clock slew 40.4 ps at TT), routing, DRC,
 LVS, IR drop (2.43%), power (123.6 mW), the gate-level bench (24 of 24),
 crossings, equivalence and the function checks passed. A third ECO round
-(eca7f56) reads the same misses on the second round's route, sizes setup to
-+5.3 ps and buffers the hold endpoints; its route and the sign-off of its
-result have not ended, so that layout is not judged. The layout figures in
-the integration notes, in the table of targets below and in the
-`signoff/pending` rows on insertion delay and skew are still of runs 22
-and 23 (RTL 52c8245).
+(eca7f56) buffered the hold endpoints and sized the allocator paths to
++5.3 ps in its own timing; its route rerouted the 793 nets on every cell
+whose master it changed, 263 of them for threshold swaps alone, and
+sign-off then read hold met at every corner but setup -13.7 ps at SS on 23
+of those allocator paths (TNS -101.8 ps). The verdict on that layout is
+`SIGNOFF FAIL sbuf (not signed off): 25 passed; failed: gatesim, slack`:
+the gate-level bench also failed its `reset_sb` run at two of four seeds
+(see Known weaknesses), which had passed on the second round's netlist.
+The timing targets
+on that layout: clk_sb insertion 369.2 ps at SS (limit 350; run 23: 434.7)
+and clk_sb skew 87.7 to 90.6 ps (limit 80; run 23: 149.6), both still in
+`signoff/pending`; clk_rec insertion, 300.9 ps, now meets its limit. The
+layout figures in the integration notes are of run 28.
 
 The paragraphs below tell how the layout of the present RTL came about.
 Run 24 laid the mended RTL out to global route
@@ -168,20 +176,20 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (33.40%) for the present RTL after 32 extra iterations of the router, with setup -479.9 ps on the bank read data (run 24); 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | runs 14 and 24 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 0 router violations after seven passes of the router's own schedule (34,435, 3,876, 2,615, 59, 6, 6, 0) in 86.3 minutes at 14 threads, peak 47.7 GB, and after the ECO route (16,568 to 0 in seven, run 22) and the two last ECO rounds' routes (3,422 to 0 and 1,693 to 0, seven passes each, about an hour each, run 23); the sign-off routing, drc and lvs checks pass | runs 22 and 23 |
-| setup and hold after routing, every mode and corner | no negative slack | met: setup +4.8 ps at SS in func (bank 5's write data from packer 3), hold +1.4 ps at FF, +10.7 ps at TT and +11.8 ps at SS, in func and shift; the project's hold report agrees (`runs/r23_hold_report.txt`); run 22 after the ECO stage alone: setup -9.8 ps, hold -2.8 ps | run 23 |
-| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 434.7 ps and clk_rec 381.8 ps at most at the register pins (missed), means 334.8 and 337.2 ps, 2.4 ps apart (met); clk_ed 289.2 ps and clk_ring 201.1 ps at most (met) | run 23, `runs/r23_clock_insertion.txt` |
-| skew in each domain | 80 ps at the register pins | clk_sb 149.6 ps at SS, 131.8 ps at TT and 130.4 ps at FF (missed); clk_rec 65.9 ps, clk_ed 42.3 ps and clk_ring 23.7 ps at SS (met) | run 23, `runs/r23_clock_insertion.txt` |
-| hold cells | 10% of standard-cell area | 3.72% (8,663 cells, 631.5 um2); by the class of the endpoints they serve, functional 4,286 (1.84%), scan SI 2,117 (0.91%), ports 1,405 (0.60%), SRAM inputs 817 (0.35%), clk_sb to clk_rec 38 (0.02%), lockup latches none | run 23, `scripts/cell_mix.tcl` |
-| SLVT share | 32% of cells | 5.38% (5,984 of 111,254 cells) on the final database | run 23 |
-| clock slew at TT | 60 ps (sign-off `clocks`) | 37.1 ps at worst, no pin over (run 22: 99.5 ps at 16 pins) | run 23 |
-| signal slew and capacitance | 320 ps, the Liberty capacitance limits | one pin over at SS, _099253_/A2 at 323.7 ps (missed, pending); none at TT and FF; no capacitance miss (run 22: 28 pins, worst 347.5 ps) | run 23 |
-| static IR drop | 3% per rail | VDD 1.549%, VSS 1.761% with each bump's pad feeding its straps along the 16 um under it (met); with one feed point a strap at the pad's centre VSS read 3.147% (run 22) | run 23 |
-| power | no limit | 122.4 mW at TT on the workload run | run 23 |
+| detailed routing | no violation | 0 router violations after the route stage (run 28: 33,234 after the first pass, 3,895 after the second, 0 at the end, 6,385 s at 14 threads, peak 46.4 GB), the ECO route (12,203 to 0 in seven passes, 4,981 s) and the three last ECO rounds' routes (2,871, 1,650 and 3,001 to 0, about an hour each, peak 47.8 GB); the sign-off routing, drc and lvs checks pass (run 28 after its second round; routing and lvs after its third) | run 28 |
+| setup and hold after routing, every mode and corner | no negative slack | missed: setup -13.7 ps at SS in func on 23 clock-gate enables of the segment allocator (TNS -101.8 ps), +126.6 ps at TT and +180.5 ps at FF; hold met, +3.5 ps at FF, +8.7 ps at TT and +11.3 ps at SS in func and shift (`runs/r28_hold_report.txt`); after the second round setup -6.8 ps and hold -20.9 ps at FF | run 28 |
+| insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 369.2 ps at most at the register pins (missed), clk_rec 300.9 ps (met), means 320.7 and 284.6 ps, 36.1 ps apart (met); clk_ed 301.1 ps and clk_ring 199.8 ps at most (met); run 23: clk_sb 434.7 ps, clk_rec 381.8 ps | run 28, `runs/r28_clock_insertion.txt` |
+| skew in each domain | 80 ps at the register pins | clk_sb 87.7 ps at SS, 88.6 ps at TT and 90.6 ps at FF (missed; run 23: 149.6, 131.8, 130.4); clk_rec 36.5 ps, clk_ed 56.2 ps and clk_ring 42.2 ps at SS (met) | run 28, `runs/r28_clock_insertion.txt` |
+| hold cells | 10% of standard-cell area | 3.15% (7,333 cells, 534.6 um2); by the class of the endpoints they serve, functional 2,452 (1.05%), SRAM inputs 1,750 (0.75%), ports 1,539 (0.66%), scan SI 1,465 (0.63%), clk_sb to clk_rec 127 (0.05%), lockup latches none | run 28, `scripts/cell_mix.tcl` |
+| SLVT share | 32% of cells | 4.10% (4,530 of 110,590 cells) on the final database | run 28 |
+| clock slew at TT | 60 ps (sign-off `clocks`) | 40.43 ps at worst, no pin over (run 23: 37.1 ps) | run 28 |
+| signal slew and capacitance | 320 ps, the Liberty capacitance limits | no pin over at any corner, no capacitance miss (sign-off `electrical`, 13 of 13); run 23: one pin at 323.7 ps | run 28 |
+| static IR drop | 3% per rail | VDD 2.44% (17.0 mV), VSS 1.77% (12.4 mV) with each bump's pad feeding its straps along the 16 um under it (met; run 23: 1.549% and 1.761%) | run 28 |
+| power | no limit | 123.6 mW at TT on the workload run (run 23: 122.4 mW) | run 28 |
 | model check | no error or deadlock in 5 minutes a model | 4 passed, 0 failed | `make model`, see `model/FINDINGS.md` |
 | scan shift through every chain | every chain shifts its pattern | 16 of 16 chains (19,294 flops, 3 lockup latches) on the final database | `make scan-shift`, run 23 |
 | four-state simulation | no control output unknown after reset | PASS (20,624 checks) | `make four-state`, run 23 |
-| gate-level bench | every bench run passes on the final netlist | 24 of 24 items on run 23's final netlist (and on runs 21 and 22); on run 20's the `collide` test failed from random start 1 (see Known weaknesses) | sign-off runs 20 to 23 |
+| gate-level bench | every bench run passes on the final netlist | 23 of 24 items on run 28's third-round netlist (missed: `reset_sb` at seeds 1 and 2, see Known weaknesses); 24 of 24 on its second-round netlist and on runs 21 to 23's | sign-off runs 21 to 23 and 28 |
 
 The plan's early estimate of 50,000 cells was corrected to the measured count,
 not met by cutting or padding the design. Synthesis gave 92,915 cells in runs
@@ -203,15 +211,17 @@ at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 What is closed: the RTL at full size passes all twelve bench runs, reaches
 99.68% of lines and 99.14% of branches and catches 27 of 30 mutants and 16 of
 20 in control (5c9f2db), the Murphi models pass, the placed design meets the floorplan
-and scan targets, the global and detailed routes are clean, and in run 23, on
-the RTL at 52c8245, the sign-off command passes 26 checks, among them setup
-and hold in every mode and corner, clock slew, IR drop, routing, DRC, LVS, the
-gate-level bench and crossings. The scan shift, four-state and timing-target
-scripts each pass on the final database where their targets are met and are
-seen failing on a bad input. What is open: a layout of the present RTL (run 24
-stopped at global route on the bank read data), and on run 23's layout one pin
-over the slew limit, clk_sb and clk_rec insertion delay and clk_sb skew (see
-Known weaknesses).
+and scan targets, and the global and detailed routes are clean. On run 28,
+the layout of the present RTL, the sign-off command passes 26 checks after
+the second ECO round, among them hold at SS and TT, electrical, clock slew,
+IR drop, routing, DRC, LVS, the gate-level bench and crossings, and after
+the third round hold passes at every corner. The scan shift, four-state and
+timing-target scripts each pass on the final database where their targets
+are met and are seen failing on a bad input (run 23 is the last run where
+scan shift and four-state ran on a final database). What is open: setup on
+run 28's allocator paths into the segment links' clock-gate enables (-13.7
+ps at SS after the third round), clk_sb insertion delay (369.2 ps) and
+clk_sb skew (87.7 to 90.6 ps) (see Known weaknesses and `signoff/pending`).
 
 ## Release 1.0
 
@@ -376,6 +386,20 @@ a report, a review finding or a failing test, named in its commit message.
   whose own setup slack cannot take a buffer (24 in run 28, hold down to
   -10.8 ps); only the later rounds buffer a pin further back on the hold
   path, since the first round's stage had run when the rule was written.
+- The gate-level bench's `reset_sb` failed at seeds 1 and 2 on run 28's
+  third-round netlist (all four lanes' bench queues out of step at the
+  clk_ed edge 12 or 20 ps after rst_sb_n falls in the test-mode phase,
+  where the reset bypass takes the pin straight to the logic), and passed
+  on the second-round netlist, which the equivalence check finds equal in
+  function. The cause has not been traced; it stays a listed miss.
+- The ECO rounds route again every net on a cell whose master changed,
+  threshold swaps included, although in the kit's LEF the R, L and SL
+  flavours of each of its 212 cells differ only in the names of their
+  implant obstruction layers. In run 28's third round 263 of the 279 sized
+  cells were threshold swaps, 793 nets were routed again, and the sized
+  allocator paths moved from +5.3 ps in the round's timing to -13.7 ps at
+  sign-off. Keeping the wires of nets that only threshold swaps touched is
+  not done yet.
 - The last rounds' slew step walks the pins over the limit in the timer's
   order, so two runs with the same inputs can give the same split buffers
   other names (run 28's second round, run twice: `split_fix2_1` and
@@ -525,7 +549,7 @@ of the RTL were not run again, since the RTL has not changed.
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, two last ECO rounds and their routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, three last ECO rounds and their routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
