@@ -35,9 +35,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Remember where every cell stands and what it is, to find the nets that the repair touches
 remove_fillers
 set block [ord::get_db_block]
+# A cell's master without its threshold flavour. The kit's R, L and SL flavours of a cell differ only in their
+# implant layers, so a threshold swap keeps the cell's wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
+}
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set before([$inst getName]) [list [$inst getLocation] [footprint [$inst getMaster]]]
 }
 array set pins_before {}
 foreach net [$block getNets] {
@@ -133,7 +138,7 @@ detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [footprint [$inst getMaster]]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -1,12 +1,9 @@
-# sbuf ECO round on a routed database: the second and later rounds of the last ECO round
+# sbuf ECO round on a routed database
 #
-# The same steps as flow/fix.tcl, which is the first round on the ECO route, read from FIX_CHECKPOINT and
-# FIX_SPEF (its wires extracted by flow/extract_vias.tcl) and written to FIX_OUT and FIX_NETS, with FIX_TAG in the
-# names of the cells and nets that the round adds. Run 23's first round left one setup endpoint at -0.1 ps, one
-# hold endpoint at -2.6 ps at FF (an SI pin of a register that the round had put behind a clock buffer of its own,
-# whose new wire the round could not see) and two pins over the slew limit by up to 5.2 ps. The slew step sizes
-# drivers and splits nets here itself, with buffer names of its own; its hold step can also buffer a pin further
-# back on a hold path (step 3).
+# Reads FIX_CHECKPOINT with FIX_SPEF (its wires extracted by flow/extract_vias.tcl) and writes FIX_OUT and the
+# nets to route again in FIX_NETS, with FIX_TAG in the names of the cells and nets that the round adds. Threshold
+# swaps come first and keep their wires; the clock, sizing, hold-buffer and slew steps then edit only what is
+# left, and flow/route_round.sh routes their nets.
 foreach name {FIX_CHECKPOINT FIX_SPEF FIX_OUT FIX_NETS FIX_TAG} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "fix_round: $name is not set"
@@ -99,11 +96,31 @@ report_state "routed"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
+# 0. Threshold swaps for setup and hold first, since they keep every wire (flow/eco_threshold.tcl). The steps
+# below then edit only what swaps could not mend, and their nets alone are routed again.
+if {![info exists ::env(FIX_SETUP_MARGIN)] || ![string is double -strict $::env(FIX_SETUP_MARGIN)]} {
+  error "fix_round: FIX_SETUP_MARGIN is not set to a number"
+}
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+source flow/eco_threshold.tcl
+set threshold_tag $tag
+set threshold_setup_margin $::env(FIX_SETUP_MARGIN)
+set threshold_hold_margin 4.0
+threshold_setup
+threshold_hold
+report_state "after threshold swaps"
+
 # Remember where every cell stands and what it is, to find the nets that the edits touch
 remove_fillers
+# A cell's master without its threshold flavour. The kit's R, L and SL flavours of a cell differ only in their
+# implant layers, so a threshold swap keeps the cell's wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
+}
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set before([$inst getName]) [list [$inst getLocation] [footprint [$inst getMaster]]]
 }
 array set pins_before {}
 foreach net [$block getNets] {
@@ -298,11 +315,6 @@ for {set round 0} {$round < $clock_rounds} {incr round} {
 # FIX_SETUP_MARGIN (ps) is the slack that sizing aims above zero; the round's own route moves the sized paths (run
 # 28's second round sized the allocator's clock-gate enables to +5.1 ps, and sign-off read -6.8 ps after its
 # route), so the third round aims higher than the second.
-if {![info exists ::env(FIX_SETUP_MARGIN)] || ![string is double -strict $::env(FIX_SETUP_MARGIN)]} {
-  error "fix_round: FIX_SETUP_MARGIN is not set to a number"
-}
-set_false_path -setup -to [get_ports scan_out*]
-set_false_path -setup -from [get_ports scan_in*]
 repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap" {*}$setup_repair_options
 report_state "after setup sizing"
 
@@ -529,7 +541,7 @@ detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [footprint [$inst getMaster]]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -23,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route extract_fix fix2 fix2_route finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route extract_fix fix_vt finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -86,48 +86,28 @@ extract_eco: eco_route
 	@$(STAGE) extract_eco $(BUILD_DIR)/8_eco.spef -- env CHECKPOINT=8_eco.odb SPEF=8_eco.spef $(OPENROAD) \
 	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/8_eco.odb
 
-# The last ECO round on the ECO route, and the detailed routes for its edits in a process of its own
+# The last ECO round on the ECO route, and the detailed routes for its edits in a process of its own. A round
+# that touches no net keeps its database without routing.
 fix: extract_eco
-	@$(STAGE) fix $(BUILD_DIR)/9_1_fix_grt.odb -- $(OPENROAD) flow/fix.tcl -- \
-	  flow/fix.tcl flow/eco_electrical.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef
+	@$(STAGE) fix $(BUILD_DIR)/9_1_fix_grt.odb -- env FIX_CHECKPOINT=8_eco.odb FIX_SPEF=8_eco.spef \
+	  FIX_OUT=9_1_fix_grt.odb FIX_NETS=9_1_fix_nets.txt FIX_TAG=fix FIX_SETUP_MARGIN=5 $(OPENROAD) flow/fix_round.tcl -- \
+	  flow/fix_round.tcl flow/eco_threshold.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef
 
 fix_route: fix
-	@$(STAGE) fix_route $(BUILD_DIR)/9_fix.odb -- flow/fix_route.sh -- \
-	  flow/fix_route.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/9_1_fix_grt.odb \
+	@$(STAGE) fix_route $(BUILD_DIR)/9_fix.odb -- env ROUTE_BASE=9_1_fix_grt.odb ROUTE_NETS=9_1_fix_nets.txt \
+	  ROUTE_OUT=9_fix.odb ROUTE_TAG=fix flow/route_round.sh -- \
+	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/9_1_fix_grt.odb \
 	  $(BUILD_DIR)/9_1_fix_nets.txt
 
-# A second round on the first round's route, with its wires extracted again
+# Threshold swaps alone on the last round's route, with its wires extracted again: nothing is routed after them
 extract_fix: fix_route
 	@$(STAGE) extract_fix $(BUILD_DIR)/9_fix.spef -- env CHECKPOINT=9_fix.odb SPEF=9_fix.spef $(OPENROAD) \
 	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/9_fix.odb
 
-fix2: extract_fix
-	@$(STAGE) fix2 $(BUILD_DIR)/10_1_fix2_grt.odb -- env FIX_CHECKPOINT=9_fix.odb FIX_SPEF=9_fix.spef \
-	  FIX_OUT=10_1_fix2_grt.odb FIX_NETS=10_1_fix2_nets.txt FIX_TAG=fix2 FIX_SETUP_MARGIN=5 $(OPENROAD) flow/fix_round.tcl -- \
-	  flow/fix_round.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_fix.spef
-
-fix2_route: fix2
-	@$(STAGE) fix2_route $(BUILD_DIR)/10_fix2.odb -- env ROUTE_BASE=10_1_fix2_grt.odb ROUTE_NETS=10_1_fix2_nets.txt \
-	  ROUTE_OUT=10_fix2.odb ROUTE_TAG=fix2 flow/route_round.sh -- \
-	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/10_1_fix2_grt.odb \
-	  $(BUILD_DIR)/10_1_fix2_nets.txt
-
-# A third round on the second round's route: on run 28 the second round's splits undid the SRAM input hold of two
-# write-data bits, and its route moved the allocator's sized clock-gate enables to -6.8 ps
-extract_fix2: fix2_route
-	@$(STAGE) extract_fix2 $(BUILD_DIR)/10_fix2.spef -- env CHECKPOINT=10_fix2.odb SPEF=10_fix2.spef $(OPENROAD) \
-	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/10_fix2.odb
-
-fix3: extract_fix2
-	@$(STAGE) fix3 $(BUILD_DIR)/11_1_fix3_grt.odb -- env FIX_CHECKPOINT=10_fix2.odb FIX_SPEF=10_fix2.spef \
-	  FIX_OUT=11_1_fix3_grt.odb FIX_NETS=11_1_fix3_nets.txt FIX_TAG=fix3 FIX_SETUP_MARGIN=15 $(OPENROAD) flow/fix_round.tcl -- \
-	  flow/fix_round.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/10_fix2.odb $(BUILD_DIR)/10_fix2.spef
-
-fix3_route: fix3
-	@$(STAGE) fix3_route $(BUILD_DIR)/11_fix3.odb -- env ROUTE_BASE=11_1_fix3_grt.odb ROUTE_NETS=11_1_fix3_nets.txt \
-	  ROUTE_OUT=11_fix3.odb ROUTE_TAG=fix3 flow/route_round.sh -- \
-	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/11_1_fix3_grt.odb \
-	  $(BUILD_DIR)/11_1_fix3_nets.txt
+fix_vt: extract_fix
+	@$(STAGE) fix_vt $(BUILD_DIR)/10_fix_vt.odb -- env FIX_CHECKPOINT=9_fix.odb FIX_SPEF=9_fix.spef \
+	  FIX_OUT=10_fix_vt.odb FIX_TAG=fix_vt $(OPENROAD) flow/fix_vt.tcl -- \
+	  flow/fix_vt.tcl flow/eco_threshold.tcl $(LATE) $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_fix.spef
 
 # ECO=0 streams the routed database without the ECO stages
 ifeq ($(ECO),0)
@@ -135,9 +115,9 @@ finish: route
 	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=7_route.odb $(OPENROAD) flow/finish.tcl -- \
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
-finish: fix3_route
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=11_fix3.odb $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(LATE) $(BUILD_DIR)/11_fix3.odb
+finish: fix_vt
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=10_fix_vt.odb $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/10_fix_vt.odb
 endif
 
 # Placement with scan chains stitched, as CI runs it

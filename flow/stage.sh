@@ -22,7 +22,7 @@ case "$name" in
   grt) settings="$settings ROUTE_TRIAL=${ROUTE_TRIAL:-0}" ;;
   droute) settings="$settings ROUTE_FIRST_PASSES=${ROUTE_FIRST_PASSES:-64}" ;;
   repair) settings="$settings REPAIR_PASSES=${REPAIR_PASSES:-60} REPAIR_HOP_PASSES=${REPAIR_HOP_PASSES:-4}" ;;
-  eco_route|fix_route|fix2_route|fix3_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-touched}" ;;
+  eco_route|fix_route) settings="$settings ECO_PASSES=${ECO_PASSES:-64} ECO_REROUTE=${ECO_REROUTE:-touched}" ;;
 esac
 # A missing input fails the stage, since its hash would otherwise leave it out without a word
 for input in "$@"; do

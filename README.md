@@ -319,38 +319,43 @@ a report, a review finding or a failing test, named in its commit message.
   failing output port. The global reroute of the touched nets stops after
   five congestion iterations and leaves its overflow to the detailed router.
 
-- The last ECO round (`extract_eco`, `fix`, `fix_route`; `flow/fix.tcl`)
-  reads the ECO route with its wires extracted as the sign-off command
-  extracts them, with the kit's via resistances (`flow/extract_vias.tcl`;
-  the route stage's extraction, without them, read -65.1 ps where sign-off
-  read -9.8 ps on run 22). On run 22's ECO route the SPEF it wrote was
-  byte for byte the sign-off command's, and the flow's timing on it read
-  the sign-off figures: setup -9.8 ps at the same endpoint, hold -2.8 ps,
-  the same 28 slew pins. It then moves registers far from their leaf
-  buffer to a nearer leaf of the same clock gate or port whose clock
-  arrives within 8 ps, sizes up the other leaf drivers over the clock slew
-  limit, repairs setup by sizing, hold by buffers where the setup slack is at least 32 ps,
-  and slew by `flow/eco_electrical.tcl`, and routes only the nets that it
-  touched (`flow/fix_route.sh`, `flow/route_touched.tcl`). The clock slew
-  is judged at the worst of the three corners, which is at least the TT
-  figure that sign-off judges, since the timer's per-corner slew report
-  does not reach a variable. A second round (`extract_fix`, `fix2`,
-  `fix2_route`) and a third (`extract_fix2`, `fix3`, `fix3_route`;
-  `flow/fix_round.tcl`, `flow/route_round.sh`) repeat it on the previous
-  round's route, since a round's new wires have no parasitics in its own
-  timing (run 23: an SI pin behind one of its clock buffers missed hold by
-  2.6 ps; run 28: two SRAM write-data inputs missed hold by up to 20.9 ps
-  at FF after the second round's slew splits had shortened their wires,
-  and its route moved the sized allocator paths from +5.1 to -6.8 ps).
-  The first round's scripts name their databases themselves and the later
-  rounds' take them from the environment, with the setup margin that
-  sizing aims at (`FIX_SETUP_MARGIN`: 5 ps in the second round, 15 ps in
-  the third). The later rounds differ from the first in three more ways:
-  the slew step is their own, with their own buffer names; a hold
-  endpoint whose own setup slack cannot take a buffer gets it in front of
-  the pin nearest it on its worst hold path that can; and the setup
-  margin. Each round's routing walks the whole die (65 minutes for 451
-  nets in run 23, 60 minutes for 187 in run 28, peak 47.8 GB).
+- The last ECO round (`extract_eco`, `fix`, `fix_route`;
+  `flow/fix_round.tcl`, `flow/route_round.sh`) reads the ECO route with its
+  wires extracted as the sign-off command extracts them, with the kit's via
+  resistances (`flow/extract_vias.tcl`; the route stage's extraction,
+  without them, read -65.1 ps where sign-off read -9.8 ps on run 22). On
+  run 22's ECO route the SPEF it wrote was byte for byte the sign-off
+  command's, and the flow's timing on it read the sign-off figures. The
+  round first swaps thresholds for setup and hold (`flow/eco_threshold.tcl`),
+  which keeps every wire, since the kit's R, L and SL flavours of each of
+  its 212 cells differ only in the names of their implant obstruction
+  layers. It then moves registers far from their leaf buffer to a nearer
+  leaf of the same clock gate or port whose clock arrives within 8 ps,
+  sizes up the other leaf drivers over the clock slew limit, repairs what
+  setup is left by sizing, hold by a buffer in front of the pin nearest the
+  endpoint on its worst hold path whose setup slack is at least 32 ps, and
+  slew 10 ps inside the limit by sizing drivers and splitting nets, and
+  routes only the nets on cells that it added, moved or sized. A round that
+  touches no net keeps its database without routing. The clock slew is
+  judged at the worst of the three corners, which is at least the TT figure
+  that sign-off judges, since the timer's per-corner slew report does not
+  reach a variable. Each route walks the whole die (60 minutes for 187 nets
+  in run 28, peak 47.8 GB).
+- The threshold round (`extract_fix`, `fix_vt`; `flow/fix_vt.tcl`) reads
+  the last round's route, extracted again, and meets setup and hold by
+  threshold swaps alone, so nothing is routed after it and its timing is
+  the routed timing. A round's new wires have no parasitics in its own
+  timing, so a routed round's figures move with its route (run 28: the
+  second round's sized allocator paths went from +5.1 to -6.8 ps, and the
+  third round's, with 263 threshold swaps among 279 sized cells routed
+  again, from +5.3 to -13.7 ps). What swaps cannot mend stays in the
+  round's log for sign-off to judge. Setup swaps speed up the largest cell
+  delays of a path, and hold swaps slow down the cells nearest the
+  endpoint whose setup slack keeps 12 ps over the cell's delay; registers,
+  clock cells and macros are never swapped.
+- The scripts of run 28's rounds, `flow/fix.tcl` and `flow/fix_route.sh`
+  (its first round) and the `fix2` and `fix3` stages of `flow/flow.mk`,
+  run at 7c380dc and are no longer part of the flow.
 
 - The ECO stage's detailed routing runs in a process of its own
   (`eco_route`), without the timing data or the extracted wires, and by
@@ -382,24 +387,12 @@ a report, a review finding or a failing test, named in its commit message.
   write-data inputs left them 20.9 ps short of the SRAM's hold time at FF
   on the routed wires, and the third round buffered them. The third round
   split one net, whose five sinks had over 330 ps of hold slack.
-- The first ECO round (`flow/fix.tcl`) still holds back a hold endpoint
-  whose own setup slack cannot take a buffer (24 in run 28, hold down to
-  -10.8 ps); only the later rounds buffer a pin further back on the hold
-  path, since the first round's stage had run when the rule was written.
 - The gate-level bench's `reset_sb` failed at seeds 1 and 2 on run 28's
   third-round netlist (all four lanes' bench queues out of step at the
   clk_ed edge 12 or 20 ps after rst_sb_n falls in the test-mode phase,
   where the reset bypass takes the pin straight to the logic), and passed
   on the second-round netlist, which the equivalence check finds equal in
   function. The cause has not been traced; it stays a listed miss.
-- The ECO rounds route again every net on a cell whose master changed,
-  threshold swaps included, although in the kit's LEF the R, L and SL
-  flavours of each of its 212 cells differ only in the names of their
-  implant obstruction layers. In run 28's third round 263 of the 279 sized
-  cells were threshold swaps, 793 nets were routed again, and the sized
-  allocator paths moved from +5.3 ps in the round's timing to -13.7 ps at
-  sign-off. Keeping the wires of nets that only threshold swaps touched is
-  not done yet.
 - The last rounds' slew step walks the pins over the limit in the timer's
   order, so two runs with the same inputs can give the same split buffers
   other names (run 28's second round, run twice: `split_fix2_1` and
@@ -549,7 +542,7 @@ of the RTL were not run again, since the RTL has not changed.
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, three last ECO rounds and their routing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
+| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, a last ECO round and the routing of its edits, a threshold round that routes nothing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
