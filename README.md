@@ -17,156 +17,54 @@ SRAM macros along the south edge and the row index above them in dark grey,
 the standard cells in light grey, and the M7 wires in red.
 
 The design is **not signed off**. Five defects found at the ports were
-mended in the RTL after
-52c8245: a ring frame lost at the ring reset's release, a row not open
-within 64 clk_sb under load, a row number lost at rst_ed_n, slow reads of
-rows from the ring, and reset assertion reaching running logic through one
-flip-flop or none (7bc0619 to 380960d), and f005311 keeps an element that
-transfers at the first clk_ed edge after rst_ed_n falls. The bench passes
-with a test for each of the first four and for the last, and the reset
-phase simulation covers the fifth; each failed on the RTL before its mend.
+mended in the RTL after 52c8245 (7bc0619 to 380960d): a ring frame lost at
+the ring reset's release, a row not open within 64 clk_sb under load, a row
+number lost at rst_ed_n, slow reads of rows from the ring, and reset
+assertion reaching running logic through one flip-flop or none. f005311
+then kept an element that transfers at the first clk_ed edge after
+rst_ed_n falls. The bench has a test for each of the first four mends and
+for that of f005311, and the reset phase simulation covers the fifth. Each
+of them failed on the RTL before its mend.
 
-Run 28 is the first layout of the present RTL to reach the sign-off
-command (`runs/r28_signoff.rst`). After the ECO stage and two last ECO
-rounds it gave `SIGNOFF FAIL sbuf (not signed off): 26 passed; failed:
-slack`: setup -6.8 ps at SS on five clock-gate enables of the segment
-allocator, which the second round had sized to +5.1 ps before its route,
-and hold -20.9 ps at FF on two SRAM write-data inputs, which the second
-round's slew splits had left short of the SRAM's hold time. Electrical (no
-pin over the slew limit), clocks (clock slew 40.4 ps at TT), routing, DRC,
-LVS, IR drop (2.43%), power (123.6 mW), the gate-level bench (24 of 24),
-crossings, equivalence and the function checks passed. A third ECO round
-(eca7f56) buffered the hold endpoints and sized the allocator paths to
-+5.3 ps in its own timing; its route rerouted the 793 nets on every cell
-whose master it changed, 263 of them for threshold swaps alone, and
-sign-off then read hold met at every corner but setup -13.7 ps at SS on 23
-of those allocator paths (TNS -101.8 ps). The verdict on that layout is
-`SIGNOFF FAIL sbuf (not signed off): 25 passed; failed: gatesim, slack`:
-the gate-level bench also failed its `reset_sb` run at two of four seeds
-(see Known weaknesses), which had passed on the second round's netlist.
-The timing targets
-on that layout: clk_sb insertion 369.2 ps at SS (limit 350; run 23: 434.7)
-and clk_sb skew 87.7 to 90.6 ps (limit 80; run 23: 149.6), both still in
-`signoff/pending`; clk_rec insertion, 300.9 ps, now meets its limit. The
-layout figures in the integration notes are of run 28.
+Run 28 is the last layout that reached the sign-off command
+(`runs/r28_signoff.rst`). It laid out the present RTL (f005311) with the
+flow at the stage inputs of eca7f56, and the verdict was `SIGNOFF FAIL sbuf
+(not signed off): 25 passed; failed: gatesim, slack`. The table gives what
+failed there and the project's own targets on that layout. The layout
+figures in the integration notes are of run 28.
 
-The paragraphs below tell how the layout of the present RTL came about.
-Run 24 laid the mended RTL out to global route
-(`runs/r24_rtl_mends.rst`) and read setup -479.9 ps there, every failing
-path on a bank's read data. Synthesis had mapped the read crossbar's first
-level to gates that pair banks from across the macro row, and the first
-level is now built by the channel that the banks' pins face
-(`sbuf_read_select`, 5c9f2db; the bench figures are unchanged). Run 25 took
-that RTL to the ECO stage (`runs/r25_read_crossbar.rst`): no global-route
-overflow, setup -44.35 ps after the global route's repairs, the detailed
-router's passes ending with 0 violations, and setup -78.5 ps and hold -84.6
-ps on the extracted routes, which the ECO stage's sizing and useful skew
-took to +0.08 ps of setup, with hold at -51.49 ps for the last rounds.
+| item | limit | run 28 |
+|---|---|---|
+| setup at SS | no negative slack | -13.7 ps on 23 clock-gate enable paths of the segment allocator from free_count_q, TNS -101.8 ps (missed) |
+| hold | no negative slack | met at every corner |
+| gate-level bench | every run passes | `reset_sb` fails at seeds 1 and 2 (missed) |
+| clk_sb insertion at SS | 350 ps | 369.2 ps (missed, in `signoff/pending`) |
+| clk_sb skew | 80 ps | 87.7 to 90.6 ps (missed, in `signoff/pending`) |
+| clk_rec insertion at SS | 350 ps | 300.9 ps (met) |
+| scan shift, four-state, views | pass | not run |
 
-Run 26 laid out the RTL with every mend (`runs/r26_all_mends.rst`):
-98,770 cells, no global-route overflow after 15 extra iterations, setup
--120.29 ps after the global route's repairs, 0 violations after detailed
-routing, and setup -149.6 ps and hold -93.5 ps on the extracted routes. The
-misses are on the read path, which the ECO stage took only to -94.17 ps
-(hold -83.21 ps), so the run was stopped before the ECO's routes and
-`make signoff`. The cause is where the first-level gates stand. In runs 25
-and 26 alike, the gates of every channel group lie together at the bottom
-of the three middle channels (x = 105 to 181 um), so the channel split of
-5c9f2db changed the netlist but not the placement. Every read net runs from
-its bank's pins to that cluster, and the macros leave only M6 for a
-horizontal crossing above them, so the nets that detour leave their
-channel, run along the top of the macro row and enter another channel. In
-run 26 the read nets were routed 1.71 times their half perimeter (run 25:
-1.49), and one of them, 376 um for 58 um, costs 401 ps at SS
-(`runs/r26_read_nets.png`).
-
-Runs 27 and 28 lay out the same RTL and were judged at the global route
-(`runs/r27_r28_read_buffers.rst`). Run 27 fixed each first-level gate in
-its own channel: the read nets became short, but the channels' 3,200
-first-level outputs then cross the macro row to the second level, and the
-global route was still over capacity in its 39th of 40 extra iterations.
-Run 28,
-the flow now, gives each bank read pin a buffer of its own at the top of
-the pin's channel (`flow/floorplan.tcl`), so the macro drives only a net up
-its own channel: no overflow after 5 extra iterations (run 26: 15), 29.81%
-of the routing resources (run 26: 32.77%), and setup -39.85 ps after the
-global route's repairs (run 26: -120.29 ps). Its detailed router ended
-with 0 violations on 1,157,878 um of wire (run 26: 1,244,846 um); on the
-extracted routes setup is -43.4 ps, on the allocator rather than the read
-path, and hold -61.0 ps (run 26: -149.6 and -93.5 ps), and the ECO stage's
-sizing and hold buffers left setup at +4.68 ps and hold at -11.11 ps with
-7,468 nets to route again (`runs/r27_r28_read_buffers.rst`).
-The paragraphs below describe the runs of the RTL at 52c8245 and earlier.
-
-The latest complete run is run 23 (`runs/r23_last_eco_round.rst`): run
-22's route taken through two last ECO rounds, which time the routed wires
-as the sign-off command extracts them, at the stage inputs of 6cc2c81. The
-sign-off command gave `SIGNOFF FAIL sbuf (not signed off): 26 passed;
-failed: electrical`: setup (+4.8 ps at SS), hold (+1.4 ps at FF), clock
-slew (37.1 ps at TT, limit 60), IR drop (VDD 1.549%, VSS 1.761%), routing,
-DRC, LVS, the gate-level bench (24 of 24) and crossings pass, and one pin
-is over the slew limit at SS (_099253_/A2, 323.7 ps, limit 320), listed in
-`signoff/pending`. The project's scripts: views, scan shift and four-state
-pass; the timing targets fail on clk_sb insertion (434.7 ps at SS), clk_rec
-insertion (381.8 ps) and clk_sb skew (149.6 ps), which three attempts have
-missed and which stay in `signoff/pending`. Run 22 is the release run of
-Release 1.0 (section Release 1.0).
-
-Run 13 gave the detailed router its full pass count on run 12's global
-route for the first time: 38,807 violations after the first pass,
-5,884 after the second and 4,486 after the third, each pass 56 to 81
-minutes, before it was stopped for the next rebuild. The clock tree's leaf
-clusters, the restitching of the scan chains along the tree's leaf nets and
-the power grid have changed since run 12. Run 14 rebuilt the design with
-them to the global route: 5,454 hold buffers at the tree against 9,202, no
-overflow, and setup -40.30 ps against -54.15 on global-route parasitics
-(`runs/r13_route_convergence.rst`, `runs/r14_rebuild_to_global_route.rst`).
-
-Run 15 took run 14's global route into the detailed router: 40,865
-violations after the first pass and 6,532 after the second, about as in run
-13. A stopped route stage saves nothing, so the router now runs in stages
-whose results are saved: `droute` runs the first pass and `repair` goes on
-in hops, each in a process of its own (see Using the repository).
-The first repair hop on run 15's first pass stopped at pins without an
-access point (DRT-1231) in each of its attempts, so the default flow still
-runs the router's own schedule in one stage. The clk_sb tree has a designed top level (`flow/cts_trunk.tcl`),
-which on run 14's placement took the latest register clock pin at the tree
-stage from 413.7 to 376.1 ps; no routed database has it yet
-(`runs/r15_route_in_hops.rst`, `doc/spec.rst` section Clock tree).
-
-Runs 16 and 17 took the designed tree through the tree stage's repairs and
-the global route: the clk_sb and clk_rec means at 324.2 and 324.0 ps at SS,
-4,311 hold buffers at the tree, no overflow, setup -55.03 ps on
-global-route parasitics (run 17, a clean clone of c6cea13). The repair hops
-now route again the nets whose saved wire runs along a pin across a gcell
-line (`flow/route_prescan.py`), and the first hop on run 15's first pass
-then finished its check pass. Run 17's first pass left 40,527 violations,
-and a trial with SDFHx2 scan flops 6,276 after the second pass; read by
-cell, 41% of them lie at four multi-input AND-OR and OR-AND gates, mostly
-as M2 end-of-line keep-out between one gate's own pin wires
-(`runs/r16_designed_tree_routed.rst`).
-
-Run 19 keeps those gates (AO222, OA222, OA33, AO33, AO221 and AO32, every
-drive strength) out of mapping and every later stage: their five or six
-input pins are single M1 tracks side by side within two or three M2
-tracks. From a clean rebuild, the detailed router's first pass left 34,136
-violations (run 17: 40,527), its second 4,216 (run 18: 6,276) and its
-third 2,704, fewer than any earlier run after as many passes. The cost: 97,796
-synthesized cells against 91,981, placed setup -21.0 ps against -6.7, and
-a clk_sb tree 22 ps later at the tree stage (mean 346.5 ps at SS). The
-router's own schedule was stopped in its fourth pass
-(`runs/r19_complex_gates_excluded.rst`); run 20 let it run to its end.
+The flow has changed since run 28 (455182a). The ECO rounds keep the wires
+of nets whose cells changed only their threshold flavour, one routed round
+follows the ECO route, and a threshold round after it routes nothing (see
+Using the repository). `flow/fix.tcl`, `flow/fix_route.sh` and the `fix2`
+and `fix3` stages ran at 7c380dc and are no longer in the flow. No layout
+with this flow has finished yet. `runs/runs.rst` lists every run and its
+record.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given there; `runs/runs.rst`
-lists every run. "Not measured" means no run has produced the figure yet.
+Figures come from the runs named, on the commit given there, and
+`runs/runs.rst` lists every run. "Not measured" means no run has produced the
+figure yet. The rates and the latency come from `signoff run
+signoff/sbuf.toml --only design,bench` on 7c380dc (18 of 18 passed), whose
+RTL is that of f005311, and from its workload, latency and spill runs at
+seeds 1 to 4, run by hand on the bench binary that it built.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9977 at worst over seeds 1 to 4) | function checks on 29c0899; seeds run by hand on its bench |
-| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 (0.9960 at worst over seeds 1 to 4); rows read back from the ring with every segment spilled: 0.972 with four engines on 33-bit codes, 0.9995 with one, 0.999 with four on workload codes (run `spill`) | function checks on 29c0899 |
-| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4) | function checks on 29c0899 |
+| ingress rate | at least 3.96 elements per clk_ed cycle | 4.0 (3.9977 at worst over seeds 1 to 4) | bench runs on 7c380dc; seeds run by hand on its bench |
+| refill rate | at least 0.99 elements per clk_sb cycle per busy engine | 0.9961 (0.9960 at worst over seeds 1 to 4); rows read back from the ring with every segment spilled: 0.972 with four engines on 33-bit codes, 0.9995 with one, 0.999 with four on workload codes (run `spill`, the same at worst over seeds 1 to 4) | bench runs on 7c380dc; seeds run by hand on its bench |
+| resident-row latency | at most 12 clk_sb cycles (plan 8) | 10 (10 on seeds 1 to 4, run `latency`) | bench runs on 7c380dc; seeds run by hand on its bench |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30, 3 others proved equivalent), 80% (16 of 20) on 5c9f2db, whose new unit changed the draw; on d24145e 96.7% (29 of 30) and 80% (16 of 20) | CI dry run on 5c9f2db (6 passed, 0 failed) |
 | RTL coverage | 90% of lines and of branches | 99.68% lines (1,854 of 1,860), 99.14% branches (811 of 818) | function checks on 29c0899 (CI dry run) |
 | synthesized cells | 100,000 ceiling, with about 93,000 planned at NUM_ENGINES = 4 (corrected from the early estimate of 50,000, see below) | 98,622 without macros for the present RTL (run 24); 97,796 without macros with NUM_ENGINES = 4 and the six gate families of crowded pin access kept out of mapping (run 19); 92,915 with them, 83,536 without buffers and ties (run 12, the same count in run 10) | runs 12, 19 and 24 |
@@ -176,8 +74,8 @@ lists every run. "Not measured" means no run has produced the figure yet.
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (33.40%) for the present RTL after 32 extra iterations of the router, with setup -479.9 ps on the bank read data (run 24); 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | runs 14 and 24 |
 | setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
-| detailed routing | no violation | 0 router violations after the route stage (run 28: 33,234 after the first pass, 3,895 after the second, 0 at the end, 6,385 s at 14 threads, peak 46.4 GB), the ECO route (12,203 to 0 in seven passes, 4,981 s) and the three last ECO rounds' routes (2,871, 1,650 and 3,001 to 0, about an hour each, peak 47.8 GB); the sign-off routing, drc and lvs checks pass (run 28 after its second round; routing and lvs after its third) | run 28 |
-| setup and hold after routing, every mode and corner | no negative slack | missed: setup -13.7 ps at SS in func on 23 clock-gate enables of the segment allocator (TNS -101.8 ps), +126.6 ps at TT and +180.5 ps at FF; hold met, +3.5 ps at FF, +8.7 ps at TT and +11.3 ps at SS in func and shift (`runs/r28_hold_report.txt`); after the second round setup -6.8 ps and hold -20.9 ps at FF | run 28 |
+| detailed routing | no violation | 0 router violations after every route of run 28 (the route stage in 6,385 s at 14 threads, peak 46.4 GB, the ECO route in 4,981 s and the three last rounds' routes in 3,585 to 4,146 s, peak 47.8 GB); the sign-off routing, drc and lvs checks pass | run 28 |
+| setup and hold after routing, every mode and corner | no negative slack | missed: setup -13.7 ps at SS in func on 23 clock-gate enables of the segment allocator (TNS -101.8 ps), +126.6 ps at TT and +180.5 ps at FF; hold met, +3.5 ps at FF, +8.7 ps at TT and +11.3 ps at SS in func and shift (`runs/r28_hold_report.txt`) | run 28 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 369.2 ps at most at the register pins (missed), clk_rec 300.9 ps (met), means 320.7 and 284.6 ps, 36.1 ps apart (met); clk_ed 301.1 ps and clk_ring 199.8 ps at most (met); run 23: clk_sb 434.7 ps, clk_rec 381.8 ps | run 28, `runs/r28_clock_insertion.txt` |
 | skew in each domain | 80 ps at the register pins | clk_sb 87.7 ps at SS, 88.6 ps at TT and 90.6 ps at FF (missed; run 23: 149.6, 131.8, 130.4); clk_rec 36.5 ps, clk_ed 56.2 ps and clk_ring 42.2 ps at SS (met) | run 28, `runs/r28_clock_insertion.txt` |
 | hold cells | 10% of standard-cell area | 3.15% (7,333 cells, 534.6 um2); by the class of the endpoints they serve, functional 2,452 (1.05%), SRAM inputs 1,750 (0.75%), ports 1,539 (0.66%), scan SI 1,465 (0.63%), clk_sb to clk_rec 127 (0.05%), lockup latches none | run 28, `scripts/cell_mix.tcl` |
@@ -207,21 +105,6 @@ cells, 98% of the ceiling. The routed design of run 12
 has 16,779 um2 of standard cells and 14,747 um2 of macros, so 54% utilization
 at 1.4:1 with the 2.16 um core margin gives a die of at most 60,520 um2. Run
 12's die of 58,286 um2 lies inside it.
-
-What is closed: the RTL at full size passes all twelve bench runs, reaches
-99.68% of lines and 99.14% of branches and catches 27 of 30 mutants and 16 of
-20 in control (5c9f2db), the Murphi models pass, the placed design meets the floorplan
-and scan targets, and the global and detailed routes are clean. On run 28,
-the layout of the present RTL, the sign-off command passes 26 checks after
-the second ECO round, among them hold at SS and TT, electrical, clock slew,
-IR drop, routing, DRC, LVS, the gate-level bench and crossings, and after
-the third round hold passes at every corner. The scan shift, four-state and
-timing-target scripts each pass on the final database where their targets
-are met and are seen failing on a bad input (run 23 is the last run where
-scan shift and four-state ran on a final database). What is open: setup on
-run 28's allocator paths into the segment links' clock-gate enables (-13.7
-ps at SS after the third round), clk_sb insertion delay (369.2 ps) and
-clk_sb skew (87.7 to 90.6 ps) (see Known weaknesses and `signoff/pending`).
 
 ## Release 1.0
 
@@ -259,7 +142,7 @@ a report, a review finding or a failing test, named in its commit message.
 ## Known weaknesses
 
 - ring_out is not straight from a flip-flop in the first clk_ring cycle
-  after the ring node leaves reset: it then selects a holding register,
+  after the ring node leaves reset. It then selects a holding register,
   because a header sampled at the first edge after rst_ring_n rises is only
   parsed at the last reset edge. The select is the ring reset, which changes
   on clk_ring edges only, so the flow's constraints drop the paths from
@@ -269,11 +152,31 @@ a report, a review finding or a failing test, named in its commit message.
   assumes that the lane's packer is idle when the ROW_START arrives. Right
   behind a ROW_END the packer first writes the end word, its padding and the
   close, through the bank arbiter, and that tail is not bounded there.
-- The bench's test of that rule (run `collide`) loads the row index with
-  ports asking back to back for absent rows and with ROW_STARTs that wait
-  for numbers still in use. A load of long rows of 33-bit codes on the
-  other lanes alone, while they are read, did not open a row late in
-  a short run on the RTL before the mend, so it is not the test.
+- A packer writes a bank word at most every other cycle, against a
+  worst-case need of 0.26 words a cycle. Since that change the ingress rate
+  falls below 4.0 on some seeds (3.9986 at worst in run 05,
+  `runs/r05_retimed_cones.rst`).
+- With every engine reading filled data at 33-bit codes, the fill buffers
+  need 2.06 accesses per cycle against 2, about 3% below full rate.
+- Rows whose segments line up bank for bank, read in step by several
+  engines, can run below the refill rate, because their engines wait on the
+  same bank. The rate is promised for the workload and for rows read back
+  from the ring (*Ports and registers*, section Rates and latency).
+- Eviction reads a row-index entry every other cycle while the free count is
+  below the low watermark, even when it can free nothing, so the index macro
+  draws access power in that state (specification, Idle SRAMs).
+- Ring reclaim advances in row-number order, so a row number that is never
+  started stalls it (an integration rule in `doc/integration.rst`).
+- Six inputs have no edge register: `refillN_rsp_ready`, `axi_awready`,
+  `axi_wready`, `axi_arready`, `axi_bvalid` and `axi_rvalid`.
+
+- The bench's test of a row's opening (run `collide`) loads the row index
+  with ports asking back to back for absent rows and with ROW_STARTs that
+  wait for numbers still in use. A load of long rows of 33-bit codes on the
+  other lanes alone, while they are read, did not open a row late in a short
+  run on the RTL before the mend, so it is not the test.
+- The eviction guard for a done issued right behind an eviction of the same
+  row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
 - The reset phase simulation models the assertion of each pin, not its
   release, and draws its random values from one seed a point, so a pass is
   a sample over 20 points and not a proof.
@@ -283,233 +186,97 @@ a report, a review finding or a failing test, named in its commit message.
   closes a lane's row at the first clk_ed edge that sees the pin low, so a
   fall exactly on an edge is not modelled, and the case runs only at the
   bench's NUM_ENGINES of 4.
+- Seven mutants of the sign-off draw on 5c9f2db survive (CI dry run). Two
+  are in the packers, `push_seg_q[1]` stuck at 1 in `push_seg_q <=
+  tail_seg` (packer 3) and `tail_valid` stuck at 0 under `if (ri_gnt)`
+  (packer 2). They change a register only in cycles where nothing reads it,
+  which `tests/formal/packer_mutants/run.sh` proves by k-induction on the
+  packer alone with every input free after reset. That the spill engine
+  and the allocator read those outputs only with sp_push or a grant is read
+  from the RTL, not proved (*Design review*, section Surviving mutants).
+- The other five surviving mutants are caught by no test, for reasons
+  argued from the structure and not proved. An engine's `win_count[2]`
+  stuck at 0 (the count never passes 3), the fill pointer's reset value 4
+  (no engine index reaches it) and the row index's `!sweeping` stuck at 1
+  (no client can ask during the sweep) change nothing that is reachable
+  after reset. `scan_held` stuck at 0 only costs the eviction scan a step,
+  which the documents leave free, and an engine's `run_next` stuck at 1 in
+  its fill-buffer request is argued unreachable from the row's word count.
 
-- The repair hops stopped at pins without an access point (DRT-1231) in
-  run 15; with `flow/route_prescan.py` the first hop's check pass on run
-  15's first pass then ran to its end (32,860 violations, 53.7 minutes,
-  46.3 GB), but its repair passes were lost with the machine, so no hop has
-  yet been seen to lower the count. Before that change: the repair hop of
-  run 15, started on the saved first pass of run 14's global route, stopped
-  its check pass with DRT-1231 (a pin without an access point) at six flop D
-  pins whose nets had wires, both with the stored access points and with
-  pin access run again. With those six nets unrouted it stopped at a
-  seventh pin, and with seven at an eighth, so unrouting finds a pin or two
-  an attempt. Pin access took about 6 minutes and the check pass
-  about 5.5 minutes per tenth, so a hop costs about an hour, as much as a
-  full pass, before its first repair.
-
-- The ECO stage repairs setup by sizing and threshold swaps, then gives each
-  endpoint still failing a later clock, one BUFx2 SLVT in front of its
-  register's clock pin a round for up to three rounds, where the paths that
-  the register launches keep 40 ps of setup slack and its inputs 25 ps of
-  hold slack, and never at a register with a port in its fan-in or fan-out
-  (`flow/eco_skew.tcl`). Hold is repaired by its own rounds of BUFx2 RVT
-  buffers in front of the failing pins, and slew and capacitance by sizing
-  drivers up and splitting the nets still over the limit
-  (`flow/eco_electrical.tcl`). It times everything on the extracted wires,
-  with no wire on the new nets. The resizer's buffering and design repair
-  are not used: with the incremental global route started they stop on a
-  net whose guides no longer reach its pins (RSZ-0074), and with the edits
-  made before it starts the resizer's setup repair crashed in the global
-  router's callback (signal 11 in `GlobalRouter::addDirtyNet`), both on
-  trials of run 20's route. Its hold repair, which routes the grid again for
-  each buffer, had not finished in 30 minutes in the global-route stage nor
-  in ten on a routed database. A failing hold pin whose setup slack is under
-  30 ps keeps its violation (9 pins in run 21's ECO stage), and so does a
-  failing output port. The global reroute of the touched nets stops after
-  five congestion iterations and leaves its overflow to the detailed router.
-
-- The last ECO round (`extract_eco`, `fix`, `fix_route`;
-  `flow/fix_round.tcl`, `flow/route_round.sh`) reads the ECO route with its
-  wires extracted as the sign-off command extracts them, with the kit's via
-  resistances (`flow/extract_vias.tcl`; the route stage's extraction,
-  without them, read -65.1 ps where sign-off read -9.8 ps on run 22). On
-  run 22's ECO route the SPEF it wrote was byte for byte the sign-off
-  command's, and the flow's timing on it read the sign-off figures. The
-  round first swaps thresholds for setup and hold (`flow/eco_threshold.tcl`),
-  which keeps every wire, since the kit's R, L and SL flavours of each of
-  its 212 cells differ only in the names of their implant obstruction
-  layers. It then moves registers far from their leaf buffer to a nearer
-  leaf of the same clock gate or port whose clock arrives within 8 ps,
-  sizes up the other leaf drivers over the clock slew limit, repairs what
-  setup is left by sizing, hold by a buffer in front of the pin nearest the
-  endpoint on its worst hold path whose setup slack is at least 32 ps, and
-  slew 10 ps inside the limit by sizing drivers and splitting nets, and
-  routes only the nets on cells that it added, moved or sized. A round that
-  touches no net keeps its database without routing. The clock slew is
-  judged at the worst of the three corners, which is at least the TT figure
-  that sign-off judges, since the timer's per-corner slew report does not
-  reach a variable. Each route walks the whole die (60 minutes for 187 nets
-  in run 28, peak 47.8 GB).
-- The threshold round (`extract_fix`, `fix_vt`; `flow/fix_vt.tcl`) reads
-  the last round's route, extracted again, and meets setup and hold by
-  threshold swaps alone, so nothing is routed after it and its timing is
-  the routed timing. A round's new wires have no parasitics in its own
-  timing, so a routed round's figures move with its route (run 28: the
-  second round's sized allocator paths went from +5.1 to -6.8 ps, and the
-  third round's, with 263 threshold swaps among 279 sized cells routed
-  again, from +5.3 to -13.7 ps). What swaps cannot mend stays in the
-  round's log for sign-off to judge. Setup swaps speed up the largest cell
-  delays of a path, and hold swaps slow down the cells nearest the
-  endpoint whose setup slack keeps 12 ps over the cell's delay; registers,
-  clock cells and macros are never swapped.
-- The scripts of run 28's rounds, `flow/fix.tcl` and `flow/fix_route.sh`
-  (its first round) and the `fix2` and `fix3` stages of `flow/flow.mk`,
-  run at 7c380dc and are no longer part of the flow.
-
-- The ECO stage's detailed routing runs in a process of its own
-  (`eco_route`), without the timing data or the extracted wires, and by
-  default keeps the wires of every net that the ECO stage left alone and
-  routes only the touched nets (`ECO_REROUTE=touched`). The fallback,
-  `ECO_REROUTE=all`, removes every signal wire and routes all nets again from
-  the global routes: in run 11 that took 66 minutes, peaked at 42.0 GB on 14
-  threads and left 39,909 router violations, about as many as the route
-  stage's own first pass, so it is a second full pass of the detailed router
-  rather than an ECO. On run 21's converged route the touched-net mode
-  routed 7,537 nets to no violation in seven passes (76.9 minutes, peak
-  47.3 GB), since each pass still walks the whole die. The routed wires are
-  extracted in a stage of their own (`flow/extract.tcl`): extraction
-  rewrites the wires in memory, and when the ECO stage wrote them back its
-  router found 2.8 million violations on them (run 21's first attempt).
-
-- After the ECO stage of run 22, 28 pins were over the 320 ps slew limit at
-  SS (worst 347.5 ps), against 236 in run 21; the stage's own timing, on
-  the route stage's wires without via resistance and without wires on its
-  new nets, had left 14. Run 23's two last ECO rounds left one pin over
-  (_099253_/A2 at 323.7 ps), which their own timing had read under the
-  limit before their reroute. The later rounds now judge slew 10 ps inside
-  the limit, and on run 28's second round the sign-off command found no pin
-  over it.
-- A later ECO round's slew split can undo hold that the round itself reads
-  as met: it times the driver's net with its old extracted wire and the new
-  net with none, so the slow edge that the split removes is still in its
-  figures. On run 28 the second round's splits in front of two SRAM
-  write-data inputs left them 20.9 ps short of the SRAM's hold time at FF
-  on the routed wires, and the third round buffered them. The third round
-  split one net, whose five sinks had over 330 ps of hold slack.
-- The gate-level bench's `reset_sb` failed at seeds 1 and 2 on run 28's
-  third-round netlist (all four lanes' bench queues out of step at the
-  clk_ed edge 12 or 20 ps after rst_sb_n falls in the test-mode phase,
-  where the reset bypass takes the pin straight to the logic), and passed
-  on the second-round netlist, which the equivalence check finds equal in
-  function. The cause has not been traced; it stays a listed miss.
-- The last rounds' slew step walks the pins over the limit in the timer's
-  order, so two runs with the same inputs can give the same split buffers
-  other names (run 28's second round, run twice: `split_fix2_1` and
-  `split_fix2_2` swapped), and the ECO stage, run twice, wrote one net's
-  route guides in another order. The edits are the same, but a rebuild from
-  a clean checkout does not give a byte-identical database, and its
-  router may then take other wires.
-
-- The gate-level `collide` miss on run 20's final netlist (ROW_ABSENT for
-  row 189 from random start 1) has a likely cause from reading the RTL and
-  the bench, not yet confirmed by a trace: the bench calls a row present
-  once 32 elements have been accepted on its lane after its start
-  (`SETTLE_ELEMENTS` in `tb/sbuf_tb.sv`), and the design can hold exactly 32
+- The gate-level bench's `reset_sb` fails at seeds 1 and 2 on run 28's
+  final netlist, with all four lanes' bench queues out of step at the clk_ed
+  edge 12 or 20 ps after rst_sb_n falls in the test-mode phase, where the
+  reset bypass takes the pin straight to the logic. It passed on the
+  netlist of run 28's second round, and the equivalence check finds the two
+  equal in function. The cause has not been traced
+  (`runs/r28_signoff.rst`).
+- The gate-level `collide` run failed on run 20's final netlist (ROW_ABSENT
+  for row 189 from random start 1) and not on those of runs 21 to 23 and 28,
+  and its cause has not been traced (`runs/r20_converged_route.rst`). A likely cause, read
+  from the RTL and the bench, is that the bench calls a row present once 32
+  elements have been accepted on its lane after its start
+  (`SETTLE_ELEMENTS` in `tb/sbuf_tb.sv`). The design can hold exactly 32
   there, 17 in the ingress FIFO and 15 in the packer, while the row's start
-  still waits at the packer's queue head for its one-cycle issue slot, which
-  engine operations, other packers and the eviction scan can take for tens
-  of cycles while the free count stays below the low watermark. A row asked
-  for then is still free and the take is refused. No state element without
-  a reset was found that could cause it: the row states and the index SRAM
-  are written by the sweep after every reset. The random initial state also
+  still waits at the packer's queue head for its issue slot, which engine
+  operations, other packers and the eviction scan can take for tens of
+  cycles while the free count stays below the low watermark. A row asked
+  for then is still free, and the take is refused. No state element without
+  a reset was found that could cause it, and the random initial state also
   moves the bench's own random draws (the first collide step starts at
   2,027.1 ns on the final netlist and 2,053.3 ns on the synthesized one from
   the same seed), so the same start does not give the same traffic.
 
+- A routed ECO round times its new nets with no wire and the nets of the
+  drivers that it split with their old extracted wires, so its figures move
+  with its route. On run 28 the second round's sized allocator paths went
+  from +5.1 ps in its own timing to -6.8 ps at sign-off, its slew splits
+  left two SRAM write-data inputs 20.9 ps short of hold at FF, and the third
+  round's paths went from +5.3 to -13.7 ps (`runs/r28_signoff.rst`). The
+  threshold round times the routed wires, but it mends only what threshold
+  swaps can reach.
+- Every ECO route walks the whole die, so a round's route takes about an
+  hour however few nets it routes (run 28: 3,585 s for 187 nets, peak 47.7
+  GB, `runs/r28_signoff.rst`).
+- The slew steps walk the pins over the limit in the timer's order, so two
+  runs with the same inputs can give the same split buffers other names
+  (run 28's second round, run twice, swapped `split_fix2_1` and
+  `split_fix2_2`), and the ECO stage, run twice, wrote one net's route
+  guides in another order (`runs/r28_signoff.rst`). The edits are the same,
+  but a rebuild from a clean checkout does not give a byte-identical
+  database, and its router may then take other wires.
+- No repair hop has yet been seen to lower the router's violation count.
+  With `flow/route_prescan.py` the first hop on run 15's first pass ran its
+  check pass to the end without DRT-1231 (32,860 violations, 53.7 minutes,
+  46.3 GB), but its repair passes were lost with the machine. A hop also
+  spends about an hour, as much as a full pass, before its first repair
+  (`runs/r15_route_in_hops.rst`, `runs/r16_designed_tree_routed.rst`).
+- The detailed router's memory grows with its progress, to 42 to 47.8 GB on
+  this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
+  beside it. Two allocator settings left the growth unchanged or slowed pin
+  access more than four times, so it is held data, and its cause inside the
+  router is not known (`runs/r13_route_convergence.rst`,
+  `runs/r28_signoff.rst`).
+- The global router keeps only the clock trees' inner nets on the clock
+  layers (M4 to M7), and leaf nets are routed like signal nets. In run 11,
+  61.6% of the leaf clock wire lay on M2 and M3, which slows the leaves'
+  edges and adds to the insertion delay. No command of the installed
+  OpenROAD gives one net its own layer range (`create_ndr` sets width and
+  spacing only).
+- Static IR drop rests on the assumed bump array (pitch 50 um, VDD from
+  25,25 um, VSS from 50,50 um) and on each bump's 16 um pad feeding its M9
+  straps along the whole length under it (`scripts/power_sources.tcl`). On
+  that model run 28 reads VDD 2.44% and VSS 1.77%. With one feed point at
+  each pad's centre the same grid read VSS 3.147% on run 22, over the 3%
+  limit (`runs/r23_last_eco_round.rst`, integration notes, section Power
+  and static IR drop).
 - The kit's clock-gate view conditions the ICG's CLK to GCLK arc on
   `ENA + !ENA * SE`, so OpenSTA drops the arc wherever scan_en is held at 1
   and leaves every register behind a gate unclocked in shift. The project's
   timing sessions and the hand-off views therefore read a run-time copy of
   the kit's sequential Liberty without that condition, as the sign-off
   command times them. With it the project's hold report agrees with the
-  sign-off command on run 12 in both modes at every corner (shift at FF
-  -2.4 ps at one endpoint; the stock view gave -7.1 ps at 21).
-
-- The detailed router's memory grows with its progress, to 42 to 45 GB on
-  this 47-GB machine at 8 or 14 threads, so nothing else heavy may run
-  beside it. Two allocator settings left it unchanged or slowed pin access
-  more than four times (run 13), so it is held data; its cause inside the
-  router is not known. In run 13 the first three passes took 58, 81 and 56
-  minutes on 14 threads and left 38,807, 5,884 and 4,486 violations; with
-  the crowded gates kept out of mapping, run 20's schedule took 85.8
-  minutes to no violation, peaking at 47.8 GB with the 16 GB swap file in
-  use.
-
-- The global router keeps only the clock trees' inner nets on the clock
-  layers (M4 to M7); leaf nets are routed like signal nets. In run 11, 61.6%
-  of the leaf clock wire lay on M2 and M3, which slows the leaves' edges
-  (clock slew in the `clocks` check) and adds to the insertion delay. No
-  command of the installed OpenROAD gives one net its own layer range
-  (`create_ndr` sets width and spacing only).
-
-- Static IR drop missed 3% on both rails in run 10 (VDD 3.44%, VSS 5.48%),
-  with feed points at the assumed bump array (pitch 50 um, VDD from 25,25 um,
-  VSS from 50,50 um, one point on each M9 strap under a 16 um pad,
-  `scripts/power_sources.tcl`): the 10.8 um mesh put 40 VDD but only 24 VSS
-  points under the pads. After run 12 the grid has M5 straps of 0.216 um
-  (was 0.12) and a mesh at 10 um, which gives 48 VDD and 40 VSS points; on
-  run 12's placement OpenROAD's grid analyzer, with bumps every 50 um, read
-  0.82% and 0.70% against 1.82% and 1.70% for the old grid, and the global
-  route on that placement kept no overflow. On that grid the sign-off
-  command read VDD 2.50% and VSS 3.147% (runs 20 and 22) with one feed point
-  on each strap at the pad's centre. The pad joins the strap along the 16 um
-  under it, and with feed points every 2 um along that length the same
-  command read VDD 1.549% and VSS 1.761% on run 22's route. The figure rests
-  on that contact; integration notes, section Power and static IR drop.
-
-- Up to run 11, synthesis tied every constant to one TIELO cell
-  (`hilomap -singleton`), whose net reached 107 pins and gave the worst slew
-  of the electrical check (1.379 ns in run 11), and the scan stage left 20
-  scan ports meeting a flop or the scan_out gate with no buffer. Since
-  2f8eb4d placement gives each constant input a tie cell of its own
-  (`repair_tie_fanout`, 143 tie cells on run 10's placement, at most 2 pins
-  a net) and the scan stage puts a buffer beside every scan port (32 of
-  32). In run 12, the first full run with both, neither shows in the
-  electrical check.
-
-- The draw on 5c9f2db (CI dry run) leaves seven mutants: two in the
-  packers, `push_seg_q[1]` stuck at 1 in `push_seg_q <= tail_seg` (packer
-  3) and `tail_valid` stuck at 0 under `if (ri_gnt)` (packer 2), and five
-  that the draw on 29c0899 also left, below. The two packer mutants change
-  a register only in cycles where nothing reads it, so no test can catch
-  them: `tests/formal/packer_mutants/run.sh` proves that by k-induction on
-  the packer alone (every input free after reset), and fails on shadows
-  that differ where the registers are read (`make packer-mutants-bad`).
-  That the spill engine and the allocator read those outputs only with
-  sp_push or a grant is read from the RTL, not proved (*Design review*,
-  section Surviving mutants).
-- Six mutants of the sign-off draw survived on 29c0899 (CI dry run, 29 of
-  30 and 15 of 20 caught). Control mutant 90, the test_mode bypass of the
-  clk_ed FIFO reset, is now caught by run `reset_sb`, which asserts
-  rst_sb_n with test_mode high (16 of 20 on d24145e). The other five are
-  not caught by any test: an engine's
-  `win_count[2]` stuck at 0 (the count never passes 3), the fill pointer's
-  reset value 4 (no engine index reaches it, so the pick is the same) and
-  the row index's `!sweeping` stuck at 1 (no client can ask during the
-  sweep) change nothing that is reachable after reset; `scan_held` stuck at
-  0 only costs the eviction scan a step, which the documents leave free;
-  and an engine's `run_next` stuck at 1 in its fill-buffer request is
-  argued unreachable from the row's word count. These are structural
-  arguments, and none is proved.
-- Eviction reads a row-index entry every other cycle while the free count is
-  below the low watermark, even when it can free nothing, so the index macro
-  draws access power in that state (specification, Idle SRAMs).
-- The eviction guard for a done issued right behind an eviction of the same
-  row (`p2_done_behind` in `sbuf_row_index`) is reached by no test.
-- Six inputs have no edge register: `refillN_rsp_ready`, `axi_awready`,
-  `axi_wready`, `axi_arready`, `axi_bvalid` and `axi_rvalid`.
-- Ring reclaim advances in row-number order, so a row number that is never
-  started stalls it (an integration rule in `doc/integration.rst`).
-- With every engine reading filled data at 33-bit codes, the fill buffers need
-  2.06 accesses per cycle against 2, about 3% below full rate.
-- Rows whose segments line up bank for bank, read in step by several
-  engines, can run below the refill rate, because their engines wait on the
-  same bank. The rate is promised for the workload and for rows read back
-  from the ring (*Ports and registers*, section Rates and latency).
-- A packer writes a bank word at most every other cycle since run 05. Its
-  worst case needs 0.26 words a cycle, and the ingress rate fell from 4.0 to
-  3.9986 on one seed.
+  sign-off command on run 12 in both modes at every corner
+  (`runs/r12_clean_rebuild.rst`).
 
 ## Using the repository
 
@@ -570,13 +337,79 @@ the nets at violations, in hops of `REPAIR_HOP_PASSES` passes (default 4),
 each hop in an OpenROAD process of its own that reads the last hop's
 database, runs pin access, checks every route once and repairs. It stops
 when no violation is left or after `REPAIR_PASSES` passes (default 60), and
-a stopped `make` goes on from the last finished hop. On run 15's first pass
-a hop has not yet got past its check pass (see Known weaknesses), so the
-default runs the whole schedule in `droute`. `route` checks antennas and
-fills. `ECO_PASSES` stops the ECO stage's router after the pass of that
-number, so that a trial reaches the GDS however dirty (runs 11 and 12 used
-a single pass in both routing stages). The detailed router peaks at
-about 42 GB, so run nothing else heavy beside it.
+a stopped `make` goes on from the last finished hop. No hop has yet been
+seen to lower the count (see Known weaknesses), so the default runs the
+whole schedule in `droute`. `route` checks antennas and fills. `ECO_PASSES`
+stops the ECO stage's router after the pass of that number, so that a
+trial reaches the GDS however dirty. The detailed router peaks at 46 to 48
+GB at 14 threads (run 28), so run nothing else heavy beside it.
+
+The ECO stages follow the route. A stage that edits the routed database
+routes again only the nets that its edits touched, which are the nets on a
+cell that it added, moved or resized and the nets whose pins changed. A cell
+that changed only its threshold flavour keeps its wires, because the kit's
+R, L and SL flavours of each cell differ only in their implant layers.
+
+`eco` (`flow/eco.tcl`) times the routed wires from the SPEF that `extract`
+writes in a process of its own, since extraction rewrites the wires in
+memory. It
+repairs setup by sizing and threshold swaps to a 5 ps margin. Each register
+still failing setup then gets a later clock from a BUFx2 SLVT in front of
+its clock pin, one buffer a round for up to three rounds, as long as the
+paths that it launches keep 40 ps of setup slack and its inputs 25 ps of
+hold slack. A register with a port in its fan-in or fan-out is left alone
+(`flow/eco_skew.tcl`). Hold is repaired by rounds of BUFx2 RVT buffers in
+front of each pin with less than 5 ps of hold slack and at least 30 ps of
+setup slack, so a pin with less setup slack, or a failing output port,
+keeps its violation for the last round. Slew and capacitance are repaired
+by sizing drivers up and splitting the nets still over the limit
+(`flow/eco_electrical.tcl`). The stage's new nets have no wire in its
+timing. The global reroute of the touched nets stops after five congestion
+iterations and leaves its overflow to the detailed router. The resizer's
+own buffering, design repair and hold repair are not used, since on earlier
+routes they stopped where a net's guides no longer reached its pins
+(RSZ-0074), crashed in the global router's callback, or had not finished in
+30 minutes (`runs/r07_full_pass.rst`, `runs/r09_first_gds.rst`,
+`runs/r10_eco.rst`).
+
+`eco_route` (`flow/eco_route.sh`) routes the touched nets in a process
+without the timing data and keeps every other wire (`ECO_REROUTE=touched`,
+the default). It first lists the pins where a router on kept wires would
+stop (DRT-1231, `flow/route_prescan.py`) and routes their nets again too.
+`ECO_REROUTE=all` removes every signal wire and routes all nets again from
+the global routes, which is a second full pass of the detailed router
+rather than an ECO (run 11: 66 minutes, 39,909 violations left).
+`extract_eco` then extracts the ECO route with the kit's via resistances
+(`flow/extract_vias.tcl`), as the sign-off command does. On run 22's ECO
+route its SPEF was identical to the sign-off command's, while the route
+stage's extraction, without via resistance, read -65.1 ps where sign-off
+read -9.8 ps (`runs/r23_last_eco_round.rst`).
+
+The last ECO round, `fix` (`flow/fix_round.tcl`), reads that SPEF at the
+three sign-off corners. It first swaps thresholds for setup to
+`FIX_SETUP_MARGIN` (5 ps) and for hold to 4 ps (`flow/eco_threshold.tcl`).
+It then mends clock pins over 54 ps of slew. A register with such a pin
+moves to a leaf of the same clock gate or port whose buffer stands at most
+half as far from it and whose clock arrives within 8 ps of its own leaf's.
+Where there is none, the clock gate is sized up, or the far pins of a tree
+buffer get a buffer of their own. Clock slew is judged at the worst of the three
+corners, which is at least the TT figure that sign-off judges, because the
+timer's per-corner slew report does not reach a variable. The round then
+sizes cells for the setup still failing and buffers each hold endpoint with
+less than 4 ps of slack at the pin nearest it on its worst hold path whose
+setup slack is at least 32 ps. Last, it judges slew 10 ps inside the
+sign-off limit and sizes drivers up or splits nets behind a BUFx4.
+`fix_route` (`flow/route_round.sh`) routes the nets that the round touched,
+and a round that touches none keeps its database without routing.
+
+`extract_fix` extracts that route again, and the threshold round, `fix_vt`
+(`flow/fix_vt.tcl`), aims at 5 ps of setup slack and 3 ps of hold slack
+with threshold swaps alone, so nothing is routed after it and its timing is
+the routed timing. Setup swaps speed up the largest cell delays of each path, and hold
+swaps slow down the cells nearest the endpoint whose setup slack keeps 12
+ps over the cell's delay. Registers, clock cells and macros are never
+swapped. What the swaps cannot mend stays in the round's log for sign-off
+to judge, and `finish` streams the round's database.
 
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
