@@ -182,6 +182,7 @@ module sbuf_tb;
         int       gap_percent = 0;
         bit       row_started = 1'b0;
         bit       in_reset = 1'b0;
+        bit       drop_at_core_reset = 1'b0;
         int       reset_edges = 0;
         int       release_edges = 0;
         bit       release_pending = 1'b0;
@@ -1426,6 +1427,24 @@ module sbuf_tb;
             note($sformatf("reset_ed: rows up to %0d served after it", (serial_next - 1) % 256));
         endtask
 
+        // Assert rst_sb_n and clear the bench state with the pin, not with the request
+        // The pin follows the request up to 0.1 ns later, and a clk_ed edge in between still transfers an element.
+        // The model is cleared once the pin is low, and each lane drops its queue at its first edge with the pin low.
+        task assert_core_reset();
+            foreach (lanes[l]) begin
+                lanes[l].drop_at_core_reset = 1'b1;
+            end
+            set_reset("rst_sb_n", 1'b0);
+            wait (rst_sb_n === 1'b0);
+            model.core_reset();
+            foreach (model.all_rows[i]) begin
+                model.all_rows[i].gone = 1'b1;
+            end
+            foreach (ports[p]) begin
+                clear_requests(p, 1'b1);
+            end
+        endtask
+
         task run_reset_sb();
             row_model old_row;
             int old_number;
@@ -1446,18 +1465,7 @@ module sbuf_tb;
             feeder_on = 1'b0;
             @(posedge clk_sb);
             #0.2;
-            set_reset("rst_sb_n", 1'b0);
-            model.core_reset();
-            foreach (model.all_rows[i]) begin
-                model.all_rows[i].gone = 1'b1;
-            end
-            foreach (lanes[l]) begin
-                lanes[l].queue.delete();
-                lanes[l].serials.delete();
-            end
-            foreach (ports[p]) begin
-                clear_requests(p, 1'b1);
-            end
+            assert_core_reset();
             repeat (12) @(posedge clk_sb);
 
             // traffic, a request for a removed row and a register read wait through the release
@@ -1493,18 +1501,7 @@ module sbuf_tb;
             repeat (2) @(posedge clk_sb);
             feeder_on = 1'b0;
             #0.2;
-            set_reset("rst_sb_n", 1'b0);
-            model.core_reset();
-            foreach (model.all_rows[i]) begin
-                model.all_rows[i].gone = 1'b1;
-            end
-            foreach (lanes[l]) begin
-                lanes[l].queue.delete();
-                lanes[l].serials.delete();
-            end
-            foreach (ports[p]) begin
-                clear_requests(p, 1'b1);
-            end
+            assert_core_reset();
             repeat (12) @(posedge clk_sb);
             #0.3;
             set_reset("rst_sb_n", 1'b1);
@@ -2528,6 +2525,14 @@ module sbuf_tb;
                 end
                 taken = 1'b1;
             end
+
+            // queue lost with the core
+            if (!rst_sb_n && lanes[l].drop_at_core_reset) begin
+                lanes[l].queue.delete();
+                lanes[l].serials.delete();
+                lanes[l].drop_at_core_reset = 1'b0;
+            end
+
             // ready after a lane reset
             if (taken) begin
                 lanes[l].release_pending = 1'b0;
