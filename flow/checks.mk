@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 DB ?= $(or $(BUILD_DIR),build/sbuf)/5_scan.odb
 CHAINS ?= $(dir $(DB))scan_chains.txt
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad packer-mutants packer-mutants-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad packer-mutants packer-mutants-bad reset-order reset-order-bad
 
 # Prove the two surviving packer mutants unobservable, and show the proof rejecting shadows that are read wrong
 packer-mutants:
@@ -100,3 +100,15 @@ timing-targets-bad:
 	  echo "timing-targets-bad: FAIL, the scripts failed for another reason, see $$bad"; exit 1; \
 	fi; \
 	echo "timing-targets-bad: clock_tree.tcl failed insertion and skew of clk_sb, cell_mix.tcl failed hold-cell area and SLVT share, as they must"
+
+# Run reset_sb from the random starts whose rst_sb_n request lands just before a clk_ed edge
+reset-order:
+	RESET_ORDER_DIR=$(CHECKS_DIR)/reset_order bash tests/reset_order/run.sh
+
+# Show the sweep failing every start on the bench that cleared its queues at the request
+reset-order-bad:
+	@mkdir -p $(CHECKS_DIR); RESET_ORDER_DIR=$(CHECKS_DIR)/reset_order_bad bash tests/reset_order/run.sh bad | tee $(CHECKS_DIR)/reset_order_bad.log; \
+	if ! grep -q "^reset_order: 0 passed, [1-9][0-9]* failed" $(CHECKS_DIR)/reset_order_bad.log; then \
+	  echo "reset-order-bad: FAIL, the sweep passed a start on the bench before the mend"; exit 1; \
+	fi; \
+	echo "reset-order-bad: every start failed on the bench before the mend, as it must"

@@ -54,6 +54,11 @@ echo "== reset phase simulation"
 RESET_PHASE_DIR="$out/reset_phase" RESET_PHASE_JOBS=3 bash tests/reset_phase/run.sh > "$out/reset_phase.log" 2>&1
 record "reset phase simulation" $? "$out/reset_phase.log"
 
+# Run reset_sb from the starts whose rst_sb_n request lands just before a clk_ed edge
+echo "== reset order sweep"
+RESET_ORDER_DIR="$out/reset_order" bash tests/reset_order/run.sh > "$out/reset_order.log" 2>&1
+record "reset order sweep" $? "$out/reset_order.log"
+
 # Prove the two packer mutants that no bench run can catch unobservable
 echo "== packer mutant proof"
 PACKER_MUTANTS_DIR="$out/packer_mutants" bash tests/formal/packer_mutants/run.sh > "$out/packer_mutants.log" 2>&1
