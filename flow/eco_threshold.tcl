@@ -186,3 +186,52 @@ proc threshold_hold {} {
   }
   return $total
 }
+
+# Speed up the driver of each pin over the slew or capacitance limit by one flavour, where its hold slack keeps the
+# margin, since a faster flavour drives the same wire with a sharper edge
+proc threshold_slew {} {
+  global threshold_hold_margin threshold_rounds
+  set total 0
+  for {set round 0} {$round < $threshold_rounds} {incr round} {
+    sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -format end}
+    set drivers [dict create]
+    set pins 0
+    foreach line [split $report \n] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      incr pins
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+    set chosen [dict create]
+    foreach driver [dict keys $drivers] {
+      set inst [get_full_name [get_cells -of_objects [get_pins $driver]]]
+      if {![threshold_swappable $inst]} {
+        continue
+      }
+      set faster [threshold_variant [get_property [get_cells $inst] ref_name] 1]
+      set hold [get_property [get_pins $driver] slack_min]
+      if {$faster eq "" || ([string is double -strict $hold] && $hold < $threshold_hold_margin + 5.0)} {
+        continue
+      }
+      dict set chosen $inst $faster
+    }
+    dict for {name cell} $chosen {
+      threshold_swap $name $cell
+    }
+    incr total [dict size $chosen]
+    puts "$::threshold_tag: slew round $round, $pins pins over slew or capacitance, [dict size $drivers] drivers, [dict size $chosen] one flavour faster"
+    if {![dict size $chosen]} {
+      break
+    }
+  }
+  return $total
+}

@@ -96,7 +96,7 @@ report_state "routed"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
-# 0. Threshold swaps for setup and hold first, since they keep every wire (flow/eco_threshold.tcl). The steps
+# 0. Threshold swaps for setup, hold and slew first, since they keep every wire (flow/eco_threshold.tcl). The steps
 # below then edit only what swaps could not mend, and their nets alone are routed again.
 if {![info exists ::env(FIX_SETUP_MARGIN)] || ![string is double -strict $::env(FIX_SETUP_MARGIN)]} {
   error "fix_round: FIX_SETUP_MARGIN is not set to a number"
@@ -107,8 +107,11 @@ source flow/eco_threshold.tcl
 set threshold_tag $tag
 set threshold_setup_margin $::env(FIX_SETUP_MARGIN)
 set threshold_hold_margin 4.0
+# Judge slew 10 ps inside the sign-off limit of 320 ps, as step 4 does
+set_max_transition 310 [current_design]
 threshold_setup
 threshold_hold
+threshold_slew
 report_state "after threshold swaps"
 
 # Remember where every cell stands and what it is, to find the nets that the edits touch

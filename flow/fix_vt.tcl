@@ -48,14 +48,17 @@ proc report_state {label} {
 }
 report_state "routed"
 
-# Swap thresholds for setup, then for hold
+# Swap thresholds for setup, then for hold, then for slew
 source flow/eco_threshold.tcl
+# Judge slew 10 ps inside the sign-off limit of 320 ps, as flow/fix_round.tcl does
 set_max_transition 310 [current_design]
 set faster [threshold_setup]
 report_state "after setup swaps"
 set slower [threshold_hold]
 report_state "after hold swaps"
-puts "$threshold_tag: $faster cells one flavour faster, $slower one flavour slower, every wire kept"
+set sharper [threshold_slew]
+report_state "after slew swaps"
+puts "$threshold_tag: [expr {$faster + $sharper}] cells one flavour faster, $slower one flavour slower, every wire kept"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 write_db $build_dir/$::env(FIX_OUT)

@@ -400,7 +400,8 @@ read -9.8 ps (`runs/r23_last_eco_round.rst`).
 
 The last ECO round, `fix` (`flow/fix_round.tcl`), reads that SPEF at the
 three sign-off corners. It first swaps thresholds for setup to
-`FIX_SETUP_MARGIN` (5 ps) and for hold to 4 ps (`flow/eco_threshold.tcl`).
+`FIX_SETUP_MARGIN` (5 ps), for hold to 4 ps and for slew 10 ps inside the
+limit (`flow/eco_threshold.tcl`).
 It then mends clock pins over 54 ps of slew. A register with such a pin
 moves to a leaf of the same clock gate or port whose buffer stands at most
 half as far from it and whose clock arrives within 8 ps of its own leaf's.
@@ -420,8 +421,9 @@ and a round that touches none keeps its database without routing.
 with threshold swaps alone, so nothing is routed after it and its timing is
 the routed timing. Setup swaps speed up the largest cell delays of each path, and hold
 swaps slow down the cells nearest the endpoint whose setup slack keeps 12
-ps over the cell's delay. Registers, clock cells and macros are never
-swapped. What the swaps cannot mend stays in the round's log for sign-off
+ps over the cell's delay. Slew swaps speed up the driver of each pin over
+the limit where its hold slack keeps 8 ps. Registers, clock cells and
+macros are never swapped. What the swaps cannot mend stays in the round's log for sign-off
 to judge, and `finish` streams the round's database.
 
 The project needs these tools, installed on the machine: the `signoff` command
