@@ -114,6 +114,23 @@ threshold_hold
 threshold_slew
 report_state "after threshold swaps"
 
+# Keep every wire when the swaps leave nothing failing at the sign-off limits. The margins of the steps below
+# allow for what their route moves, and without a route nothing moves.
+set_max_transition 320 [current_design]
+set clock_slew_margin 0.0
+set left [list [llength [functional_failing max 0]] [llength [functional_failing min 0]] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [clock_slew_pins]]]
+set clock_slew_margin 6.0
+set_max_transition 310 [current_design]
+puts [format "fix: at the sign-off limits %d setup and %d hold endpoints failing, %d pins over slew, %d over capacitance, %d clock pins over %.0f ps" \
+  {*}$left $clock_slew_limit]
+if {$left eq {0 0 0 0 0}} {
+  write_db $build_dir/$::env(FIX_OUT)
+  close [open $build_dir/$::env(FIX_NETS) w]
+  puts "fix: nothing left for routed edits, every wire kept"
+  exit
+}
+
 # Remember where every cell stands and what it is, to find the nets that the edits touch
 remove_fillers
 # A cell's master without its threshold flavour. The kit's R, L and SL flavours of a cell differ only in their

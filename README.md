@@ -401,7 +401,10 @@ read -9.8 ps (`runs/r23_last_eco_round.rst`).
 The last ECO round, `fix` (`flow/fix_round.tcl`), reads that SPEF at the
 three sign-off corners. It first swaps thresholds for setup to
 `FIX_SETUP_MARGIN` (5 ps), for hold to 4 ps and for slew 10 ps inside the
-limit (`flow/eco_threshold.tcl`).
+limit (`flow/eco_threshold.tcl`). When the swaps leave no setup or hold endpoint failing
+and no pin over the slew, capacitance or clock slew limit, the round keeps
+every wire and routes nothing, since the margins below allow only for
+what a route moves.
 It then mends clock pins over 54 ps of slew. A register with such a pin
 moves to a leaf of the same clock gate or port whose buffer stands at most
 half as far from it and whose clock arrives within 8 ps of its own leaf's.
