@@ -80,9 +80,11 @@ proc delay_pin {iterm} {
   $iterm connect $output
 }
 
-# Repair hold on the extracted wires by adding a buffer per round in front of each failing pin whose setup slack
-# covers one more. The resizer's hold repair is not used here: on global-route estimates it routes the grid
-# again for each buffer and had not finished in 30 minutes.
+# Repair hold on the extracted wires by adding a buffer per round on each failing endpoint's worst hold path, in
+# front of the pin nearest the endpoint whose setup slack covers one more: the endpoint's own pin where it can,
+# else an input further back, which delays the short path alone. With the endpoint's pin only, run 28's ECO stage
+# held back 31 pins and left hold at -11.11 ps. The resizer's hold repair is not used here: on global-route
+# estimates it routes the grid again for each buffer and had not finished in 30 minutes.
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_margin 5.0
 set hold_setup_reserve 30.0
@@ -90,32 +92,57 @@ set hold_rounds 12
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set hold_count 0
 for {set round 0} {$round < $hold_rounds} {incr round} {
-  set failing {}
+  # Read every path's pins before the first slack query, since the query frees the paths
+  set ends {}
+  set ports 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    lappend failing [get_property $path endpoint]
+    set end [get_property $path endpoint]
+    if {[sta::sta_to_db_pin $end] in {NULL {}}} {
+      incr ports
+      continue
+    }
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend ends $pins
   }
 
-  # Query setup only after the paths are read, since the query frees them
-  set chosen {}
+  set chosen [dict create]
   set held 0
-  set ports 0
-  foreach pin $failing {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      incr ports
-    } elseif {[get_property $pin slack_max] < $hold_setup_reserve} {
-      incr held
-    } else {
-      lappend chosen $iterm
+  set back 0
+  foreach pins $ends {
+    set picked ""
+    foreach pin [lreverse [lrange $pins 1 end]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm in {NULL {}} || [$iterm getNet] in {NULL {}} || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup >= $hold_setup_reserve} {
+        set picked $iterm
+        break
+      }
     }
+    if {$picked eq ""} {
+      incr held
+      continue
+    }
+    if {$picked ne [sta::sta_to_db_pin [lindex $pins end]]} {
+      incr back
+    }
+    dict set chosen $picked 1
   }
 
   # Edit only after the last query, since an edit updates the timing graph
-  foreach iterm $chosen {
+  foreach iterm [dict keys $chosen] {
     delay_pin $iterm
   }
-  puts "eco: hold round $round, [llength $chosen] buffers added, $held pins held back by setup, $ports ports left"
-  if {![llength $chosen]} {
+  puts "eco: hold round $round, [dict size $chosen] buffers added ($back further back on their path), $held pins held back by setup, $ports ports left"
+  if {![dict size $chosen]} {
     break
   }
 }
