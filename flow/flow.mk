@@ -23,7 +23,7 @@ TIMED := $(COMMON) flow/load.tcl $(FLOW_SDC)
 LATE := $(TIMED) flow/config_route.tcl
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(//|\#|$$)' $(RTL_LIST))
 
-.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix fix_route extract_fix fix_vt finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn place scan cts grt droute repair route extract eco eco_route extract_eco fix_vt finish flow-to-place picture picture-layers picture-routed check-floorplan check-floorplan-bad
 
 # Stages, each rerun only when its inputs' content changes
 synth:
@@ -52,7 +52,7 @@ cts: scan
 
 grt: cts
 	@$(STAGE) grt $(BUILD_DIR)/7_1_grt.odb -- $(OPENROAD) flow/grt.tcl -- \
-	  flow/grt.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
+	  flow/grt.tcl flow/grt_hold.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/6_cts.odb
 
 droute: grt
 	@$(STAGE) droute $(BUILD_DIR)/7_2_droute.odb -- $(OPENROAD) flow/droute.tcl -- \
@@ -67,47 +67,33 @@ route: repair
 	@$(STAGE) route $(BUILD_DIR)/7_route.odb -- $(OPENROAD) flow/route.tcl -- \
 	  flow/route.tcl $(COMMON) $(BUILD_DIR)/7_3_repair.odb
 
-# Extract the routed wires in a process that writes no database, since extraction rewrites the wires in memory
+# Extract the routed wires with the kit's via resistances, in a process that writes no database
 extract: route
-	@$(STAGE) extract $(BUILD_DIR)/7_route.spef -- $(OPENROAD) flow/extract.tcl -- \
-	  flow/extract.tcl $(COMMON) $(BUILD_DIR)/7_route.odb
+	@$(STAGE) extract $(BUILD_DIR)/7_route.spef -- env CHECKPOINT=7_route.odb SPEF=7_route.spef $(OPENROAD) \
+	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/7_route.odb
 
+# The ECO round on the routed wires, and the detailed routes for its edits in a process of its own. A round that
+# touches no net keeps its database without routing.
 eco: extract
-	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- $(OPENROAD) flow/eco.tcl -- \
-	  flow/eco.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef
+	@$(STAGE) eco $(BUILD_DIR)/8_1_eco_grt.odb -- env FIX_CHECKPOINT=7_route.odb FIX_SPEF=7_route.spef \
+	  FIX_OUT=8_1_eco_grt.odb FIX_NETS=8_1_eco_nets.txt FIX_TAG=eco FIX_SETUP_MARGIN=5 $(OPENROAD) flow/fix_round.tcl -- \
+	  flow/fix_round.tcl flow/eco_threshold.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef
 
-# Detailed routes for the ECO edits, in a process of its own
 eco_route: eco
-	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- flow/eco_route.sh -- \
-	  flow/eco_route.sh flow/eco_route.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb $(BUILD_DIR)/8_1_eco_nets.txt
+	@$(STAGE) eco_route $(BUILD_DIR)/8_eco.odb -- env ROUTE_BASE=8_1_eco_grt.odb ROUTE_NETS=8_1_eco_nets.txt \
+	  ROUTE_OUT=8_eco.odb ROUTE_TAG=eco flow/route_round.sh -- \
+	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/8_1_eco_grt.odb \
+	  $(BUILD_DIR)/8_1_eco_nets.txt
 
-# Extract the ECO route with the kit's via resistances, in a process of its own
+# Threshold swaps alone on the ECO route, with its wires extracted again: nothing is routed after them
 extract_eco: eco_route
 	@$(STAGE) extract_eco $(BUILD_DIR)/8_eco.spef -- env CHECKPOINT=8_eco.odb SPEF=8_eco.spef $(OPENROAD) \
 	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/8_eco.odb
 
-# The last ECO round on the ECO route, and the detailed routes for its edits in a process of its own. A round
-# that touches no net keeps its database without routing.
-fix: extract_eco
-	@$(STAGE) fix $(BUILD_DIR)/9_1_fix_grt.odb -- env FIX_CHECKPOINT=8_eco.odb FIX_SPEF=8_eco.spef \
-	  FIX_OUT=9_1_fix_grt.odb FIX_NETS=9_1_fix_nets.txt FIX_TAG=fix FIX_SETUP_MARGIN=5 $(OPENROAD) flow/fix_round.tcl -- \
-	  flow/fix_round.tcl flow/eco_threshold.tcl flow/route_layers.tcl $(LATE) $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef
-
-fix_route: fix
-	@$(STAGE) fix_route $(BUILD_DIR)/9_fix.odb -- env ROUTE_BASE=9_1_fix_grt.odb ROUTE_NETS=9_1_fix_nets.txt \
-	  ROUTE_OUT=9_fix.odb ROUTE_TAG=fix flow/route_round.sh -- \
-	  flow/route_round.sh flow/route_touched.tcl flow/route_prescan.py $(COMMON) $(BUILD_DIR)/9_1_fix_grt.odb \
-	  $(BUILD_DIR)/9_1_fix_nets.txt
-
-# Threshold swaps alone on the last round's route, with its wires extracted again: nothing is routed after them
-extract_fix: fix_route
-	@$(STAGE) extract_fix $(BUILD_DIR)/9_fix.spef -- env CHECKPOINT=9_fix.odb SPEF=9_fix.spef $(OPENROAD) \
-	  flow/extract_vias.tcl -- flow/extract_vias.tcl $(COMMON) $(BUILD_DIR)/9_fix.odb
-
-fix_vt: extract_fix
-	@$(STAGE) fix_vt $(BUILD_DIR)/10_fix_vt.odb -- env FIX_CHECKPOINT=9_fix.odb FIX_SPEF=9_fix.spef \
-	  FIX_OUT=10_fix_vt.odb FIX_TAG=fix_vt $(OPENROAD) flow/fix_vt.tcl -- \
-	  flow/fix_vt.tcl flow/eco_threshold.tcl $(LATE) $(BUILD_DIR)/9_fix.odb $(BUILD_DIR)/9_fix.spef
+fix_vt: extract_eco
+	@$(STAGE) fix_vt $(BUILD_DIR)/9_fix_vt.odb -- env FIX_CHECKPOINT=8_eco.odb FIX_SPEF=8_eco.spef \
+	  FIX_OUT=9_fix_vt.odb FIX_TAG=fix_vt $(OPENROAD) flow/fix_vt.tcl -- \
+	  flow/fix_vt.tcl flow/eco_threshold.tcl $(LATE) $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef
 
 # ECO=0 streams the routed database without the ECO stages
 ifeq ($(ECO),0)
@@ -116,8 +102,8 @@ finish: route
 	  flow/finish.tcl $(LATE) $(BUILD_DIR)/7_route.odb
 else
 finish: fix_vt
-	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=10_fix_vt.odb $(OPENROAD) flow/finish.tcl -- \
-	  flow/finish.tcl $(LATE) $(BUILD_DIR)/10_fix_vt.odb
+	@$(STAGE) finish $(BUILD_DIR)/sbuf.gds -- env FINISH_CHECKPOINT=9_fix_vt.odb $(OPENROAD) flow/finish.tcl -- \
+	  flow/finish.tcl $(LATE) $(BUILD_DIR)/9_fix_vt.odb
 endif
 
 # Placement with scan chains stitched, as CI runs it

@@ -32,15 +32,16 @@ global_route -end_incremental -congestion_iterations $route_iterations -congesti
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 {*}$setup_repair_options
 
-# Leave hold to the tree's repair and to the routed design. On global-route parasitics every hold buffer
-# reroutes the whole grid (2,487 endpoints had not finished in 30 minutes), and on placement parasitics with a
-# 50 ps margin for the routes the repair took 20,589 buffers, 4.8% more area, and legalising them then crashed
-# the incremental router.
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations $route_iterations -congestion_report_file $reports/congestion_repair.rpt {*}$route_options
-estimate_parasitics -global_routing
+
+# Repair hold on the global routes with buffers of the flow's own (flow/grt_hold.tcl). The resizer's hold repair
+# is not used: with the incremental router each buffer reroutes the whole grid (2,487 endpoints had not finished
+# in 30 minutes), and on placement parasitics with a 50 ps margin it took 20,589 buffers, 4.8% more area.
+source flow/grt_hold.tcl
+check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns

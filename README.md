@@ -43,13 +43,12 @@ figures in the integration notes are of run 28.
 | clk_rec insertion at SS | 350 ps | 300.9 ps (met) |
 | scan shift, four-state, views | pass | not run |
 
-The flow has changed since run 28 (455182a). The ECO rounds keep the wires
-of nets whose cells changed only their threshold flavour, one routed round
-follows the ECO route, and a threshold round after it routes nothing (see
-Using the repository). `flow/fix.tcl`, `flow/fix_route.sh` and the `fix2`
-and `fix3` stages ran at 7c380dc and are no longer in the flow. No layout
-with this flow has finished yet. `runs/runs.rst` lists every run and its
-record.
+The flow has changed since run 28. Hold is repaired on the global routes
+before detailed routing, one ECO round on the routed wires swaps
+thresholds first and routes only what the swaps cannot mend, and a
+threshold round after its route routes nothing (see Using the repository).
+No layout with this flow has finished yet. `runs/runs.rst` lists every run
+and its record.
 
 ## Targets and results
 
@@ -321,7 +320,7 @@ of the RTL were not run again, since the RTL has not changed.
 | target | what it does |
 |---|---|
 | `make flow-to-place` | synthesis to scan-stitched placement, in `build/sbuf/` |
-| `make finish` | the whole flow to GDS (clock tree, routing, ECO repairs, ECO routing, a last ECO round and the routing of its edits, a threshold round that routes nothing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
+| `make finish` | the whole flow to GDS (clock tree, global routing with hold repair, detailed routing, an ECO round and the routing of its edits, a threshold round that routes nothing, fill, stream); `ECO=0` streams the routed database without the ECO stages, and `ECO_REROUTE=all` routes every signal net again in the ECO stage instead of only the nets that it changed |
 | `make signoff` | rebuilds everything from a clean checkout and runs the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the segment and row life cycle (needs the `rumur` package) |
 | `make lint` | Verilator lint of the RTL at 4, 5 and 6 engines |
@@ -357,77 +356,69 @@ stops the ECO stage's router after the pass of that number, so that a
 trial reaches the GDS however dirty. The detailed router peaks at 46 to 48
 GB at 14 threads (run 28), so run nothing else heavy beside it.
 
-The ECO stages follow the route. A stage that edits the routed database
-routes again only the nets that its edits touched, which are the nets on a
-cell that it added, moved or resized and the nets whose pins changed. A cell
-that changed only its threshold flavour keeps its wires, because the kit's
-R, L and SL flavours of each cell differ only in their implant layers.
+Hold is repaired before detailed routing, on the global routes (`grt`,
+`flow/grt_hold.tcl`). Each round puts a BUFx2 RVT in front of the pin
+nearest each endpoint with less than 12 ps of hold slack, on its worst hold
+path, whose setup slack is at least 30 ps, for up to six rounds, and the
+round's buffers are legalised and routed globally together. The margin
+allows for what the detailed routes add to hold (run 28: -49.22 ps on the
+global routes, -61.0 ps on the extracted routes). The resizer's hold repair
+is not used, because with the incremental router each of its buffers routed
+the grid again.
 
-`eco` (`flow/eco.tcl`) times the routed wires from the SPEF that `extract`
-writes in a process of its own, since extraction rewrites the wires in
-memory. It
-repairs setup by sizing and threshold swaps to a 5 ps margin. Each register
-still failing setup then gets a later clock from a BUFx2 SLVT in front of
-its clock pin, one buffer a round for up to three rounds, as long as the
-paths that it launches keep 40 ps of setup slack and its inputs 25 ps of
-hold slack. A register with a port in its fan-in or fan-out is left alone
-(`flow/eco_skew.tcl`). Hold is repaired by rounds of BUFx2 RVT buffers in
-front of each pin with less than 5 ps of hold slack and at least 30 ps of
-setup slack, so a pin with less setup slack, or a failing output port,
-keeps its violation for the last round. Slew and capacitance are repaired
-by sizing drivers up and splitting the nets still over the limit
-(`flow/eco_electrical.tcl`). The stage's new nets have no wire in its
-timing. The global reroute of the touched nets stops after five congestion
-iterations and leaves its overflow to the detailed router. The resizer's
-own buffering, design repair and hold repair are not used, since on earlier
-routes they stopped where a net's guides no longer reached its pins
-(RSZ-0074), crashed in the global router's callback, or had not finished in
-30 minutes (`runs/r07_full_pass.rst`, `runs/r09_first_gds.rst`,
-`runs/r10_eco.rst`).
+The ECO stages follow the route. `extract` writes the SPEF of the routed
+wires with the kit's via resistances (`flow/extract_vias.tcl`) in a process
+of its own, since extraction rewrites the wires in memory. On run 22's ECO
+route that SPEF was identical to the sign-off command's, while an
+extraction without via resistance read -65.1 ps where sign-off read -9.8 ps
+(`runs/r23_last_eco_round.rst`).
 
-`eco_route` (`flow/eco_route.sh`) routes the touched nets in a process
-without the timing data and keeps every other wire (`ECO_REROUTE=touched`,
-the default). It first lists the pins where a router on kept wires would
-stop (DRT-1231, `flow/route_prescan.py`) and routes their nets again too.
-`ECO_REROUTE=all` removes every signal wire and routes all nets again from
-the global routes, which is a second full pass of the detailed router
-rather than an ECO (run 11: 66 minutes, 39,909 violations left).
-`extract_eco` then extracts the ECO route with the kit's via resistances
-(`flow/extract_vias.tcl`), as the sign-off command does. On run 22's ECO
-route its SPEF was identical to the sign-off command's, while the route
-stage's extraction, without via resistance, read -65.1 ps where sign-off
-read -9.8 ps (`runs/r23_last_eco_round.rst`).
+`eco` (`flow/fix_round.tcl`) reads that SPEF at the three sign-off corners.
+It first swaps thresholds for setup to `FIX_SETUP_MARGIN` (5 ps), for hold
+to 4 ps and for slew 10 ps inside the limit (`flow/eco_threshold.tcl`).
+When the swaps leave no setup or hold endpoint failing and no pin over the
+slew, capacitance or clock slew limit, the stage keeps every wire and
+routes nothing, since the margins of its other steps allow only for what a
+route moves. Otherwise it mends clock pins over 54 ps of slew. A register
+with such a pin moves to a leaf of the same clock gate or port whose buffer
+stands at most half as far from it and whose clock arrives within 8 ps of
+its own leaf's. Where there is none, the clock gate is sized up, or the far
+pins of a tree buffer get a buffer of their own. Clock slew is judged at
+the worst of the three corners, which is at least the TT figure that
+sign-off judges, because the timer's per-corner slew report does not reach
+a variable. The stage then sizes cells for the setup still failing, buffers
+each hold endpoint with less than 4 ps of slack at the pin nearest it on
+its worst hold path whose setup slack is at least 32 ps, and sizes drivers
+up or splits nets behind a BUFx4 for slew 10 ps inside the sign-off limit.
 
-The last ECO round, `fix` (`flow/fix_round.tcl`), reads that SPEF at the
-three sign-off corners. It first swaps thresholds for setup to
-`FIX_SETUP_MARGIN` (5 ps), for hold to 4 ps and for slew 10 ps inside the
-limit (`flow/eco_threshold.tcl`). When the swaps leave no setup or hold endpoint failing
-and no pin over the slew, capacitance or clock slew limit, the round keeps
-every wire and routes nothing, since the margins below allow only for
-what a route moves.
-It then mends clock pins over 54 ps of slew. A register with such a pin
-moves to a leaf of the same clock gate or port whose buffer stands at most
-half as far from it and whose clock arrives within 8 ps of its own leaf's.
-Where there is none, the clock gate is sized up, or the far pins of a tree
-buffer get a buffer of their own. Clock slew is judged at the worst of the three
-corners, which is at least the TT figure that sign-off judges, because the
-timer's per-corner slew report does not reach a variable. The round then
-sizes cells for the setup still failing and buffers each hold endpoint with
-less than 4 ps of slack at the pin nearest it on its worst hold path whose
-setup slack is at least 32 ps. Last, it judges slew 10 ps inside the
-sign-off limit and sizes drivers up or splits nets behind a BUFx4.
-`fix_route` (`flow/route_round.sh`) routes the nets that the round touched,
-and a round that touches none keeps its database without routing.
+`eco_route` (`flow/route_round.sh`, `flow/route_touched.tcl`) routes again
+the nets on a cell that `eco` added, moved or resized and the nets whose
+pins changed, in a process without the timing data, and keeps every other
+wire (`ECO_REROUTE=touched`, the default). A cell that changed only its
+threshold flavour keeps its wires, because the kit's R, L and SL flavours
+of each cell differ only in their implant layers. The stage first lists the
+pins where a router on kept wires would stop (DRT-1231,
+`flow/route_prescan.py`) and routes their nets again too, and it keeps the
+database without routing when no net was touched. `ECO_REROUTE=all`
+removes every signal wire and routes all nets again from the global
+routes, which is a second full pass of the detailed router rather than an
+ECO (run 11: 66 minutes, 39,909 violations left).
 
-`extract_fix` extracts that route again, and the threshold round, `fix_vt`
-(`flow/fix_vt.tcl`), aims at 5 ps of setup slack and 3 ps of hold slack
-with threshold swaps alone, so nothing is routed after it and its timing is
-the routed timing. Setup swaps speed up the largest cell delays of each path, and hold
-swaps slow down the cells nearest the endpoint whose setup slack keeps 12
-ps over the cell's delay. Slew swaps speed up the driver of each pin over
-the limit where its hold slack keeps 8 ps. Registers, clock cells and
-macros are never swapped. What the swaps cannot mend stays in the round's log for sign-off
-to judge, and `finish` streams the round's database.
+`extract_eco` extracts the ECO route again, and the threshold round,
+`fix_vt` (`flow/fix_vt.tcl`), aims at 5 ps of setup slack and 3 ps of hold
+slack with threshold swaps alone, so nothing is routed after it and its
+timing is the routed timing. Setup swaps speed up the largest cell delays
+of each path, and hold swaps slow down the cells nearest the endpoint whose
+setup slack keeps 12 ps over the cell's delay. Slew swaps speed up the
+driver of each pin over the limit where its hold slack keeps 8 ps.
+Registers, clock cells and macros are never swapped. What the swaps cannot
+mend stays in the round's log for sign-off to judge, and `finish` streams
+the round's database.
+
+The ECO scripts of run 28, `flow/extract.tcl`, `flow/eco.tcl`,
+`flow/eco_skew.tcl`, `flow/eco_electrical.tcl`, `flow/eco_route.sh`,
+`flow/eco_route.tcl`, `flow/fix.tcl` and `flow/fix_route.sh`, and its
+`fix2` and `fix3` stages run at 7c380dc and are no longer part of the flow.
 
 The project needs these tools, installed on the machine: the `signoff` command
 (the project's sign-off, configured in `signoff/sbuf.toml` with the
