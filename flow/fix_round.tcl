@@ -527,6 +527,12 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set driver_iterm [sta::sta_to_db_pin $driver]
     set net [$driver_iterm getNet]
+
+    # Leave clock nets to the clock step, since a data buffer there moves every arrival behind it
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "fix: electrical round $round, clock net [$net getName] of $driver_name ($cell) left"
+      continue
+    }
     lassign [iterm_xy $driver_iterm] dx dy
     set sx 0.0
     set sy 0.0
