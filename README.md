@@ -47,7 +47,9 @@ The flow has changed since run 28. Hold is repaired on the global routes
 before detailed routing, one ECO round on the routed wires swaps
 thresholds first and routes only what the swaps cannot mend, and a
 threshold round after its route routes nothing (see Using the repository).
-No layout with this flow has finished yet. `runs/runs.rst` lists every run
+No layout with this flow has finished yet. Run 30 took it to the global
+route, where its hold repair left hold at +12.01 ps with setup at -39.85 ps
+as before (`runs/r29_r30_flow_rework.rst`). `runs/runs.rst` lists every run
 and its record.
 
 ## Targets and results
@@ -72,7 +74,7 @@ seeds 1 to 4, run by hand on the bench binary that it built.
 | scan | 16 chains within one flop | 16 chains of 1,205 to 1,206 flops, 3 lockup latches, 32 scan port buffers; stitched again along the tree's leaf nets, 2,631 SI hops between leaf nets (14,256 before), and 5,454 hold buffers at the tree against 9,202 in run 12 | runs 12 and 14 |
 | placed setup at SS, func | within about 5% of the period | clk_sb -6.7 ps (0.7%, 3 endpoints), other clocks met, with ideal clocks after scan stitching (run 12: -27.8 ps) | run 14 |
 | global-route overflow | none | 0 (33.40%) for the present RTL after 32 extra iterations of the router, with setup -479.9 ps on the bank read data (run 24); 0 (30.26% of the resources) on the new grid, whose straps take 4% of M3 and M5 | runs 14 and 24 |
-| setup and hold after global routing, SS and FF | no negative slack | setup -40.30 ps (the flow's bound on scan_out[11], 82 endpoints, TNS -721.7 ps), hold -91.83 ps before the ECO stage, on global-route parasitics (run 12: -54.15 and -64.32 ps) | run 14 |
+| setup and hold after global routing, SS and FF | no negative slack | setup -39.85 ps (TNS -1,674.92 ps), hold +12.01 ps after 5,239 hold buffers on the global routes, on global-route parasitics; run 29, with run 28's flow and no hold repair there: -39.85 and -49.22 ps | run 30 |
 | detailed routing | no violation | 0 router violations after every route of run 28 (the route stage in 6,385 s at 14 threads, peak 46.4 GB, the ECO route in 4,981 s and the three last rounds' routes in 3,585 to 4,146 s, peak 47.8 GB); the sign-off routing, drc and lvs checks pass | run 28 |
 | setup and hold after routing, every mode and corner | no negative slack | missed: setup -13.7 ps at SS in func on 23 clock-gate enables of the segment allocator (TNS -101.8 ps), +126.6 ps at TT and +180.5 ps at FF; hold met, +3.5 ps at FF, +8.7 ps at TT and +11.3 ps at SS in func and shift (`runs/r28_hold_report.txt`) | run 28 |
 | insertion delay at SS | 350 ps, clk_sb and clk_rec within 40 ps | clk_sb 369.2 ps at most at the register pins (missed), clk_rec 300.9 ps (met), means 320.7 and 284.6 ps, 36.1 ps apart (met); clk_ed 301.1 ps and clk_ring 199.8 ps at most (met); run 23: clk_sb 434.7 ps, clk_rec 381.8 ps | run 28, `runs/r28_clock_insertion.txt` |
