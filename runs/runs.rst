@@ -328,3 +328,25 @@ means the run did not reach the stage that gives the figure.
      - 98,770 (synthesized, without macros); 110,590 placed
      - 59,360
      - r27_r28_read_buffers.rst, r28_signoff.rst
+   * - 29
+     - f005311
+     - a clean rebuild on a new machine at the stage inputs of run 28 (clone of 7c380dc, 14 threads) through ``make droute``, identical to run 28 at every stage it reached (33,234, 3,895 and 2,514 violations after the router's first three passes); its databases were used to try the threshold steps; no ECO stage and no sign-off
+     - -39.85 (global route, SS)
+     - -1,647.76 (global route, SS)
+     - -49.22 (global route)
+     - 0 (5 extra iterations)
+     - \-
+     - 98,770 (synthesized, without macros)
+     - 59,360
+     - r29_r30_flow_rework.rst
+   * - 30
+     - f005311
+     - run 29's build through the tree, then the global route of c8f03c9 with hold repaired on the global routes (5,239 buffers in six rounds); not routed further
+     - -39.85 (global route, SS)
+     - -1,674.92 (global route, SS)
+     - +12.01 (global route, FF)
+     - 0
+     - \-
+     - 98,770 (synthesized, without macros); 112,292 in the placement check
+     - 59,360
+     - r29_r30_flow_rework.rst
