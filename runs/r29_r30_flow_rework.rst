@@ -11,9 +11,9 @@ global route's repairs with hold at -49.22 ps, and 33,234 and 3,895
 violations after the router's first two passes.
 
 Time is what this run measured. The stages up to the global route took 81
-minutes and the detailed route was still in its fourth pass after 3 h 25 min
-(2,514 violations after the third), with tests and other checks running
-beside them at times (run 28: place 1,230 s, tree 774 s, global
+minutes and the detailed route 13,856 s (0 violations after seven passes: 33,234,
+3,895, 2,514, 130, 3, 1, 1), with tests and other checks running beside
+them at times (run 28: place 1,230 s, tree 774 s, global
 route 562 s, detailed route 6,385 s). After that, run 28's flow spent 4,981
 s on the ECO routes, about an hour on each of three later rounds' routes,
 and about 47 minutes in the sign-off command, so the whole flow from a
@@ -72,6 +72,51 @@ own, with placement parasitics where no route existed yet.
      - 2,992 endpoints within 5 ps
      - 4,886 buffers, none held back
 
+Run 29's route with the ECO round
+=================================
+
+``flow/fix_round.tcl``, as c8f03c9's ``eco`` stage runs it, was tried on
+run 29's route, extracted with via resistances, in a build folder of its
+own. That route has no hold repair on the global routes, since run 29 ran
+run 28's flow up to the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold endpoints failing
+     - pins over the slew limit
+   * - routed, extracted with via resistances
+     - -43.4 ps, 57 endpoints
+     - 1,327 (worst -61.0 ps)
+     - 150 over 310 ps
+   * - setup swaps, five rounds, 69 cells faster
+     - -23.9 ps, 8 endpoints, 18 paths without a cell left to swap
+     -
+     -
+   * - hold swaps, four rounds, 2,347 cells slower
+     -
+     - 1,049 (worst -57.1 ps)
+     -
+   * - slew swaps, two rounds, 9 drivers faster
+     -
+     -
+     - 162 over 310 ps, 136 over the 320 ps limit, from 13 drivers
+   * - clock step, then sizing
+     - +5.0 ps, none failing
+     - 1,051
+     - 162
+
+Threshold swaps alone therefore do not close this route: setup stops at
+-23.9 ps, the hold swaps moved the worst hold path by 3.9 ps only, and the
+pins over the slew limit hang on 13 drivers, of which the swaps changed 9
+with little effect. The round then needs its sizing, hold buffers
+and slew splits, and an ECO route. The setup that sizing must mend after
+the route is the setup that the global route's repair leaves (-39.85 ps),
+so the flow routes without an ECO route only once setup is closed before
+the detailed router.
+
 Run 30
 ======
 
@@ -104,5 +149,6 @@ What was not done
 The detailed route of run 30 was not started, since it would not have
 ended before the machine stopped, so no layout of the present flow exists
 and the sign-off command did not run. Run 29's route was not taken through
-an ECO route. The last layout that reached the sign-off command is still
+an ECO route, and the ECO round's trial on it was stopped after its sizing.
+``flow/fix_vt.tcl`` has not run on a routed database. The last layout that reached the sign-off command is still
 run 28 (``runs/r28_signoff.rst``).

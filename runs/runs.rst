@@ -330,12 +330,12 @@ means the run did not reach the stage that gives the figure.
      - r27_r28_read_buffers.rst, r28_signoff.rst
    * - 29
      - f005311
-     - a clean rebuild on a new machine at the stage inputs of run 28 (clone of 7c380dc, 14 threads) through ``make droute``, identical to run 28 at every stage it reached (33,234, 3,895 and 2,514 violations after the router's first three passes); its databases were used to try the threshold steps; no ECO stage and no sign-off
+     - a clean rebuild on a new machine at the stage inputs of run 28 (clone of 7c380dc, 14 threads) through ``make droute``, with run 28's figures at every stage it reached (0 router violations after seven passes, in 13,856 s against run 28's 6,385 s); its databases were used to try the threshold steps, and its route the ECO round of c8f03c9 up to its sizing (threshold swaps alone took setup from -43.4 to -23.9 ps and left 1,049 hold endpoints failing); no ECO route and no sign-off
      - -39.85 (global route, SS)
      - -1,647.76 (global route, SS)
-     - -49.22 (global route)
+     - -49.22 (global route); -61.0 (routed, extracted with via resistances)
      - 0 (5 extra iterations)
-     - \-
+     - 0 router violations after detailed routing
      - 98,770 (synthesized, without macros)
      - 59,360
      - r29_r30_flow_rework.rst
