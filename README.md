@@ -246,6 +246,16 @@ a report, a review finding or a failing test, named in its commit message.
   round's paths went from +5.3 to -13.7 ps (`runs/r28_signoff.rst`). The
   threshold round times the routed wires, but it mends only what threshold
   swaps can reach.
+- Setup is still open when the detailed router starts (-39.85 ps after the
+  global route's repairs), so the ECO round must size cells, and its route
+  then moves what it sized. On run 29's route, extracted with via
+  resistances, threshold swaps alone took setup from -43.4 to -23.9 ps and
+  hold failures from 1,327 to 1,049 endpoints, 136 pins on 13 drivers stayed
+  over the 320 ps slew limit, and sizing reached +5.0 ps
+  (`runs/r29_r30_flow_rework.rst`).
+- The detailed route took 13,856 s on run 29 (6,385 s on run 28 with the
+  same inputs), so `make signoff` from a clean checkout takes about six
+  hours or more even with a single ECO route.
 - Every ECO route walks the whole die, so a round's route takes about an
   hour however few nets it routes (run 28: 3,585 s for 187 nets, peak 47.7
   GB, `runs/r28_signoff.rst`).
