@@ -254,8 +254,9 @@ a report, a review finding or a failing test, named in its commit message.
   over the 320 ps slew limit, and sizing reached +5.0 ps
   (`runs/r29_r30_flow_rework.rst`).
 - The detailed route took 13,856 s on run 29 (6,385 s on run 28 with the
-  same inputs), so `make signoff` from a clean checkout takes about six
-  hours or more even with a single ECO route.
+  same inputs), so `make signoff` from a clean checkout takes from about
+  five hours (run 28's stage times) to about eight (run 29's) even with a
+  single ECO route.
 - Every ECO route walks the whole die, so a round's route takes about an
   hour however few nets it routes (run 28: 3,585 s for 187 nets, peak 47.7
   GB, `runs/r28_signoff.rst`).
