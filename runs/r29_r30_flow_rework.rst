@@ -44,7 +44,7 @@ Changes
 Trials
 ======
 
-The threshold steps were tried on run 29's databases in sessions of their
+The threshold steps were tried on run 29's databases in OpenROAD processes of their
 own, with placement parasitics where no route existed yet.
 
 .. list-table::
